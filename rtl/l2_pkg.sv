@@ -3,7 +3,7 @@
 package l2_pkg;
 
   // sizing
-  parameter int MSHR_ENTRIES = 40;
+  parameter int MSHR_ENTRIES = 34;
   parameter int QUEUED_ENTRIES = 16;
   parameter int TABLE_ENTRIES = MSHR_ENTRIES + QUEUED_ENTRIES;
   parameter int ENTRY_BITS = 6;

@@ -1,0 +1,2001 @@
+// Ainslie-L2 top-level testbench
+
+`timescale 1ns/1ps
+
+module ainslie_l2_tb;
+
+  import l2_pkg::*;
+  import l2_ref_model_pkg::*;
+
+  localparam int WBR_INPUTS = 136;
+  localparam int WBR_CELLS = 286;
+  localparam int MBIST_BITS = 21;
+  localparam int MACROS = 10;
+
+  // Register addresses
+  localparam int REG_ID = 'h000;
+  localparam int REG_CONFIG = 'h004;
+  localparam int REG_STATUS = 'h008;
+  localparam int REG_FILL_CHECK_ERRORS = 'h00C;
+  localparam int REG_CONTROL = 'h010;
+  localparam int REG_FILL_BUCKET = 'h00;
+  localparam int REG_WB_BUCKET = 'h04;
+  localparam int REG_WAY_QUOTA = 'h08;
+  localparam int REG_MSHR_RESERVE = 'h0C;
+  localparam int REG_MEM_CLASS = 'h10;
+  localparam int REG_HITS = 'h14;
+  localparam int REG_MISSES = 'h18;
+  localparam int REG_MERGES = 'h1C;
+
+  // Clocks
+  real core_period = 1.176;
+  real fabric_period = 2.0;
+  real test_period = 4.0;
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic test_clk = 1'b0;
+  bit test_clock_run = 1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 1.176;
+    end
+  end
+
+  always begin
+    #(core_period / 2.0);
+    core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.31;
+    forever begin
+      #(fabric_period / 2.0);
+      fabric_clk = ~fabric_clk;
+    end
+  end
+
+  // Stop the test clock low when asked
+  initial begin
+    #0.77;
+    forever begin
+      #(test_period / 2.0);
+      if (test_clock_run || test_clk) begin
+        test_clk = ~test_clk;
+      end
+    end
+  end
+
+  // Resets
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+  logic test_rst_n = 1'b0;
+
+  // Ports
+  wire         xbar_req_valid;
+  wire  [63:0] xbar_req_data;
+  wire         xbar_req_ready;
+  wire         dp_cmd_valid;
+  wire  [47:0] dp_cmd_data;
+  wire         dp_cmd_credit;
+  wire         mem_req_valid;
+  wire  [63:0] mem_req_data;
+  wire         mem_req_credit;
+  wire         mem_fill_valid;
+  wire  [15:0] mem_fill_data;
+  wire         mem_fill_credit;
+  wire         ahb_hsel;
+  wire  [11:0] ahb_haddr;
+  wire  [1:0]  ahb_htrans;
+  wire         ahb_hwrite;
+  wire  [2:0]  ahb_hsize;
+  wire  [31:0] ahb_hwdata;
+  wire         ahb_hready;
+  wire         ahb_hreadyout;
+  wire         ahb_hresp;
+  wire  [31:0] ahb_hrdata;
+  wire         test_mode;
+  wire         test_se;
+  wire  [15:0] test_si;
+  wire  [15:0] test_so;
+  wire         test_wsi;
+  wire         test_wso;
+  wire         test_selectwir;
+  wire         test_shiftwr;
+  wire         test_capturewr;
+  wire         test_updatewr;
+  wire  [1:0]  test_phase;
+
+  // Agent side of the functional inputs
+  wire         agent_xbar_valid;
+  wire  [63:0] agent_xbar_data;
+  wire         agent_dp_credit;
+  wire         agent_mem_credit;
+  wire         agent_fill_valid;
+  wire  [15:0] agent_fill_data;
+  wire         agent_hsel;
+  wire  [11:0] agent_haddr;
+  wire  [1:0]  agent_htrans;
+  wire         agent_hwrite;
+  wire  [2:0]  agent_hsize;
+  wire  [31:0] agent_hwdata;
+  wire         agent_hready;
+
+  // Input pins in wrapper cell order, with a tester override
+  bit [WBR_INPUTS-1:0] pin_force = '0;
+  bit pin_force_on = 0;
+  wire [WBR_INPUTS-1:0] agent_inputs = {agent_hready, agent_hwdata, agent_hsize, agent_hwrite, agent_htrans,
+                                        agent_haddr, agent_hsel, agent_fill_data, agent_fill_valid,
+                                        agent_mem_credit, agent_dp_credit, agent_xbar_data, agent_xbar_valid};
+  wire [WBR_INPUTS-1:0] pin_inputs = pin_force_on ? pin_force : agent_inputs;
+  assign {ahb_hready, ahb_hwdata, ahb_hsize, ahb_hwrite, ahb_htrans, ahb_haddr, ahb_hsel, mem_fill_data,
+          mem_fill_valid, mem_req_credit, dp_cmd_credit, xbar_req_data, xbar_req_valid} = pin_inputs;
+  wire [WBR_CELLS-WBR_INPUTS-1:0] pin_outputs = {ahb_hrdata, ahb_hresp, ahb_hreadyout, mem_fill_credit,
+                                                 mem_req_data, mem_req_valid, dp_cmd_data, dp_cmd_valid,
+                                                 xbar_req_ready};
+
+  ainslie_l2 dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_clk(fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .test_clk(test_clk),
+    .test_rst_n(test_rst_n),
+    .xbar_req_valid(xbar_req_valid),
+    .xbar_req_data(xbar_req_data),
+    .xbar_req_ready(xbar_req_ready),
+    .dp_cmd_valid(dp_cmd_valid),
+    .dp_cmd_data(dp_cmd_data),
+    .dp_cmd_credit(dp_cmd_credit),
+    .mem_req_valid(mem_req_valid),
+    .mem_req_data(mem_req_data),
+    .mem_req_credit(mem_req_credit),
+    .mem_fill_valid(mem_fill_valid),
+    .mem_fill_data(mem_fill_data),
+    .mem_fill_credit(mem_fill_credit),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .test_mode(test_mode),
+    .test_se(test_se),
+    .test_si(test_si),
+    .test_so(test_so),
+    .test_wsi(test_wsi),
+    .test_wso(test_wso),
+    .test_selectwir(test_selectwir),
+    .test_shiftwr(test_shiftwr),
+    .test_capturewr(test_capturewr),
+    .test_updatewr(test_updatewr),
+    .test_phase(test_phase)
+  );
+
+  l2_xbar_driver u_xbar (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .xbar_req_valid(agent_xbar_valid),
+    .xbar_req_data(agent_xbar_data),
+    .xbar_req_ready(xbar_req_ready)
+  );
+
+  l2_partition_agent u_partition (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .dp_cmd_valid(dp_cmd_valid),
+    .dp_cmd_credit(agent_dp_credit)
+  );
+
+  l2_memory_agent u_memory (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .mem_req_valid(mem_req_valid),
+    .mem_req_data(mem_req_data),
+    .mem_req_credit(agent_mem_credit),
+    .mem_fill_valid(agent_fill_valid),
+    .mem_fill_data(agent_fill_data),
+    .mem_fill_credit(mem_fill_credit),
+    .dp_cmd_valid(dp_cmd_valid),
+    .dp_cmd_data(dp_cmd_data)
+  );
+
+  l2_ahb_master u_ahb (
+    .fabric_clk(fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .ahb_hsel(agent_hsel),
+    .ahb_haddr(agent_haddr),
+    .ahb_htrans(agent_htrans),
+    .ahb_hwrite(agent_hwrite),
+    .ahb_hsize(agent_hsize),
+    .ahb_hwdata(agent_hwdata),
+    .ahb_hready(agent_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata)
+  );
+
+  l2_tester u_tester (
+    .test_clk(test_clk),
+    .test_mode(test_mode),
+    .test_se(test_se),
+    .test_si(test_si),
+    .test_so(test_so),
+    .test_wsi(test_wsi),
+    .test_wso(test_wso),
+    .test_selectwir(test_selectwir),
+    .test_shiftwr(test_shiftwr),
+    .test_capturewr(test_capturewr),
+    .test_updatewr(test_updatewr),
+    .test_phase(test_phase)
+  );
+
+  // Scoreboard and run state
+  l2_ref_model model = new();
+  string test_name = "basic";
+  int seed = 1;
+  int bench_errors = 0;
+  longint cycle = 0;
+  bit monitor_on = 0;
+  int next_id = 1;
+  longint last_command_cycle = 0;
+
+  function automatic void fail(string message);
+    bench_errors++;
+    if (bench_errors <= 40) begin
+      $display("ERROR bench %s cycle %0d: %s", test_name, cycle, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0t] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  // Core reset window: outputs stay low until the invalidation ends
+  bit core_window = 1;
+  longint release_cycle = -1;
+  longint ready_cycle = -1;
+  int invalidation_cycles = -1;
+
+  always @(negedge core_rst_n) begin
+    model.core_reset();
+    core_window = 1;
+  end
+
+  // Port monitor feeding the scoreboard
+  always @(posedge core_clk) begin
+    cycle++;
+    model.cycle = cycle;
+    if (monitor_on) begin
+      if (!core_rst_n) begin
+        release_cycle = -1;
+      end else begin
+        if (core_window) begin
+          if (release_cycle < 0) begin
+            release_cycle = cycle;
+          end
+          if (xbar_req_ready) begin
+            core_window = 0;
+            ready_cycle = cycle;
+            invalidation_cycles = int'(cycle - release_cycle);
+            if (invalidation_cycles < 256 || invalidation_cycles > 266) begin
+              fail($sformatf("xbar_req_ready rose %0d cycles after the core reset release", invalidation_cycles));
+            end
+          end
+        end
+        if (xbar_req_valid && xbar_req_ready) begin
+          model.accept(xbar_req_data);
+        end
+        if (mem_req_valid) begin
+          model.mem_request(mem_req_data);
+        end
+        if (mem_fill_valid) begin
+          model.fill_returned(mem_fill_data);
+        end
+        if (dp_cmd_valid) begin
+          model.command(dp_cmd_data);
+          last_command_cycle = cycle;
+        end
+      end
+      if (core_window && (dp_cmd_valid || mem_req_valid || mem_fill_credit
+                          || (!core_rst_n && xbar_req_ready))) begin
+        fail($sformatf("core output active during the core reset or the invalidation: reset %0d cmd %0d req %0d fill credit %0d ready %0d, %0d cycles after release",
+                       !core_rst_n, dp_cmd_valid, mem_req_valid, mem_fill_credit, xbar_req_ready,
+                       release_cycle < 0 ? -1 : cycle - release_cycle));
+      end
+    end
+  end
+
+  // Progress watchdog
+  always @(posedge core_clk) begin
+    if (monitor_on && core_rst_n && model.outstanding() > 0 && cycle - last_command_cycle > 8000) begin
+      fail($sformatf("no command for 8000 cycles with %0d requests outstanding", model.outstanding()));
+      finish_run();
+    end
+    if (model.outstanding() == 0) begin
+      last_command_cycle = cycle;
+    end
+  end
+
+  // Run watchdog
+  initial begin
+    #200us;
+    fail("run watchdog expired");
+    finish_run();
+  end
+
+  // Requests
+  function automatic longint unsigned make_line(int set, int tag);
+    return (longint'(tag) << SET_BITS) | longint'(set);
+  endfunction
+
+  function automatic int send(longint unsigned line, int tenant, bit write, int mask = 15);
+    logic [63:0] data;
+    int id = next_id;
+    next_id = next_id + 1;
+    if (next_id >= (1 << ID_BITS)) begin
+      next_id = 1;
+    end
+    data = '0;
+    data[LINE_BITS-1:0] = line[LINE_BITS-1:0];
+    data[REQ_WRITE_BIT-1:REQ_TENANT_LSB] = 3'(tenant);
+    data[REQ_WRITE_BIT] = write;
+    data[REQ_ID_LSB-1:REQ_MASK_LSB] = 4'(mask);
+    data[63:REQ_ID_LSB] = 18'(id);
+    u_xbar.queue.push_back(data);
+    return id;
+  endfunction
+
+  task automatic wait_core(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_answered(int id, int limit = 4000);
+    int waited = 0;
+    while (!model.answered(id)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("ID %0d not answered after %0d cycles", id, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic drain(int limit = 20000);
+    int waited = 0;
+    while (!(u_xbar.idle() && model.outstanding() == 0 && u_memory.pending.size() == 0)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("drain timed out: %0d requests outstanding, %0d memory requests pending",
+                       model.outstanding(), u_memory.pending.size()));
+        return;
+      end
+    end
+    wait_core(40);
+  endtask
+
+  // One request at a time, each checked against the exact outcome
+  task automatic serial(longint unsigned line, int tenant, bit write, output int id);
+    id = send(line, tenant, write);
+    wait_answered(id);
+    wait_core(8);
+  endtask
+
+  function automatic bit result_merged(int id);
+    if (!model.results.exists(id)) begin
+      return 0;
+    end
+    return model.results[id].merged;
+  endfunction
+
+  // Registers
+  function automatic int tenant_register(int tenant, int offset);
+    return 'h100 + 'h20 * tenant + offset;
+  endfunction
+
+  task automatic reg_read(int address, output logic [31:0] data, output bit error);
+    bit abandoned;
+    u_ahb.access(1'b0, 12'(address), 3'd2, 32'd0, data, error, abandoned);
+    if (abandoned) begin
+      fail($sformatf("read of 0x%03h abandoned", address));
+    end
+  endtask
+
+  task automatic reg_check(int address);
+    logic [31:0] data;
+    bit error;
+    bit [31:0] expected;
+    bit [31:0] compare;
+    bit expected_error = model.register_read(address, expected, compare);
+    reg_read(address, data, error);
+    if (error != expected_error) begin
+      fail($sformatf("read of 0x%03h gave %s, expected %s", address, error ? "ERROR" : "OKAY",
+                     expected_error ? "ERROR" : "OKAY"));
+    end else if (!error && ((data ^ expected) & compare) != 0) begin
+      fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h", address, data, expected));
+    end
+  endtask
+
+  task automatic reg_write(int address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    bit abandoned;
+    bit expected_error = model.register_write(address, data);
+    u_ahb.access(1'b1, 12'(address), 3'd2, data, rdata, error, abandoned);
+    if (abandoned) begin
+      fail($sformatf("write of 0x%03h abandoned", address));
+    end else if (error != expected_error) begin
+      fail($sformatf("write of 0x%08h to 0x%03h gave %s, expected %s", data, address, error ? "ERROR" : "OKAY",
+                     expected_error ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  task automatic check_counters();
+    for (int t = 0; t < TENANTS; t++) begin
+      reg_check(tenant_register(t, REG_HITS));
+      reg_check(tenant_register(t, REG_MISSES));
+      reg_check(tenant_register(t, REG_MERGES));
+    end
+    reg_check(REG_FILL_CHECK_ERRORS);
+  endtask
+
+  task automatic check_status(bit idle);
+    logic [31:0] data;
+    bit error;
+    reg_read(REG_STATUS, data, error);
+    if (error) begin
+      fail("STATUS read gave ERROR");
+    end else if (idle && data != 32'h1) begin
+      fail($sformatf("STATUS 0x%08h at idle, expected 0x00000001", data));
+    end else if (data[13:8] > MSHR_ENTRIES || data[20:16] > QUEUED_ENTRIES || data[27:24] > REPLAY_ENTRIES
+                 || (data & 32'hF0E0C0FE) != 0) begin
+      fail($sformatf("STATUS 0x%08h out of range", data));
+    end
+  endtask
+
+  // Resets; the agents and the crossbar share the core reset
+  task automatic core_reset(int low_cycles = 8);
+    #(core_period * 0.37);
+    core_rst_n = 1'b0;
+    wait_core(low_cycles);
+    #(core_period * 0.41);
+    core_rst_n = 1'b1;
+    wait_ready();
+  endtask
+
+  task automatic wait_ready();
+    int waited = 0;
+    while (core_window) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 600) begin
+        fail("xbar_req_ready never rose after the core reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic fabric_reset();
+    #(fabric_period * 0.3);
+    fabric_rst_n = 1'b0;
+    repeat (4) @(posedge fabric_clk);
+    #(fabric_period * 0.2);
+    fabric_rst_n = 1'b1;
+    repeat (3) @(posedge fabric_clk);
+  endtask
+
+  task automatic test_reset();
+    test_rst_n = 1'b0;
+    #(test_period * 1.3);
+    test_rst_n = 1'b1;
+  endtask
+
+  task automatic bring_up();
+    wait_core(3);
+    monitor_on = 1;
+    wait_core(5);
+    test_rst_n = 1'b1;
+    #(fabric_period * 0.6);
+    fabric_rst_n = 1'b1;
+    #(core_period * 0.45);
+    core_rst_n = 1'b1;
+    wait_ready();
+    u_ahb.enable = 1;
+    note($sformatf("out of reset, invalidation took %0d cycles", invalidation_cycles));
+  endtask
+
+  // Fill lines of several sets without checking outcomes one by one
+  task automatic warm(int first_set, int sets, int tag, int tenant, bit write = 0);
+    for (int s = 0; s < sets; s++) begin
+      void'(send(make_line(first_set + s, tag), tenant, write));
+    end
+    drain();
+  endtask
+
+  // Random background traffic over a line pool
+  bit traffic_stop = 0;
+  int traffic_sent = 0;
+
+  task automatic traffic(int count, int first_set, int sets, int tags, int write_percent);
+    for (int i = 0; i < count && !traffic_stop; i++) begin
+      int set = first_set + $urandom_range(sets - 1);
+      int tag = 1 + $urandom_range(tags - 1);
+      bit write = $urandom_range(99) < write_percent;
+      while (u_xbar.queue.size() > 3 || !core_rst_n) begin
+        @(posedge core_clk);
+      end
+      void'(send(make_line(set, tag), $urandom_range(TENANTS - 1), write, 1 + $urandom_range(14)));
+      traffic_sent++;
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Finish
+  bit finishing = 0;
+
+  task automatic finish_run();
+    int errors;
+    if (finishing) begin
+      return;
+    end
+    finishing = 1;
+    model.final_check();
+    errors = bench_errors + model.errors + u_partition.errors + u_memory.errors + u_ahb.errors;
+    note($sformatf("accepted %0d, hits %0d, served after fill %0d, fills %0d, evicts %0d, writebacks %0d",
+                   model.count_accepted, model.count_hits, model.count_merged, model.count_fills,
+                   model.count_evicts, model.count_writebacks));
+    note($sformatf("errors: bench %0d model %0d partition %0d memory %0d ahb %0d", bench_errors, model.errors,
+                   u_partition.errors, u_memory.errors, u_ahb.errors));
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors in run %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // Agent settings of each run, taken at the core reset
+  task automatic configure(string name);
+    u_partition.initial_credits = 16;
+    u_partition.delay_min = 1;
+    u_partition.delay_max = 4;
+    u_memory.initial_credits = 8;
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 60;
+    u_memory.credit_delay_min = 2;
+    u_memory.credit_delay_max = 6;
+    case (name)
+      "workload": begin
+        u_partition.initial_credits = 31;
+        u_partition.delay_min = 1;
+        u_partition.delay_max = 3;
+        u_memory.initial_credits = 24;
+        u_memory.latency_min = 30;
+        u_memory.latency_max = 80;
+      end
+      "qos": begin
+        u_memory.initial_credits = 2;
+        u_memory.credit_delay_min = 30;
+        u_memory.credit_delay_max = 60;
+      end
+      "ordering": begin
+        u_partition.initial_credits = 8;
+        u_partition.delay_min = 1;
+        u_partition.delay_max = 12;
+      end
+      "random": begin
+        u_partition.initial_credits = 8 + $urandom_range(23);
+        u_partition.delay_min = 1;
+        u_partition.delay_max = 1 + $urandom_range(10);
+        u_memory.initial_credits = 2 + $urandom_range(14);
+        u_memory.latency_min = 10;
+        u_memory.latency_max = 20 + $urandom_range(130);
+        u_memory.credit_delay_min = 1;
+        u_memory.credit_delay_max = 1 + $urandom_range(40);
+      end
+      default: begin
+      end
+    endcase
+    note($sformatf("partition credits %0d, memory credits %0d, fill latency %0d to %0d",
+                   u_partition.initial_credits, u_memory.initial_credits, u_memory.latency_min,
+                   u_memory.latency_max));
+  endtask
+
+  task automatic expect_merged(int id, bit merged, string what);
+    if (!model.results.exists(id)) begin
+      fail($sformatf("%s: ID %0d not answered", what, id));
+    end else if (model.results[id].merged != merged) begin
+      fail($sformatf("%s: ID %0d %s, expected %s", what, id, merged ? "hit" : "was served after a fill",
+                     merged ? "a miss" : "a hit"));
+    end
+  endtask
+
+  task automatic wait_fill_requested(longint unsigned line, int limit = 1000);
+    int waited = 0;
+    while (!model.fill_requested(line)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no fill request for line %h after %0d cycles", line, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_grants(int tenant, int count, int limit);
+    int waited = 0;
+    while (model.grants[tenant] < count) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("tenant %0d has %0d grants after %0d cycles, expected %0d", tenant, model.grants[tenant],
+                       limit, count));
+        return;
+      end
+    end
+  endtask
+
+  // Serial misses, hits, victim choice and quotas
+  task automatic test_basic();
+    int id;
+    longint latency;
+    int owned;
+    int writebacks;
+
+    note("identification and status after reset");
+    reg_check(REG_ID);
+    reg_check(REG_CONFIG);
+    check_status(1);
+
+    note("sixteen misses fill set 5 in way order");
+    for (int tag = 1; tag <= 16; tag++) begin
+      serial(make_line(5, tag), 0, 0, id);
+      expect_merged(id, 1, "first access to a line");
+      if (model.results.exists(id) && model.results[id].way != tag - 1) begin
+        fail($sformatf("miss %0d took way %0d, the lowest invalid way is %0d", tag, model.results[id].way,
+                       tag - 1));
+      end
+    end
+
+    note("uncontended read hit");
+    serial(make_line(5, 3), 0, 0, id);
+    expect_merged(id, 0, "read of a valid line");
+    latency = model.results[id].cycle - 1 - model.results[id].accept_cycle;
+    $display("FIGURE hit_latency_cycles %0d", latency);
+    if (latency != 4) begin
+      fail($sformatf("hit latency %0d cycles, the pipeline gives 4", latency));
+    end
+
+    note("write hits make lines dirty");
+    serial(make_line(5, 2), 1, 1, id);
+    serial(make_line(5, 9), 2, 1, id);
+    serial(make_line(5, 14), 0, 1, id);
+
+    note("replacement by the pseudo-LRU walk, with dirty victims and replaced tags");
+    writebacks = model.count_writebacks;
+    for (int tag = 17; tag <= 48; tag++) begin
+      serial(make_line(5, tag), $urandom_range(3), $urandom_range(1), id);
+      expect_merged(id, 1, "first access to a line");
+      serial(make_line(5, 1 + $urandom_range(tag - 1)), $urandom_range(3), $urandom_range(1), id);
+    end
+    note($sformatf("%0d dirty victims written back in set 5", model.count_writebacks - writebacks));
+    if (model.count_writebacks == writebacks) begin
+      fail("no dirty victim in set 5");
+    end
+
+    note("way quota 2 for tenant 3 in set 9");
+    reg_write(tenant_register(3, REG_WAY_QUOTA), 2);
+    for (int tag = 1; tag <= 6; tag++) begin
+      serial(make_line(9, tag), 3, tag[0], id);
+      expect_merged(id, 1, "quota miss");
+    end
+    for (int tag = 10; tag <= 13; tag++) begin
+      serial(make_line(9, tag), 4, 0, id);
+      expect_merged(id, 1, "miss of a tenant without quota");
+    end
+    owned = 0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (model.tag_valid[9][w] && model.way_owner[9][w] == 3) begin
+        owned++;
+      end
+    end
+    if (owned != 2) begin
+      fail($sformatf("tenant 3 owns %0d ways of set 9 with quota 2", owned));
+    end
+    reg_write(tenant_register(3, REG_WAY_QUOTA), 16);
+
+    note("write misses allocate dirty lines, later misses write them back");
+    writebacks = model.count_writebacks;
+    for (int tag = 1; tag <= 16; tag++) begin
+      serial(make_line(11, tag), tag % 8, 1, id);
+    end
+    for (int tag = 17; tag <= 20; tag++) begin
+      serial(make_line(11, tag), 0, 0, id);
+    end
+    if (model.count_writebacks - writebacks != 4) begin
+      fail($sformatf("%0d writebacks for four dirty victims", model.count_writebacks - writebacks));
+    end
+
+    note("pipelined hits and misses over sets 12 to 19");
+    for (int i = 0; i < 200; i++) begin
+      void'(send(make_line(12 + $urandom_range(7), 1 + $urandom_range(20)), $urandom_range(7),
+                 $urandom_range(3) == 0, 1 + $urandom_range(14)));
+    end
+    drain();
+  endtask
+
+  // Hit stream, tag-write stream and the all-miss power window
+  longint last_command_ns = 0;
+
+  always @(posedge core_clk) begin
+    if (dp_cmd_valid) begin
+      last_command_ns = longint'($realtime);
+    end
+  end
+
+  task automatic stream_span(int first_id, int last_id, output longint span, output int hits);
+    longint first_cycle = -1;
+    longint last_cycle = -1;
+    hits = 0;
+    for (int id = first_id; id <= last_id; id++) begin
+      if (model.results.exists(id)) begin
+        if (first_cycle < 0 || model.results[id].cycle < first_cycle) begin
+          first_cycle = model.results[id].cycle;
+        end
+        if (model.results[id].cycle > last_cycle) begin
+          last_cycle = model.results[id].cycle;
+        end
+        if (!model.results[id].merged) begin
+          hits++;
+        end
+      end
+    end
+    span = last_cycle - first_cycle + 1;
+  endtask
+
+  task automatic test_workload();
+    int first_id;
+    int last_id;
+    longint span;
+    int hits;
+    int writes;
+    int lookups;
+    longint start_ns;
+    int fills;
+
+    note("warm 64 lines for the hit stream and 64 clean lines for the tag-write stream");
+    warm(0, 64, 100, 0);
+    warm(64, 64, 101, 1);
+
+    note("back-to-back read hits");
+    first_id = next_id;
+    for (int i = 0; i < 256; i++) begin
+      last_id = send(make_line(i % 64, 100), i % TENANTS, 0, 1 + (i % 15));
+    end
+    drain();
+    stream_span(first_id, last_id, span, hits);
+    $display("FIGURE hit_stream_lookups %0d", 256);
+    $display("FIGURE hit_stream_cycles %0d", span);
+    if (hits != 256 || span != 256) begin
+      fail($sformatf("hit stream: %0d hits in %0d cycles, expected 256 in 256", hits, span));
+    end
+
+    note("read hits mixed with first writes to clean lines, one tag write each");
+    first_id = next_id;
+    writes = 0;
+    lookups = 0;
+    for (int i = 0; i <= 130; i++) begin
+      if (i % 2 == 1 && i < 128) begin
+        last_id = send(make_line(64 + i / 2, 101), 2, 1);
+        writes++;
+      end else begin
+        last_id = send(make_line((i / 2) % 64, 100), 3, 0);
+      end
+      lookups++;
+    end
+    drain();
+    stream_span(first_id, last_id, span, hits);
+    $display("FIGURE tag_write_stream_lookups %0d", lookups);
+    $display("FIGURE tag_write_stream_tag_writes %0d", writes);
+    $display("FIGURE tag_write_stream_cycles %0d", span);
+    if (hits != lookups || span != lookups + writes) begin
+      fail($sformatf("tag-write stream: %0d hits in %0d cycles, expected %0d in %0d", hits, span, lookups,
+                     lookups + writes));
+    end
+
+    note("all misses, every tenant saturated");
+    fills = model.count_fills;
+    start_ns = longint'($realtime);
+    for (int i = 0; i < 1280; i++) begin
+      void'(send(make_line(128 + (i * 7) % 48, 1000 + i), i % TENANTS, (i % 4) == 1, 1 + (i % 15)));
+    end
+    drain(60000);
+    $display("FIGURE miss_window_start_ns %0d", start_ns);
+    $display("FIGURE miss_window_end_ns %0d", last_command_ns);
+    note($sformatf("%0d fills and %0d writebacks in the window", model.count_fills - fills,
+                   model.count_writebacks));
+    if (model.count_fills - fills != 1280) begin
+      fail($sformatf("%0d fills for 1280 misses", model.count_fills - fills));
+    end
+  endtask
+
+  // Merges, parking on full entries, the replay queue, fill checks and dirty evictions
+  task automatic test_merges();
+    longint unsigned line;
+    int ids[$];
+    int id;
+    int first_id;
+    int last_id;
+    longint span;
+    int hits;
+    int writebacks;
+    int evicts;
+
+    note("warm sets 0 to 15");
+    warm(0, 16, 1, 0);
+
+    note("R1: two misses to one line one cycle apart while the tenant has no tokens");
+    reg_write(tenant_register(3, REG_FILL_BUCKET), 0);
+    line = make_line(40, 7);
+    ids.delete();
+    ids.push_back(send(line, 3, 0));
+    ids.push_back(send(line, 3, 1));
+    wait_core(300);
+    if (model.fill_requested(line)) begin
+      fail("tenant without fill tokens was granted");
+    end
+    note("R1: a third miss to the same line hundreds of cycles later");
+    ids.push_back(send(line, 5, 0));
+    wait_core(300);
+    ids.push_back(send(line, 3, 0));
+    wait_core(20);
+    reg_write(tenant_register(3, REG_FILL_BUCKET), 16'h10FF);
+    foreach (ids[i]) begin
+      wait_answered(ids[i]);
+      expect_merged(ids[i], 1, "miss to a pending line");
+      if (model.results.exists(ids[i]) && model.results[ids[i]].slot != i) begin
+        fail($sformatf("request %0d to a pending line took slot %0d", i, model.results[ids[i]].slot));
+      end
+    end
+    serial(line, 0, 0, id);
+    expect_merged(id, 0, "read after the fill");
+
+    note("R1: two misses one cycle apart with tokens");
+    line = make_line(41, 7);
+    ids.delete();
+    ids.push_back(send(line, 1, 0));
+    ids.push_back(send(line, 2, 0));
+    foreach (ids[i]) begin
+      wait_answered(ids[i]);
+      expect_merged(ids[i], 1, "miss to a pending line");
+    end
+
+    note("full target list: the fifth and sixth requests park until the entry is freed");
+    u_memory.hold_fills = 1;
+    line = make_line(42, 7);
+    ids.delete();
+    for (int i = 0; i < 6; i++) begin
+      ids.push_back(send(line, i, i == 2));
+    end
+    wait_fill_requested(line);
+    wait_core(100);
+    if (model.answered(ids[0])) begin
+      fail("request answered before its fill");
+    end
+    u_memory.release_line[line] = 1;
+    foreach (ids[i]) begin
+      wait_answered(ids[i]);
+      expect_merged(ids[i], i < 4, "sixth request to one line");
+    end
+
+    note("R3: the replay queue fills while fills are held");
+    ids.delete();
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < 7; i++) begin
+        ids.push_back(send(make_line(43 + l, 7), (l + i) % TENANTS, i == 3));
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      ids.push_back(send(make_line(i, 1), 6, 0));
+    end
+    for (int i = 0; i < 5; i++) begin
+      wait_core(60);
+      check_status(0);
+    end
+    for (int l = 0; l < 4; l++) begin
+      u_memory.release_line[make_line(43 + l, 7)] = 1;
+      for (int i = 0; i < 4; i++) begin
+        void'(send(make_line(43 + l, 7), i, 0));
+        void'(send(make_line($urandom_range(15), 1), 7, 0));
+      end
+      wait_core(40);
+      check_status(0);
+    end
+    u_memory.hold_fills = 0;
+    u_memory.release_line.delete();
+    drain();
+
+    note("R4: over-merged line under another tenant's hit stream");
+    u_memory.hold_fills = 1;
+    line = make_line(47, 7);
+    for (int i = 0; i < 7; i++) begin
+      void'(send(line, 4, 0));
+    end
+    wait_fill_requested(line);
+    wait_core(50);
+    first_id = next_id;
+    for (int i = 0; i < 128; i++) begin
+      last_id = send(make_line(i % 16, 1), 6, 0);
+    end
+    wait_answered(last_id);
+    stream_span(first_id, last_id, span, hits);
+    note($sformatf("tenant 6 streamed %0d hits in %0d cycles beside a parked line", hits, span));
+    if (hits != 128 || span != 128) begin
+      fail($sformatf("hit stream beside parked operations: %0d hits in %0d cycles", hits, span));
+    end
+    u_memory.hold_fills = 0;
+    drain();
+
+    note("fill return with a wrong check field is applied and counted");
+    u_memory.bad_check_count = 1;
+    serial(make_line(48, 7), 2, 0, id);
+    expect_merged(id, 1, "miss with a bad check field");
+    reg_check(REG_FILL_CHECK_ERRORS);
+
+    note("fill return for an idle entry is dropped, counted and its credit returned");
+    u_memory.bad_entry = 50;
+    wait_core(60);
+    if (u_memory.fill_credits != FILL_QUEUE_ENTRIES) begin
+      fail($sformatf("memory side holds %0d fill credits after a dropped return", u_memory.fill_credits));
+    end
+    reg_check(REG_FILL_CHECK_ERRORS);
+
+    note("dirty evictions from a full set");
+    for (int tag = 1; tag <= 16; tag++) begin
+      void'(send(make_line(49, tag), tag % TENANTS, 1));
+    end
+    drain();
+    writebacks = model.count_writebacks;
+    evicts = model.count_evicts;
+    for (int tag = 17; tag <= 32; tag++) begin
+      void'(send(make_line(49, tag), tag % TENANTS, 0));
+    end
+    drain();
+    if (model.count_writebacks - writebacks != 16 || model.count_evicts - evicts != 16) begin
+      fail($sformatf("%0d writebacks and %0d EVICTs for 16 dirty victims", model.count_writebacks - writebacks,
+                     model.count_evicts - evicts));
+    end
+
+    note("merges, parks and evictions on a small line pool");
+    traffic(800, 50, 2, 24, 40);
+    drain();
+  endtask
+
+  // Token buckets, credits, quotas and reserves
+  task automatic test_qos();
+    longint unsigned line;
+    longint unsigned line_a;
+    int ids[$];
+    int id;
+    int a;
+    int b;
+    int w;
+    int r;
+    int x;
+    int writebacks;
+    int gap;
+    int count;
+
+    note("R5: dirty victims with two memory credits returned slowly");
+    for (int s = 80; s <= 81; s++) begin
+      for (int tag = 1; tag <= 16; tag++) begin
+        void'(send(make_line(s, tag), tag % TENANTS, 1));
+      end
+    end
+    drain();
+    writebacks = model.count_writebacks;
+    for (int tag = 17; tag <= 32; tag++) begin
+      void'(send(make_line(80, tag), tag % TENANTS, tag[0]));
+      void'(send(make_line(82 + tag % 4, tag), (tag + 3) % TENANTS, 0));
+      void'(send(make_line(81, tag), (tag + 5) % TENANTS, 0));
+    end
+    drain();
+    note($sformatf("%0d dirty grants with two memory credits", model.count_writebacks - writebacks));
+    if (model.count_writebacks - writebacks != 32) begin
+      fail($sformatf("%0d writebacks for 32 dirty victims", model.count_writebacks - writebacks));
+    end
+
+    note("core reset to give the memory side sixteen credits");
+    u_memory.initial_credits = 16;
+    u_memory.credit_delay_min = 2;
+    u_memory.credit_delay_max = 6;
+    core_reset();
+
+    note("fill bucket with rate 0 grants exactly its burst");
+    reg_write(tenant_register(2, REG_FILL_BUCKET), 16'h1000);
+    for (int i = 0; i < 20; i++) begin
+      void'(send(make_line(100 + i, 1), 2, 0));
+    end
+    wait_core(400);
+    if (model.grants[2] != 16) begin
+      fail($sformatf("tenant 2 had %0d grants from a full bucket of 16 with rate 0", model.grants[2]));
+    end
+
+    note("rate 16 gives one token every 16 cycles");
+    reg_write(tenant_register(2, REG_FILL_BUCKET), 16'h1010);
+    wait_grants(2, 20, 400);
+    for (int i = 17; i < model.grant_cycles[2].size(); i++) begin
+      gap = int'(model.grant_cycles[2][i] - model.grant_cycles[2][i - 1]);
+      if (gap < 14 || gap > 18) begin
+        fail($sformatf("grants %0d and %0d of tenant 2 are %0d cycles apart at rate 16", i - 1, i, gap));
+      end
+    end
+    drain();
+
+    note("burst 2 caps the tokens");
+    reg_write(tenant_register(2, REG_FILL_BUCKET), 16'h0208);
+    wait_core(600);
+    count = model.grants[2];
+    for (int i = 0; i < 5; i++) begin
+      void'(send(make_line(120 + i, 1), 2, 0));
+    end
+    wait_grants(2, count + 5, 600);
+    gap = int'(model.grant_cycles[2][count + 1] - model.grant_cycles[2][count]);
+    if (gap > 4) begin
+      fail($sformatf("two stored tokens gave grants %0d cycles apart", gap));
+    end
+    gap = int'(model.grant_cycles[2][count + 2] - model.grant_cycles[2][count + 1]);
+    if (gap < 20) begin
+      fail($sformatf("third grant %0d cycles after the second with burst 2 and rate 8", gap));
+    end
+    reg_write(tenant_register(2, REG_FILL_BUCKET), 16'h10FF);
+    drain();
+
+    note("writeback bucket holds dirty grants");
+    for (int tag = 1; tag <= 16; tag++) begin
+      void'(send(make_line(90, tag), 4, 1));
+    end
+    drain();
+    reg_write(tenant_register(4, REG_WB_BUCKET), 0);
+    line = make_line(90, 50);
+    a = send(line, 4, 0);
+    b = send(make_line(91, 50), 5, 0);
+    wait_answered(b);
+    wait_core(300);
+    if (model.fill_requested(line)) begin
+      fail("dirty grant without a writeback token");
+    end
+    writebacks = model.count_writebacks;
+    reg_write(tenant_register(4, REG_WB_BUCKET), 16'h10FF);
+    wait_answered(a);
+    if (model.count_writebacks != writebacks + 1) begin
+      fail("dirty grant gave no writeback after the token returned");
+    end
+    drain();
+
+    note("case 3: quota 1 and the tenant's only way pending");
+    reg_write(tenant_register(5, REG_WAY_QUOTA), 1);
+    u_memory.hold_fills = 1;
+    line_a = make_line(70, 1);
+    a = send(line_a, 5, 0);
+    wait_fill_requested(line_a);
+    line = make_line(70, 2);
+    b = send(line, 5, 0);
+    wait_core(200);
+    if (model.fill_requested(line)) begin
+      fail("quota-1 miss granted while its only way is pending");
+    end
+    u_memory.release_line[line_a] = 1;
+    u_memory.release_line[line] = 1;
+    wait_answered(a);
+    wait_answered(b);
+    if (model.results.exists(a) && model.results.exists(b) && model.results[a].way != model.results[b].way) begin
+      fail($sformatf("quota-1 miss took way %0d, its own way is %0d", model.results[b].way,
+                     model.results[a].way));
+    end
+
+    note("case 3: all sixteen ways of a set pending");
+    reg_write(tenant_register(5, REG_WAY_QUOTA), 16);
+    ids.delete();
+    for (int tag = 1; tag <= 16; tag++) begin
+      ids.push_back(send(make_line(71, tag), tag % TENANTS, 0));
+    end
+    for (int tag = 1; tag <= 16; tag++) begin
+      wait_fill_requested(make_line(71, tag));
+    end
+    line = make_line(71, 17);
+    x = send(line, 6, 0);
+    wait_core(200);
+    if (model.fill_requested(line)) begin
+      fail("miss granted while every way of its set is pending");
+    end
+    u_memory.release_line[make_line(71, 5)] = 1;
+    wait_fill_requested(line, 500);
+    wait_answered(ids[4]);
+    u_memory.hold_fills = 0;
+    u_memory.release_line.delete();
+    wait_answered(x);
+    if (model.results.exists(x) && model.results.exists(ids[4])
+        && model.results[x].way != model.results[ids[4]].way) begin
+      fail($sformatf("woken miss took way %0d, the freed way is %0d", model.results[x].way,
+                     model.results[ids[4]].way));
+    end
+    drain();
+
+    note("case 4: a woken replay that parks again keeps its place");
+    reg_write(tenant_register(1, REG_FILL_BUCKET), 0);
+    void'(send(make_line(72, 1), 1, 0));
+    void'(send(make_line(73, 1), 1, 0));
+    void'(send(make_line(74, 1), 1, 0));
+    line = make_line(75, 1);
+    w = send(line, 1, 1);
+    r = send(line, 7, 0);
+    wait_core(200);
+    if (model.answered(w) || model.answered(r)) begin
+      fail("request answered while its tenant has no tokens");
+    end
+    reg_write(tenant_register(1, REG_FILL_BUCKET), 16'h0110);
+    wait_answered(w, 3000);
+    wait_answered(r, 3000);
+    if (model.results.exists(w) && model.results.exists(r) && model.results[r].cycle <= model.results[w].cycle) begin
+      fail("read left before the older write to its line");
+    end
+    reg_write(tenant_register(1, REG_FILL_BUCKET), 16'h10FF);
+    drain();
+
+    note("MSHR reserve: a borrowing tenant leaves the reserve of another free");
+    u_memory.hold_fills = 1;
+    reg_write(tenant_register(3, REG_MSHR_RESERVE), 10);
+    for (int i = 0; i < 33; i++) begin
+      void'(send(make_line(140 + i, 2), 0, 0));
+    end
+    wait_core(600);
+    if (u_memory.tenant_fills_outstanding(0) != MSHR_ENTRIES - 10) begin
+      fail($sformatf("tenant 0 holds %0d MSHRs beside a reserve of 10", u_memory.tenant_fills_outstanding(0)));
+    end
+    check_status(0);
+    for (int i = 0; i < 5; i++) begin
+      void'(send(make_line(180 + i, 2), 3, 0));
+    end
+    wait_core(300);
+    if (u_memory.tenant_fills_outstanding(3) != 5) begin
+      fail($sformatf("tenant 3 holds %0d MSHRs of its reserve, expected 5", u_memory.tenant_fills_outstanding(3)));
+    end
+
+    note("case 5: raise a reserve during traffic");
+    fork
+      traffic(300, 190, 40, 6, 20);
+      begin
+        wait_core(100);
+        reg_write(tenant_register(5, REG_MSHR_RESERVE), 4);
+        check_status(0);
+        wait_core(200);
+        u_memory.hold_fills = 0;
+        for (int i = 0; i < 8; i++) begin
+          wait_core(50);
+          check_status(0);
+        end
+        reg_write(tenant_register(6, REG_MSHR_RESERVE), 20);
+        for (int i = 0; i < 8; i++) begin
+          wait_core(50);
+          check_status(0);
+        end
+      end
+    join
+    drain();
+    note($sformatf("at most %0d fill requests were outstanding", u_memory.peak_fills));
+  endtask
+
+  // Credit stalls and parked writes ahead of younger reads
+  bit credit_toggle_run = 0;
+
+  task automatic toggle_credits();
+    while (credit_toggle_run) begin
+      u_partition.hold = $urandom_range(2) == 0;
+      wait_core(5 + $urandom_range(55));
+    end
+    u_partition.hold = 0;
+  endtask
+
+  task automatic test_ordering();
+    int ids[$];
+    int w;
+    int r;
+    int n;
+    longint unsigned line;
+
+    note("warm sets 0 to 15");
+    warm(0, 16, 1, 0);
+
+    note("R2: partition credits withheld, then a write and a read to one line");
+    u_partition.hold = 1;
+    wait_core(40);
+    ids.delete();
+    for (int i = 0; i < 10; i++) begin
+      void'(send(make_line(2 + i, 1), i % TENANTS, 0));
+    end
+    for (int i = 0; i < 4; i++) begin
+      ids.push_back(send(make_line(i, 1), 1, 1));
+      ids.push_back(send(make_line(i, 1), 2, 0));
+    end
+    wait_core(100);
+    if (model.answered(ids[0])) begin
+      fail("command sent with credits withheld");
+    end
+    u_partition.hold = 0;
+    foreach (ids[i]) begin
+      wait_answered(ids[i]);
+    end
+    drain();
+
+    note("R2: a write parked on a dirty victim ahead of a younger read");
+    reg_write(tenant_register(6, REG_WAY_QUOTA), 1);
+    line = make_line(90, 1);
+    serial(line, 6, 1, n);
+    reg_write(tenant_register(6, REG_WB_BUCKET), 0);
+    n = send(make_line(90, 2), 6, 0);
+    wait_core(100);
+    w = send(line, 2, 1);
+    r = send(line, 3, 0);
+    wait_core(200);
+    if (model.answered(n) || model.answered(w) || model.answered(r)) begin
+      fail("request answered before the writeback of its victim");
+    end
+    reg_write(tenant_register(6, REG_WB_BUCKET), 16'h10FF);
+    wait_answered(w);
+    wait_answered(r);
+    expect_merged(w, 1, "write to a line that was written back");
+    reg_write(tenant_register(6, REG_WAY_QUOTA), 16);
+    drain();
+
+    note("random credit stalls over a small line pool");
+    credit_toggle_run = 1;
+    fork
+      toggle_credits();
+      begin
+        traffic(1500, 0, 2, 20, 40);
+        credit_toggle_run = 0;
+      end
+    join
+    drain();
+  endtask
+
+  // Each reset alone in mid-traffic, and an access right after it
+  task automatic test_resets();
+    longint unsigned line;
+    int x;
+    int y;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    bit error;
+    bit abandoned;
+    bit [511:0] stream_in;
+    bit [511:0] stream_out;
+    int tag;
+    int ahb_error;
+
+    note("warm sets 0 to 31");
+    warm(0, 32, 1, 0);
+
+    note("case 1: a miss allocated before a core reset, its fill held");
+    line = make_line(60, 5);
+    u_memory.hold_line[line] = 1;
+    x = send(line, 2, 0);
+    wait_fill_requested(line);
+
+    note("R6: core reset in mid-traffic with an AHB write in progress");
+    traffic_stop = 0;
+    ahb_error = -1;
+    fork
+      traffic(100000, 0, 40, 6, 30);
+      begin
+        wait_core(200);
+        fork
+          begin
+            u_ahb.access(1'b1, 12'(tenant_register(2, REG_WAY_QUOTA)), 3'd2, 32'd5, data, error, abandoned);
+            ahb_error = error;
+          end
+        join_none
+        repeat (2) @(posedge fabric_clk);
+        #0.3;
+        core_rst_n = 1'b0;
+        traffic_stop = 1;
+        wait_core(2);
+        u_ahb.access(1'b0, 12'(tenant_register(2, REG_WAY_QUOTA)), 3'd2, 32'd0, data, error, abandoned);
+        if (!error) begin
+          fail("AHB access that started during the core reset completed with OKAY");
+        end
+        y = send(line, 4, 0);
+        wait_core(3);
+        #(core_period * 0.41);
+        core_rst_n = 1'b1;
+        u_memory.hold_line.delete();
+        wait_core(10);
+        reg_read(REG_STATUS, data, error);
+        if (error || data[0]) begin
+          fail($sformatf("STATUS 0x%08h (error %0d) during the invalidation", data, error));
+        end
+        reg_write(tenant_register(1, REG_MEM_CLASS), 3);
+        reg_check(tenant_register(1, REG_MEM_CLASS));
+      end
+    join
+    if (ahb_error != 1) begin
+      fail($sformatf("AHB write cut by the core reset gave %s", ahb_error == 0 ? "OKAY" : "no response"));
+    end
+    wait_ready();
+    wait_answered(y);
+    if (model.results.exists(y) && model.results[y].accept_cycle != ready_cycle) begin
+      fail($sformatf("request waiting at reset release accepted at cycle %0d, ready rose at %0d",
+                     model.results[y].accept_cycle, ready_cycle));
+    end
+    expect_merged(y, 1, "case 1: read of a line allocated before the core reset");
+    reg_check(tenant_register(2, REG_WAY_QUOTA));
+    check_status(0);
+    drain();
+    check_status(1);
+    check_counters();
+
+    note("R6: fabric reset in mid-traffic with an AHB write in progress");
+    traffic_stop = 0;
+    old_value = 32'h10FF;
+    fork
+      traffic(400, 0, 40, 6, 30);
+      begin
+        tag = u_ahb.push(1, 1, 1'b1, 12'(tenant_register(1, REG_FILL_BUCKET)), 3'd2, 32'h0820, 0);
+        repeat (3) @(posedge fabric_clk);
+        #0.4;
+        fabric_rst_n = 1'b0;
+        repeat (4) @(posedge fabric_clk);
+        #0.5;
+        fabric_rst_n = 1'b1;
+
+        // Drive the address phase for the third edge, the first that the slave takes
+        @(posedge fabric_clk);
+        #0.1;
+        tag = u_ahb.push(1, 1, 1'b0, 12'(tenant_register(1, REG_FILL_BUCKET)), 3'd2, 32'd0, 0);
+        u_ahb.wait_fields(tag, data, error, abandoned);
+        if (error || abandoned) begin
+          fail("AHB read in the first cycle after the fabric reset failed");
+        end else if (data != old_value && data != 32'h0820) begin
+          fail($sformatf("register cut by the fabric reset reads 0x%08h", data));
+        end else begin
+          model.fill_bucket[1] = data[15:0];
+          note($sformatf("register cut by the fabric reset reads 0x%08h", data));
+        end
+        reg_write(tenant_register(1, REG_FILL_BUCKET), 16'h10FF);
+      end
+    join
+    drain();
+    check_counters();
+
+    note("R6: test reset in mid-traffic and mid-shift, then WBY in the first cycle");
+    traffic_stop = 0;
+    fork
+      traffic(400, 0, 40, 6, 30);
+      begin
+        u_tester.load_instruction(WS_PRELOAD);
+        stream_in = {$urandom, $urandom, $urandom, $urandom};
+        u_tester.shift_stream(1'b0, 100, stream_in, stream_out);
+        #(test_period * 0.2);
+        test_rst_n = 1'b0;
+        @(posedge test_clk);
+        #0.5;
+        test_rst_n = 1'b1;
+        stream_in = {$urandom, $urandom};
+        u_tester.shift_stream(1'b0, 48, stream_in, stream_out);
+        for (int i = 1; i < 48; i++) begin
+          if (stream_out[i] != stream_in[i - 1]) begin
+            fail($sformatf("WBY after the test reset: bit %0d out %0d, in %0d", i, stream_out[i],
+                           stream_in[i - 1]));
+            break;
+          end
+        end
+      end
+    join
+    drain();
+  endtask
+
+  // Pipelined AHB transfers with their expected responses
+  typedef struct {
+    int tag;
+    bit expect_error;
+    bit [31:0] value;
+    bit [31:0] compare;
+    int address;
+    bit write;
+  } expected_t;
+
+  expected_t expected_transfers[$];
+
+  function automatic void queue_read(int address, int size = 2, bit select = 1, bit active = 1,
+                                     int other_waits = 0);
+    expected_t item;
+    item.address = address;
+    item.write = 0;
+    item.value = 0;
+    item.compare = 0;
+    if (!select || !active) begin
+      item.expect_error = 0;
+    end else if (size != 2 || address[1:0] != 0) begin
+      item.expect_error = 1;
+    end else begin
+      item.expect_error = model.register_read(address, item.value, item.compare);
+    end
+    item.tag = u_ahb.push(select, active, 1'b0, 12'(address), 3'(size), 32'd0, other_waits);
+    expected_transfers.push_back(item);
+  endfunction
+
+  function automatic void queue_write(int address, logic [31:0] data, int size = 2);
+    expected_t item;
+    item.address = address;
+    item.write = 1;
+    item.value = 0;
+    item.compare = 0;
+    if (size != 2 || address[1:0] != 0) begin
+      item.expect_error = 1;
+    end else begin
+      item.expect_error = model.register_write(address, data);
+    end
+    item.tag = u_ahb.push(1, 1, 1'b1, 12'(address), 3'(size), data, 0);
+    expected_transfers.push_back(item);
+  endfunction
+
+  task automatic check_transfers();
+    logic [31:0] rdata;
+    bit error;
+    bit abandoned;
+    while (expected_transfers.size() > 0) begin
+      expected_t item = expected_transfers.pop_front();
+      u_ahb.wait_fields(item.tag, rdata, error, abandoned);
+      if (abandoned) begin
+        fail($sformatf("transfer to 0x%03h abandoned", item.address));
+      end else if (error != item.expect_error) begin
+        fail($sformatf("%s of 0x%03h gave %s, expected %s", item.write ? "write" : "read", item.address,
+                       error ? "ERROR" : "OKAY", item.expect_error ? "ERROR" : "OKAY"));
+      end else if (!error && !item.write && ((rdata ^ item.value) & item.compare) != 0) begin
+        fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h", item.address, rdata, item.value));
+      end
+    end
+  endtask
+
+  task automatic check_all_registers();
+    for (int address = 0; address < 'h14; address += 4) begin
+      queue_read(address);
+    end
+    for (int t = 0; t < TENANTS; t++) begin
+      for (int offset = 0; offset < 'h20; offset += 4) begin
+        queue_read(tenant_register(t, offset));
+      end
+    end
+    check_transfers();
+  endtask
+
+  // Registers, AHB protocol and counters
+  task automatic test_ahb();
+    int id;
+    longint unsigned line;
+
+    note("reset value of every register");
+    check_all_registers();
+
+    note("write and read back every read-write register");
+    for (int t = 0; t < TENANTS; t++) begin
+      queue_write(tenant_register(t, REG_FILL_BUCKET), $urandom);
+      queue_write(tenant_register(t, REG_WB_BUCKET), $urandom);
+      queue_write(tenant_register(t, REG_WAY_QUOTA), 1 + $urandom_range(15) + ($urandom_range(7) << 5));
+      queue_write(tenant_register(t, REG_MSHR_RESERVE), $urandom_range(5) + ($urandom_range(3) << 6));
+      queue_write(tenant_register(t, REG_MEM_CLASS), $urandom);
+    end
+    check_transfers();
+    check_all_registers();
+
+    note("ERROR for a bad size, an unaligned or unmapped address and a read-only write");
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        queue_read(REG_ID, size);
+        queue_write(tenant_register(1, REG_FILL_BUCKET), 32'h0000_3344, size);
+      end
+    end
+    queue_read('h101);
+    queue_read('h106);
+    queue_write('h10B, 32'h0000_0001);
+    queue_write('h102, 32'h0000_0001);
+    queue_read('h014);
+    queue_read('h0FC);
+    queue_read('h200);
+    queue_read('hFFC);
+    queue_write('h020, 32'h1);
+    queue_write('h800, 32'h1);
+    queue_write(REG_ID, 32'h1);
+    queue_write(REG_CONFIG, 32'h1);
+    queue_write(REG_STATUS, 32'h1);
+    queue_write(REG_FILL_CHECK_ERRORS, 32'h1);
+    queue_write(tenant_register(0, REG_HITS), 32'h1);
+    queue_write(tenant_register(3, REG_MISSES), 32'h1);
+    queue_write(tenant_register(7, REG_MERGES), 32'h1);
+    check_transfers();
+    check_all_registers();
+
+    note("R11: way quota 1 to 16, reserves at most MSHR_ENTRIES in all");
+    for (int t = 0; t < TENANTS; t++) begin
+      queue_write(tenant_register(t, REG_MSHR_RESERVE), 0);
+    end
+    queue_write(tenant_register(2, REG_WAY_QUOTA), 0);
+    queue_write(tenant_register(2, REG_WAY_QUOTA), 17);
+    queue_write(tenant_register(2, REG_WAY_QUOTA), 31);
+    queue_write(tenant_register(2, REG_WAY_QUOTA), 32);
+    queue_write(tenant_register(2, REG_WAY_QUOTA), 1);
+    queue_read(tenant_register(2, REG_WAY_QUOTA));
+    queue_write(tenant_register(2, REG_WAY_QUOTA), 16);
+    queue_write(tenant_register(2, REG_WAY_QUOTA), 'h30);
+    queue_read(tenant_register(2, REG_WAY_QUOTA));
+    queue_write(tenant_register(0, REG_MSHR_RESERVE), 40);
+    queue_write(tenant_register(1, REG_MSHR_RESERVE), 1);
+    queue_write(tenant_register(0, REG_MSHR_RESERVE), 41);
+    queue_write(tenant_register(0, REG_MSHR_RESERVE), 63);
+    queue_read(tenant_register(0, REG_MSHR_RESERVE));
+    queue_write(tenant_register(0, REG_MSHR_RESERVE), 0);
+    for (int t = 1; t < TENANTS; t++) begin
+      queue_write(tenant_register(t, REG_MSHR_RESERVE), 5);
+    end
+    queue_write(tenant_register(0, REG_MSHR_RESERVE), 6);
+    queue_write(tenant_register(0, REG_MSHR_RESERVE), 5);
+    queue_write(tenant_register(4, REG_MSHR_RESERVE), 6);
+    check_transfers();
+    check_all_registers();
+    for (int t = 0; t < TENANTS; t++) begin
+      queue_write(tenant_register(t, REG_MSHR_RESERVE), 0);
+      queue_write(tenant_register(t, REG_WAY_QUOTA), 16);
+      queue_write(tenant_register(t, REG_FILL_BUCKET), 16'h10FF);
+      queue_write(tenant_register(t, REG_WB_BUCKET), 16'h10FF);
+    end
+    check_transfers();
+
+    note("R10: back-to-back transfers, IDLE transfers and another slave's wait states");
+    for (int round = 0; round < 4; round++) begin
+      queue_write(tenant_register(2, REG_MEM_CLASS), round + 1);
+      queue_read(tenant_register(2, REG_MEM_CLASS));
+      queue_read(REG_ID);
+      queue_read(REG_CONFIG, 2, 1, 0);
+      queue_write(tenant_register(3, REG_FILL_BUCKET), 16'h1000 + round);
+      queue_read(REG_ID, 2, 0, 1, 3);
+      queue_read(tenant_register(3, REG_FILL_BUCKET));
+      queue_read('h014);
+      queue_read(REG_CONFIG);
+      queue_write(REG_ID, 32'h0);
+      queue_write(tenant_register(4, REG_MEM_CLASS), 15 - round);
+      queue_read(REG_ID, 2, 0, 0);
+      queue_read(tenant_register(4, REG_MEM_CLASS));
+      queue_read(REG_ID, 2, 0, 1, round);
+      queue_read(REG_ID, 2, 1, 0);
+      queue_read(REG_ID, 2, 1, 0);
+      queue_write(tenant_register(4, REG_MEM_CLASS), 0);
+      queue_write(tenant_register(2, REG_MEM_CLASS), 0);
+      queue_write(tenant_register(3, REG_FILL_BUCKET), 16'h10FF);
+    end
+    check_transfers();
+    note($sformatf("longest AHB data phase had %0d wait states", u_ahb.max_waits));
+
+    note("counters count hits, misses and merges");
+    for (int i = 0; i < 40; i++) begin
+      line = make_line(20 + $urandom_range(3), 1 + $urandom_range(9));
+      void'(send(line, $urandom_range(7), $urandom_range(1)));
+      void'(send(line, $urandom_range(7), 0));
+      wait_core($urandom_range(30));
+    end
+    drain();
+    check_counters();
+
+    note("CONTROL clears every counter and reads as 0");
+    u_memory.bad_check_count = 1;
+    serial(make_line(30, 1), 1, 0, id);
+    reg_check(REG_FILL_CHECK_ERRORS);
+    reg_write(REG_CONTROL, 0);
+    check_counters();
+    reg_write(REG_CONTROL, 1);
+    check_counters();
+    reg_check(REG_CONTROL);
+    for (int i = 0; i < 20; i++) begin
+      void'(send(make_line(20 + $urandom_range(3), 1 + $urandom_range(12)), $urandom_range(7), 0));
+    end
+    drain();
+    check_counters();
+
+    note("counters read during traffic");
+    fork
+      traffic(300, 20, 4, 12, 20);
+      for (int i = 0; i < 10; i++) begin
+        logic [31:0] data;
+        bit error;
+        reg_read(tenant_register(i % TENANTS, REG_HITS), data, error);
+        if (error) begin
+          fail("counter read during traffic gave ERROR");
+        end
+        check_status(0);
+      end
+    join
+    drain();
+  endtask
+
+  // Wrapper instructions through the ports
+  task automatic monitors(bit on);
+    monitor_on = on;
+    u_partition.enable = on;
+    u_memory.enable = on;
+    u_ahb.enable = on;
+  endtask
+
+  task automatic check_stream(bit select_wir, int length, string what);
+    bit [511:0] stream_in;
+    bit [511:0] stream_out;
+    for (int i = 0; i < 16; i++) begin
+      stream_in[32 * i +: 32] = $urandom;
+    end
+    u_tester.shift_stream(select_wir, length + 40, stream_in, stream_out);
+    for (int i = length; i < length + 40; i++) begin
+      if (stream_out[i] != stream_in[i - length]) begin
+        fail($sformatf("%s is not %0d cells long: bit %0d out %0d, in %0d", what, length, i, stream_out[i],
+                       stream_in[i - length]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_output_pins(bit [149:0] expected, string what);
+    for (int i = 0; i < 150; i++) begin
+      if (pin_outputs[i] != expected[i]) begin
+        fail($sformatf("%s: output cell %0d is %0d on the pin, WBR holds %0d", what, WBR_INPUTS + i,
+                       pin_outputs[i], expected[i]));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit [149:0] random_outputs();
+    bit [159:0] value = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    return value[149:0];
+  endfunction
+
+  task automatic functional_check(string what);
+    int id;
+    serial(make_line(3, 1), 2, 0, id);
+    expect_merged(id, 0, what);
+    serial(make_line(200, 7 + next_id % 1000), 3, 1, id);
+    expect_merged(id, 1, what);
+  endtask
+
+  task automatic test_wrapper();
+    bit [511:0] value_in;
+    bit [511:0] value_out;
+    bit [149:0] outputs_p1;
+    bit [149:0] outputs_p2;
+    bit [WBR_INPUTS-1:0] inputs_q;
+
+    note("warm sets 0 to 15");
+    warm(0, 16, 1, 0);
+
+    note("WS_BYPASS after the test reset: WBY is one cell");
+    check_stream(1'b0, 1, "WBY");
+    note("WIR is three cells");
+    check_stream(1'b1, WIR_BITS, "WIR");
+    u_tester.load_instruction(WS_BYPASS);
+    check_stream(1'b0, 1, "WBY");
+
+    note("reserved codes 6 and 7 select WBY and leave the ports functional");
+    u_tester.load_instruction(3'd6);
+    check_stream(1'b0, 1, "WBY under code 6");
+    functional_check("code 6");
+    u_tester.load_instruction(3'd7);
+    check_stream(1'b0, 1, "WBY under code 7");
+    functional_check("code 7");
+
+    note("WS_MBIST selects the 21-cell MBIST register");
+    u_tester.load_instruction(WS_MBIST);
+    check_stream(1'b0, MBIST_BITS, "MBIST register");
+    u_tester.load_instruction(WS_BYPASS);
+
+    note("WS_PRELOAD: the WBR is 286 cells and the ports stay functional");
+    u_tester.load_instruction(WS_PRELOAD);
+    traffic_stop = 0;
+    fork
+      traffic(150, 0, 16, 3, 20);
+      check_stream(1'b0, WBR_CELLS, "WBR");
+    join
+    drain();
+    outputs_p1 = random_outputs();
+    value_in = '0;
+    value_in[WBR_CELLS-1:WBR_INPUTS] = outputs_p1;
+    u_tester.shift(1'b0, WBR_CELLS, value_in, value_out);
+    u_tester.update(1'b0);
+    functional_check("WS_PRELOAD");
+    drain();
+
+    note("WS_INTEST: outputs held at the WBR, core inputs taken from the WBR");
+    monitors(0);
+    u_tester.load_instruction(WS_INTEST);
+    wait_core(4);
+    check_output_pins(outputs_p1, "WS_INTEST");
+    pin_force_on = 1;
+    for (int i = 0; i < 6; i++) begin
+      pin_force = {$urandom, $urandom, $urandom, $urandom, $urandom};
+      pin_force[0] = 1'b1;
+      wait_core(8);
+      check_output_pins(outputs_p1, "WS_INTEST with moving pins");
+    end
+    pin_force = '0;
+    wait_core(8);
+    u_tester.capture(1'b0);
+    u_tester.shift(1'b0, WBR_CELLS, '0, value_out);
+    if (value_out[WBR_INPUTS-1:0] != '0) begin
+      fail("WS_INTEST capture: input cells differ from the pins");
+    end
+    if (value_out[136] != 1'b1 || value_out[137] != 1'b0 || value_out[186] != 1'b0 || value_out[251] != 1'b0
+        || value_out[252] != 1'b1 || value_out[253] != 1'b0) begin
+      fail($sformatf("WS_INTEST capture of an idle core: ready %0d cmd %0d req %0d fill credit %0d hreadyout %0d hresp %0d",
+                     value_out[136], value_out[137], value_out[186], value_out[251], value_out[252],
+                     value_out[253]));
+    end
+    u_tester.load_instruction(WS_BYPASS);
+    pin_force_on = 0;
+    wait_core(4);
+    monitors(1);
+    functional_check("after WS_INTEST, without a reset");
+    drain();
+
+    note("WP_INTEST holds the outputs; case 6: the scan phase counter");
+    monitors(0);
+    u_tester.load_instruction(WP_INTEST);
+    wait_core(4);
+    check_output_pins(outputs_p1, "WP_INTEST");
+    @(negedge test_clk);
+    u_tester.test_mode = 1'b1;
+    u_tester.test_se = 1'b0;
+    repeat (2) @(posedge test_clk);
+    #0.5;
+    if (test_phase != 0) begin
+      fail($sformatf("test_phase %0d with test_se low", test_phase));
+    end
+    @(negedge test_clk);
+    u_tester.test_se = 1'b1;
+    for (int i = 1; i <= 10; i++) begin
+      @(posedge test_clk);
+      #0.5;
+      if (test_phase != 2'(i)) begin
+        fail($sformatf("test_phase %0d after %0d shift edges", test_phase, i));
+      end
+    end
+    @(negedge test_clk);
+    u_tester.test_se = 1'b0;
+    @(posedge test_clk);
+    #0.5;
+    if (test_phase != 0) begin
+      fail($sformatf("test_phase %0d after an edge with test_se low", test_phase));
+    end
+    @(negedge test_clk);
+    u_tester.test_se = 1'b1;
+    repeat (2) @(posedge test_clk);
+    #0.5;
+    test_rst_n = 1'b0;
+    #0.5;
+    if (test_phase != 0) begin
+      fail($sformatf("test_phase %0d with test_rst_n asserted, before a test_clk edge", test_phase));
+    end
+    @(posedge test_clk);
+    #0.5;
+    if (test_phase != 0) begin
+      fail($sformatf("test_phase %0d during the test reset", test_phase));
+    end
+
+    // Count again once the reset is released, through the synchronizer or around it in test mode
+    @(negedge test_clk);
+    test_rst_n = 1'b1;
+    begin
+      int expected = 0;
+      for (int i = 1; i <= 6; i++) begin
+        @(posedge test_clk);
+        #0.5;
+        if (expected == 0 && test_phase == 0 && i <= 2) begin
+          continue;
+        end
+        expected = expected % 4 + 1;
+        if (test_phase != 2'(expected % 4)) begin
+          fail($sformatf("test_phase %0d at edge %0d after the test reset pin rose, expected %0d", test_phase, i,
+                         expected % 4));
+          break;
+        end
+      end
+    end
+    @(negedge test_clk);
+    u_tester.test_se = 1'b0;
+    u_tester.test_mode = 1'b0;
+
+    note("reset the core and fabric state that scan clocking disturbed");
+    monitors(1);
+    u_ahb.enable = 0;
+    fabric_reset();
+    u_ahb.enable = 1;
+    core_reset();
+    warm(0, 16, 1, 0);
+
+    note("WS_EXTEST: outputs driven by the WBR, inputs captured from the pins");
+    monitors(0);
+    u_tester.load_instruction(WS_EXTEST);
+    outputs_p2 = random_outputs();
+    value_in = '0;
+    value_in[WBR_CELLS-1:WBR_INPUTS] = outputs_p2;
+    u_tester.shift(1'b0, WBR_CELLS, value_in, value_out);
+    u_tester.update(1'b0);
+    wait_core(4);
+    check_output_pins(outputs_p2, "WS_EXTEST");
+    inputs_q = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    pin_force = inputs_q;
+    pin_force_on = 1;
+    u_tester.capture(1'b0);
+    pin_force = '0;
+    u_tester.shift(1'b0, WBR_CELLS, '0, value_out);
+    if (value_out[WBR_INPUTS-1:0] != inputs_q) begin
+      for (int i = 0; i < WBR_INPUTS; i++) begin
+        if (value_out[i] != inputs_q[i]) begin
+          fail($sformatf("WS_EXTEST capture: input cell %0d holds %0d, pin was %0d", i, value_out[i], inputs_q[i]));
+          break;
+        end
+      end
+    end
+
+    pin_force_on = 0;
+    u_tester.load_instruction(WS_BYPASS);
+
+    note("reset the core and fabric that saw the forced pins");
+    monitors(1);
+    u_ahb.enable = 0;
+    fabric_reset();
+    u_ahb.enable = 1;
+    core_reset();
+
+    note("case 2: WS_EXTEST, then a test reset with test_clk stopped");
+    monitors(0);
+    u_tester.load_instruction(WS_EXTEST);
+    value_in = '0;
+    value_in[WBR_CELLS-1:WBR_INPUTS] = ~outputs_p2;
+    value_in[136] = 1'b0;
+    value_in[137] = 1'b1;
+    value_in[186] = 1'b1;
+    value_in[252] = 1'b0;
+    u_tester.shift(1'b0, WBR_CELLS, value_in, value_out);
+    u_tester.update(1'b0);
+    wait_core(4);
+    check_output_pins(value_in[WBR_CELLS-1:WBR_INPUTS], "WS_EXTEST before the test reset");
+    test_clock_run = 0;
+    #(test_period * 3);
+    test_rst_n = 1'b0;
+    #(test_period * 2);
+    test_rst_n = 1'b1;
+    #(test_period);
+    if (!xbar_req_ready || dp_cmd_valid || mem_req_valid || !ahb_hreadyout) begin
+      fail($sformatf("ports after the test reset with test_clk stopped: ready %0d cmd %0d req %0d hreadyout %0d",
+                     xbar_req_ready, dp_cmd_valid, mem_req_valid, ahb_hreadyout));
+    end
+    monitors(1);
+    warm(0, 16, 1, 0);
+    functional_check("test_clk stopped after the test reset");
+    check_counters();
+    drain();
+    test_clock_run = 1;
+  endtask
+
+  // MBIST on every macro through the WS_MBIST register
+  task automatic test_mbist();
+    bit [511:0] value_in;
+    bit [511:0] value_out;
+
+    note("traffic before MBIST");
+    warm(0, 32, 1, 0);
+    traffic(300, 0, 8, 20, 30);
+    drain();
+
+    note("start MBIST on every macro");
+    u_tester.load_instruction(WS_MBIST);
+    value_in = '0;
+    value_in[0] = 1'b1;
+    u_tester.shift(1'b0, MBIST_BITS, value_in, value_out);
+    u_tester.update(1'b0);
+    u_tester.capture(1'b0);
+    u_tester.shift(1'b0, MBIST_BITS, value_in, value_out);
+    for (int m = 0; m < 4; m++) begin
+      if (value_out[1 + m]) begin
+        fail($sformatf("tag macro %0d reports done right after the start", m));
+      end
+    end
+
+    wait_core(5000);
+    u_tester.capture(1'b0);
+    u_tester.shift(1'b0, MBIST_BITS, value_in, value_out);
+    for (int m = 0; m < MACROS; m++) begin
+      note($sformatf("macro %0d done %0d fail %0d", m, value_out[1 + m], value_out[11 + m]));
+      if (!value_out[1 + m] || value_out[11 + m]) begin
+        fail($sformatf("MBIST on macro %0d: done %0d fail %0d after 5000 cycles", m, value_out[1 + m],
+                       value_out[11 + m]));
+      end
+    end
+    value_in = '0;
+    u_tester.shift(1'b0, MBIST_BITS, value_in, value_out);
+    u_tester.update(1'b0);
+    u_tester.load_instruction(WS_BYPASS);
+
+    note("core reset after MBIST, then traffic");
+    core_reset();
+    warm(0, 32, 1, 0);
+    traffic(500, 0, 8, 20, 30);
+    drain();
+  endtask
+
+  // Random traffic over a small line pool
+  task automatic test_random();
+    note("random quotas, buckets, classes and reserves");
+    for (int t = 0; t < TENANTS; t++) begin
+      int reserve = $urandom_range(4);
+      reg_write(tenant_register(t, REG_WAY_QUOTA), 3 + $urandom_range(13));
+      reg_write(tenant_register(t, REG_FILL_BUCKET), {8'(2 + $urandom_range(14)), 8'(24 + $urandom_range(231))});
+      reg_write(tenant_register(t, REG_WB_BUCKET), {8'(2 + $urandom_range(14)), 8'(24 + $urandom_range(231))});
+      reg_write(tenant_register(t, REG_MEM_CLASS), $urandom_range(15));
+      reg_write(tenant_register(t, REG_MSHR_RESERVE), reserve);
+    end
+    check_all_registers();
+
+    note("random traffic with credit stalls");
+    credit_toggle_run = 1;
+    fork
+      toggle_credits();
+      begin
+        traffic(4000, 0, 3, 24, 35);
+        credit_toggle_run = 0;
+      end
+      while (credit_toggle_run) begin
+        wait_core(200);
+        check_status(0);
+      end
+    join
+    drain();
+  endtask
+
+
+  // Run selection
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "basic";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    configure(test_name);
+    bring_up();
+    case (test_name)
+      "basic": test_basic();
+      "workload": test_workload();
+      "merges": test_merges();
+      "qos": test_qos();
+      "ordering": test_ordering();
+      "resets": test_resets();
+      "ahb": test_ahb();
+      "wrapper": test_wrapper();
+      "mbist": test_mbist();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    if (core_rst_n && monitor_on) begin
+      check_counters();
+      check_status(1);
+    end
+    finish_run();
+  end
+
+endmodule

@@ -384,7 +384,7 @@ and changes nothing.
    * - 0x004
      - ``CONFIG``
      - RO
-     - 0x00083828
+     - 0x00083222
      - 7:0 ``MSHR_ENTRIES``, 15:8 table entries, 23:16 replay entries
    * - 0x008
      - ``STATUS``
@@ -403,7 +403,7 @@ and changes nothing.
      - 
      - 0: write 1 to clear every counter; reads as 0
 
-``CONFIG`` reset value is for ``MSHR_ENTRIES`` = 40.
+``CONFIG`` reset value is for ``MSHR_ENTRIES`` = 34.
 
 .. list-table:: Tenant registers, at 0x100 + 0x20 x tenant
    :header-rows: 1
@@ -474,8 +474,12 @@ Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released through
-a two-stage synchronizer in that domain. A reset of one domain alone clears
-only that domain.
+a two-stage synchronizer in that domain. The registers behind the
+synchronizer reset synchronously, so a reset takes effect at the first rising
+edge of the domain's clock after the reset pin falls, and the ports show the
+reset values from that edge on. The clocks must run during a reset. The WIR
+update stage and the MBIST start bit are the exception: they clear at once.
+A reset of one domain alone clears only that domain.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +497,8 @@ only that domain.
        starts while the core is in reset, completes with ERROR.
    * - ``fabric_rst_n``
      - the AHB slave and both halves of the register handshake
-     - ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY during the reset; an
+     - ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY from the first fabric
+       edge of the reset; an
        access in progress is abandoned and the register it addressed is left
        either written or not
    * - ``test_rst_n``
@@ -503,11 +508,18 @@ only that domain.
        ``test_clk`` edge
 
 The crossbar, data partition and memory side are reset with ``core_rst_n``,
-so the credit counts on both sides restart together. A transfer is possible
-in the first cycle after the invalidation ends, and ``xbar_req_ready`` then
-rises. An AHB access is possible in the first fabric cycle after
-``fabric_rst_n`` is released. The registers can be read and written during
-the invalidation that follows a core reset.
+so the credit counts on both sides restart together.
+
+A reset ends for the block when its synchronizer releases, at the second
+rising edge of the domain's clock after the reset pin rises. The core then
+invalidates the tags for 256 cycles, and ``xbar_req_ready`` rises in the
+first cycle in which a request can be taken. The AHB slave accepts an
+address phase from the first fabric edge after its reset has ended, which
+is the third rising ``fabric_clk`` edge after ``fabric_rst_n`` rises; the
+master must not start a transfer earlier. Likewise an access gets ERROR for
+being in core reset until the second fabric edge after the core's reset has
+ended. The registers can be read and written during the invalidation that
+follows a core reset.
 
 The WIR's update stage and the MBIST start bit are cleared directly by
 ``test_rst_n``, without ``test_clk``, so a slice whose tester is absent and
@@ -576,8 +588,10 @@ register.
 
 The MBIST register has 21 bits. From ``test_wsi``: bit 0 is start, bits 1
 to 10 are done and bits 11 to 20 are fail, for macros 0 to 9 (tag macros 0
-to 3, victim macros 4 and 5, target banks 6 to 9). An update with start set
-starts MBIST on every macro; a capture loads done and fail. MBIST runs a
+to 3, victim macros 4 and 5, target banks 6 to 9). An update that changes
+start from 0 to 1 starts MBIST on every macro, so a second run needs start
+written 0 and then 1. A capture loads start, done and fail. A WIR update to
+another instruction aborts a run and clears done. MBIST runs a
 March C- test on ``core_clk`` and needs ``test_mode`` low and ``core_clk``
 running. Every macro is done within 5,000 core cycles. A core reset must
 follow MBIST before functional traffic.

@@ -264,7 +264,10 @@ A READ or WRITE asks the data partition to read or write the sectors of the
 line in the given set and way. A FILL asks it to write the line that the
 memory side returns for the entry into the set and way. An EVICT asks it to
 read the line in the set and way out to the memory side as the writeback data
-of the entry.
+of the entry. An entry can be freed and reused while its FILL is still
+queued in the data partition, so the data partition must keep the fill data
+of each entry in arrival order and write the oldest at each FILL of that
+entry.
 
 Miss request
 ------------

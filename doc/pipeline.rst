@@ -202,8 +202,20 @@ the same set before it decides. The tag write issued for an allocation writes
 the row that its own lookup read, with these updates applied, so no update is
 lost. Pending-line table updates (allocation, merge count, grant, fill,
 free) take effect at the end of the L3 cycle and are visible to the next
-operation at L3, because L3 rereads the entry state chosen by the L2 compare
-and also compares the line with an allocation made in the two cycles before.
+operation at L3, because L3 rereads the entry state chosen by the L2 compare.
+The L2 compares of an operation ran before the allocations of the two
+operations ahead of it, so L3 also compares against those allocations:
+
+* its line with each allocation's new line (the operation then merges or
+  parks on that entry);
+* its line with each allocation's dirty victim line (the operation then
+  parks on that entry's writeback);
+* its set with each allocation's set, and treats the way taken as held when
+  it chooses a victim.
+
+The protocol models found each of these three cases; without them a line
+could be read from memory before its writeback, or two entries could hold
+one way.
 
 Pending-line table
 ------------------
@@ -269,7 +281,10 @@ Fill sequencer
 
 A fill return is accepted into a four-entry queue, and its entry becomes
 FILLED. The sequencer takes the oldest return and issues its fill command,
-then one target command for each target the entry holds, in target order,
+but not while the entry's EVICT command is still in the evict queue, because
+the FILL would overwrite the victim's data before the EVICT reads it out
+(the memory side may return a fill before the writeback data arrives). It
+then issues one target command for each target the entry holds, in target order,
 and pops the return. The last target command frees the entry at L3, which
 raises the ``free`` and ``set`` events, and a ``mem_fill_credit`` pulse goes
 east when the return is popped.

@@ -1,0 +1,171 @@
+# Ainslie-L2 build
+
+PROJECT_ROOT := $(abspath .)
+DESIGN_TOP = ainslie_l2
+FLOW_DIR = build/flow
+STAMP_DIR = $(FLOW_DIR)/stamps
+SYNTH_DIR = $(FLOW_DIR)/synth
+RESULTS_DIR = $(FLOW_DIR)/results/asap7/$(DESIGN_TOP)/base
+LOG_DIR = $(FLOW_DIR)/logs/asap7/$(DESIGN_TOP)/base
+OUTLINE_MK = $(FLOW_DIR)/outline.mk
+PLACED_DEF = $(RESULTS_DIR)/placed.def
+PLACED_NETLIST = $(RESULTS_DIR)/placed.v
+EQUIVALENCE_DIR = $(FLOW_DIR)/equivalence
+EQUIVALENCE_NETLIST = $(FLOW_DIR)/equivalence_netlist.v
+SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+
+include flow/libraries.mk
+include tools/tools.mk
+
+# Take the RTL file list from the design description
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+FLOOR_SCRIPTS = flow/config.mk flow/libraries.mk flow/geometry.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+  flow/scan_swap.tcl flow/post_floorplan.tcl flow/post_pdn.tcl
+PLACE_SCRIPTS = flow/config.mk flow/post_global_place.tcl flow/post_place.tcl
+
+# Let one flow run at a time touch the shared results
+FLOW_LOCK = flock $(FLOW_DIR)/.lock
+
+ORFS = $(FLOW_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+  WORK_HOME=$(abspath $(FLOW_DIR)) PROJECT_ROOT=$(PROJECT_ROOT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=8 \
+  DIE_AREA="$$(sed -n 's/^DIE_AREA = //p' $(OUTLINE_MK))" CORE_AREA="$$(sed -n 's/^CORE_AREA = //p' $(OUTLINE_MK))"
+
+.PHONY: all flow synth outline floorplan place constraints-check equivalence early floorplan-check \
+  floorplan-check-bad floorplan-check-chains signoff-design ci model picture FORCE
+
+all: flow
+
+# Record the content of a stage's inputs and settings; the stamp changes only when they do
+define content_stamp
+	@mkdir -p $(STAMP_DIR)
+	@{ test -z "$(filter-out $(wildcard $(1)),$(1))" || { echo "missing inputs: $(filter-out $(wildcard $(1)),$(1))" >&2; exit 1; }; \
+	   sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Synthesis
+$(STAMP_DIR)/synth: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or lists none" >&2; exit 1; }
+	$(call content_stamp,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/libraries.mk,$(RTL_FILES) $(FLOW_DONT_USE))
+
+$(SYNTH_NETLIST_FILES): $(STAMP_DIR)/synth
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis of $(DESIGN_TOP)"
+	$(synthesize)
+
+synth: $(SYNTH_NETLIST_FILES)
+
+# Outline from the synthesized area
+$(STAMP_DIR)/outline: $(SYNTH_NETLIST_FILES) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST_FILES) flow/outline.tcl flow/libraries.mk)
+
+$(OUTLINE_MK): $(STAMP_DIR)/outline
+	OUTLINE_LEFS="$(FLOW_LEFS)" OUTLINE_NETLIST=$(SYNTH_NETLIST_FILES) OUTLINE_MK=$@ DESIGN_NAME=$(DESIGN_TOP) \
+	  $(PNR) flow/outline.tcl > $(FLOW_DIR)/outline.log 2>&1 || { tail -20 $(FLOW_DIR)/outline.log; exit 1; }
+	@grep "^outline:" $(FLOW_DIR)/outline.log
+
+outline: $(OUTLINE_MK)
+
+# Floorplan: netlist into the flow, outline, scan swap, pins, macros, taps and grid
+$(STAMP_DIR)/floorplan: $(SYNTH_NETLIST_FILES) $(OUTLINE_MK) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST_FILES) $(OUTLINE_MK) $(CONSTRAINTS) $(FLOOR_SCRIPTS))
+
+$(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
+	@mkdir -p $(RESULTS_DIR)
+	rm -f $(RESULTS_DIR)/[123]_*
+	cp $(SYNTH_NETLIST_FILES) $(RESULTS_DIR)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS_DIR)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+
+# Placement through detailed placement, with its checks
+$(STAMP_DIR)/place: $(RESULTS_DIR)/2_floorplan.odb FORCE
+	$(call content_stamp,$(RESULTS_DIR)/2_floorplan.odb $(PLACE_SCRIPTS))
+
+$(RESULTS_DIR)/3_place.odb: $(STAMP_DIR)/place
+	$(ORFS) do-place
+
+place: $(RESULTS_DIR)/3_place.odb
+
+flow: place
+
+# Constraints of every mode on the placed design: warnings are errors
+MODES = func shift capture mbist
+constraints-check: $(RESULTS_DIR)/3_place.odb
+	@for mode in $(MODES); do \
+	  echo "constraints of mode $$mode"; \
+	  CHECK_MODE=$$mode FLOW_LEFS="$(FLOW_LEFS)" SLOW_STD_LIBS="$(SLOW_STD_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	    PLACED_DEF=$(PLACED_DEF) $(PNR) flow/check_constraints.tcl > $(FLOW_DIR)/constraints_$$mode.log 2>&1 \
+	    || { grep -v "^read " $(FLOW_DIR)/constraints_$$mode.log | tail -25; exit 1; }; \
+	  grep -A3 "^constraints: mode" $(FLOW_DIR)/constraints_$$mode.log; \
+	done
+
+# Equivalence of the placed netlist with the RTL, scan outputs aside
+$(EQUIVALENCE_NETLIST): $(RESULTS_DIR)/3_place.odb flow/equivalence_netlist.tcl
+	PLACED_ODB=$(RESULTS_DIR)/3_place.odb NETLIST_OUT=$@ FLOW_LEFS="$(FLOW_LEFS)" \
+	  $(PNR) flow/equivalence_netlist.tcl > $(FLOW_DIR)/equivalence_netlist.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/equivalence_netlist.log; exit 1; }
+
+equivalence: $(EQUIVALENCE_NETLIST)
+	$(prove_equivalence)
+
+# Early sign-off on the placed DEF
+early: $(RESULTS_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+signoff-design:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Floorplan and scan targets on the placed design
+floorplan-check: $(RESULTS_DIR)/3_place.odb
+	openroad -python -exit scripts/check_floorplan.py -- --def $(PLACED_DEF) --lefs $(FLOW_LEFS) --config flow/config.mk --outline $(OUTLINE_MK)
+
+# Show the check failing on a deliberately bad placement, for the planted faults and not for a crash
+BAD_FLOORPLAN_FAULTS = "FAIL tag macro tag0 is R0, planned MY" "FAIL 3 pins off their planned side" \
+  "FAIL signal routing tops out at M9, planned M7" "FAIL macro tag0 has a halo" "FAIL synthesized utilization 32.0%"
+floorplan-check-bad:
+	@mkdir -p $(FLOW_DIR)
+	@if openroad -python -exit scripts/check_floorplan.py -- --def tests/cases/bad_floorplan.def --lefs $(FLOW_LEFS) \
+	  --config tests/cases/bad_config.mk --outline tests/cases/bad_outline.mk > $(FLOW_DIR)/floorplan_check_bad.log 2>&1; then \
+	  echo "the floorplan check passed a bad floorplan"; exit 1; fi
+	@for fault in $(BAD_FLOORPLAN_FAULTS); do \
+	  grep -qF "$$fault" $(FLOW_DIR)/floorplan_check_bad.log || { echo "the floorplan check missed: $$fault"; exit 1; }; \
+	done
+	@echo "the floorplan check refused tests/cases/bad_floorplan.def for each planted fault"
+
+# Ask for stitched chains, which fails until stitching lands
+floorplan-check-chains: $(RESULTS_DIR)/3_place.odb
+	openroad -python -exit scripts/check_floorplan.py -- --def $(PLACED_DEF) --lefs $(FLOW_LEFS) --config flow/config.mk \
+	  --outline $(OUTLINE_MK) --chains
+
+# Layout picture of the placed design
+picture: $(RESULTS_DIR)/3_place.odb
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) FLOW_LEFS="$(FLOW_LEFS)" PICTURE=runs/ainslie_l2_placed.png \
+	  openroad -exit flow/picture.tcl
+
+# Continuous integration: every step runs in turn, a step on the placed design counts as failed when the flow failed,
+# and the summary counts them
+CI_STEPS = signoff-design flow constraints-check equivalence early floorplan-check floorplan-check-bad
+CI_AFTER_FLOW = constraints-check equivalence early floorplan-check
+ci:
+	@passed=0; failed=0; missed=""; flow_failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if [ $$flow_failed = 1 ] && echo " $(CI_AFTER_FLOW) " | grep -q " $$step "; then \
+	    echo "$$step: not run, because the flow failed"; failed=$$((failed + 1)); missed="$$missed $$step"; continue; \
+	  fi; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; [ $$step = flow ] && flow_failed=1; fi; \
+	done; \
+	test -z "$$missed" || echo "failed steps:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Murphi models, outside CI
+model:
+	$(MAKE) -C formal
+
+FORCE:

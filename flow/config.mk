@@ -1,0 +1,48 @@
+# Ainslie-L2 flow settings
+
+export DESIGN_NAME = ainslie_l2
+export DESIGN_NICKNAME = ainslie_l2
+export PLATFORM = asap7
+
+# Synthesis
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+include $(PROJECT_ROOT)/flow/libraries.mk
+
+# SRAM macros
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners: the macros have a typical view only, so both corners read it
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Barred cells; the platform sets this list later, so override keeps ours
+override export DONT_USE_CELLS = $(FLOW_DONT_USE)
+
+# Floorplan
+export PLACE_SITE = asap7sc7p5t
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/post_floorplan.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/post_pdn.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+
+# Routing layers: signals on M2 to M7 above the cells' M1, supply alone on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_place.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,53 @@
+# Ainslie-L2 outline from the synthesized area
+
+set utilization 0.56
+set aspect 1.6
+set row_height 0.270
+set site_width 0.054
+set margin 2.16
+
+# Read the technology, the cells, the macros and the synthesized netlist
+foreach lef $::env(OUTLINE_LEFS) {
+  read_lef $lef
+}
+read_verilog $::env(OUTLINE_NETLIST)
+link_design $::env(DESIGN_NAME)
+
+# Sum standard cell and macro area by query
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Size the core for the target utilization and aspect, in whole sites and pairs of rows
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set width [expr {sqrt($core_area * $aspect)}]
+set height [expr {$core_area / $width}]
+set sites [expr {int(ceil($width / $site_width))}]
+set row_pairs [expr {int(ceil($height / (2 * $row_height)))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$row_pairs * 2 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.3f:1), utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Write the outline for the flow
+set out [open $::env(OUTLINE_MK) w]
+puts $out "# Written by flow/outline.tcl from the synthesized netlist"
+puts $out [format "DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
+puts $out [format "CORE_AREA = %.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+puts $out [format "SYNTH_CELL_AREA = %.1f" $cell_area]
+puts $out [format "SYNTH_MACRO_AREA = %.1f" $macro_area]
+close $out

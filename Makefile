@@ -16,6 +16,7 @@ SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 
 include flow/libraries.mk
 include tools/tools.mk
+include scripts/checks.mk
 
 # Take the RTL file list from the design description
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)

@@ -1,0 +1,89 @@
+# Ainslie-L2 own checks
+
+CHECKS_DIR = build/checks
+RESULTS_DIR ?= build/flow/results/asap7/ainslie_l2/base
+PLACED_DEF ?= $(RESULTS_DIR)/placed.def
+PLACED_NETLIST ?= $(RESULTS_DIR)/placed.v
+
+# Inputs of the checks: the latest layout and netlist that the flow has written
+CHECK_DEF ?= $(PLACED_DEF)
+CHECK_NETLIST ?= $(PLACED_NETLIST)
+ROUTED_DEF ?= $(RESULTS_DIR)/6_final.def
+ROUTED_SPEF ?= $(RESULTS_DIR)/6_final.spef
+SCAN_CHAINS ?= $(RESULTS_DIR)/scan_chains.json
+SKEW_MODES = func shift capture mbist
+SKEW_CORNER_LIBS ?= $(SLOW_STD_LIBS) $(MACRO_LIBS)
+CASE_LIBS = $(foreach lib,$(SLOW_STD_LIBS),$(if $(findstring _RVT_,$(lib)),$(lib)))
+CASE_LEFS = $(foreach lef,$(FLOW_LEFS),$(if $(findstring _tech_,$(lef))$(findstring _28_R_,$(lef)),$(lef)))
+
+.PHONY: checks checks-bad check-slvt-share check-slvt-share-bad check-utilization check-utilization-bad \
+  check-clock-skew check-clock-skew-bad check-xcheck check-xcheck-bad check-scan-shift check-scan-shift-small \
+  check-scan-shift-bad
+
+checks: check-slvt-share check-utilization check-clock-skew check-xcheck check-scan-shift
+
+checks-bad: check-slvt-share-bad check-utilization-bad check-clock-skew-bad check-xcheck-bad check-scan-shift-bad
+
+# Pass only when the check fails on a bad input, with the expected message: 1 command, 2 log, 3 message
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)
+	@if $(1) > $(2) 2>&1; then cat $(2); echo "the check passed a bad input"; exit 1; fi
+	@grep -qF "$(3)" $(2) || { cat $(2); echo "the check failed, but not with: $(3)"; exit 1; }
+	@echo "refused as expected: $(3)"
+endef
+
+# SLVT share
+check-slvt-share:
+	python3 scripts/slvt_share.py $(CHECK_DEF)
+
+check-slvt-share-bad:
+	$(call expect_failure,python3 scripts/slvt_share.py tests/cases/slvt_heavy.v,$(CHECKS_DIR)/slvt_share_bad.log,FAIL slvt_share: 4 of 10 standard cells are SLVT)
+
+# Utilization and aspect ratio
+check-utilization:
+	python3 scripts/utilization.py $(CHECK_DEF) --lefs $(FLOW_LEFS)
+
+check-utilization-bad:
+	$(call expect_failure,python3 scripts/utilization.py tests/cases/utilization_square.def --lefs $(FLOW_LEFS),$(CHECKS_DIR)/utilization_bad.log,FAIL utilization: aspect ratio 1.000)
+	@grep -qF "FAIL utilization: 2.70% of the core" $(CHECKS_DIR)/utilization_bad.log || { echo "utilization of the bad case not refused"; exit 1; }
+
+# Group clock tree balance, every mode at the slow corner. Capture frees test_se for the timer,
+# and shift has one group on each clock, so it only prints its trees.
+check-clock-skew:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for mode in $(SKEW_MODES); do \
+	  balanced=1; free=""; \
+	  if [ $$mode = shift ]; then balanced=0; fi; \
+	  if [ $$mode = capture ]; then free=test_se; fi; \
+	  echo "clock skew in mode $$mode"; \
+	  SKEW_MODE=$$mode SKEW_SDC=constraints/$$mode.sdc SKEW_EXPECT_BALANCED=$$balanced SKEW_FREE_PORTS="$$free" \
+	    SKEW_DEF=$(ROUTED_DEF) SKEW_SPEF=$(ROUTED_SPEF) SKEW_LEFS="$(FLOW_LEFS)" SKEW_LIBS="$(SKEW_CORNER_LIBS)" \
+	    openroad -exit -no_init -threads 4 scripts/clock_skew.tcl > $(CHECKS_DIR)/clock_skew_$$mode.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|clock_skew:)|Error" $(CHECKS_DIR)/clock_skew_$$mode.log; \
+	done; test $$status -eq 0
+
+check-clock-skew-bad:
+	@mkdir -p $(CHECKS_DIR)/clock_skew_bad
+	CASE_LEFS="$(CASE_LEFS)" CASE_LIBS="$(CASE_LIBS)" CASE_DEF=$(CHECKS_DIR)/clock_skew_bad/skew_groups.def \
+	  CASE_SPEF=$(CHECKS_DIR)/clock_skew_bad/skew_groups.spef \
+	  openroad -exit -no_init -threads 4 tests/cases/skew_groups_layout.tcl > $(CHECKS_DIR)/clock_skew_bad/layout.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/clock_skew_bad/layout.log; exit 1; }
+	$(call expect_failure,env SKEW_MODE=capture SKEW_SDC=tests/cases/skew_groups.sdc SKEW_LEFS="$(CASE_LEFS)" SKEW_LIBS="$(CASE_LIBS)" SKEW_DEF=$(CHECKS_DIR)/clock_skew_bad/skew_groups.def SKEW_SPEF=$(CHECKS_DIR)/clock_skew_bad/skew_groups.spef openroad -exit -no_init -threads 4 scripts/clock_skew.tcl,$(CHECKS_DIR)/clock_skew_bad/check.log,FAIL clock_skew: test_clk in capture: group tree means spread over)
+
+# Control outputs known after reset
+check-xcheck:
+	python3 scripts/xcheck.py $(CHECK_NETLIST) --work $(CHECKS_DIR)/xcheck
+
+check-xcheck-bad:
+	$(call expect_failure,python3 scripts/xcheck.py tests/cases/xcheck_unreset.v --work $(CHECKS_DIR)/xcheck_bad,$(CHECKS_DIR)/xcheck_bad.log,mem_fill_credit is 0x)
+
+# Scan shift through every chain
+check-scan-shift:
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECKS_DIR)/scan_shift
+
+check-scan-shift-small:
+	python3 scripts/scan_shift.py tests/cases/scan_small.v --chains tests/cases/scan_small.json --expect-chains 4 \
+	  --work $(CHECKS_DIR)/scan_shift_small
+
+check-scan-shift-bad:
+	$(call expect_failure,python3 scripts/scan_shift.py tests/cases/scan_broken.v --chains tests/cases/scan_small.json --expect-chains 4 --work $(CHECKS_DIR)/scan_shift_bad,$(CHECKS_DIR)/scan_shift_bad.log,FAIL: the pattern never reaches test_so[4])

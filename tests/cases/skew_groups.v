@@ -1,0 +1,45 @@
+// Four scan group clock trees, the last one 4 buffers deeper
+
+module skew_groups (test_clk, test_mode, d, q);
+  input test_clk;
+  input test_mode;
+  input [3:0] d;
+  output [3:0] q;
+  wire [3:0] gated;
+  wire [3:0] leaf;
+  wire [3:0] tap;
+  wire [3:0] qn0;
+  wire [3:0] qn1;
+  wire [3:0] qn2;
+  wire slow0;
+  wire slow1;
+  wire slow2;
+  ICGx2_ASAP7_75t_R \u_test_clocks.u_gate_0.u_icg  (.CLK(test_clk), .ENA(test_mode), .SE(test_mode), .GCLK(gated[0]));
+  ICGx2_ASAP7_75t_R \u_test_clocks.u_gate_1.u_icg  (.CLK(test_clk), .ENA(test_mode), .SE(test_mode), .GCLK(gated[1]));
+  ICGx2_ASAP7_75t_R \u_test_clocks.u_gate_2.u_icg  (.CLK(test_clk), .ENA(test_mode), .SE(test_mode), .GCLK(gated[2]));
+  ICGx2_ASAP7_75t_R \u_test_clocks.u_gate_3.u_icg  (.CLK(test_clk), .ENA(test_mode), .SE(test_mode), .GCLK(gated[3]));
+  BUFx4_ASAP7_75t_R u_tree0 (.A(gated[0]), .Y(leaf[0]));
+  BUFx4_ASAP7_75t_R u_tree1 (.A(gated[1]), .Y(leaf[1]));
+  BUFx4_ASAP7_75t_R u_tree2 (.A(gated[2]), .Y(leaf[2]));
+  BUFx2_ASAP7_75t_R u_slow0 (.A(gated[3]), .Y(slow0));
+  BUFx2_ASAP7_75t_R u_slow1 (.A(slow0), .Y(slow1));
+  BUFx2_ASAP7_75t_R u_slow2 (.A(slow1), .Y(slow2));
+  BUFx2_ASAP7_75t_R u_slow3 (.A(slow2), .Y(tap[3]));
+  BUFx4_ASAP7_75t_R u_tree3 (.A(tap[3]), .Y(leaf[3]));
+  DFFHQNx1_ASAP7_75t_R u_flop0_0 (.CLK(leaf[0]), .D(d[0]), .QN(qn0[0]));
+  DFFHQNx1_ASAP7_75t_R u_flop0_1 (.CLK(leaf[0]), .D(qn0[0]), .QN(qn1[0]));
+  DFFHQNx1_ASAP7_75t_R u_flop0_2 (.CLK(leaf[0]), .D(qn1[0]), .QN(qn2[0]));
+  DFFHQNx1_ASAP7_75t_R u_flop1_0 (.CLK(leaf[1]), .D(d[1]), .QN(qn0[1]));
+  DFFHQNx1_ASAP7_75t_R u_flop1_1 (.CLK(leaf[1]), .D(qn0[1]), .QN(qn1[1]));
+  DFFHQNx1_ASAP7_75t_R u_flop1_2 (.CLK(leaf[1]), .D(qn1[1]), .QN(qn2[1]));
+  DFFHQNx1_ASAP7_75t_R u_flop2_0 (.CLK(leaf[2]), .D(d[2]), .QN(qn0[2]));
+  DFFHQNx1_ASAP7_75t_R u_flop2_1 (.CLK(leaf[2]), .D(qn0[2]), .QN(qn1[2]));
+  DFFHQNx1_ASAP7_75t_R u_flop2_2 (.CLK(leaf[2]), .D(qn1[2]), .QN(qn2[2]));
+  DFFHQNx1_ASAP7_75t_R u_flop3_0 (.CLK(leaf[3]), .D(d[3]), .QN(qn0[3]));
+  DFFHQNx1_ASAP7_75t_R u_flop3_1 (.CLK(leaf[3]), .D(qn0[3]), .QN(qn1[3]));
+  DFFHQNx1_ASAP7_75t_R u_flop3_2 (.CLK(leaf[3]), .D(qn1[3]), .QN(qn2[3]));
+  INVx1_ASAP7_75t_R u_out0 (.A(qn2[0]), .Y(q[0]));
+  INVx1_ASAP7_75t_R u_out1 (.A(qn2[1]), .Y(q[1]));
+  INVx1_ASAP7_75t_R u_out2 (.A(qn2[2]), .Y(q[2]));
+  INVx1_ASAP7_75t_R u_out3 (.A(qn2[3]), .Y(q[3]));
+endmodule

@@ -305,19 +305,34 @@ module l2_mshr
     pending_slot = pending_count[1:0];
   end
 
-  // read the granted entry for the east port
-  assign east_line = line[east_entry];
-  assign east_victim_tag = victim_tag[east_entry];
-  assign east_way = way[east_entry];
-
-  // read the entry of a fill return, which may name no entry
-  assign fill_issued = fill_entry < 6'(ENTRIES) && state[fill_entry] == ISSUED;
-  assign fill_line = line[fill_entry][9:0];
-  assign fill_way = way[fill_entry];
-  assign fill_tenant = tenant[fill_entry];
-
-  // read the target count for the fill sequencer
-  assign count_value = count[count_entry];
+  // Read entries by compare, not by index: a six-bit index can name a
+  // position past the table, which must read as zero rather than unknown.
+  always_comb begin
+    east_line = '0;
+    east_victim_tag = '0;
+    east_way = '0;
+    fill_issued = 1'b0;
+    fill_line = '0;
+    fill_way = '0;
+    fill_tenant = '0;
+    count_value = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (east_entry == 6'(i)) begin
+        east_line = line[i];
+        east_victim_tag = victim_tag[i];
+        east_way = way[i];
+      end
+      if (fill_entry == 6'(i)) begin
+        fill_issued = state[i] == ISSUED;
+        fill_line = line[i][9:0];
+        fill_way = way[i];
+        fill_tenant = tenant[i];
+      end
+      if (count_entry == 6'(i)) begin
+        count_value = count[i];
+      end
+    end
+  end
 
   // check the table
   table_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)

@@ -98,16 +98,16 @@ package l2_pkg;
   parameter int GROUP_LOOKUP = 0;
   parameter int GROUP_TAG_ARRAY = 0;
   parameter int GROUP_VICTIM = 1;
-  parameter int GROUP_TARGETS = 1;
   parameter int GROUP_QOS = 1;
-  parameter int GROUP_EGRESS = 2;
-  parameter int GROUP_REGISTERS = 3;
-  parameter int GROUP_AHB = 3;
+  parameter int GROUP_EGRESS = 1;
+  parameter int GROUP_REGISTERS = 1;
+  parameter int GROUP_TARGETS = 2;
+  parameter int GROUP_AHB = 2;
   parameter int GROUP_MBIST = 2;
 
-  // group of each pending-line entry
+  // group of each pending-line entry; the table's own registers follow entry 0
   function automatic int entry_group(input int entry);
-    if (entry < 24) begin
+    if (entry < 23) begin
       return 2;
     end
     return 3;

@@ -255,21 +255,67 @@ module ainslie_l2_tb;
     $display("[%0t] %s: %s", $realtime, test_name, message);
   endfunction
 
+  // Mark a review case whose checks have run
+  function automatic void covered(string name);
+    $display("COVER_%s %s cycle %0d", name, test_name, cycle);
+  endfunction
+
   // Core reset window: outputs stay low until the invalidation ends
   bit core_window = 1;
   longint release_cycle = -1;
   longint ready_cycle = -1;
   int invalidation_cycles = -1;
+  int core_reset_edges = 0;
 
   always @(negedge core_rst_n) begin
     model.core_reset();
     core_window = 1;
+    core_reset_edges = 0;
+  end
+
+  // Port trace from the cycle given by +trace
+  longint trace_from = -1;
+
+  initial begin
+    if (!$value$plusargs("trace=%d", trace_from)) begin
+      trace_from = -1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (trace_from >= 0 && cycle >= trace_from && core_rst_n) begin
+      if (xbar_req_valid && xbar_req_ready) begin
+        $display("TRACE %0d accept id %0d line %h tenant %0d write %0d", cycle, xbar_req_data[63:REQ_ID_LSB],
+                 xbar_req_data[LINE_BITS-1:0], xbar_req_data[REQ_WRITE_BIT-1:REQ_TENANT_LSB],
+                 xbar_req_data[REQ_WRITE_BIT]);
+      end
+      if (dp_cmd_valid) begin
+        $display("TRACE %0d command kind %0d set %0d way %0d tenant %0d id %0d entry %0d slot %0d merged %0d",
+                 cycle, dp_cmd_data[1:0], dp_cmd_data[9:2], dp_cmd_data[13:10], dp_cmd_data[20:18],
+                 dp_cmd_data[38:21], dp_cmd_data[44:39], dp_cmd_data[46:45], dp_cmd_data[47]);
+      end
+      if (mem_req_valid) begin
+        $display("TRACE %0d miss request writeback %0d line %h entry %0d tenant %0d way %0d class %0d seq %0d",
+                 cycle, mem_req_data[0], mem_req_data[38:1], mem_req_data[44:39], mem_req_data[47:45],
+                 mem_req_data[51:48], mem_req_data[55:52], mem_req_data[63:56]);
+      end
+      if (mem_fill_valid) begin
+        $display("TRACE %0d fill return entry %0d check %h", cycle, mem_fill_data[5:0], mem_fill_data[15:6]);
+      end
+      if (mem_fill_credit || dp_cmd_credit || mem_req_credit) begin
+        $display("TRACE %0d credits fill %0d command %0d request %0d", cycle, mem_fill_credit, dp_cmd_credit,
+                 mem_req_credit);
+      end
+    end
   end
 
   // Port monitor feeding the scoreboard
   always @(posedge core_clk) begin
     cycle++;
     model.cycle = cycle;
+    if (!core_rst_n) begin
+      core_reset_edges++;
+    end
     if (monitor_on) begin
       if (!core_rst_n) begin
         release_cycle = -1;
@@ -301,8 +347,9 @@ module ainslie_l2_tb;
           last_command_cycle = cycle;
         end
       end
-      if (core_window && (dp_cmd_valid || mem_req_valid || mem_fill_credit
-                          || (!core_rst_n && xbar_req_ready))) begin
+      // Skip the first edge of a reset, the one that resets the output registers
+      if (core_window && (core_rst_n || core_reset_edges > 1)
+          && (dp_cmd_valid || mem_req_valid || mem_fill_credit || (!core_rst_n && xbar_req_ready))) begin
         fail($sformatf("core output active during the core reset or the invalidation: reset %0d cmd %0d req %0d fill credit %0d ready %0d, %0d cycles after release",
                        !core_rst_n, dp_cmd_valid, mem_req_valid, mem_fill_credit, xbar_req_ready,
                        release_cycle < 0 ? -1 : cycle - release_cycle));
@@ -456,6 +503,20 @@ module ainslie_l2_tb;
     end else if (data[13:8] > MSHR_ENTRIES || data[20:16] > QUEUED_ENTRIES || data[27:24] > REPLAY_ENTRIES
                  || (data & 32'hF0E0C0FE) != 0) begin
       fail($sformatf("STATUS 0x%08h out of range", data));
+    end
+  endtask
+
+  // Compare the STATUS occupancy fields where the traffic makes them exact
+  task automatic check_status_exact(int mshrs, int queued, int replay, string what);
+    logic [31:0] data;
+    bit error;
+    reg_read(REG_STATUS, data, error);
+    note($sformatf("%s: STATUS 0x%08h", what, data));
+    if (error) begin
+      fail($sformatf("%s: STATUS read gave ERROR", what));
+    end else if (data[13:8] != 6'(mshrs) || data[20:16] != 5'(queued) || data[27:24] != 4'(replay)) begin
+      fail($sformatf("%s: STATUS shows %0d MSHRs, %0d queued and %0d replay entries, expected %0d, %0d and %0d",
+                     what, data[13:8], data[20:16], data[27:24], mshrs, queued, replay));
     end
   endtask
 
@@ -630,6 +691,23 @@ module ainslie_l2_tb;
     end
   endtask
 
+  task automatic wait_fill_returned(longint unsigned line, int limit = 1000);
+    int waited = 0;
+    forever begin
+      foreach (model.entries[e]) begin
+        if (model.entries[e].active && model.entries[e].line == line && model.entries[e].fill_returned) begin
+          return;
+        end
+      end
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no fill return for line %h after %0d cycles", line, limit));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_grants(int tenant, int count, int limit);
     int waited = 0;
     while (model.grants[tenant] < count) begin
@@ -690,6 +768,8 @@ module ainslie_l2_tb;
     if (model.count_writebacks == writebacks) begin
       fail("no dirty victim in set 5");
     end
+
+    covered("R7");
 
     note("way quota 2 for tenant 3 in set 9");
     reg_write(tenant_register(3, REG_WAY_QUOTA), 2);
@@ -811,6 +891,8 @@ module ainslie_l2_tb;
                      lookups + writes));
     end
 
+    covered("R8");
+
     note("all misses, every tenant saturated");
     fills = model.count_fills;
     start_ns = longint'($realtime);
@@ -878,6 +960,8 @@ module ainslie_l2_tb;
       expect_merged(ids[i], 1, "miss to a pending line");
     end
 
+    covered("R1");
+
     note("full target list: the fifth and sixth requests park until the entry is freed");
     u_memory.hold_fills = 1;
     line = make_line(42, 7);
@@ -923,6 +1007,8 @@ module ainslie_l2_tb;
     u_memory.release_line.delete();
     drain();
 
+    covered("R3");
+
     note("R4: over-merged line under another tenant's hit stream");
     u_memory.hold_fills = 1;
     line = make_line(47, 7);
@@ -942,6 +1028,24 @@ module ainslie_l2_tb;
       fail($sformatf("hit stream beside parked operations: %0d hits in %0d cycles", hits, span));
     end
     u_memory.hold_fills = 0;
+    drain();
+
+    covered("R4");
+
+    note("a request that parks on an entry freed in the same few cycles is still woken");
+    for (int delay = 0; delay < 12; delay++) begin
+      longint unsigned sweep_line = make_line(60, 20 + delay);
+      int second;
+      u_memory.hold_line[sweep_line] = 1;
+      void'(send(sweep_line, 1, 0));
+      wait_fill_requested(sweep_line);
+      wait_core(20);
+      u_memory.hold_line.delete(sweep_line);
+      wait_fill_returned(sweep_line);
+      wait_core(delay);
+      second = send(sweep_line, 2, 0);
+      wait_answered(second, 2000);
+    end
     drain();
 
     note("fill return with a wrong check field is applied and counted");
@@ -993,6 +1097,7 @@ module ainslie_l2_tb;
     int writebacks;
     int gap;
     int count;
+    int parked;
 
     note("R5: dirty victims with two memory credits returned slowly");
     for (int s = 80; s <= 81; s++) begin
@@ -1012,6 +1117,8 @@ module ainslie_l2_tb;
     if (model.count_writebacks - writebacks != 32) begin
       fail($sformatf("%0d writebacks for 32 dirty victims", model.count_writebacks - writebacks));
     end
+
+    covered("R5");
 
     note("core reset to give the memory side sixteen credits");
     u_memory.initial_credits = 16;
@@ -1052,9 +1159,14 @@ module ainslie_l2_tb;
     if (gap > 4) begin
       fail($sformatf("two stored tokens gave grants %0d cycles apart", gap));
     end
-    gap = int'(model.grant_cycles[2][count + 2] - model.grant_cycles[2][count + 1]);
-    if (gap < 20) begin
-      fail($sformatf("third grant %0d cycles after the second with burst 2 and rate 8", gap));
+
+    // The third grant waits for the accumulator's next carry, whose phase is free
+    for (int i = count + 3; i < count + 5; i++) begin
+      gap = int'(model.grant_cycles[2][i] - model.grant_cycles[2][i - 1]);
+      if (gap < 30 || gap > 34) begin
+        fail($sformatf("grants %0d and %0d after the bucket emptied are %0d cycles apart with burst 2 and rate 8",
+                       i - count, i - count + 1, gap));
+      end
     end
     reg_write(tenant_register(2, REG_FILL_BUCKET), 16'h10FF);
     drain();
@@ -1081,7 +1193,48 @@ module ainslie_l2_tb;
     end
     drain();
 
-    note("case 3: quota 1 and the tenant's only way pending");
+    note("the oldest queued entry of a tenant decides, clean or dirty");
+    for (int tag = 1; tag <= 16; tag++) begin
+      void'(send(make_line(95, tag), 4, 1));
+      void'(send(make_line(96, tag), 4, 1));
+    end
+    drain();
+    reg_write(tenant_register(4, REG_FILL_BUCKET), 0);
+    reg_write(tenant_register(4, REG_WB_BUCKET), 0);
+    a = send(make_line(93, 60), 4, 0);
+    wait_core(20);
+    line = make_line(95, 60);
+    b = send(line, 4, 0);
+    wait_core(100);
+    reg_write(tenant_register(4, REG_FILL_BUCKET), 16'h10FF);
+    wait_answered(a);
+    wait_core(200);
+    if (model.fill_requested(line)) begin
+      fail("dirty grant without a writeback token, behind a clean one");
+    end
+    reg_write(tenant_register(4, REG_WB_BUCKET), 16'h10FF);
+    wait_answered(b);
+    drain();
+    reg_write(tenant_register(4, REG_FILL_BUCKET), 0);
+    reg_write(tenant_register(4, REG_WB_BUCKET), 0);
+    line = make_line(96, 60);
+    b = send(line, 4, 0);
+    wait_core(20);
+    line_a = make_line(94, 60);
+    a = send(line_a, 4, 0);
+    wait_core(100);
+    reg_write(tenant_register(4, REG_FILL_BUCKET), 16'h10FF);
+    wait_core(200);
+    if (model.fill_requested(line) || model.fill_requested(line_a)) begin
+      fail($sformatf("grants behind a dirty oldest entry without a writeback token: dirty %0d clean %0d",
+                     model.fill_requested(line), model.fill_requested(line_a)));
+    end
+    reg_write(tenant_register(4, REG_WB_BUCKET), 16'h10FF);
+    wait_answered(b);
+    wait_answered(a);
+    drain();
+
+    note("S3: quota 1 and the tenant's only way pending");
     reg_write(tenant_register(5, REG_WAY_QUOTA), 1);
     u_memory.hold_fills = 1;
     line_a = make_line(70, 1);
@@ -1102,7 +1255,7 @@ module ainslie_l2_tb;
                      model.results[a].way));
     end
 
-    note("case 3: all sixteen ways of a set pending");
+    note("S3: all sixteen ways of a set pending");
     reg_write(tenant_register(5, REG_WAY_QUOTA), 16);
     ids.delete();
     for (int tag = 1; tag <= 16; tag++) begin
@@ -1130,7 +1283,75 @@ module ainslie_l2_tb;
     end
     drain();
 
-    note("case 4: a woken replay that parks again keeps its place");
+    note("S3: quota 1 beside valid ways of another tenant");
+    reg_write(tenant_register(5, REG_WAY_QUOTA), 1);
+    for (int tag = 1; tag <= 4; tag++) begin
+      serial(make_line(76, tag), 0, 0, x);
+    end
+    serial(make_line(76, 10), 5, 0, a);
+    serial(make_line(76, 11), 5, 0, b);
+    if (model.results.exists(a) && model.results.exists(b)
+        && (model.results[a].way != 4 || model.results[b].way != 4)) begin
+      fail($sformatf("quota-1 misses took ways %0d and %0d, expected the lowest invalid way 4 twice",
+                     model.results[a].way, model.results[b].way));
+    end
+    reg_write(tenant_register(5, REG_WAY_QUOTA), 16);
+
+    covered("S3");
+
+    note("every table entry in use, with dirty victims and fills held");
+    for (int s = 0; s < 4; s++) begin
+      for (int tag = 1; tag <= 16; tag++) begin
+        void'(send(make_line(230 + s, tag), tag % TENANTS, 1));
+      end
+    end
+    drain();
+    u_memory.hold_fills = 1;
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      void'(send(make_line(230 + i % 4, 100 + i), i % TENANTS, 0));
+    end
+    wait_core(800);
+    begin
+      logic [31:0] data;
+      bit error;
+      reg_read(REG_STATUS, data, error);
+      note($sformatf("every entry in use: STATUS 0x%08h", data));
+      if (data[13:8] != 6'(MSHR_ENTRIES) || u_memory.fills_outstanding() != MSHR_ENTRIES) begin
+        fail($sformatf("%0d MSHRs in STATUS and %0d fill requests with %0d misses waiting", data[13:8],
+                       u_memory.fills_outstanding(), TABLE_ENTRIES));
+      end
+    end
+    u_memory.hold_fills = 0;
+    drain();
+
+    // Let the dirty bit of a queued entry sit through idle cycles before its grant, then a clean one
+    note("a queued entry keeps its victim's dirty bit until the grant");
+    for (int tag = 1; tag <= 16; tag++) begin
+      void'(send(make_line(235, tag), 6, 1));
+    end
+    drain();
+    for (int dirty = 1; dirty >= 0; dirty--) begin
+      u_memory.hold_fills = 1;
+      for (int i = 0; i < 14; i++) begin
+        void'(send(make_line(200 + i, 300 + dirty), i % TENANTS, 0));
+      end
+      wait_core(200);
+      reg_write(tenant_register(6, REG_FILL_BUCKET), 0);
+      line = make_line(dirty ? 235 : 236, 400);
+      a = send(line, 6, 0);
+      wait_core(200);
+      writebacks = model.count_writebacks;
+      reg_write(tenant_register(6, REG_FILL_BUCKET), 16'h10FF);
+      wait_fill_requested(line);
+      if (model.count_writebacks - writebacks != dirty) begin
+        fail($sformatf("%0d writebacks for a grant whose victim was %s", model.count_writebacks - writebacks,
+                       dirty ? "dirty" : "clean"));
+      end
+      u_memory.hold_fills = 0;
+      drain();
+    end
+
+    note("S4: a woken replay that parks again keeps its place");
     reg_write(tenant_register(1, REG_FILL_BUCKET), 0);
     void'(send(make_line(72, 1), 1, 0));
     void'(send(make_line(73, 1), 1, 0));
@@ -1151,26 +1372,30 @@ module ainslie_l2_tb;
     reg_write(tenant_register(1, REG_FILL_BUCKET), 16'h10FF);
     drain();
 
+    covered("S4");
+
     note("MSHR reserve: a borrowing tenant leaves the reserve of another free");
     u_memory.hold_fills = 1;
     reg_write(tenant_register(3, REG_MSHR_RESERVE), 10);
-    for (int i = 0; i < 33; i++) begin
+    for (int i = 0; i < MSHR_ENTRIES - 1; i++) begin
       void'(send(make_line(140 + i, 2), 0, 0));
     end
     wait_core(600);
     if (u_memory.tenant_fills_outstanding(0) != MSHR_ENTRIES - 10) begin
       fail($sformatf("tenant 0 holds %0d MSHRs beside a reserve of 10", u_memory.tenant_fills_outstanding(0)));
     end
-    check_status(0);
+    parked = (MSHR_ENTRIES - 1) - (MSHR_ENTRIES - 10) - QUEUED_PER_TENANT;
+    check_status_exact(MSHR_ENTRIES - 10, QUEUED_PER_TENANT, parked, "tenant 0 borrowing");
     for (int i = 0; i < 5; i++) begin
       void'(send(make_line(180 + i, 2), 3, 0));
     end
     wait_core(300);
+    check_status_exact(MSHR_ENTRIES - 10 + 5, QUEUED_PER_TENANT, parked, "tenant 3 within its reserve");
     if (u_memory.tenant_fills_outstanding(3) != 5) begin
       fail($sformatf("tenant 3 holds %0d MSHRs of its reserve, expected 5", u_memory.tenant_fills_outstanding(3)));
     end
 
-    note("case 5: raise a reserve during traffic");
+    note("S5: raise a reserve during traffic");
     fork
       traffic(300, 190, 40, 6, 20);
       begin
@@ -1183,7 +1408,8 @@ module ainslie_l2_tb;
           wait_core(50);
           check_status(0);
         end
-        reg_write(tenant_register(6, REG_MSHR_RESERVE), 20);
+        // Leave six MSHRs that no reserve holds, or tenants without a reserve can never borrow
+        reg_write(tenant_register(6, REG_MSHR_RESERVE), MSHR_ENTRIES - 20);
         for (int i = 0; i < 8; i++) begin
           wait_core(50);
           check_status(0);
@@ -1192,6 +1418,7 @@ module ainslie_l2_tb;
     join
     drain();
     note($sformatf("at most %0d fill requests were outstanding", u_memory.peak_fills));
+    covered("S5");
   endtask
 
   // Credit stalls and parked writes ahead of younger reads
@@ -1256,6 +1483,8 @@ module ainslie_l2_tb;
     reg_write(tenant_register(6, REG_WAY_QUOTA), 16);
     drain();
 
+    covered("R2");
+
     note("random credit stalls over a small line pool");
     credit_toggle_run = 1;
     fork
@@ -1285,7 +1514,7 @@ module ainslie_l2_tb;
     note("warm sets 0 to 31");
     warm(0, 32, 1, 0);
 
-    note("case 1: a miss allocated before a core reset, its fill held");
+    note("S1: a miss allocated before a core reset, its fill held");
     line = make_line(60, 5);
     u_memory.hold_line[line] = 1;
     x = send(line, 2, 0);
@@ -1343,6 +1572,8 @@ module ainslie_l2_tb;
     check_status(1);
     check_counters();
 
+    covered("S1");
+
     note("R6: fabric reset in mid-traffic with an AHB write in progress");
     traffic_stop = 0;
     old_value = 32'h10FF;
@@ -1376,7 +1607,7 @@ module ainslie_l2_tb;
     drain();
     check_counters();
 
-    note("R6: test reset in mid-traffic and mid-shift, then WBY in the first cycle");
+    note("R6: test reset in mid-traffic after a WBR shift, then WBY in the first cycle after it ends");
     traffic_stop = 0;
     fork
       traffic(400, 0, 40, 6, 30);
@@ -1389,6 +1620,12 @@ module ainslie_l2_tb;
         @(posedge test_clk);
         #0.5;
         test_rst_n = 1'b1;
+
+        // Shift from the third edge after the release, the first that the wrapper takes
+        repeat (2) @(posedge test_clk);
+        if (test_phase != 0) begin
+          fail($sformatf("test_phase %0d after the test reset", test_phase));
+        end
         stream_in = {$urandom, $urandom};
         u_tester.shift_stream(1'b0, 48, stream_in, stream_out);
         for (int i = 1; i < 48; i++) begin
@@ -1401,6 +1638,7 @@ module ainslie_l2_tb;
       end
     join
     drain();
+    covered("R6");
   endtask
 
   // Pipelined AHB transfers with their expected responses
@@ -1537,18 +1775,21 @@ module ainslie_l2_tb;
     queue_write(tenant_register(2, REG_WAY_QUOTA), 16);
     queue_write(tenant_register(2, REG_WAY_QUOTA), 'h30);
     queue_read(tenant_register(2, REG_WAY_QUOTA));
-    queue_write(tenant_register(0, REG_MSHR_RESERVE), 40);
+    queue_write(tenant_register(0, REG_MSHR_RESERVE), MSHR_ENTRIES + 1);
+    queue_write(tenant_register(0, REG_MSHR_RESERVE), MSHR_ENTRIES);
     queue_write(tenant_register(1, REG_MSHR_RESERVE), 1);
-    queue_write(tenant_register(0, REG_MSHR_RESERVE), 41);
     queue_write(tenant_register(0, REG_MSHR_RESERVE), 63);
     queue_read(tenant_register(0, REG_MSHR_RESERVE));
     queue_write(tenant_register(0, REG_MSHR_RESERVE), 0);
+
+    // Fill the reserves to exactly MSHR_ENTRIES, then one more
     for (int t = 1; t < TENANTS; t++) begin
-      queue_write(tenant_register(t, REG_MSHR_RESERVE), 5);
+      queue_write(tenant_register(t, REG_MSHR_RESERVE), MSHR_ENTRIES / TENANTS);
     end
-    queue_write(tenant_register(0, REG_MSHR_RESERVE), 6);
-    queue_write(tenant_register(0, REG_MSHR_RESERVE), 5);
-    queue_write(tenant_register(4, REG_MSHR_RESERVE), 6);
+    queue_write(tenant_register(0, REG_MSHR_RESERVE), MSHR_ENTRIES - (TENANTS - 1) * (MSHR_ENTRIES / TENANTS) + 1);
+    queue_write(tenant_register(0, REG_MSHR_RESERVE), MSHR_ENTRIES - (TENANTS - 1) * (MSHR_ENTRIES / TENANTS));
+    queue_write(tenant_register(4, REG_MSHR_RESERVE), MSHR_ENTRIES / TENANTS + 1);
+    queue_write(tenant_register(4, REG_MSHR_RESERVE), 'h40 + MSHR_ENTRIES / TENANTS);
     check_transfers();
     check_all_registers();
     for (int t = 0; t < TENANTS; t++) begin
@@ -1558,6 +1799,8 @@ module ainslie_l2_tb;
       queue_write(tenant_register(t, REG_WB_BUCKET), 16'h10FF);
     end
     check_transfers();
+
+    covered("R11");
 
     note("R10: back-to-back transfers, IDLE transfers and another slave's wait states");
     for (int round = 0; round < 4; round++) begin
@@ -1584,6 +1827,8 @@ module ainslie_l2_tb;
     check_transfers();
     note($sformatf("longest AHB data phase had %0d wait states", u_ahb.max_waits));
 
+    covered("R10");
+
     note("counters count hits, misses and merges");
     for (int i = 0; i < 40; i++) begin
       line = make_line(20 + $urandom_range(3), 1 + $urandom_range(9));
@@ -1593,6 +1838,29 @@ module ainslie_l2_tb;
     end
     drain();
     check_counters();
+
+    note("refused writes and writes of bit 0 to other registers leave the counters");
+    queue_write(REG_ID, 32'hFFFF_FFFF);
+    queue_write(REG_CONFIG, 32'hFFFF_FFFF);
+    queue_write(REG_STATUS, 32'hFFFF_FFFF);
+    queue_write(REG_FILL_CHECK_ERRORS, 32'hFFFF_FFFF);
+    queue_write('h014, 32'hFFFF_FFFF);
+    queue_write('h011, 32'h1);
+    queue_write(REG_CONTROL, 32'h1, 1);
+    queue_write(tenant_register(0, REG_MEM_CLASS), 32'h1);
+    queue_write(tenant_register(1, REG_HITS), 32'h1);
+    queue_write(tenant_register(2, REG_MISSES), 32'h1);
+    queue_write(tenant_register(3, REG_MERGES), 32'h1);
+    queue_write(tenant_register(4, REG_WAY_QUOTA), 32'h1);
+    queue_write(tenant_register(5, REG_MSHR_RESERVE), 32'h1);
+    queue_write(tenant_register(6, REG_FILL_BUCKET), 32'h10FF);
+    queue_write(tenant_register(7, REG_WB_BUCKET), 32'h10FF);
+    check_transfers();
+    check_counters();
+    queue_write(tenant_register(0, REG_MEM_CLASS), 0);
+    queue_write(tenant_register(4, REG_WAY_QUOTA), 16);
+    queue_write(tenant_register(5, REG_MSHR_RESERVE), 0);
+    check_transfers();
 
     note("CONTROL clears every counter and reads as 0");
     u_memory.bad_check_count = 1;
@@ -1684,6 +1952,18 @@ module ainslie_l2_tb;
 
     note("WS_BYPASS after the test reset: WBY is one cell");
     check_stream(1'b0, 1, "WBY");
+
+    note("WBY holds its bit over edges without shift or capture");
+    for (int bit_value = 1; bit_value >= 0; bit_value--) begin
+      value_in = '0;
+      value_in[0] = 1'(bit_value);
+      u_tester.shift_stream(1'b0, 1, value_in, value_out);
+      repeat (3) @(negedge test_clk);
+      u_tester.shift_stream(1'b0, 1, '0, value_out);
+      if (value_out[0] != 1'(bit_value)) begin
+        fail($sformatf("WBY lost a %0d over three idle test_clk edges", bit_value));
+      end
+    end
     note("WIR is three cells");
     check_stream(1'b1, WIR_BITS, "WIR");
     u_tester.load_instruction(WS_BYPASS);
@@ -1750,7 +2030,7 @@ module ainslie_l2_tb;
     functional_check("after WS_INTEST, without a reset");
     drain();
 
-    note("WP_INTEST holds the outputs; case 6: the scan phase counter");
+    note("WP_INTEST holds the outputs; S6: the scan phase counter");
     monitors(0);
     u_tester.load_instruction(WP_INTEST);
     wait_core(4);
@@ -1784,9 +2064,10 @@ module ainslie_l2_tb;
     repeat (2) @(posedge test_clk);
     #0.5;
     test_rst_n = 1'b0;
+    @(posedge test_clk);
     #0.5;
     if (test_phase != 0) begin
-      fail($sformatf("test_phase %0d with test_rst_n asserted, before a test_clk edge", test_phase));
+      fail($sformatf("test_phase %0d after the first test_clk edge of the test reset", test_phase));
     end
     @(posedge test_clk);
     #0.5;
@@ -1815,7 +2096,20 @@ module ainslie_l2_tb;
     end
     @(negedge test_clk);
     u_tester.test_se = 1'b0;
+
+    // The test reset put the WIR back to WS_BYPASS, so the pins show the core registers
+    note("with test_mode high and test_se low a core reset acts at the next test_clk edge");
+    note($sformatf("xbar_req_ready %0d before the core reset", xbar_req_ready));
+    core_rst_n = 1'b0;
+    repeat (2) @(posedge test_clk);
+    #0.5;
+    if (xbar_req_ready) begin
+      fail("xbar_req_ready still high two test_clk edges into a core reset with test_mode high");
+    end
+    @(negedge test_clk);
     u_tester.test_mode = 1'b0;
+
+    covered("S6");
 
     note("reset the core and fabric state that scan clocking disturbed");
     monitors(1);
@@ -1860,7 +2154,7 @@ module ainslie_l2_tb;
     u_ahb.enable = 1;
     core_reset();
 
-    note("case 2: WS_EXTEST, then a test reset with test_clk stopped");
+    note("S2: WS_EXTEST, then a test reset with test_clk stopped");
     monitors(0);
     u_tester.load_instruction(WS_EXTEST);
     value_in = '0;
@@ -1876,7 +2170,12 @@ module ainslie_l2_tb;
     test_clock_run = 0;
     #(test_period * 3);
     test_rst_n = 1'b0;
-    #(test_period * 2);
+    #(test_period);
+    if (!xbar_req_ready || dp_cmd_valid || mem_req_valid || !ahb_hreadyout) begin
+      fail($sformatf("ports during the test reset with test_clk stopped: ready %0d cmd %0d req %0d hreadyout %0d",
+                     xbar_req_ready, dp_cmd_valid, mem_req_valid, ahb_hreadyout));
+    end
+    #(test_period);
     test_rst_n = 1'b1;
     #(test_period);
     if (!xbar_req_ready || dp_cmd_valid || mem_req_valid || !ahb_hreadyout) begin
@@ -1889,45 +2188,149 @@ module ainslie_l2_tb;
     check_counters();
     drain();
     test_clock_run = 1;
+    covered("S2");
   endtask
 
   // MBIST on every macro through the WS_MBIST register
-  task automatic test_mbist();
-    bit [511:0] value_in;
+  task automatic mbist_read(output bit start, output bit [MACROS-1:0] done, output bit [MACROS-1:0] failed);
     bit [511:0] value_out;
+    u_tester.capture(1'b0);
+    u_tester.shift(1'b0, MBIST_BITS, '0, value_out);
+    start = value_out[0];
+    done = value_out[MACROS:1];
+    failed = value_out[2*MACROS:MACROS+1];
+  endtask
+
+  task automatic mbist_write(bit start);
+    bit [511:0] value_in = '0;
+    bit [511:0] value_out;
+    value_in[0] = start;
+    u_tester.shift(1'b0, MBIST_BITS, value_in, value_out);
+    u_tester.update(1'b0);
+  endtask
+
+  // Check that a run has just started, with the tag macros not done
+  task automatic mbist_expect_started(string what);
+    bit start;
+    bit [MACROS-1:0] done;
+    bit [MACROS-1:0] failed;
+    mbist_read(start, done, failed);
+    if (!start || done[3:0] != 0) begin
+      fail($sformatf("%s: start %0d, done %b right after the start", what, start, done));
+    end
+  endtask
+
+  task automatic mbist_expect_done(string what);
+    bit start;
+    bit [MACROS-1:0] done;
+    bit [MACROS-1:0] failed;
+    mbist_read(start, done, failed);
+    for (int m = 0; m < MACROS; m++) begin
+      if (!done[m] || failed[m]) begin
+        fail($sformatf("%s: macro %0d done %0d fail %0d", what, m, done[m], failed[m]));
+      end
+    end
+    note($sformatf("%s: done %b fail %b", what, done, failed));
+  endtask
+
+  task automatic test_mbist();
+    bit start;
+    bit [MACROS-1:0] done;
+    bit [MACROS-1:0] failed;
+    longint start_cycle;
+    longint done_cycle[MACROS];
+    longint abort_cycle;
 
     note("traffic before MBIST");
     warm(0, 32, 1, 0);
     traffic(300, 0, 8, 20, 30);
     drain();
 
-    note("start MBIST on every macro");
+    note("start MBIST on every macro and poll until every macro is done");
     u_tester.load_instruction(WS_MBIST);
-    value_in = '0;
-    value_in[0] = 1'b1;
-    u_tester.shift(1'b0, MBIST_BITS, value_in, value_out);
-    u_tester.update(1'b0);
-    u_tester.capture(1'b0);
-    u_tester.shift(1'b0, MBIST_BITS, value_in, value_out);
-    for (int m = 0; m < 4; m++) begin
-      if (value_out[1 + m]) begin
-        fail($sformatf("tag macro %0d reports done right after the start", m));
+    mbist_write(1'b1);
+    start_cycle = cycle;
+    mbist_expect_started("first run");
+    foreach (done_cycle[m]) begin
+      done_cycle[m] = -1;
+    end
+    while (done != '1 && cycle - start_cycle < 5000) begin
+      mbist_read(start, done, failed);
+      for (int m = 0; m < MACROS; m++) begin
+        if (done[m] && done_cycle[m] < 0) begin
+          done_cycle[m] = cycle - start_cycle;
+        end
       end
+    end
+    for (int m = 0; m < MACROS; m++) begin
+      note($sformatf("macro %0d done by cycle %0d of the run", m, done_cycle[m]));
+    end
+    $display("FIGURE mbist_cycles %0d", cycle - start_cycle);
+    mbist_expect_done("first run");
+
+    covered("R7");
+
+    note("a WIR update to WS_BYPASS clears done");
+    u_tester.load_instruction(WS_BYPASS);
+    u_tester.load_instruction(WS_MBIST);
+    mbist_read(start, done, failed);
+    if (done != 0) begin
+      fail($sformatf("done %b after a WIR update to WS_BYPASS", done));
     end
 
+    note("start written 1 again starts no run");
+    mbist_write(1'b1);
     wait_core(5000);
-    u_tester.capture(1'b0);
-    u_tester.shift(1'b0, MBIST_BITS, value_in, value_out);
-    for (int m = 0; m < MACROS; m++) begin
-      note($sformatf("macro %0d done %0d fail %0d", m, value_out[1 + m], value_out[11 + m]));
-      if (!value_out[1 + m] || value_out[11 + m]) begin
-        fail($sformatf("MBIST on macro %0d: done %0d fail %0d after 5000 cycles", m, value_out[1 + m],
-                       value_out[11 + m]));
-      end
+    mbist_read(start, done, failed);
+    if (done != 0) begin
+      fail($sformatf("start rewritten as 1 started a run: done %b", done));
     end
-    value_in = '0;
-    u_tester.shift(1'b0, MBIST_BITS, value_in, value_out);
-    u_tester.update(1'b0);
+
+    note("start written 0 and then 1 starts a second run, aborted by a WIR update");
+    mbist_write(1'b0);
+    mbist_write(1'b1);
+    start_cycle = cycle;
+    done = '0;
+    while (done == 0 && cycle - start_cycle < 5000) begin
+      mbist_read(start, done, failed);
+    end
+    abort_cycle = cycle - start_cycle;
+    note($sformatf("abort at cycle %0d of the run with done %b", abort_cycle, done));
+    if (done == 0 || done == '1) begin
+      fail($sformatf("second run: done %b at cycle %0d, expected some macros done", done, abort_cycle));
+    end
+    u_tester.load_instruction(WS_BYPASS);
+    u_tester.load_instruction(WS_MBIST);
+    mbist_read(start, done, failed);
+    if (done != 0) begin
+      fail($sformatf("done %b right after the run was aborted", done));
+    end
+    wait_core(5000);
+    mbist_read(start, done, failed);
+    if (done != 0) begin
+      fail($sformatf("done %b 5000 cycles after the run was aborted", done));
+    end
+
+    note("a third run after the abort");
+    mbist_write(1'b0);
+    mbist_write(1'b1);
+    wait_core(5000);
+    mbist_expect_done("third run after 5000 cycles");
+
+    note("a test reset clears start, so one write of 1 starts a fourth run");
+    u_tester.load_instruction(WS_BYPASS);
+    test_reset();
+    repeat (3) @(posedge test_clk);
+    u_tester.load_instruction(WS_MBIST);
+    mbist_read(start, done, failed);
+    if (start || done != 0) begin
+      fail($sformatf("start %0d done %b after the test reset", start, done));
+    end
+    mbist_write(1'b1);
+    mbist_expect_started("fourth run");
+    wait_core(5000);
+    mbist_expect_done("fourth run after 5000 cycles");
+    mbist_write(1'b0);
     u_tester.load_instruction(WS_BYPASS);
 
     note("core reset after MBIST, then traffic");

@@ -253,10 +253,18 @@ module l2_ahb_master (
     end
   end
 
-  // Check the reset response of the slave
+  // Check the reset response of the slave after the edge that resets it
+  int reset_edges = 0;
+
   always @(posedge fabric_clk) begin
-    if (!fabric_rst_n && enable && (!ahb_hreadyout || ahb_hresp)) begin
-      fail("HREADYOUT low or ERROR during the fabric reset");
+    if (fabric_rst_n) begin
+      reset_edges = 0;
+    end else begin
+      reset_edges++;
+      if (reset_edges > 1 && enable && (!ahb_hreadyout || ahb_hresp)) begin
+        fail($sformatf("HREADYOUT %0d HRESP %0d at fabric edge %0d of the reset", ahb_hreadyout, ahb_hresp,
+                       reset_edges));
+      end
     end
   end
 

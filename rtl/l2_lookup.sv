@@ -139,7 +139,7 @@ module l2_lookup
   logic [2:0]  park_event;
   logic [7:0]  park_param;
   logic [3:0]  replay_free;
-  logic [2:0]  fresh_in_flight;
+  logic [1:0]  fresh_in_flight;
   logic        admit;
 
   // L3 request fields
@@ -179,16 +179,16 @@ module l2_lookup
   assign clear_set = clear_count;
   assign accept_enable = init_done || (clearing && clear_count == 8'(SETS - 1));
 
-  // admit a request only while every new request in flight can still park
+  // admit a request only while it and every new request in flight can still park
   always_comb begin
-    fresh_in_flight = 3'd1;
+    fresh_in_flight = 2'd0;
     if (valid_l2 && operation_l2.fresh) begin
-      fresh_in_flight = fresh_in_flight + 3'd1;
+      fresh_in_flight = fresh_in_flight + 2'd1;
     end
     if (valid_l3 && operation_l3.fresh) begin
-      fresh_in_flight = fresh_in_flight + 3'd1;
+      fresh_in_flight = fresh_in_flight + 2'd1;
     end
-    admit = replay_free > {1'b0, fresh_in_flight};
+    admit = replay_free > {2'b00, fresh_in_flight};
   end
 
   // pick one operation at L1

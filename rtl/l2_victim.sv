@@ -50,15 +50,23 @@ module l2_victim
   logic        read_l2;
   logic [7:0]  set_l2;
   logic [2:0]  tenant_l2;
+  logic [7:0]  tenant_select_l2;
   logic        read_l3;
   logic [7:0]  set_l3;
   logic [2:0]  tenant_l3;
+  logic [7:0]  set_l3_next;
+  logic [2:0]  tenant_l3_next;
 
   // L2 owner count
   logic [63:0] row_l2;
   logic [15:0] owned_l2;
+  logic [1:0]  pair_count [8];
+  logic [2:0]  quad_count [4];
+  logic [3:0]  half_count [2];
   logic [4:0]  owned_count;
   logic [4:0]  quota_l2;
+  logic [5:0]  quota_limit;
+  logic [5:0]  threshold [5];
   logic [4:0]  at_quota_l2;
 
   // registered for L3
@@ -68,14 +76,19 @@ module l2_victim
   logic [4:0]  at_quota_q;
 
   // last two row updates
-  logic        update_valid [2];
-  logic [7:0]  update_set [2];
+  logic        update_valid;
+  logic [7:0]  update_set;
   logic        update_allocate [2];
   logic [3:0]  update_way [2];
   logic [2:0]  update_tenant [2];
-  logic        update_old_valid [2];
-  logic [2:0]  update_old_owner [2];
+  logic        update_old_valid;
+  logic [2:0]  update_old_owner;
   logic [14:0] update_plru [2];
+
+  // compares of the updates with the operation entering L3
+  logic        forward_match [2];
+  logic        gain_match [2];
+  logic        loss_match [2];
 
   // forwarded view at L3
   logic        forward [2];
@@ -143,24 +156,53 @@ module l2_victim
     if (read_valid) begin
       set_l2 <= read_set;
       tenant_l2 <= read_tenant;
+      for (int t = 0; t < 8; t++) begin
+        tenant_select_l2[t] <= read_tenant == 3'(t);
+      end
     end
   end
 
-  // count the valid ways the tenant owns
+  // mark the valid ways the tenant owns
   always_comb begin
     row_l2 = set_l2[7] ? row_read[1] : row_read[0];
-    owned_count = '0;
     for (int w = 0; w < WAYS; w++) begin
       owned_l2[w] = valid_l2[w] && row_l2[OWNER_BITS * w +: OWNER_BITS] == tenant_l2;
-      owned_count = owned_count + {4'b0000, owned_l2[w]};
     end
-    quota_l2 = way_quota[5 * tenant_l2 +: 5];
   end
 
-  // compare the count with the quota for each forwarded change of -2 to +2
+  // count them in a balanced tree
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      pair_count[p] = {1'b0, owned_l2[2 * p]} + {1'b0, owned_l2[2 * p + 1]};
+    end
+    for (int q = 0; q < 4; q++) begin
+      quad_count[q] = {1'b0, pair_count[2 * q]} + {1'b0, pair_count[2 * q + 1]};
+    end
+    for (int h = 0; h < 2; h++) begin
+      half_count[h] = {1'b0, quad_count[2 * h]} + {1'b0, quad_count[2 * h + 1]};
+    end
+    owned_count = {1'b0, half_count[0]} + {1'b0, half_count[1]};
+  end
+
+  // Pick the quota with a one-hot copy of the tenant to keep load off the owner compares.
+  // Flag j is set when the count reaches the quota plus 2 minus j, for a forwarded change of j - 2.
+  always_comb begin
+    quota_l2 = '0;
+    for (int t = 0; t < 8; t++) begin
+      if (tenant_select_l2[t]) begin
+        quota_l2 = quota_l2 | way_quota[5 * t +: 5];
+      end
+    end
+    quota_limit = {1'b0, quota_l2} + 6'd2;
+    for (int j = 0; j < 5; j++) begin
+      threshold[j] = quota_limit > 6'(j) ? quota_limit - 6'(j) : 6'd0;
+    end
+  end
+
+  // compare the count with each threshold
   always_comb begin
     for (int j = 0; j < 5; j++) begin
-      at_quota_l2[j] = {1'b0, owned_count} + 6'(j) >= {1'b0, quota_l2} + 6'd2;
+      at_quota_l2[j] = {1'b0, owned_count} >= threshold[j];
     end
   end
 
@@ -184,20 +226,22 @@ module l2_victim
     gained = '0;
     lost = '0;
     for (int k = 1; k >= 0; k--) begin
-      forward[k] = update_valid[k] && update_set[k] == set_l3;
+      forward[k] = forward_match[k];
       if (forward[k]) begin
         plru_l3 = update_plru[k];
       end
-      if (forward[k] && update_allocate[k]) begin
-        owners_l3[OWNER_BITS * update_way[k] +: OWNER_BITS] = update_tenant[k];
-        owned_l3[update_way[k]] = update_tenant[k] == tenant_l3;
-        held_forward[update_way[k]] = 1'b1;
-        if (update_tenant[k] == tenant_l3) begin
-          gained = gained + 3'd1;
+      for (int w = 0; w < WAYS; w++) begin
+        if (forward[k] && update_allocate[k] && update_way[k] == 4'(w)) begin
+          owners_l3[OWNER_BITS * w +: OWNER_BITS] = update_tenant[k];
+          owned_l3[w] = gain_match[k];
+          held_forward[w] = 1'b1;
         end
-        if (update_old_valid[k] && update_old_owner[k] == tenant_l3) begin
-          lost = lost + 3'd1;
-        end
+      end
+      if (forward[k] && gain_match[k]) begin
+        gained = gained + 3'd1;
+      end
+      if (forward[k] && loss_match[k]) begin
+        lost = lost + 3'd1;
       end
     end
   end
@@ -285,8 +329,10 @@ module l2_victim
       write_address = set_l3[6:0];
       write_data = {1'b0, plru_next, {WAYS{tenant_l3}}};
       write_mask = {1'b0, plru_path, 48'b0};
-      if (allocate) begin
-        write_mask[OWNER_BITS * write_way +: OWNER_BITS] = '1;
+      for (int w = 0; w < WAYS; w++) begin
+        if (allocate && write_way == 4'(w)) begin
+          write_mask[OWNER_BITS * w +: OWNER_BITS] = '1;
+        end
       end
     end
   end
@@ -294,29 +340,47 @@ module l2_victim
   // keep the last two updates
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      update_valid[0] <= 1'b0;
-      update_valid[1] <= 1'b0;
+      update_valid <= 1'b0;
     end else begin
-      update_valid[0] <= write_enable;
-      update_valid[1] <= update_valid[0];
+      update_valid <= write_enable;
     end
   end
 
   always_ff @(posedge clk) begin
-    update_set[0] <= set_l3;
+    update_set <= set_l3;
     update_allocate[0] <= allocate;
     update_way[0] <= write_way;
     update_tenant[0] <= tenant_l3;
-    update_old_valid[0] <= allocate_old_valid;
-    update_old_owner[0] <= owners_l3[OWNER_BITS * write_way +: OWNER_BITS];
+    update_old_valid <= allocate_old_valid;
+    update_old_owner <= owners_l3[OWNER_BITS * write_way +: OWNER_BITS];
     update_plru[0] <= plru_next;
-    update_set[1] <= update_set[0];
     update_allocate[1] <= update_allocate[0];
     update_way[1] <= update_way[0];
     update_tenant[1] <= update_tenant[0];
-    update_old_valid[1] <= update_old_valid[0];
-    update_old_owner[1] <= update_old_owner[0];
     update_plru[1] <= update_plru[0];
+  end
+
+  // Compare both updates with the set and tenant that L3 holds next, a cycle early.
+  // This takes the set and owner compares out of the victim choice at L3.
+  assign set_l3_next = read_l2 ? set_l2 : set_l3;
+  assign tenant_l3_next = read_l2 ? tenant_l2 : tenant_l3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_match[0] <= 1'b0;
+      forward_match[1] <= 1'b0;
+    end else begin
+      forward_match[0] <= write_enable && set_l3 == set_l3_next;
+      forward_match[1] <= update_valid && update_set == set_l3_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gain_match[0] <= allocate && tenant_l3 == tenant_l3_next;
+    gain_match[1] <= update_allocate[0] && update_tenant[0] == tenant_l3_next;
+    loss_match[0] <= allocate && allocate_old_valid
+                  && owners_l3[OWNER_BITS * write_way +: OWNER_BITS] == tenant_l3_next;
+    loss_match[1] <= update_allocate[0] && update_old_valid && update_old_owner == tenant_l3_next;
   end
 
   // check victim state use

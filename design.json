@@ -89,7 +89,9 @@
       "+test=ahb",
       "+test=wrapper",
       "+test=mbist",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=protocol",
+      "+test=shift_power"
     ],
     "timescale": "1ns/1ps"
   },

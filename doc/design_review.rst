@@ -24,7 +24,7 @@ assertion or flow check that covers the case, as described in
      - One pending-line table of ``MSHR_ENTRIES`` + 16 entries, queued and
        issued, searched by one CAM; a later miss merges. L3 allocations are
        forwarded.
-     - COVER_R1
+     - bench run ``merges`` (two misses to one line, one and hundreds of cycles apart while tokens are withheld; no line in two ways); pipeline model
    * - R2
      - A write hit waits at L3 for a data-partition credit and replays; a
        younger read of the line takes the returned credit and reads old
@@ -32,21 +32,21 @@ assertion or flow check that covers the case, as described in
      - serious
      - Credits are taken at L1. Operations on a line with a parked
        operation park behind it and leave in order.
-     - COVER_R2
+     - bench run ``ordering`` (partition credits withheld and released, write then read of one line); pipeline model
    * - R3
      - Two free replay entries, two operations in L2 and L3 and a new
        request admitted: three parks meet two entries.
      - serious
      - L1 admits a new request only while free entries exceed the new
        requests in L1 to L3.
-     - COVER_R3
+     - bench run ``merges`` (replay queue filled by merges into full target lists during fills); RTL overflow assertion
    * - R4
      - Reads parked on a full target list loop through the pipeline every
        three cycles and starve other tenants' hits.
      - serious
      - Parked operations wait for a named event and re-enter only when
        woken.
-     - COVER_R4
+     - bench run ``merges`` (over-merged lines under another tenant's hit stream)
    * - R5
      - A dirty grant needs two memory requests and an evict, but one credit
        was checked, and L3 hits also write the north port.
@@ -54,7 +54,7 @@ assertion or flow check that covers the case, as described in
      - A grant needs two memory credits for a dirty victim; the writeback
        goes first and blocks the next grant; every north command leaves from
        L3.
-     - COVER_R5
+     - bench run ``qos`` (dirty victims with one memory credit); RTL single-writer assertion
    * - R6
      - A core reset alone restarts credit counters while old credits still
        return; an AHB write across a short core reset is done and reported
@@ -63,20 +63,20 @@ assertion or flow check that covers the case, as described in
      - The crossbar, data partition and memory side reset with
        ``core_rst_n``; each handshake half is reset by either reset; a cut
        access ends with ERROR.
-     - COVER_R6
+     - bench run ``resets`` (each reset alone in mid-traffic, an access in the first cycle after, an AHB access across a core reset)
    * - R7
      - The kit's tag macro model ORs writes into old data, so March tests
        fail and a fill keeps stale bits.
      - serious
      - The project's own models of all three macros.
-     - COVER_R7
+     - bench runs ``basic`` (a replaced tag never hits) and ``mbist`` (MBIST on every macro)
    * - R8
      - A fill read its row in one slot and wrote it two slots later, so a
        fill cost two slots.
      - serious
      - The new tag is written at allocation with the row its own lookup
        read; the fill writes no tag.
-     - COVER_R8
+     - bench run ``workload`` (figure of slots per tag write)
    * - R9
      - Groups fixed by unit cannot be balanced to 5%.
      - serious
@@ -89,14 +89,14 @@ assertion or flow check that covers the case, as described in
      - serious
      - The address-phase controls reach the response logic through their
        boundary cells without an input register.
-     - COVER_R10
+     - bench run ``ahb`` (back-to-back transfers, IDLE between, wait states)
    * - R11
      - A way quota of 0 leaves a tenant no legal victim and fills the replay
        queue.
      - moderate
      - Quotas are 1 to 16 and reserves may not exceed ``MSHR_ENTRIES``;
        other writes get ERROR.
-     - COVER_R11
+     - bench run ``ahb`` (quota 0 and 17, reserve sum over ``MSHR_ENTRIES``)
    * - R12
      - A cell ceiling of 100,000 with the 1.5 ratio lets synthesis reach
        150,000.
@@ -111,37 +111,81 @@ assertion or flow check that covers the case, as described in
      - Every tag and victim row is invalidated in the 256 cycles after a
        core reset, with ``xbar_req_ready`` low; a core reset must follow
        MBIST.
-     - COVER_S1
+     - bench run ``resets`` (core reset between allocation and fill, then a read of the line)
    * - S2
      - The WIR has a synchronous reset, so with ``test_clk`` stopped it
        keeps a random instruction after ``test_rst_n``.
      - serious
      - The WIR update stage and the MBIST start bit are cleared
        asynchronously by ``test_rst_n`` and are not scanned.
-     - COVER_S2
+     - bench run ``wrapper`` (``test_rst_n`` pulsed with ``test_clk`` stopped)
    * - S3
      - A miss with no legal victim waits for an event that never comes.
      - serious
      - A fifth wake event: the freeing of any pending entry of the set,
        including one that happens while the operation parks.
-     - COVER_S3
+     - bench run ``qos`` (quota 1 with its way pending; all 16 ways pending)
    * - S4
      - A woken replay that parks again goes behind a younger operation on
        its line, which then reads old data.
      - serious
      - A woken replay keeps its replay entry and place until it completes
        at L3.
-     - COVER_S4
+     - bench run ``qos`` (write then read parked for a queued entry)
    * - S5
      - Raising a reserve during traffic lets grants exceed
        ``MSHR_ENTRIES`` and overfill the table.
      - serious
      - No grant while ``MSHR_ENTRIES`` MSHRs are in use; borrowing leaves
        room for every other tenant's unused reserve.
-     - COVER_S5
+     - bench run ``qos`` (reserve raised during traffic, ``STATUS`` never above ``MSHR_ENTRIES``)
    * - S6
      - The tester cannot tell which ``test_clk`` edge shifts which group.
      - moderate
      - The phase counter is brought out on ``test_phase``; it is 0 after
        ``test_rst_n`` and while ``test_se`` is low.
-     - COVER_S6
+     - bench run ``wrapper`` (``test_phase`` after reset and while shifting)
+   * - P1
+     - The protocol models send the writeback of a dirty victim and the fill
+       request of the new line while every data-partition credit is out.
+       The fill returns first, the fill sequencer wins L1 over the evict
+       queue, and the FILL overwrites the way before the EVICT reads the
+       victim out, so the written data is lost.
+     - serious
+     - The fill sequencer holds a FILL while the EVICT of its own entry is
+       still in the evict queue.
+     - bench run ``protocol`` (one credit returned with the fill of B
+       waiting, which must go to the EVICT); model check of EVICT before
+       FILL; message and pipeline models
+   * - P2
+     - A lookup of a line one cycle after the allocation that made it a
+       dirty victim ran its L2 compare before that allocation, misses in
+       the forwarded row and allocates another way. Its fill request goes
+       east ahead of the victim's writeback, and memory returns old data.
+     - serious
+     - L3 compares the line with the dirty victim line of the allocations
+       of the two cycles before, and the operation parks on that entry's
+       writeback.
+     - bench run ``protocol`` (writeback held by an empty bucket, lookup of
+       the victim one cycle after the allocation); model check of the
+       writeback before any fill request of the line; pipeline model
+   * - P3
+     - A miss one cycle after an allocation in the same set ran its set
+       compare before that allocation, sees the new way valid and legal,
+       and takes it too, so two pending entries hold one way.
+     - serious
+     - L3 treats the ways allocated in the two cycles before as held when
+       it chooses a victim.
+     - bench run ``protocol`` (fifteen ways held, two misses back to back,
+       the second must park on ``set``); model checks of one pending entry
+       per way; pipeline model
+   * - P4
+     - An entry is freed and granted again while its FILL still waits in
+       the data partition, and the new fill data for the entry arrives. A
+       partition that holds one fill per entry loses the first data.
+     - serious
+     - The data partition keeps the fill data of each entry in arrival
+       order and writes the oldest at each FILL of that entry.
+     - bench run ``protocol`` (partition execution held across the reuse
+       of an entry); partition agent check of the oldest fill data; message
+       model

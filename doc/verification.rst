@@ -28,14 +28,19 @@ The bench models everything around the slice.
    * - ``tb/l2_partition_agent.sv``
      - Data partition: returns its initial command credits (8 to 31,
        chosen by the run) from a few cycles after ``core_rst_n`` rises, then
-       one credit per command after a random delay. It can withhold credits
-       and checks that no command leaves without a credit.
+       one credit per executed command after a random delay. It executes
+       commands in order and holds the data of every line, so it checks
+       the data of each READ, takes for each FILL the oldest fill data of
+       the entry and reads the victim out at each EVICT. It can withhold
+       credits or return them one at a time, can hold execution, and checks
+       that no command leaves without a credit.
    * - ``tb/l2_memory_agent.sv``
      - Memory side: initial request credits (2 to 24), one credit back per
        request after a random delay, fill returns after a random latency
        with the check field, four fill credits. It completes the requests
-       of one line in order, treats a writeback as complete when its EVICT
-       command leaves, and can hold the fills of chosen lines.
+       of one line in order, completes a writeback when the data of its
+       EVICT arrives, delivers the line's data to the partition with each
+       fill return and can hold the fills of chosen lines.
    * - ``tb/l2_ahb_master.sv``
      - AHB-Lite master with pipelined address phases, IDLE transfers and a
        second slave that inserts wait states through ``ahb_hready``. It
@@ -48,7 +53,7 @@ The bench models everything around the slice.
 
 Core clock period comes from ``+period_ns`` (1.176 ns by default). The
 fabric clock runs at 2.0 ns and the test clock at 4.0 ns, and a run can stop
-the test clock low. Every run has a watchdog of 200 us of simulated time
+each clock low. Every run has a watchdog of 200 us of simulated time
 and a progress watchdog that fails a run when requests are outstanding and
 no command leaves for 8,000 core cycles. The sizes (``MSHR_ENTRIES``, table,
 replay and queue entries, tenants, ways) are taken from ``l2_pkg``, so the
@@ -80,6 +85,13 @@ command. It checks the following in every run.
   holds, and no line has two pending entries.
 * Each dirty grant gives one EVICT command, before the FILL command of the
   same entry. A FILL command follows an accepted fill return only.
+* A fill request for a line is never sent while a dirty copy of the line
+  waits in another way for its writeback, and a writeback is never sent for
+  a line whose fill request is outstanding.
+* No two pending entries hold one way. A grant may not replace a way whose
+  FILL has not yet come, a FILL must name the way of the latest grant of
+  that way, and a FILL may not bring a line that another way holds valid
+  or pending.
 * No line is valid in two ways. A line that fills into a second way marks
   the first one stale until a grant replaces it; a hit on a stale way or a
   stale way left at the end of a run fails.
@@ -104,16 +116,28 @@ are never overdrawn, fill credits never come back beyond four, more than
 ``MSHR_ENTRIES`` fill requests are never outstanding, the reset windows
 below hold, and the AHB protocol rules below hold.
 
+The data of a line is a bench value, not real data: the line address
+until the line is written, and a new number at each WRITE. The memory side
+keeps the value of each line and changes it only with writeback data. The
+partition keeps fill data in arrival order, and a FILL takes the oldest
+item of its entry, which must be for the line of the entry's grant and
+must hold the last value written to that line. A READ or WRITE must find
+its own line in the set and way it names, and a READ must see the last
+value written. An EVICT reads the way out, and that line must be the one
+the writeback request named. Sector masks are not modelled, so a WRITE
+replaces the value of the whole line.
+
 Runs
 ----
 
 A run is chosen with ``+test=NAME``. The random run also takes
-``+seed=N``. The ten runs together took 1.8 seconds of simulation in the
-sign-off bench, against a limit of 40 seconds.
+``+seed=N``. The twelve runs together took 5.4 seconds of simulation in the
+sign-off bench, against a limit of 40 seconds (``protocol`` 0.19 s and
+``shift_power`` 0.24 s).
 
 Each run prints a ``COVER_`` line (for example ``COVER_R3``) after the
-checks of a review finding or second-review case have run, so a log shows
-which cases a run reached.
+checks of a review finding, second-review case or protocol finding have
+run, so a log shows which cases a run reached.
 
 .. list-table::
    :header-rows: 1
@@ -245,9 +269,45 @@ which cases a run reached.
        random requests on three sets with random credit stalls and STATUS
        polled.
      - all model checks under collisions
-
-Two of the twelve runs that the sign-off allows are left for tests that
-come from counterexamples of the protocol models.
+   * - ``+test=protocol``
+     - The four counterexamples of the protocol models, each from a core
+       reset with 8 partition credits and A, B in set 0 (tags 1 and 2), as
+       the bench cases under ``tests/cases/`` describe them. P1: quota 1,
+       A read and written, B allocated while tenant 0 has no fill token,
+       partition credits withheld and spent on hits of tenant 1, then the
+       grant of B with the fill of B returned before the writeback data of
+       A. One credit is returned and must go to the EVICT of B's entry, not
+       its FILL, and a later read of A must return the written data. P2:
+       quota 1, A written, tenant 0's writeback bucket at 0, then B of
+       tenant 0 and A of tenant 1 accepted in consecutive cycles. No fill
+       request for A and no answer may come in 300 cycles, and after the
+       bucket is restored A is read back from memory with its written
+       data. P3: sixteen lines of tenant 2 fill set 0, fills are held,
+       fifteen misses of tenants 2 to 7 are granted, then X of tenant 0
+       and Y of tenant 1 are accepted in consecutive cycles. X must be
+       granted and Y not within 300 cycles, and Y only after the fills are
+       released. P4: partition execution held, A misses and its FILL and
+       READ wait, then B reuses A's entry with its fill returned at once.
+       The entry must hold two fill data items, and when execution resumes
+       each FILL must take its own line's data.
+     - ``COVER_P1`` to ``COVER_P4``
+   * - ``+test=shift_power``
+     - Traffic, then the idle outputs captured into the WBR under
+       WS_PRELOAD. Every clock is stopped, ``test_mode`` is raised and only
+       ``test_clk`` is restarted. WP_INTEST is loaded, ``test_se`` is
+       raised, and all 16 ``test_si`` carry a value that inverts every four
+       ``test_clk`` cycles, so each chain receives 0101 at its own group's
+       edges, for 4 x (620 + 200) = 3,280 cycles. That fills chains of up
+       to 620 cells and then shifts 200 more group edges (figures
+       ``shift_window_start_ns`` and ``shift_window_end_ns``). While
+       ``test_mode`` is high every functional output must hold its value
+       (``dp_cmd_valid`` and ``mem_req_valid`` low, as the WBR holds them),
+       and ``test_phase`` must step 1, 2, 3, 0 after the shift edges and be
+       0 while ``test_se`` is low. ``test_so`` is not judged, because the
+       RTL ties it low and only the final netlist carries the chains. Then
+       ``test_se`` drops, ``test_mode`` drops with every clock stopped,
+       each domain is reset and a miss and a hit are served.
+     - power workload of the shift mode
 
 Figures
 -------
@@ -283,6 +343,11 @@ The bench prints these figures. The sign-off prefixes them with
      - mbist
      - core cycles from the start until every macro reports done, to the
        polling step of about 80 cycles
+   * - ``shift_window_start_ns``, ``shift_window_end_ns``
+     - shift_power
+     - the steady shift window for power, after 2,480 ``test_clk`` cycles
+       that fill the chains and lasting 800 cycles (200 edges of each
+       group)
 
 Protocol and reset checks
 -------------------------
@@ -309,10 +374,16 @@ Choices where the specification is open
 * The WIR is taken with bit 0 next to ``test_wsi``, as the specification
   states for the MBIST register and the WBR, so the code is shifted in
   most significant bit first.
-* The memory side returns the fill of a dirty grant only after the grant's
-  EVICT command, because the data partition reads the old line out before
-  the new one is written. This also makes a writeback complete before a
-  later fill of the same line.
+* The memory side returns the fill of a dirty grant only after the data of
+  the grant's EVICT has arrived, except in step P1 of the protocol run,
+  which returns it at once as the interface allows. A writeback completes
+  before a later fill of the same line in every run.
+* The partition executes commands in order and returns a credit a random
+  1 to 12 cycles after it executes the command, and the memory side hands
+  the fill data to the partition with the fill return.
+* The shift run assumes chains of at most 620 cells. It does not read the
+  scan description of the final netlist, so a longer chain would shorten
+  the steady window.
 * The first grant after a reset may carry any sequence value. Only the
   step of one per grant is checked.
 * The pseudo-LRU bits are taken to change on hits and allocations only,
@@ -335,7 +406,9 @@ Not covered
 
 * Scan shift through the chains and the balance of the scan groups (R9).
   The RTL has no stitched chains, so chain checks run on the netlist in
-  the flow.
+  the flow. The shift_power run shifts the chains of the final netlist
+  for power, but reads nothing from ``test_so``.
+* The data of each sector. The bench keeps one value per line.
 * The cell count ceiling (R12), which is a synthesis figure.
 * That the MBIST start bit clears without a ``test_clk`` edge. With the
   test clock stopped the bit has no effect at the ports, and the
@@ -352,11 +425,16 @@ Not covered
 Results on the current RTL
 --------------------------
 
-The runs were made with the sign-off bench (``--only design,bench``) on the
-RTL with ``MSHR_ENTRIES`` = 34 and its macro models, with Verilator 5.046.
-The bench was also run locally with Verilator seeds 1 to 16, with the same
-results. The mutant check simulates the RTL as Yosys reads it, and there
-two more runs fail (open failure 2).
+The twelve runs were made with the sign-off bench (``--only design,bench``)
+on the RTL with ``MSHR_ENTRIES`` = 34 and its macro models, with Verilator
+5.046, and locally with Verilator seeds 2 to 7, with the same results.
+Every run passed, but the sign-off's bench check still fails, because it
+holds the qos run as a known failure and that run now passes. The runs
+``protocol`` and ``shift_power`` were also run once on the final netlist
+that the sign-off's power step simulates, from the simulator seed 1, and
+passed. The Yosys reading
+column is from the mutant check on the RTL before the admission and owner
+fixes, and it was not repeated for this RTL.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +447,7 @@ two more runs fail (open failure 2).
    * - ``basic``
      - pass
      - fail
-     - Open failure 2.
+     - Open failure 2 in the Yosys reading.
    * - ``workload``
      - pass
      - pass
@@ -379,9 +457,10 @@ two more runs fail (open failure 2).
      - pass
      -
    * - ``qos``
+     - pass
      - fail
-     - fail
-     - Open failure 1, and open failure 2 in the Yosys reading.
+     - Open failure 2 in the Yosys reading. Open failure 1 no longer
+       appears on the RTL.
    * - ``ordering``
      - pass
      - pass
@@ -406,11 +485,19 @@ two more runs fail (open failure 2).
      - pass
      - pass
      -
+   * - ``protocol``
+     - pass
+     - not run
+     -
+   * - ``shift_power``
+     - pass
+     - not run
+     -
 
 The figures were ``hit_latency_cycles`` 4, ``hit_stream_lookups`` 256 and
 ``hit_stream_cycles`` 256, 195 cycles for 131 lookups and 64 tag writes,
-and ``mbist_cycles`` 2,694 (the tag macros last, the target banks done by
-cycle 735).
+``mbist_cycles`` 2,693, and ``shift_window_start_ns`` 10,531 and
+``shift_window_end_ns`` 13,731 (3,200 ns, 200 edges of each group).
 
 Open failures
 -------------
@@ -420,6 +507,11 @@ checks stay in the bench.
 
 **1. No request is admitted while one replay entry is free** (run ``qos``,
 core cycle 12003 of the sign-off run, step "MSHR reserve").
+
+*Status.* On the RTL with the admission fix the step passes: after tenant
+3's five misses STATUS reads 0x07021D01 (29 MSHRs, 2 queued, 7 replay
+entries). The failure stays listed until the mutant check's unmutated runs
+are repeated on this RTL.
 
 *Requirement.* Lookup pipeline and miss control, section Stages: L1 admits
 a new request while the replay queue has more free entries than the new

@@ -87,6 +87,7 @@ package l2_ref_model_pkg;
     way_state_t way_state[SETS][WAYS];
     longint unsigned way_line[SETS][WAYS];
     bit way_dirty[SETS][WAYS];
+    int way_entry[SETS][WAYS];
     bit tag_valid[SETS][WAYS];
     int way_owner[SETS][WAYS];
     bit [14:0] plru[SETS];
@@ -123,6 +124,7 @@ package l2_ref_model_pkg;
     int count_writebacks;
     int count_fill_requests;
     int count_dropped_returns;
+    int line_fill_requests[longint unsigned];
     int grants[TENANTS];
     longint grant_cycles[TENANTS][$];
 
@@ -150,6 +152,7 @@ package l2_ref_model_pkg;
           way_state[s][w] = WAY_INVALID;
           way_line[s][w] = 0;
           way_dirty[s][w] = 0;
+          way_entry[s][w] = -1;
           tag_valid[s][w] = 0;
           way_owner[s][w] = 0;
         end
@@ -158,6 +161,7 @@ package l2_ref_model_pkg;
       end
       writeback_open = 0;
       sequence_known = 0;
+      line_fill_requests.delete();
       for (int t = 0; t < TENANTS; t++) begin
         grants[t] = 0;
         grant_cycles[t].delete();
@@ -461,6 +465,17 @@ package l2_ref_model_pkg;
       if (entries[entry].dirty_victim && !entries[entry].evict_seen) begin
         fail($sformatf("FILL of entry %0d before its EVICT", entry));
       end
+      if (way_entry[set][way] != entry) begin
+        fail($sformatf("FILL of entry %0d into set %0d way %0d, which the grant of entry %0d has taken since",
+                       entry, set, way, way_entry[set][way]));
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        if (w != way && way_line[set][w] == entries[entry].line
+            && (way_state[set][w] == WAY_RESIDENT || way_state[set][w] == WAY_PENDING)) begin
+          fail($sformatf("FILL of line %h into set %0d way %0d while way %0d holds it %s", entries[entry].line,
+                         set, way, w, way_state[set][w] == WAY_PENDING ? "for another entry" : "valid"));
+        end
+      end
       entries[entry].fill_command_seen = 1;
       way_state[entries[entry].set][entries[entry].way] = WAY_RESIDENT;
       way_line[entries[entry].set][entries[entry].way] = entries[entry].line;
@@ -516,6 +531,11 @@ package l2_ref_model_pkg;
                          line, set, way, way_state[set][way].name(), way_line[set][way],
                          way_dirty[set][way]));
         end
+        foreach (entries[e]) begin
+          if (entries[e].active && !entries[e].fill_command_seen && entries[e].line == line) begin
+            fail($sformatf("writeback of line %h after the fill request of entry %0d for it", line, e));
+          end
+        end
         writeback_open = 1;
         writeback_entry = entry;
         writeback_sequence = sequence_number;
@@ -563,6 +583,15 @@ package l2_ref_model_pkg;
         fail($sformatf("writeback for a clean victim in set %0d way %0d", set, way));
       end
 
+      // A dirty copy of the line elsewhere must be written back before the line is read again
+      for (int w = 0; w < WAYS; w++) begin
+        if (w != way && (way_state[set][w] == WAY_RESIDENT || way_state[set][w] == WAY_STALE)
+            && way_line[set][w] == line && way_dirty[set][w]) begin
+          fail($sformatf("fill request for line %h ahead of the writeback of its dirty copy in set %0d way %0d",
+                         line, set, w));
+        end
+      end
+
       // The same line still valid elsewhere must be replaced by a grant still to come
       for (int w = 0; w < WAYS; w++) begin
         if (w != way && way_state[set][w] == WAY_RESIDENT && way_line[set][w] == line) begin
@@ -594,6 +623,8 @@ package l2_ref_model_pkg;
       writeback_open = 0;
 
       way_state[set][way] = WAY_PENDING;
+      way_entry[set][way] = entry;
+      line_fill_requests[line] = line_fill_requests.exists(line) ? line_fill_requests[line] + 1 : 1;
       way_line[set][way] = line;
       way_dirty[set][way] = 0;
       tag_valid[set][way] = 1;
@@ -632,6 +663,22 @@ package l2_ref_model_pkg;
         end
       end
       return 0;
+    endfunction
+
+    function int fill_request_count(longint unsigned line);
+      return line_fill_requests.exists(line) ? line_fill_requests[line] : 0;
+    endfunction
+
+    // Entry of the latest grant for a line, or -1
+    function int entry_of(longint unsigned line);
+      int found = -1;
+      foreach (entries[e]) begin
+        if (entries[e].active && entries[e].line == line
+            && (found < 0 || entries[e].grant_cycle > entries[found].grant_cycle)) begin
+          found = e;
+        end
+      end
+      return found;
     endfunction
 
     function bit answered(int id);

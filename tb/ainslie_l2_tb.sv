@@ -34,6 +34,8 @@ module ainslie_l2_tb;
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
   logic test_clk = 1'b0;
+  bit core_clock_run = 1;
+  bit fabric_clock_run = 1;
   bit test_clock_run = 1;
 
   initial begin
@@ -42,20 +44,24 @@ module ainslie_l2_tb;
     end
   end
 
+  // Stop each clock low when asked
   always begin
     #(core_period / 2.0);
-    core_clk = ~core_clk;
+    if (core_clock_run || core_clk) begin
+      core_clk = ~core_clk;
+    end
   end
 
   initial begin
     #0.31;
     forever begin
       #(fabric_period / 2.0);
-      fabric_clk = ~fabric_clk;
+      if (fabric_clock_run || fabric_clk) begin
+        fabric_clk = ~fabric_clk;
+      end
     end
   end
 
-  // Stop the test clock low when asked
   initial begin
     #0.77;
     forever begin
@@ -188,6 +194,7 @@ module ainslie_l2_tb;
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .dp_cmd_valid(dp_cmd_valid),
+    .dp_cmd_data(dp_cmd_data),
     .dp_cmd_credit(agent_dp_credit)
   );
 
@@ -199,9 +206,7 @@ module ainslie_l2_tb;
     .mem_req_credit(agent_mem_credit),
     .mem_fill_valid(agent_fill_valid),
     .mem_fill_data(agent_fill_data),
-    .mem_fill_credit(mem_fill_credit),
-    .dp_cmd_valid(dp_cmd_valid),
-    .dp_cmd_data(dp_cmd_data)
+    .mem_fill_credit(mem_fill_credit)
   );
 
   l2_ahb_master u_ahb (
@@ -338,6 +343,10 @@ module ainslie_l2_tb;
         end
         if (mem_req_valid) begin
           model.mem_request(mem_req_data);
+          if (!mem_req_data[MREQ_KIND_BIT]) begin
+            u_partition.granted(int'(mem_req_data[MREQ_TENANT_LSB-1:MREQ_ENTRY_LSB]),
+                                longint'(mem_req_data[MREQ_ENTRY_LSB-1:MREQ_LINE_LSB]));
+          end
         end
         if (mem_fill_valid) begin
           model.fill_returned(mem_fill_data);
@@ -354,6 +363,18 @@ module ainslie_l2_tb;
                        !core_rst_n, dp_cmd_valid, mem_req_valid, mem_fill_credit, xbar_req_ready,
                        release_cycle < 0 ? -1 : cycle - release_cycle));
       end
+    end
+  end
+
+  // Carry writeback data to the memory side and fill data to the partition between clock edges
+  always @(negedge core_clk) begin
+    while (u_partition.evicted_entry.size() > 0) begin
+      u_memory.writeback_data(u_partition.evicted_entry.pop_front(), u_partition.evicted_line.pop_front(),
+                              u_partition.evicted_value.pop_front());
+    end
+    while (u_memory.delivered_entry.size() > 0) begin
+      u_partition.deliver_fill(u_memory.delivered_entry.pop_front(), u_memory.delivered_line.pop_front(),
+                               u_memory.delivered_value.pop_front());
     end
   end
 
@@ -393,6 +414,7 @@ module ainslie_l2_tb;
     data[REQ_WRITE_BIT] = write;
     data[REQ_ID_LSB-1:REQ_MASK_LSB] = 4'(mask);
     data[63:REQ_ID_LSB] = 18'(id);
+    u_partition.requested(id, line[LINE_BITS-1:0]);
     u_xbar.queue.push_back(data);
     return id;
   endfunction
@@ -651,6 +673,9 @@ module ainslie_l2_tb;
         u_partition.initial_credits = 8;
         u_partition.delay_min = 1;
         u_partition.delay_max = 12;
+      end
+      "protocol": begin
+        u_partition.initial_credits = 8;
       end
       "random": begin
         u_partition.initial_credits = 8 + $urandom_range(23);
@@ -2369,6 +2394,329 @@ module ainslie_l2_tb;
     drain();
   endtask
 
+  // Counterexamples of the protocol models, each from a fresh core reset
+  function automatic longint accept_cycle_of(int id);
+    if (model.requests.exists(id)) begin
+      return model.requests[id].accept_cycle;
+    end
+    if (model.results.exists(id)) begin
+      return model.results[id].accept_cycle;
+    end
+    return -1;
+  endfunction
+
+  task automatic expect_back_to_back(int first, int second, string what);
+    longint first_cycle = accept_cycle_of(first);
+    longint second_cycle = accept_cycle_of(second);
+    if (first_cycle < 0 || second_cycle != first_cycle + 1) begin
+      fail($sformatf("%s: requests accepted at cycles %0d and %0d, not back to back", what, first_cycle,
+                     second_cycle));
+    end
+  endtask
+
+  task automatic wait_credits_spent(int limit = 200);
+    int waited = 0;
+    while (u_partition.dut_credits > 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("slice still holds %0d partition credits", u_partition.dut_credits));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_protocol();
+    longint unsigned line_a = make_line(0, 1);
+    longint unsigned line_b = make_line(0, 2);
+    longint unsigned line_hit = make_line(1, 1);
+    int id;
+    int a;
+    int b;
+    int x;
+    int y;
+    int entry;
+    int entry_a;
+    int fills;
+    int evicts;
+    int requests_of_a;
+    longint release_cycle_fills;
+
+    // Case protocol_fill_before_evict.txt
+    note("P1: the FILL of an entry waits for the EVICT of its dirty victim");
+    reg_write(tenant_register(0, REG_WAY_QUOTA), 1);
+    serial(line_a, 0, 0, id);
+    serial(line_a, 0, 1, id);
+    expect_merged(id, 0, "write of A");
+    serial(line_hit, 1, 0, id);
+
+    // Hold the grant of B with an empty fill bucket until the partition credits are spent
+    reg_write(tenant_register(0, REG_FILL_BUCKET), 0);
+    b = send(line_b, 0, 0);
+    wait_core(30);
+    u_partition.hold = 1;
+    for (int i = 0; i < 8; i++) begin
+      void'(send(line_hit, 1, 0));
+    end
+    wait_credits_spent();
+    note($sformatf("partition credits spent, %0d commands so far", u_partition.commands));
+    u_memory.latency_min = 1;
+    u_memory.latency_max = 2;
+    u_memory.fill_before_writeback = 1;
+    reg_write(tenant_register(0, REG_FILL_BUCKET), 16'h10FF);
+    wait_fill_returned(line_b, 400);
+    entry = model.entry_of(line_b);
+    wait_core(20);
+    if (entry < 0 || !model.entries[entry].dirty_victim) begin
+      fail($sformatf("grant of B (entry %0d) has no dirty victim", entry));
+    end else if (model.entries[entry].evict_seen || model.entries[entry].fill_command_seen) begin
+      fail("a command of B's entry left without a partition credit");
+    end else begin
+      evicts = model.count_evicts;
+      fills = model.count_fills;
+      u_partition.single_returns = 1;
+      wait_core(30);
+      note($sformatf("one credit returned: %0d EVICT and %0d FILL commands of entry %0d", model.count_evicts - evicts,
+                     model.count_fills - fills, entry));
+      if (!model.entries[entry].evict_seen || model.entries[entry].fill_command_seen) begin
+        fail($sformatf("the single credit went to the FILL of entry %0d or to no command: evict %0d fill %0d", entry,
+                       model.entries[entry].evict_seen, model.entries[entry].fill_command_seen));
+      end
+    end
+    u_partition.hold = 0;
+    u_partition.single_returns = 0;
+    wait_answered(b);
+    drain();
+    u_memory.fill_before_writeback = 0;
+
+    // The partition checks the data of A read back from memory
+    a = send(line_a, 2, 0);
+    wait_answered(a);
+    expect_merged(a, 1, "read of A after its writeback");
+    drain();
+    covered("P1");
+
+    // Case protocol_stale_victim.txt
+    note("P2: a lookup of a dirty victim one cycle after the allocation that evicts it");
+    core_reset();
+    reg_write(tenant_register(0, REG_WAY_QUOTA), 1);
+    serial(line_a, 0, 0, id);
+    serial(line_a, 0, 1, id);
+    reg_write(tenant_register(0, REG_WB_BUCKET), 0);
+    requests_of_a = model.fill_request_count(line_a);
+    b = send(line_b, 0, 0);
+    a = send(line_a, 1, 0);
+    wait_core(300);
+    expect_back_to_back(b, a, "P2");
+    if (model.fill_request_count(line_a) != requests_of_a) begin
+      fail("fill request for A while its dirty copy waits for the writeback token");
+    end
+    if (model.answered(a)) begin
+      fail("read of A answered while its dirty copy waits for the writeback");
+    end
+    reg_write(tenant_register(0, REG_WB_BUCKET), 16'h10FF);
+    wait_answered(b);
+    wait_answered(a);
+    expect_merged(a, 1, "read of A after its writeback");
+    if (model.fill_request_count(line_a) != requests_of_a + 1) begin
+      fail($sformatf("%0d fill requests for A after the writeback, expected 1",
+                     model.fill_request_count(line_a) - requests_of_a));
+    end
+    drain();
+    covered("P2");
+
+    // Case protocol_stale_way.txt
+    note("P3: a second allocation of a way one cycle after it was allocated");
+    core_reset();
+    for (int tag = 1; tag <= WAYS; tag++) begin
+      void'(send(make_line(0, tag), 2, 0));
+    end
+    drain();
+    u_memory.hold_fills = 1;
+    for (int i = 0; i < WAYS - 1; i++) begin
+      void'(send(make_line(0, 17 + i), 2 + i % 6, 0));
+    end
+    for (int i = 0; i < WAYS - 1; i++) begin
+      wait_fill_requested(make_line(0, 17 + i));
+    end
+    wait_core(20);
+    x = send(make_line(0, 40), 0, 0);
+    y = send(make_line(0, 41), 1, 0);
+    wait_core(300);
+    expect_back_to_back(x, y, "P3");
+    if (!model.fill_requested(make_line(0, 40))) begin
+      fail("X took no way while one way of the set was not held");
+    end
+    if (model.fill_requested(make_line(0, 41))) begin
+      fail("Y was granted while every way of the set is held");
+    end
+    release_cycle_fills = cycle;
+    u_memory.hold_fills = 0;
+    wait_answered(x);
+    wait_answered(y);
+    entry = model.entry_of(make_line(0, 41));
+    if (entry >= 0 && model.entries[entry].grant_cycle <= release_cycle_fills) begin
+      fail("Y was granted before any entry of the set was freed");
+    end
+    drain();
+    covered("P3");
+
+    // Case protocol_fill_data_reuse.txt
+    note("P4: fill data of an entry that is freed and granted again before its FILL runs");
+    core_reset();
+    u_memory.latency_min = 1;
+    u_memory.latency_max = 2;
+    u_partition.execute_hold = 1;
+    a = send(line_a, 0, 0);
+    wait_answered(a);
+    entry_a = model.entry_of(line_a);
+    wait_core(10);
+    b = send(line_b, 0, 0);
+    wait_answered(b);
+    entry = model.entry_of(line_b);
+    wait_core(10);
+    note($sformatf("A took entry %0d and B entry %0d; %0d commands wait in the partition", entry_a, entry,
+                   u_partition.waiting.size()));
+    if (entry != entry_a) begin
+      fail($sformatf("B took entry %0d, not the freed entry %0d of A, so the case is not reached", entry, entry_a));
+    end
+    if (u_partition.fill_data_count(entry_a) != 2) begin
+      fail($sformatf("entry %0d holds %0d fill data items before its FILLs run, expected 2", entry_a,
+                     u_partition.fill_data_count(entry_a)));
+    end
+    u_partition.execute_hold = 0;
+    wait_core(20);
+    void'(send(line_a, 1, 0));
+    void'(send(line_b, 1, 0));
+    drain();
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 60;
+    covered("P4");
+  endtask
+
+  // Scan shift workload for power
+  localparam int LONGEST_CHAIN = 620;
+  localparam int STEADY_GROUP_EDGES = 200;
+
+  bit output_watch = 0;
+  bit [149:0] held_outputs;
+
+  always @(posedge test_clk) begin
+    if (output_watch) begin
+      #1;
+      if (output_watch && pin_outputs != held_outputs) begin
+        fail($sformatf("functional output moved while test_mode is high: dp_cmd_valid %0d mem_req_valid %0d, cells %h, held %h",
+                       dp_cmd_valid, mem_req_valid, pin_outputs ^ held_outputs, held_outputs));
+      end
+    end
+  end
+
+  task automatic stop_clocks();
+    core_clock_run = 0;
+    fabric_clock_run = 0;
+    test_clock_run = 0;
+    #(test_period * 2);
+    if (core_clk || fabric_clk || test_clk) begin
+      fail("a clock did not stop low");
+    end
+  endtask
+
+  task automatic test_shift_power();
+    int shift_cycles = SCAN_GROUPS * (LONGEST_CHAIN + STEADY_GROUP_EDGES);
+    int fill_cycles = SCAN_GROUPS * LONGEST_CHAIN;
+    longint start_ns;
+    longint end_ns;
+    logic pattern;
+    int id;
+
+    note("traffic, then the idle outputs captured into the WBR");
+    warm(0, 16, 1, 0);
+    drain();
+    u_tester.load_instruction(WS_PRELOAD);
+    u_tester.capture(1'b0);
+    u_tester.update(1'b0);
+
+    note("stop every clock, raise test_mode and load WP_INTEST");
+    monitors(0);
+    stop_clocks();
+    u_tester.test_mode = 1'b1;
+    held_outputs = pin_outputs;
+    output_watch = 1;
+    #(test_period);
+    test_clock_run = 1;
+    u_tester.load_instruction(WP_INTEST);
+    if (dp_cmd_valid || mem_req_valid) begin
+      fail($sformatf("WBR holds dp_cmd_valid %0d and mem_req_valid %0d, captured from an idle core", dp_cmd_valid,
+                     mem_req_valid));
+    end
+    @(posedge test_clk);
+    #0.5;
+    if (test_phase != 0) begin
+      fail($sformatf("test_phase %0d with test_se low", test_phase));
+    end
+
+    note($sformatf("shift 0101 into every chain for %0d test_clk cycles", shift_cycles));
+    @(negedge test_clk);
+    u_tester.test_se = 1'b1;
+    pattern = 1'b0;
+    for (int i = 0; i < shift_cycles; i++) begin
+      if (i % SCAN_GROUPS == 0) begin
+        u_tester.test_si = {SCAN_CHAINS{pattern}};
+        pattern = ~pattern;
+      end
+      if (i == fill_cycles) begin
+        start_ns = longint'($realtime);
+      end
+      @(posedge test_clk);
+      #0.5;
+      if (test_phase != 2'((i + 1) % SCAN_GROUPS)) begin
+        fail($sformatf("test_phase %0d after %0d shift edges", test_phase, i + 1));
+      end
+      @(negedge test_clk);
+    end
+    end_ns = longint'($realtime);
+    $display("FIGURE shift_window_start_ns %0d", start_ns);
+    $display("FIGURE shift_window_end_ns %0d", end_ns);
+    note($sformatf("steady window of %0d group edges, %0d ns", (shift_cycles - fill_cycles) / SCAN_GROUPS,
+                   end_ns - start_ns));
+
+    note("drop test_se, then test_mode with every clock stopped");
+    u_tester.test_se = 1'b0;
+    u_tester.test_si = '0;
+    @(posedge test_clk);
+    #0.5;
+    if (test_phase != 0) begin
+      fail($sformatf("test_phase %0d after an edge with test_se low", test_phase));
+    end
+    @(negedge test_clk);
+    stop_clocks();
+    u_tester.test_mode = 1'b0;
+    #(test_period);
+    output_watch = 0;
+    core_clock_run = 1;
+    fabric_clock_run = 1;
+    test_clock_run = 1;
+
+    note("reset every domain after scan");
+    test_reset();
+    repeat (3) @(posedge test_clk);
+    fabric_reset();
+    #(core_period * 0.37);
+    core_rst_n = 1'b0;
+    wait_core(4);
+    monitors(1);
+    u_ahb.enable = 0;
+    wait_core(4);
+    #(core_period * 0.41);
+    core_rst_n = 1'b1;
+    wait_ready();
+    u_ahb.enable = 1;
+    serial(make_line(3, 1), 2, 0, id);
+    expect_merged(id, 1, "first read after the core reset");
+    serial(make_line(3, 1), 3, 1, id);
+    expect_merged(id, 0, "write after the fill");
+    drain();
+  endtask
 
   // Run selection
   initial begin
@@ -2391,6 +2739,8 @@ module ainslie_l2_tb;
       "wrapper": test_wrapper();
       "mbist": test_mbist();
       "random": test_random();
+      "protocol": test_protocol();
+      "shift_power": test_shift_power();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

@@ -8,9 +8,7 @@ module l2_memory_agent (
   output logic        mem_req_credit,
   output logic        mem_fill_valid,
   output logic [15:0] mem_fill_data,
-  input  logic        mem_fill_credit,
-  input  logic        dp_cmd_valid,
-  input  logic [47:0] dp_cmd_data
+  input  logic        mem_fill_credit
 );
 
   import l2_pkg::*;
@@ -32,6 +30,7 @@ module l2_memory_agent (
   int latency_min = 20;
   int latency_max = 60;
   bit hold_fills = 0;
+  bit fill_before_writeback = 0;
   bit hold_credits = 0;
   bit release_line[longint unsigned];
   bit hold_line[longint unsigned];
@@ -48,6 +47,12 @@ module l2_memory_agent (
   longint cycle = 0;
   longint due[$];
   memory_request_t pending[$];
+
+  // Line data, and fill data delivered to the partition with each fill return
+  longint unsigned line_value[longint unsigned];
+  int delivered_entry[$];
+  longint unsigned delivered_line[$];
+  longint unsigned delivered_value[$];
 
   initial begin
     mem_req_credit = 1'b0;
@@ -92,6 +97,28 @@ module l2_memory_agent (
     return 0;
   endfunction
 
+  function automatic longint unsigned read_line(longint unsigned line);
+    return line_value.exists(line) ? line_value[line] : line;
+  endfunction
+
+  // Complete the oldest writeback of the entry with the data its EVICT read out
+  function automatic void writeback_data(int entry, longint unsigned line, longint unsigned value);
+    foreach (pending[i]) begin
+      if (pending[i].writeback && pending[i].entry == entry) begin
+        if (pending[i].line != line) begin
+          errors++;
+          $display("ERROR memory cycle %0d: EVICT of entry %0d read out line %h, its writeback request named line %h",
+                   cycle, entry, line, pending[i].line);
+        end
+        line_value[pending[i].line] = value;
+        pending.delete(i);
+        return;
+      end
+    end
+    errors++;
+    $display("ERROR memory cycle %0d: EVICT data of entry %0d without a writeback request", cycle, entry);
+  endfunction
+
   // A fill may return once older requests of its line and its own writeback are done
   function automatic bit fill_eligible(int index);
     memory_request_t request = pending[index];
@@ -109,7 +136,7 @@ module l2_memory_agent (
         return 0;
       end
       if (pending[j].writeback && pending[j].entry == request.entry
-          && pending[j].sequence_number == request.sequence_number) begin
+          && pending[j].sequence_number == request.sequence_number && !fill_before_writeback) begin
         return 0;
       end
     end
@@ -123,6 +150,9 @@ module l2_memory_agent (
       mem_fill_data <= '0;
       due.delete();
       pending.delete();
+      delivered_entry.delete();
+      delivered_line.delete();
+      delivered_value.delete();
       dut_credits = 0;
       fill_credits = FILL_QUEUE_ENTRIES;
       initial_left = initial_credits;
@@ -170,17 +200,6 @@ module l2_memory_agent (
           end
         end
 
-        // Complete a writeback when its EVICT data leaves the partition
-        if (dp_cmd_valid && dp_cmd_data[CMD_SET_LSB-1:CMD_KIND_LSB] == CMD_EVICT) begin
-          foreach (pending[i]) begin
-            if (pending[i].writeback
-                && pending[i].entry == int'(dp_cmd_data[CMD_SLOT_LSB-1:CMD_ENTRY_LSB])) begin
-              pending.delete(i);
-              break;
-            end
-          end
-        end
-
         // Return one request credit per cycle
         if (!hold_credits) begin
           if (start_count > 0) begin
@@ -215,6 +234,9 @@ module l2_memory_agent (
                 mem_fill_valid <= 1'b1;
                 mem_fill_data <= {check, 6'(pending[i].entry)};
                 fill_credits--;
+                delivered_entry.push_back(pending[i].entry);
+                delivered_line.push_back(pending[i].line);
+                delivered_value.push_back(read_line(pending[i].line));
                 pending.delete(i);
                 break;
               end

@@ -22,9 +22,15 @@ include scripts/checks.mk
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+SYNTH_CONSTRAINTS = constraints/func.sdc constraints/shared.sdc constraints/mission_clocks.sdc constraints/mission_interfaces.sdc
 FLOOR_SCRIPTS = flow/config.mk flow/libraries.mk flow/geometry.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-  flow/scan_swap.tcl flow/post_floorplan.tcl flow/post_pdn.tcl
-PLACE_SCRIPTS = flow/config.mk flow/post_global_place.tcl flow/post_place.tcl
+  flow/dont_use.tcl flow/barred_cells.tcl flow/scan_groups.tcl flow/scan_swap.tcl flow/post_floorplan.tcl flow/post_pdn.tcl
+PLACE_SCRIPTS = flow/config.mk flow/post_global_place.tcl flow/scan_groups.tcl flow/scan_stitch.tcl flow/post_place.tcl \
+  flow/barred_cells.tcl
+CTS_SCRIPTS = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/barred_cells.tcl
+GRT_SCRIPTS = flow/config.mk flow/post_global_route.tcl flow/barred_cells.tcl
+ROUTE_SCRIPTS = flow/config.mk
+FINISH_SCRIPTS = flow/config.mk flow/pre_final_report.tcl flow/barred_cells.tcl
 
 # Let one flow run at a time touch the shared results
 FLOW_LOCK = flock $(FLOW_DIR)/.lock
@@ -33,8 +39,8 @@ ORFS = $(FLOW_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN
   WORK_HOME=$(abspath $(FLOW_DIR)) PROJECT_ROOT=$(PROJECT_ROOT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=8 \
   DIE_AREA="$$(sed -n 's/^DIE_AREA = //p' $(OUTLINE_MK))" CORE_AREA="$$(sed -n 's/^CORE_AREA = //p' $(OUTLINE_MK))"
 
-.PHONY: all flow synth outline floorplan place constraints-check equivalence early floorplan-check \
-  floorplan-check-bad floorplan-check-chains signoff-design ci model picture FORCE
+.PHONY: all flow synth outline floorplan place cts grt route finish gds eco constraints-check equivalence early floorplan-check \
+  floorplan-check-bad floorplan-check-chains signoff-design bumps signoff ci model picture picture-routed FORCE
 
 all: flow
 
@@ -49,7 +55,7 @@ endef
 # Synthesis
 $(STAMP_DIR)/synth: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or lists none" >&2; exit 1; }
-	$(call content_stamp,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/libraries.mk,$(RTL_FILES) $(FLOW_DONT_USE))
+	$(call content_stamp,$(RTL_FILES) $(SYNTH_CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/libraries.mk,$(RTL_FILES) $(FLOW_DONT_USE))
 
 $(SYNTH_NETLIST_FILES): $(STAMP_DIR)/synth
 	@mkdir -p $(SYNTH_DIR)
@@ -77,21 +83,98 @@ $(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
 	@mkdir -p $(RESULTS_DIR)
 	rm -f $(RESULTS_DIR)/[123]_*
 	cp $(SYNTH_NETLIST_FILES) $(RESULTS_DIR)/1_2_yosys.v
-	cp constraints/func.sdc $(RESULTS_DIR)/1_2_yosys.sdc
+	cp constraints/flow.sdc $(RESULTS_DIR)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
 # Placement through detailed placement, with its checks
 $(STAMP_DIR)/place: $(RESULTS_DIR)/2_floorplan.odb FORCE
-	$(call content_stamp,$(RESULTS_DIR)/2_floorplan.odb $(PLACE_SCRIPTS))
+	$(call content_stamp,$(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.sdc $(PLACE_SCRIPTS))
 
 $(RESULTS_DIR)/3_place.odb: $(STAMP_DIR)/place
 	$(ORFS) do-place
 
 place: $(RESULTS_DIR)/3_place.odb
 
-flow: place
+# Clock tree, with timing repair on the built tree
+$(STAMP_DIR)/cts: $(RESULTS_DIR)/3_place.odb FORCE
+	$(call content_stamp,$(RESULTS_DIR)/3_place.odb $(CTS_SCRIPTS) $(CONSTRAINTS))
+
+$(RESULTS_DIR)/4_cts.odb: $(STAMP_DIR)/cts
+	$(ORFS) do-cts
+
+cts: $(RESULTS_DIR)/4_cts.odb
+
+# Global routing, with repair on the global routes; it stops on overflow or a far setup miss
+$(STAMP_DIR)/grt: $(RESULTS_DIR)/4_cts.odb FORCE
+	$(call content_stamp,$(RESULTS_DIR)/4_cts.odb $(GRT_SCRIPTS))
+
+$(RESULTS_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt
+	$(ORFS) do-5_1_grt
+
+grt: $(RESULTS_DIR)/5_1_grt.odb
+
+# Detailed routing and filler cells
+$(STAMP_DIR)/route: $(RESULTS_DIR)/5_1_grt.odb FORCE
+	$(call content_stamp,$(RESULTS_DIR)/5_1_grt.odb $(ROUTE_SCRIPTS))
+
+$(RESULTS_DIR)/5_route.odb: $(STAMP_DIR)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS_DIR)/5_route.odb
+
+# Final database, DEF, netlist and parasitics
+$(STAMP_DIR)/finish: $(RESULTS_DIR)/5_route.odb FORCE
+	$(call content_stamp,$(RESULTS_DIR)/5_route.odb $(FINISH_SCRIPTS))
+
+$(RESULTS_DIR)/6_final.def: $(STAMP_DIR)/finish
+	$(ORFS) do-finish
+
+finish: $(RESULTS_DIR)/6_final.def
+
+# GDS of the routed design
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def
+	$(ORFS) do-gds
+
+gds: $(RESULTS_DIR)/6_final.gds
+
+# ECO on the routed database: the last setup, hold and slew misses, then a new DEF, netlist, parasitics and GDS
+FINAL_DEF = $(RESULTS_DIR)/7_eco.def
+FINAL_NETLIST = $(RESULTS_DIR)/7_eco.v
+FINAL_SPEF = $(RESULTS_DIR)/7_eco.spef
+FINAL_GDS = $(RESULTS_DIR)/7_eco.gds
+ECO_MODES = capture shift flow
+$(STAMP_DIR)/eco: $(RESULTS_DIR)/6_final.gds FORCE
+	$(call content_stamp,$(RESULTS_DIR)/6_final.def flow/eco.tcl flow/config.mk flow/libraries.mk $(CONSTRAINTS))
+
+# Repair hold in the scan modes first, whose port and reset paths the layout constraints do not time, and finish
+# with the layout constraints, which also report the final figures
+$(FINAL_DEF): $(STAMP_DIR)/eco
+	@mkdir -p $(LOG_DIR)
+	@input=$(RESULTS_DIR)/6_final.odb; for mode in $(ECO_MODES); do \
+	  ECO_IN=$$input ECO_OUT=$(RESULTS_DIR)/7_eco_$$mode ECO_SDC=constraints/$$mode.sdc FLOW_LEFS="$(FLOW_LEFS)" \
+	    SLOW_LIBS="$(SLOW_STD_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_STD_LIBS) $(MACRO_LIBS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	    SETRC_TCL=$(ASAP7_DIR)/setRC.tcl FILL_CELLS="$(FILL_CELL_NAMES)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	    $(PNR) -threads 8 flow/eco.tcl > $(LOG_DIR)/7_eco_$$mode.log 2>&1 || { tail -30 $(LOG_DIR)/7_eco_$$mode.log; exit 1; }; \
+	  grep "^eco:" $(LOG_DIR)/7_eco_$$mode.log | sed "s/^eco:/eco $$mode:/"; \
+	  input=$(RESULTS_DIR)/7_eco_$$mode.odb; \
+	done
+	for kind in odb def v spef; do cp $(RESULTS_DIR)/7_eco_flow.$$kind $(RESULTS_DIR)/7_eco.$$kind; done
+
+# Stream from the results folder, where the technology file finds its LEFs
+$(FINAL_GDS): $(FINAL_DEF)
+	cd $(RESULTS_DIR) && GDS_ALLOW_EMPTY="fake.*" KLAYOUT_CMD=$$(command -v klayout) $(FLOW_HOME)/scripts/klayout.sh -zz \
+	  -rd design_name=$(DESIGN_TOP) -rd in_def=$(abspath $(FINAL_DEF)) -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$(abspath $(FINAL_GDS)) -rd tech_file=$(abspath $(FLOW_DIR))/objects/asap7/$(DESIGN_TOP)/base/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(abspath $(LOG_DIR))/7_eco_gds.log 2>&1 \
+	  || { tail -20 $(abspath $(LOG_DIR))/7_eco_gds.log; exit 1; }
+	@if grep "WARNING" $(LOG_DIR)/7_eco_gds.log | grep -v "Matches GDS_ALLOW_EMPTY"; then \
+	  echo "the GDS stream warned beyond the empty macros"; exit 1; fi
+
+eco: $(FINAL_GDS)
+
+flow: eco
 
 # Constraints of every mode on the placed design: warnings are errors
 MODES = func shift capture mbist
@@ -120,6 +203,24 @@ early: $(RESULTS_DIR)/3_place.odb
 signoff-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
+# Bump feeds for the drop analysis, from the final DEF's M9 straps
+bumps: $(FINAL_DEF)
+	python3 scripts/bumps.py $(FINAL_DEF) --out signoff/bumps.toml
+
+# Whole sign-off from a clean checkout: the flow to GDS with its ECO, every check on the all-miss workload, power and
+# drop on the shift workload, then the project's own checks. Utilization is judged on the placed design, the rest on the
+# final one. Each step runs on its own line, so that make -n only prints the sign-off runs.
+SHIFT_POWER = -D variant=-shift -D power_mode=shift -D power_run=test=shift_power \
+  -D power_from=shift_window_start_ns -D power_to=shift_window_end_ns
+signoff: eco bumps
+	@rm -f $(FLOW_DIR)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) || touch $(FLOW_DIR)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) $(SHIFT_POWER) --only power,ir || touch $(FLOW_DIR)/signoff.failed
+	$(MAKE) --no-print-directory check-utilization || touch $(FLOW_DIR)/signoff.failed
+	$(MAKE) --no-print-directory check-slvt-share check-clock-skew check-xcheck check-scan-shift CHECK_DEF=$(FINAL_DEF) \
+	  CHECK_NETLIST=$(FINAL_NETLIST) ROUTED_DEF=$(FINAL_DEF) ROUTED_SPEF=$(FINAL_SPEF) || touch $(FLOW_DIR)/signoff.failed
+	@test ! -e $(FLOW_DIR)/signoff.failed
+
 # Floorplan and scan targets on the placed design
 floorplan-check: $(RESULTS_DIR)/3_place.odb
 	openroad -python -exit scripts/check_floorplan.py -- --def $(PLACED_DEF) --lefs $(FLOW_LEFS) --config flow/config.mk --outline $(OUTLINE_MK)
@@ -145,6 +246,11 @@ floorplan-check-chains: $(RESULTS_DIR)/3_place.odb
 # Layout picture of the placed design
 picture: $(RESULTS_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) FLOW_LEFS="$(FLOW_LEFS)" PICTURE=runs/ainslie_l2_placed.png \
+	  openroad -exit flow/picture.tcl
+
+# Layout picture of the final design, with its signal wires
+picture-routed: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) FLOW_LEFS="$(FLOW_LEFS)" PICTURE=runs/ainslie_l2_routed.png PICTURE_WIRES=1 \
 	  openroad -exit flow/picture.tcl
 
 # Continuous integration: every step runs in turn, a step on the placed design counts as failed when the flow failed,

@@ -67,3 +67,11 @@ set_max_delay 2000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks test_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks test_clk]
 set_false_path -hold -from [get_clocks test_clk] -to [get_clocks fabric_clk]
+
+# Scan outputs show the last register of each chain, which the tester samples only in shift. In these modes bound each path
+# from a core or fabric register to them by one test period, which still holds the 1.6 ns output budget of the test port.
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks {core_clk fabric_clk}] -to [get_ports {test_so[*]}]
+
+# Scan inputs reach only the SI of each chain's first register, which takes them only in shift. In these modes bound
+# each path from them by one test period, which still holds the 1.6 ns input budget of the test port.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports {test_si[*]}] -to [get_clocks {core_clk fabric_clk}]

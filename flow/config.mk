@@ -7,7 +7,9 @@ export PLATFORM = asap7
 # Synthesis
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
-export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+# The layout's own constraints: functional mode with the scan enable free, so scan paths get hold repair
+export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+export FLOW_MODE_SDC = $(PROJECT_ROOT)/constraints/flow.sdc
 
 include $(PROJECT_ROOT)/flow/libraries.mk
 
@@ -24,7 +26,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # Barred cells; the platform sets this list later, so override keeps ours
 override export DONT_USE_CELLS = $(FLOW_DONT_USE)
 
-# Floorplan
+# Floorplan; the barred cells are set before the floorplan's own timing repair
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/dont_use.tcl
 export PLACE_SITE = asap7sc7p5t
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
@@ -46,3 +49,20 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Timing repair margins at every stage
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+
+# Clock tree: skew bounded, SRAM clock pins moved onto the register tree, repair on the built tree
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pre_final_report.tcl
+
+# Setup slack below which detailed routing does not start, in ps
+export ROUTE_SETUP_FLOOR = 40

@@ -25,3 +25,15 @@ FLOW_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 # Cells barred from synthesis and repair: the sub-minimum sizes congest, and DFFHQx4 has no scan twin.
 # The SDFH and ICG cells stay free for the scan swap and the test clock gates.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+# Fast-corner standard cells, for hold in the ECO
+FAST_STD_LIBS = $(foreach vt,$(VT_FLAVORS),\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_FF_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz)
+
+# Cell layouts and fillers for the GDS of the ECO
+CELL_GDS = $(foreach vt,$(VT_FLAVORS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FILL_CELL_NAMES = $(foreach vt,$(VT_FLAVORS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))

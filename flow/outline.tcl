@@ -2,6 +2,11 @@
 
 set utilization 0.56
 set aspect 1.6
+
+# The 56% holds for the placed design, whose standard-cell area grows after synthesis by the scan swap,
+# taps, port buffers and placement repair. Run 05 measured the growth: 7,029.1 um2 synthesized became
+# 8,212.2 um2 placed (60.6% of a core sized for 55.9%), a factor of 1.168.
+set placed_growth 1.168
 set row_height 0.270
 set site_width 0.054
 set margin 2.16
@@ -28,8 +33,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization and aspect, in whole sites and pairs of rows
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# Size the core for the placed utilization and aspect, in whole sites and pairs of rows
+set placed_cell_area [expr {$cell_area * $placed_growth}]
+set core_area [expr {($placed_cell_area + $macro_area) / $utilization}]
 set width [expr {sqrt($core_area * $aspect)}]
 set height [expr {$core_area / $width}]
 set sites [expr {int(ceil($width / $site_width))}]
@@ -39,9 +45,10 @@ set core_height [expr {$row_pairs * 2 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.3f:1), utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "outline: cells %.1f um2 (%.1f placed), macros %.1f um2, core %.2f x %.2f um (%.3f:1), utilization %.1f%% synthesized, %.1f%% placed" \
+  $cell_area $placed_cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * ($placed_cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Write the outline for the flow
 set out [open $::env(OUTLINE_MK) w]
@@ -50,4 +57,5 @@ puts $out [format "DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
 puts $out [format "CORE_AREA = %.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 puts $out [format "SYNTH_CELL_AREA = %.1f" $cell_area]
 puts $out [format "SYNTH_MACRO_AREA = %.1f" $macro_area]
+puts $out [format "PLACED_GROWTH = %.3f" $placed_growth]
 close $out

@@ -7,3 +7,6 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# Stitch the scan chains by the places that global placement found
+source [file join [file dirname [info script]] scan_stitch.tcl]

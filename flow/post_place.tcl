@@ -14,6 +14,9 @@ foreach inst [$block getInsts] {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Refuse barred cells left by placement repair
+source [file join [file dirname [info script]] barred_cells.tcl]
+
 # Check legality of every cell and macro
 check_placement -verbose
 

@@ -8,11 +8,11 @@ import odb
 from openroad import Design, Tech
 
 UTILIZATION_TARGET = 56.0
-# The outline is sized to 56% of the synthesized area, rounded up to whole sites and row pairs.
+# The outline is sized to 56% of the synthesized area times the placement growth that the outline
+# records, rounded up to whole sites and row pairs.
 SYNTH_UTILIZATION_TOLERANCE = 0.5
-# Placement adds the larger scan twins, taps and port and repair buffers on top of that.
-# Above 8 points more, the core no longer has the room that clock tree and timing repair need.
-PLACED_UTILIZATION_ADDED = 8.0
+# The placed design, with scan twins, taps and port and repair buffers, is held to 56% within a point.
+PLACED_UTILIZATION_TOLERANCE = 1.0
 SIDE_OF_PREFIX = {"xbar_": "south", "dp_": "north", "mem_": "east"}
 TAG_ORIENTATIONS = ["MY", "R0", "MY", "R0"]
 CHANNEL_UM = 22.0
@@ -57,7 +57,7 @@ def side_of(block, bterm):
     return sides
 
 
-def check_utilization(block, synth_area):
+def check_utilization(block, synth_area, sized_area, growth):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     placed = 0.0
@@ -65,13 +65,15 @@ def check_utilization(block, synth_area):
         master = inst.getMaster()
         placed += microns(block, master.getWidth()) * microns(block, master.getHeight())
     synth_pct = 100.0 * synth_area / core_area
+    sized_pct = 100.0 * sized_area / core_area
     placed_pct = 100.0 * placed / core_area
     print(f"core {microns(block, core.dx()):.2f} x {microns(block, core.dy()):.2f} um, "
-          f"synthesized {synth_pct:.1f}%, placed {placed_pct:.1f}%")
-    report(abs(synth_pct - UTILIZATION_TARGET) <= SYNTH_UTILIZATION_TOLERANCE,
-           f"synthesized utilization {synth_pct:.1f}% is {UTILIZATION_TARGET}% within {SYNTH_UTILIZATION_TOLERANCE} points")
-    report(UTILIZATION_TARGET - SYNTH_UTILIZATION_TOLERANCE <= placed_pct <= UTILIZATION_TARGET + PLACED_UTILIZATION_ADDED,
-           f"placed utilization {placed_pct:.1f}% is at most {PLACED_UTILIZATION_ADDED} points over {UTILIZATION_TARGET}%")
+          f"synthesized {synth_pct:.1f}%, {sized_pct:.1f}% with a growth of {growth:.3f}, placed {placed_pct:.1f}%")
+    report(abs(sized_pct - UTILIZATION_TARGET) <= SYNTH_UTILIZATION_TOLERANCE,
+           f"synthesized utilization {synth_pct:.1f}%, {sized_pct:.1f}% with the placement growth, "
+           f"is {UTILIZATION_TARGET}% within {SYNTH_UTILIZATION_TOLERANCE} points")
+    report(abs(placed_pct - UTILIZATION_TARGET) <= PLACED_UTILIZATION_TOLERANCE,
+           f"placed utilization {placed_pct:.1f}% is {UTILIZATION_TARGET}% within {PLACED_UTILIZATION_TOLERANCE} points")
 
 
 def macros_of(block, master_name):
@@ -259,6 +261,22 @@ def scan_source(inst):
     return None
 
 
+def next_scan_cell(net, visited):
+    """The scan cell whose SI a net reaches, looking through the buffers that repair puts in."""
+    for _ in range(16):
+        buffered = None
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SI" and inst.getName() not in visited:
+                return inst
+            if iterm.isInputSignal() and inst.getMaster().getName().startswith("BUF"):
+                buffered = inst.findITerm("Y").getNet()
+        if buffered is None:
+            return None
+        net = buffered
+    return None
+
+
 def chain_lengths(block, group):
     lengths = []
     for chain in range(4 * group, 4 * group + 4):
@@ -267,11 +285,7 @@ def chain_lengths(block, group):
         length = 0
         visited = set()
         while net is not None:
-            following = None
-            for iterm in net.getITerms():
-                if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() not in visited:
-                    following = iterm.getInst()
-                    break
+            following = next_scan_cell(net, visited)
             if following is None:
                 break
             visited.add(following.getName())
@@ -300,9 +314,11 @@ def main():
     settings = read_settings(args.config)
     outline = read_settings(args.outline)
     synth_area = float(outline["SYNTH_CELL_AREA"]) + float(outline["SYNTH_MACRO_AREA"])
+    growth = float(outline.get("PLACED_GROWTH", "1.0"))
+    sized_area = float(outline["SYNTH_CELL_AREA"]) * growth + float(outline["SYNTH_MACRO_AREA"])
 
     print("-- utilization")
-    check_utilization(block, synth_area)
+    check_utilization(block, synth_area, sized_area, growth)
     print("-- macros")
     check_macros(block)
     print("-- keep-outs")

@@ -1,12 +1,26 @@
 # Ainslie-L2 sign-off configuration
 
-include = "signoff/ainslie_l2.limits.toml"
+include = ["signoff/ainslie_l2.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
+name = "ainslie_l2$variant"
+
+# The synthesized netlist and the final layout after the ECO; a run on another build takes -D synth=PATH and
+# -D layout=PATH (without .def)
+# Power workload: the all-miss stream in mode func by default; the shift workload is the variant
+# -D variant=-shift -D power_mode=shift -D power_run=test=shift_power -D power_from=shift_window_start_ns -D power_to=shift_window_end_ns
+[vars]
+synth = "build/flow/synth/synth.v"
+layout = "build/flow/results/asap7/ainslie_l2/base/7_eco"
+variant = ""
+power_mode = "func"
+power_run = "test=workload"
+power_from = "miss_window_start_ns"
+power_to = "miss_window_end_ns"
 
 [files]
-synth = "build/flow/results/asap7/ainslie_l2/base/1_2_yosys.v"
-def = "build/flow/results/asap7/ainslie_l2/base/final.def"
-gds = "build/flow/results/asap7/ainslie_l2/base/6_final.gds"
+synth = "$synth"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # Modes
 [[mode]]
@@ -44,3 +58,80 @@ hold = { test_se = 0, test_mode = 0 }
 ports = ["test_si*", "test_so*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Power and IR drop. Every macro is read or written in every cycle of the all-miss window, so each counts
+# its full figure. The bump feeds are generated into signoff/bumps.toml.
+[power]
+mode = "$power_mode"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
+macro_mw = { fakeram_256x128 = 3.0, fakeregfile_128x64 = 1.0, fakeregfile_64x64 = 1.0 }
+
+# Resets: asserted asynchronously, released through a two-stage reset synchronizer in each domain
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n", "test_rst_n"]
+modes = ["func", "mbist"]
+reason = "each reset is released through a two-stage reset synchronizer in every domain that it clears"
+
+# Resets in the scan modes, where the synchronizers are bypassed
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n", "test_rst_n"]
+modes = ["shift", "capture"]
+reason = "with test_mode high the reset synchronizers are bypassed, so the tester drives each reset and holds it through shift and capture"
+
+# Register handshake: request into the core clock, acknowledge back into the fabric clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bus_req"]
+reason = "handshake request from the AHB slave, synchronized into the core clock by u_registers.u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.bus_ack"]
+reason = "handshake acknowledge from the register file, synchronized into the fabric clock by u_ahb.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.bus_word*", "u_ahb.bus_write*", "u_ahb.bus_wdata*"]
+reason = "address, direction and write data are held while the request is high, and the core takes them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.bus_rdata*", "u_registers.bus_error*"]
+reason = "read data and error are held while the acknowledge is high, and the fabric takes them only behind the synchronized acknowledge"
+
+# MBIST: start from the wrapper into the core clock, done and fail back into the test clock. The select, which
+# u_mbist.u_control_sync turns into bist_active, is held by each mode's instruction and crosses in no mode.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_wrapper.mbist_start_stage"]
+reason = "MBIST start from the wrapper's data register, synchronized into the core clock by u_mbist.u_control_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.u_*_march.done", "u_core.*.u_sram.bist_fail"]
+reason = "MBIST done and fail flags, each held once set until the next start, synchronized into the test clock by u_wrapper.u_result_sync"
+
+# Boundary cells and scan outputs in the mission modes
+[[crossing]]
+scheme = "other"
+from = ["ahb_haddr", "ahb_hready", "ahb_hsel", "ahb_hsize", "ahb_htrans", "ahb_hwdata", "ahb_hwrite", "dp_cmd_credit", "mem_fill_data", "mem_fill_valid", "mem_req_credit", "xbar_req_data", "xbar_req_valid", "u_ahb.hrdata", "u_ahb.hreadyout", "u_ahb.hresp", "u_core.u_egress.dp_cmd_data", "u_core.u_egress.dp_cmd_valid", "u_core.u_egress.mem_fill_credit", "u_core.u_egress.mem_req_data", "u_core.u_egress.mem_req_valid", "u_core.u_ingress.ready"]
+to = ["u_wrapper.u_boundary_in.shift_stage", "u_wrapper.u_boundary_out.shift_stage"]
+modes = ["func", "mbist"]
+reason = "the boundary shift stages take their pins and output registers on the test clock only when the tester captures in a wrapper instruction; in WS_BYPASS and WS_MBIST nothing reads them but the wrapper's serial output"
+
+[[crossing]]
+scheme = "static"
+from = ["u_wrapper.u_boundary_in.update_stage", "u_wrapper.u_boundary_out.update_stage"]
+modes = ["func", "mbist"]
+reason = "the update stages change only on a wrapper update, with the mission clocks stopped, and in WS_BYPASS and WS_MBIST the boundary muxes pass the pins"
+
+[[crossing]]
+scheme = "other"
+from = ["u_*"]
+to = ["test_so"]
+modes = ["func", "mbist"]
+reason = "each scan output shows the last register of its chain, which the tester samples only in shift"

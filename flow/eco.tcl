@@ -1,0 +1,129 @@
+# Ainslie-L2 timing ECO on the routed database
+
+# Read both corners, the routed database and the layout constraints
+foreach lef $::env(FLOW_LEFS) {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(SETRC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Extract the routed wires and time them at each corner
+proc extract_and_read {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc eco_figures {} {
+  list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
+}
+
+proc report_figures {when figures} {
+  lassign $figures setup hold slew capacitance fanout
+  puts [format "eco: %s: worst setup %.1f ps, worst hold %.1f ps, %d slew, %d capacitance and %d fanout violations" \
+    $when $setup $hold $slew $capacitance $fanout]
+}
+
+extract_and_read $::env(ECO_OUT).before.spef
+set before [eco_figures]
+report_figures "before" $before
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+
+# Record each cell's master and place, to find the nets that the repair touches
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return $places
+}
+
+# Repair when setup misses, hold comes within its margin, or a limit is broken
+set hold_margin 5.0
+lassign $before setup hold slew capacitance fanout
+if {$setup >= 0 && $hold >= $hold_margin && $slew == 0 && $capacitance == 0} {
+  puts "eco: nothing to repair; the routed design is written out unchanged"
+} else {
+  # Take the fillers out and open an incremental global route
+  remove_fillers
+  global_route -start_incremental
+  set start [cell_places $block]
+
+  # Repair limits, then setup, then hold, on the extracted wires. Hold is repaired only where it misses, to a 5 ps
+  # margin, because the flow has repaired hold with its own margin and any margin here otherwise pads thousands of
+  # ends that already meet.
+  repair_design
+  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose
+
+  # Lock the cells that did not change, so legalization moves only new and resized ones
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [dict get $start $name] eq "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Drop the wires of every net whose pins changed or moved
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [dict get $start $name] eq "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [expr {[llength [$block getInsts]] - [dict size $start]}] cells added, [dict size $touched] nets to route again"
+
+  # Route the changed nets, then fill the rows again
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_OUT).drc.rpt -verbose 0
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
+
+# Write the database, the DEF and the netlist before extraction, which drops the router's patches
+write_db $::env(ECO_OUT).odb
+write_def $::env(ECO_OUT).def
+write_verilog -remove_cells [list TAPCELL* FILLER* DECAP*] $::env(ECO_OUT).v
+
+extract_and_read $::env(ECO_OUT).spef
+set after [eco_figures]
+report_figures "after" $after
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end

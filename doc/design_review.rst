@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began.
 Each finding below was worked as a concrete case through the plan, and the
 plan was changed as stated. A second set of cases came from reading the plan
-later; those are marked S1 to S6. The last column names the bench run,
+later; those are marked S1 to S6. The protocol models found P1 to P4, and
+the first whole sign-off found D1. The last column names the bench run,
 assertion or flow check that covers the case, as described in
 :doc:`verification`.
 
@@ -189,3 +190,13 @@ assertion or flow check that covers the case, as described in
      - bench run ``protocol`` (partition execution held across the reuse
        of an entry); partition agent check of the oldest fill data; message
        model
+   * - D1
+     - The test-mode bypass of the reset synchronizer (a multiplexer on
+       ``test_mode``) is mapped with a consensus term, so the raw reset
+       reaches 2,290 functional registers in functional mode whatever
+       ``test_mode`` holds.
+     - serious
+     - No bypass: the synchronizer stages release on the group clock in
+       test mode too, and the tester controls reset with a two-edge
+       latency. This changes the plan's reset scheme.
+     - sign-off crossings check, reset item; bench run ``resets``

@@ -482,6 +482,9 @@ synchronizer reset synchronously, so a reset takes effect at the first rising
 edge of the domain's clock after the reset pin falls, and the ports show the
 reset values from that edge on. The clocks must run during a reset. The WIR
 update stage and the MBIST start bit are the exception: they clear at once.
+The synchronizers are not bypassed in test mode. The reset pin clears them
+at once and they release at the second edge of the group's clock, so the
+tester controls reset with a fixed latency of two edges.
 A reset of one domain alone clears only that domain.
 
 .. list-table::

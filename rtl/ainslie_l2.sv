@@ -194,21 +194,18 @@ module ainslie_l2
   l2_reset_sync u_core_reset_sync (
     .clk         (core_clk_group[GROUP_REGISTERS]),
     .rst_async_n (core_rst_n),
-    .test_mode   (test_mode),
     .rst_n       (core_reset_n)
   );
 
   l2_reset_sync u_fabric_reset_sync (
     .clk         (fabric_clk_group),
     .rst_async_n (fabric_rst_n),
-    .test_mode   (test_mode),
     .rst_n       (fabric_reset_n)
   );
 
   l2_reset_sync u_test_reset_sync (
     .clk         (test_clk),
     .rst_async_n (test_rst_n),
-    .test_mode   (test_mode),
     .rst_n       (test_reset_n)
   );
 
@@ -216,14 +213,12 @@ module ainslie_l2
   l2_reset_sync u_core_reset_fabric_sync (
     .clk         (fabric_clk_group),
     .rst_async_n (core_rst_n),
-    .test_mode   (test_mode),
     .rst_n       (core_reset_fabric_n)
   );
 
   l2_reset_sync u_fabric_reset_core_sync (
     .clk         (core_clk_group[GROUP_REGISTERS]),
     .rst_async_n (fabric_rst_n),
-    .test_mode   (test_mode),
     .rst_n       (fabric_reset_core_n)
   );
 

@@ -3,14 +3,16 @@
 module l2_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
-  input  logic test_mode,
   output logic rst_n
 );
 
   logic reset_stage1;
   logic reset_stage2;
 
-  // assert at once, release after two edges
+  // Assert at once and release after two edges, in test mode too. A test-mode
+  // bypass multiplexer was mapped with a consensus term that let the raw reset
+  // reach functional registers in functional mode, so the tester controls
+  // reset through the same two stages, clocked by the group clock.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       reset_stage1 <= 1'b0;
@@ -21,7 +23,6 @@ module l2_reset_sync (
     end
   end
 
-  // Bypass the stages in test mode so that the tester drives reset directly.
-  assign rst_n = test_mode ? rst_async_n : reset_stage2;
+  assign rst_n = reset_stage2;
 
 endmodule

@@ -4,6 +4,9 @@ include = ["signoff/ainslie_l2.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 name = "ainslie_l2$variant"
 
+# The timing audit of four modes at 63,000 cells outran the default time-outs
+patience = 3
+
 # The synthesized netlist and the final layout after the ECO; a run on another build takes -D synth=PATH and
 # -D layout=PATH (without .def)
 # Power workload: the all-miss stream in mode func by default; the shift workload is the variant

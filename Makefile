@@ -149,11 +149,13 @@ $(STAMP_DIR)/eco: $(RESULTS_DIR)/6_final.gds FORCE
 	$(call content_stamp,$(RESULTS_DIR)/6_final.def flow/eco.tcl flow/config.mk flow/libraries.mk $(CONSTRAINTS))
 
 # Repair hold in the scan modes first, whose port and reset paths the layout constraints do not time, and finish
-# with the layout constraints, which also report the final figures
+# with the layout constraints, which also report the final figures. The scan passes time the layout constraints
+# beside their own, so that their hold buffers spend no functional setup.
 $(FINAL_DEF): $(STAMP_DIR)/eco
 	@mkdir -p $(LOG_DIR)
 	@input=$(RESULTS_DIR)/6_final.odb; for mode in $(ECO_MODES); do \
-	  ECO_IN=$$input ECO_OUT=$(RESULTS_DIR)/7_eco_$$mode ECO_SDC=constraints/$$mode.sdc FLOW_LEFS="$(FLOW_LEFS)" \
+	  guard=constraints/flow.sdc; if [ $$mode = flow ]; then guard=; fi; \
+	  ECO_IN=$$input ECO_OUT=$(RESULTS_DIR)/7_eco_$$mode ECO_SDC=constraints/$$mode.sdc ECO_GUARD_SDC=$$guard FLOW_LEFS="$(FLOW_LEFS)" \
 	    SLOW_LIBS="$(SLOW_STD_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_STD_LIBS) $(MACRO_LIBS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	    SETRC_TCL=$(ASAP7_DIR)/setRC.tcl FILL_CELLS="$(FILL_CELL_NAMES)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    $(PNR) -threads 8 flow/eco.tcl > $(LOG_DIR)/7_eco_$$mode.log 2>&1 || { tail -30 $(LOG_DIR)/7_eco_$$mode.log; exit 1; }; \
@@ -201,7 +203,7 @@ early: $(RESULTS_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 signoff-design:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # Bump feeds for the drop analysis, from the final DEF's M9 straps
 bumps: $(FINAL_DEF)

@@ -257,7 +257,7 @@ picture-routed: $(FINAL_DEF)
 
 # Continuous integration: every step runs in turn, a step on the placed design counts as failed when the flow failed,
 # and the summary counts them
-CI_STEPS = signoff-design flow constraints-check equivalence early floorplan-check floorplan-check-bad
+CI_STEPS = signoff-design place constraints-check equivalence early floorplan-check floorplan-check-bad
 CI_AFTER_FLOW = constraints-check equivalence early floorplan-check
 ci:
 	@passed=0; failed=0; missed=""; flow_failed=0; \
@@ -267,7 +267,7 @@ ci:
 	    echo "$$step: not run, because the flow failed"; failed=$$((failed + 1)); missed="$$missed $$step"; continue; \
 	  fi; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); missed="$$missed $$step"; [ $$step = flow ] && flow_failed=1; fi; \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; [ $$step = place ] && flow_failed=1; fi; \
 	done; \
 	test -z "$$missed" || echo "failed steps:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \

@@ -40,7 +40,7 @@ ORFS = $(FLOW_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN
   DIE_AREA="$$(sed -n 's/^DIE_AREA = //p' $(OUTLINE_MK))" CORE_AREA="$$(sed -n 's/^CORE_AREA = //p' $(OUTLINE_MK))"
 
 .PHONY: all flow synth outline floorplan place cts grt route finish gds eco constraints-check equivalence early floorplan-check \
-  floorplan-check-bad floorplan-check-chains signoff-design bumps signoff ci model picture picture-routed FORCE
+  floorplan-check-bad floorplan-check-chains signoff-design bumps signoff handoff ci model picture picture-routed FORCE
 
 all: flow
 
@@ -272,6 +272,25 @@ ci:
 	test -z "$$missed" || echo "failed steps:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Hand-off views for chip integration, from the final layout: GDS, abstract, a timing view for each corner (each in a
+# session of its own), netlist, parasitics, constraints, pin order and scan chains
+HANDOFF_DIR = build/handoff
+handoff: $(FINAL_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/ainslie_l2.gds
+	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/ainslie_l2.v
+	cp $(FINAL_SPEF) $(HANDOFF_DIR)/ainslie_l2.spef
+	cp constraints/*.sdc $(HANDOFF_DIR)/
+	cp $(RESULTS_DIR)/scan_chains.json $(HANDOFF_DIR)/
+	python3 scripts/pin_order.py $(FINAL_DEF) --out $(HANDOFF_DIR)/ainslie_l2_pins.csv
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=slow HANDOFF_LEFS="$(FLOW_LEFS)" \
+	  HANDOFF_LIBS="$(SLOW_STD_LIBS) $(MACRO_LIBS)" FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(FINAL_SPEF) \
+	  openroad -exit -threads 4 flow/handoff.tcl > $(HANDOFF_DIR)/slow.log 2>&1 || { tail -20 $(HANDOFF_DIR)/slow.log; exit 1; }
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=fast HANDOFF_LEFS="$(FLOW_LEFS)" \
+	  HANDOFF_LIBS="$(FAST_STD_LIBS) $(MACRO_LIBS)" FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(FINAL_SPEF) \
+	  openroad -exit -threads 4 flow/handoff.tcl > $(HANDOFF_DIR)/fast.log 2>&1 || { tail -20 $(HANDOFF_DIR)/fast.log; exit 1; }
+	@ls $(HANDOFF_DIR)
 
 # Murphi models, outside CI
 model:

@@ -23,7 +23,7 @@ Hand-off views
        abstract in the kit and appear as their LEF outlines
    * - Abstract
      - ``ainslie_l2.lef``
-     - pins, obstructions on M1 to M7, and the M8 and M9 supply straps
+     - pins, and every routing layer that the block uses as an obstruction
    * - Timing
      - ``ainslie_l2_slow.lib``, ``ainslie_l2_fast.lib``
      - one view per corner, each written in a session of its own, without the
@@ -32,8 +32,8 @@ Hand-off views
      - ``ainslie_l2.v``
      - the final netlist with scan stitched
    * - Parasitics
-     - ``ainslie_l2_slow.spef``, ``ainslie_l2_fast.spef``
-     - extracted from the final layout
+     - ``ainslie_l2.spef``
+     - extracted from the final layout with the kit's one set of RC rules
    * - Constraints
      - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``
      - the block's own constraints for each mode

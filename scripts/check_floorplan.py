@@ -262,18 +262,24 @@ def scan_source(inst):
 
 
 def next_scan_cell(net, visited):
-    """The scan cell whose SI a net reaches, looking through the buffers that repair puts in."""
+    """The scan cell whose SI a net reaches, looking through every buffer that repair puts in."""
+    frontier = [net]
+    seen = {net.getName()}
     for _ in range(16):
-        buffered = None
-        for iterm in net.getITerms():
-            inst = iterm.getInst()
-            if iterm.getMTerm().getName() == "SI" and inst.getName() not in visited:
-                return inst
-            if iterm.isInputSignal() and inst.getMaster().getName().startswith("BUF"):
-                buffered = inst.findITerm("Y").getNet()
-        if buffered is None:
+        following = []
+        for current in frontier:
+            for iterm in current.getITerms():
+                inst = iterm.getInst()
+                if iterm.getMTerm().getName() == "SI" and inst.getName() not in visited:
+                    return inst
+                if iterm.isInputSignal() and inst.getMaster().getName().startswith("BUF"):
+                    output = inst.findITerm("Y").getNet()
+                    if output is not None and output.getName() not in seen:
+                        seen.add(output.getName())
+                        following.append(output)
+        if not following:
             return None
-        net = buffered
+        frontier = following
     return None
 
 

@@ -92,6 +92,15 @@ command. It checks the following in every run.
   FILL has not yet come, a FILL must name the way of the latest grant of
   that way, and a FILL may not bring a line that another way holds valid
   or pending.
+* At each grant the model counts the valid ways of the set that the
+  grant's tenant owns, from the tenant field of earlier grants. When that
+  count is at least the tenant's ``WAY_QUOTA``, the grant must replace a
+  way that the tenant owns, and after the grant the tenant owns no more
+  than the larger of its quota and its count before. Allocations are seen
+  only at their grants, so the check is made only when no other request
+  of the set is outstanding for a line that is neither pending nor valid,
+  and the quota was last written before the line's first request was
+  accepted.
 * No line is valid in two ways. A line that fills into a second way marks
   the first one stale until a grant replaces it; a hit on a stale way or a
   stale way left at the end of a run fails.
@@ -131,9 +140,9 @@ Runs
 ----
 
 A run is chosen with ``+test=NAME``. The random run also takes
-``+seed=N``. The twelve runs together took 5.4 seconds of simulation in the
-sign-off bench, against a limit of 40 seconds (``protocol`` 0.19 s and
-``shift_power`` 0.24 s).
+``+seed=N``. The twelve runs together took 3.0 seconds of simulation in the
+sign-off bench, against a limit of 40 seconds (``mbist`` 0.65 s, ``qos``
+0.40 s, ``protocol`` 0.07 s and ``shift_power`` 0.10 s).
 
 Each run prints a ``COVER_`` line (for example ``COVER_R3``) after the
 checks of a review finding, second-review case or protocol finding have
@@ -189,7 +198,19 @@ run, so a log shows which cases a run reached.
        the only way pending, and a set with all 16 ways pending: the parked
        miss is granted when an entry of the set is freed, into that way.
        Quota 1 beside four ways of another tenant: two misses both take
-       way 4. A queued entry whose grant waits 200 idle cycles for a token
+       way 4. A quota-1 miss B, parked on the ``set`` event, that is
+       woken while the tenant's only way is still pending: B waits for
+       the way of line A (four targets), while another tenant's line C of
+       the set is pending too. With the partition credits spent and both
+       fill returns accepted, the returned credits serve C, whose free
+       wakes B, then the FILL and targets of A, in consecutive cycles at
+       the north port. B must then be served in A's way. The step is meant
+       to bring B back to L1 right behind A's last target command, but
+       mutant 7 below shows that it does not reach the three-cycle event
+       window. Quota 2 in a set where four other tenants own ways 0 to
+       11: four serial misses leave the tenant with two ways, none of
+       them below way 12. A queued entry whose grant waits 200 idle
+       cycles for a token
        must write back a dirty victim and must not write back a clean one.
        All ``MSHR_ENTRIES`` + 16 table entries in use with dirty
        victims and fills held (``MSHR_ENTRIES`` MSHRs in STATUS and at the
@@ -246,7 +267,12 @@ run, so a log shows which cases a run reached.
        scan phase counter, which must be 0 from the first ``test_clk``
        edge of a test reset, a core reset with ``test_mode`` high and
        ``test_se`` low, which must lower ``xbar_req_ready`` within two
-       ``test_clk`` edges, WS_EXTEST (outputs from the WBR, inputs
+       ``test_clk`` edges. Capture mode: WP_INTEST, ``test_mode`` raised
+       with every clock stopped and ``test_se`` low, then only ``test_clk``
+       runs and the WBR inputs return fills for an idle entry in every
+       cycle. The captured output cells must show ``mem_fill_credit``
+       high (each dropped return gives its credit back), ``xbar_req_ready``
+       high and no command or miss request. Then WS_EXTEST (outputs from the WBR, inputs
        captured from the pins), then WS_EXTEST with ``test_clk`` stopped
        and a test reset: the ports must be functional while the reset pin
        is low and after it rises, with no ``test_clk`` edge, and traffic
@@ -415,7 +441,8 @@ Not covered
   synchronized test reset clears it again at the first edges after the
   clock restarts. The bench checks that start reads 0 after a test reset
   with the clock running.
-* Victim choice while misses of one set overlap, counter values while
+* Victim choice while misses of one set overlap, apart from the way
+  quota check above, counter values while
   traffic runs, and the exact cycle of grants against the token buckets
   beyond the spacing checked in the qos run.
 * The ``dp_cmd_data`` and ``mem_req_data`` values in cycles without valid.
@@ -427,147 +454,55 @@ Results on the current RTL
 
 The twelve runs were made with the sign-off bench (``--only design,bench``)
 on the RTL with ``MSHR_ENTRIES`` = 34 and its macro models, with Verilator
-5.046, and locally with Verilator seeds 2 to 7, with the same results.
-Every run passed, but the sign-off's bench check still fails, because it
-holds the qos run as a known failure and that run now passes. The runs
-``protocol`` and ``shift_power`` were also run once on the final netlist
-that the sign-off's power step simulates, from the simulator seed 1, and
-passed. The Yosys reading
-column is from the mutant check on the RTL before the admission and owner
-fixes, and it was not repeated for this RTL.
+5.046. Every run passed, and the bench check passed with 17 of 17 items.
+The mutant check first runs all twelve on the RTL as Yosys reads it, and
+they passed there too. The runs on the final netlist were made with an
+earlier version of the bench and were not repeated.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 14 52
+   :widths: 30 20 20
 
-   * - Run
+   * - Runs
      - RTL
      - Yosys reading
-     - Failure
-   * - ``basic``
-     - pass
-     - fail
-     - Open failure 2 in the Yosys reading.
-   * - ``workload``
+   * - all twelve
      - pass
      - pass
-     -
-   * - ``merges``
-     - pass
-     - pass
-     -
-   * - ``qos``
-     - pass
-     - fail
-     - Open failure 2 in the Yosys reading. Open failure 1 no longer
-       appears on the RTL.
-   * - ``ordering``
-     - pass
-     - pass
-     -
-   * - ``resets``
-     - pass
-     - pass
-     -
-   * - ``ahb``
-     - pass
-     - pass
-     -
-   * - ``wrapper``
-     - pass
-     - pass
-     -
-   * - ``mbist``
-     - pass
-     - pass
-     -
-   * - ``random``
-     - pass
-     - pass
-     -
-   * - ``protocol``
-     - pass
-     - not run
-     -
-   * - ``shift_power``
-     - pass
-     - not run
-     -
 
 The figures were ``hit_latency_cycles`` 4, ``hit_stream_lookups`` 256 and
 ``hit_stream_cycles`` 256, 195 cycles for 131 lookups and 64 tag writes,
 ``mbist_cycles`` 2,693, and ``shift_window_start_ns`` 10,531 and
 ``shift_window_end_ns`` 13,731 (3,200 ns, 200 edges of each group).
 
-Open failures
--------------
+Earlier failures
+----------------
 
-The following failures are design failures by the specification. Their
-checks stay in the bench.
+Two design failures were listed against earlier RTL. Their checks stay in
+the bench, and both now pass in the RTL and in the Yosys reading.
 
-**1. No request is admitted while one replay entry is free** (run ``qos``,
-core cycle 12003 of the sign-off run, step "MSHR reserve").
-
-*Status.* On the RTL with the admission fix the step passes: after tenant
-3's five misses STATUS reads 0x07021D01 (29 MSHRs, 2 queued, 7 replay
-entries). The failure stays listed until the mutant check's unmutated runs
-are repeated on this RTL.
-
-*Requirement.* Lookup pipeline and miss control, section Stages: L1 admits
-a new request while the replay queue has more free entries than the new
-requests in L1, L2 and L3 together (review finding R3). Section QoS
-arbiter: a tenant below its reserve is eligible for a grant.
-
-*Observation.* Tenant 3 has a reserve of 10. Tenant 0 sends 33 misses to
-new lines and stops, as required, at 24 MSHRs. Two of its misses are
-queued and seven are parked on the ``queue`` event, so seven of the eight
-replay entries are used and L1 to L3 are empty. STATUS reads 0x07021801.
-Tenant 3 then sends five misses to new lines. The crossbar port takes four
-of them, and for 300 cycles none leaves the skid buffer: STATUS stays
-0x07021801, no miss request of tenant 3 is sent, and the check expects 29
-MSHRs. The slice resumes only when tenant 0's fills are released and its
-parked operations complete. A shorter sequence gives the same result:
-with tenant 1's fill bucket at 0, two queued and seven parked misses, a
-miss of tenant 2 is not admitted in 300 cycles, while with five or six
-parked it is served. With ``MSHR_ENTRIES`` = 40 this step left only one
-operation parked, so it passed before the size change. The stage text
-says "only while", so the design meets it read as a bound alone. The
-failure is listed because L1 then holds back a request that the stated
-conditions admit, and the reserve of tenant 3 is not served.
-
-**2. Way quotas are not applied in the RTL as Yosys reads it** (run
-``basic``, core cycle 4980, step "way quota 2 for tenant 3 in set 9", and
-run ``qos``, core cycle 8042, step "S3: quota 1 beside valid ways of
-another tenant", both in the unmutated runs of the mutant check).
-
-*Requirement.* Lookup pipeline and miss control, section Victim choice: if
-tenant *t* already owns as many valid ways of the set as its quota, only a
-valid way owned by *t* is a legal victim. Interface specification, section
-Registers: ``WAY_QUOTA`` is 1 to 16.
-
-*Observation.* The mutant check simulates the RTL after Yosys has read it.
-There ``WAY_QUOTA`` of tenant 3 reads back as 2, but the third to sixth
-misses of tenant 3 in set 9 take the invalid ways 2 to 5, and tenant 3 then
-owns six ways. A run with quotas 1 to 5 on the same reading, each with four
-more misses than the quota in a set that no other tenant uses, left the
-tenant owning 1, 6, 7, 8 and 9 ways. In the qos run, tenant 5 with quota 1
-owns way 4 of set 76 beside four ways of tenant 0, and its next miss takes
-the invalid way 5 instead of way 4. In these runs quota 1 took effect only
-where the tenant was alone in the set. The same runs pass when Verilator
-reads the RTL directly, so the RTL holds a construct that the two tools
-read differently. The project's synthesis has its own front end, and no
-gate-level run has yet shown whether the netlist applies the quotas.
+* No request was admitted while one replay entry was free (run ``qos``,
+  step "MSHR reserve"). Lookup pipeline and miss control, section Stages
+  (review finding R3), and section QoS arbiter. After tenant 3's five
+  misses STATUS now reads 0x07021D01 (29 MSHRs, 2 queued, 7 replay
+  entries).
+* Way quotas were not applied in the RTL as Yosys read it (run ``basic``,
+  step "way quota 2 for tenant 3 in set 9", and run ``qos``, step "S3:
+  quota 1 beside valid ways of another tenant"). Lookup pipeline and miss
+  control, section Victim choice. The project's synthesis has its own
+  front end, and no gate-level run has yet shown that the netlist applies
+  the quotas.
 
 Mutants
 -------
 
-The mutant check on this bench stops before drawing any mutant, because
-``basic`` and ``qos`` fail on the unmutated RTL as Yosys reads it (open
-failures 1 and 2). To measure the bench anyway, the check was run in a
-scratch copy of the bench. The copy leaves out the two steps that open
-failure 2 affects and sends 27 rather than 33 misses in the MSHR
-reserve step, so that open failure 1 does not arise. The table gives the
-last such run (draw of the current sign-off, 523 s for the check).
+The mutant check (``--only mutants``, the draw of the current sign-off,
+685 s) was run on the bench with the quota check, the quota-2 step and the
+capture-mode step, with a sweep of twelve new quota-1 misses sent 0 to 11
+cycles after the fill return of the tenant's pending way in place of the
+woken quota-1 step. It
+caught two more mutants than before these steps. It was not repeated with
+the final form of that step, which was run only against mutant 7.
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +513,7 @@ last such run (draw of the current sign-off, 523 s for the check).
      - Bar
      - Result
    * - all modules
-     - 23 of 30
+     - 25 of 30
      - 26 of 30
      - fail
    * - control logic
@@ -586,9 +521,11 @@ last such run (draw of the current sign-off, 523 s for the check).
      - 14 of 20
      - pass
 
-An earlier run of the same copy, before the WBY hold, the core reset in
-test mode and the full-table step were added, caught 20 of 30 and 12 of
-20. These mutants survive.
+Mutant 4 (owner compare inverted for way 11 in ``u_victim``) fails the
+``qos`` run, in the quota-2 step, on the model's victim prediction and on
+the way quota check. Mutant 20 (enable of group 1's clock gate inverted)
+fails the ``wrapper`` run, because ``mem_fill_credit`` is captured low in
+capture mode. These mutants survive.
 
 .. list-table::
    :header-rows: 1
@@ -597,44 +534,37 @@ test mode and the full-table step were added, caught 20 of 30 and 12 of
    * - No.
      - Change
      - Why it survives
-   * - 3, 109
-     - Owner compare inverted in ``u_victim``, and the register that keeps
-       its result loaded every cycle
-     - Both sit in the quota logic that open failure 2 breaks in the Yosys
-       reading, so the checks that would catch them are left out of the
-       copy. The quota-1 check beside another tenant's ways is in the bench
-       for them.
    * - 7
-     - Wake at park lost in the replay queue
-     - A sweep of twelve requests parking 0 to 11 cycles after a fill
-       return was added to ``merges``. None of them was lost, so either
-       the window was missed or another event wakes the operation.
-   * - 12
+     - Wake at park lost for a woken replay that parks again
+     - The ``qos`` step with the woken quota-1 miss, run on this mutant
+       from the mutant check's netlist, passes: B is granted 6 cycles
+       after A's last target command, so its second parking does not
+       fall within three cycles of the freeing event. The sweep of the
+       mutant check, and a form of the step with a new miss behind the
+       spent credits in place of the woken one, did not catch it either. A queue-event sweep was not written,
+       because a grant lowers the queued count in the cycle its event is
+       raised, so an operation cannot park on the ``queue`` event after
+       it.
+   * - 11
      - ``bist_fail`` of target bank 2 held in reset
      - The macro models have no fault, so fail is never set.
-   * - 14, 16
-     - Drain count of the victim March, and every target bank read with
-       bank 1
+   * - 13, 16
+     - Drain count of the victim March, and target bank 1 read at every
+       target read
      - Neither changes done, fail or any port. Extra reads of an idle bank
        and the drain timing inside a March element are not visible.
-   * - 20
-     - Enable of scan group 1's clock gate inverted
-     - Group 1 (victim, targets, QoS arbiter) drives no port register, so
-       its clock in test mode is not seen without the scan chains.
    * - 21
      - Bit 115 (``ahb_hwdata[12]``) of the input update stage stuck at 0
-     - Seen only by driving an AHB write through the WBR under WS_INTEST,
-       which the AHB handshake makes impractical with held inputs.
+     - Seen only by an AHB write driven through the WBR under WS_INTEST or
+       WP_INTEST, which needs the AHB handshake to run from held inputs.
    * - 96
      - Dirty flag of a tenant's second queued entry updated at any depth
-     - The clean-before-dirty and dirty-before-clean steps in ``qos`` did
+     - The clean-before-dirty and dirty-before-clean steps in ``qos`` do
        not show it.
    * - 97, 107
      - Queued state code of entry 32, and the victim dirty bit of entry
        14 loaded outside allocation
-     - The full-table step and the dirty and clean grants after idle
-       cycles did not show them. The entry that a miss takes is not
-       visible before its grant.
+     - The entry that a miss takes is not visible before its grant.
    * - 99
      - CONTROL offset ignored in the counter clear
      - Refused writes and writes of bit 0 to other registers leave the
@@ -642,6 +572,9 @@ test mode and the full-table step were added, caught 20 of 30 and 12 of
        CONTROL write meets.
    * - 106
      - Fill tokens not reset by a core reset
-     - The reset rate (255) refills an empty bucket in 17 cycles, and the
-       earliest register write after a core reset landed 24 cycles after
-       the pin rose, so the reset value is not visible.
+     - The reset rate (255) refills an empty bucket in 17 cycles, before
+       the earliest register write after a core reset.
+   * - 109
+     - Victim row result register of L3 loaded in every cycle
+     - The register is loaded with each L2 read, so a load in idle cycles
+       changes nothing that a lookup uses.

@@ -108,6 +108,7 @@ package l2_ref_model_pkg;
     bit [15:0] fill_bucket[TENANTS];
     bit [15:0] wb_bucket[TENANTS];
     int way_quota[TENANTS];
+    longint quota_settled[TENANTS];
     int mshr_reserve[TENANTS];
     int mem_class[TENANTS];
     int unsigned hits[TENANTS];
@@ -124,6 +125,7 @@ package l2_ref_model_pkg;
     int count_writebacks;
     int count_fill_requests;
     int count_dropped_returns;
+    int count_quota_checks;
     int line_fill_requests[longint unsigned];
     int grants[TENANTS];
     longint grant_cycles[TENANTS][$];
@@ -168,6 +170,7 @@ package l2_ref_model_pkg;
         fill_bucket[t] = 16'h10FF;
         wb_bucket[t] = 16'h10FF;
         way_quota[t] = 16;
+        quota_settled[t] = cycle;
         mshr_reserve[t] = 0;
         mem_class[t] = 0;
       end
@@ -599,6 +602,8 @@ package l2_ref_model_pkg;
         end
       end
 
+      check_quota(set, way, tenant, line);
+
       if (predicted_victim.exists(line)) begin
         victim_t v = predicted_victim[line];
         if (v.way == -2) begin
@@ -630,6 +635,65 @@ package l2_ref_model_pkg;
       tag_valid[set][way] = 1;
       way_owner[set][way] = tenant;
       plru_access(set, way);
+    endfunction
+
+    // A line the ports show as pending or valid in the set
+    function bit line_known(int set, longint unsigned line);
+      for (int w = 0; w < WAYS; w++) begin
+        if (way_line[set][w] == line && (way_state[set][w] == WAY_PENDING || way_state[set][w] == WAY_RESIDENT)) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Way quota at a grant
+    // Allocations become visible only at their grants, so the check runs only when no other request of
+    // the set can hold an allocation not yet granted, and when the quota was settled before the line's
+    // first request.
+    function void check_quota(int set, int way, int tenant, longint unsigned line);
+      longint first_accept = -1;
+      int owned = 0;
+      int owned_after;
+      bit own_way = tag_valid[set][way] && way_owner[set][way] == tenant;
+      foreach (requests[id]) begin
+        if (requests[id].set == set) begin
+          if (requests[id].line == line) begin
+            if (first_accept < 0 || requests[id].accept_cycle < first_accept) begin
+              first_accept = requests[id].accept_cycle;
+            end
+          end else if (!line_known(set, requests[id].line)) begin
+            return;
+          end
+        end
+      end
+      if (first_accept < 0 || quota_settled[tenant] < 0 || first_accept <= quota_settled[tenant]) begin
+        return;
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        if (tag_valid[set][w] && way_owner[set][w] == tenant) begin
+          owned++;
+        end
+      end
+      owned_after = own_way ? owned : owned + 1;
+      count_quota_checks++;
+      if (owned >= way_quota[tenant] && !own_way) begin
+        fail($sformatf("tenant %0d owns %0d ways of set %0d with quota %0d, and its grant replaced way %0d of %s",
+                       tenant, owned, set, way_quota[tenant], way,
+                       tag_valid[set][way] ? $sformatf("tenant %0d", way_owner[set][way]) : "no tenant"));
+      end else if (owned_after > (owned > way_quota[tenant] ? owned : way_quota[tenant])) begin
+        fail($sformatf("tenant %0d owns %0d ways of set %0d after a grant, quota %0d, %0d before",
+                       tenant, owned_after, set, way_quota[tenant], owned));
+      end
+    endfunction
+
+    // Register write completed at the slice
+    function void register_done();
+      for (int t = 0; t < TENANTS; t++) begin
+        if (quota_settled[t] < 0) begin
+          quota_settled[t] = cycle;
+        end
+      end
     endfunction
 
     function void check_sequence(int sequence_number);
@@ -752,6 +816,7 @@ package l2_ref_model_pkg;
             return 1;
           end
           way_quota[tenant] = int'(data[4:0]);
+          quota_settled[tenant] = -1;
         end
         'h0C: begin
           int sum = int'(data[5:0]);

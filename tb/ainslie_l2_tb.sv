@@ -497,6 +497,7 @@ module ainslie_l2_tb;
     bit abandoned;
     bit expected_error = model.register_write(address, data);
     u_ahb.access(1'b1, 12'(address), 3'd2, data, rdata, error, abandoned);
+    model.register_done();
     if (abandoned) begin
       fail($sformatf("write of 0x%03h abandoned", address));
     end else if (error != expected_error) begin
@@ -1320,6 +1321,70 @@ module ainslie_l2_tb;
       fail($sformatf("quota-1 misses took ways %0d and %0d, expected the lowest invalid way 4 twice",
                      model.results[a].way, model.results[b].way));
     end
+
+    // Hold the fill returns of C and A behind spent partition credits. When the credits come back, the
+    // free of C wakes B while A's way is still held, and B then waits behind the FILL and four targets of A.
+    note("a woken quota-1 miss that parks again while its only way is freed is still woken");
+    line_a = make_line(241, 1);
+    line = make_line(241, 2);
+    u_memory.hold_line[line] = 1;
+    u_memory.hold_line[line_a] = 1;
+    x = send(line, 0, 0);
+    wait_fill_requested(line);
+    a = send(line_a, 5, 0);
+    wait_fill_requested(line_a);
+    for (int i = 1; i <= 3; i++) begin
+      void'(send(line_a, i, 0));
+    end
+    b = send(make_line(241, 3), 5, 0);
+    wait_core(60);
+    u_partition.hold = 1;
+    count = u_partition.dut_credits;
+    for (int i = 0; i < count; i++) begin
+      void'(send(make_line(76, 1 + i % 4), 0, 0));
+    end
+    wait_credits_spent();
+    u_memory.hold_line.delete(line);
+    wait_fill_returned(line);
+    u_memory.hold_line.delete(line_a);
+    wait_fill_returned(line_a);
+    wait_core(10);
+    if (model.answered(x) || model.answered(a) || model.answered(b)) begin
+      fail("a command left without a partition credit");
+    end
+    u_partition.hold = 0;
+    wait_answered(b, 2000);
+    if (model.results.exists(a) && model.results.exists(b) && model.results[a].way != model.results[b].way) begin
+      fail($sformatf("quota-1 miss took way %0d, its own way is %0d", model.results[b].way, model.results[a].way));
+    end
+    drain();
+
+    note("quota 2 in a set where four other tenants own twelve ways");
+    reg_write(tenant_register(5, REG_WAY_QUOTA), 2);
+    for (int tag = 1; tag <= 12; tag++) begin
+      serial(make_line(77, tag), tag % 4, 0, x);
+    end
+    ids.delete();
+    for (int tag = 20; tag <= 23; tag++) begin
+      serial(make_line(77, tag), 5, 0, x);
+      ids.push_back(x);
+    end
+    count = 0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (model.tag_valid[77][w] && model.way_owner[77][w] == 5) begin
+        count++;
+      end
+    end
+    if (count != 2) begin
+      fail($sformatf("tenant 5 owns %0d ways of set 77 with quota 2", count));
+    end
+    foreach (ids[i]) begin
+      if (model.results.exists(ids[i]) && (model.results[ids[i]].way < 12)) begin
+        fail($sformatf("miss %0d of tenant 5 with quota 2 replaced way %0d of another tenant", i,
+                       model.results[ids[i]].way));
+      end
+    end
+    note($sformatf("%0d grants checked against the way quota so far", model.count_quota_checks));
     reg_write(tenant_register(5, REG_WAY_QUOTA), 16);
 
     covered("S3");
@@ -1727,6 +1792,7 @@ module ainslie_l2_tb;
         fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h", item.address, rdata, item.value));
       end
     end
+    model.register_done();
   endtask
 
   task automatic check_all_registers();
@@ -2142,6 +2208,54 @@ module ainslie_l2_tb;
     fabric_reset();
     u_ahb.enable = 1;
     core_reset();
+    warm(0, 16, 1, 0);
+
+    note("capture mode: every group clock passes test_clk and the core takes its inputs from the WBR");
+    drain();
+    monitors(0);
+    u_tester.load_instruction(WP_INTEST);
+    stop_clocks();
+    u_tester.test_mode = 1'b1;
+    u_tester.test_se = 1'b0;
+    #(test_period);
+    test_clock_run = 1;
+
+    // Return fills for idle entry 3 in every cycle, so that each is dropped and its credit returned
+    value_in = '0;
+    value_in[67] = 1'b1;
+    value_in[68 +: 6] = 6'd3;
+    u_tester.shift(1'b0, WBR_CELLS, value_in, value_out);
+    u_tester.update(1'b0);
+    repeat (4) @(negedge test_clk);
+    u_tester.capture(1'b0);
+    u_tester.shift(1'b0, WBR_CELLS, '0, value_out);
+    note($sformatf("captured ready %0d cmd %0d req %0d fill credit %0d", value_out[136], value_out[137],
+                   value_out[186], value_out[251]));
+    if (value_out[136] != 1'b1 || value_out[137] != 1'b0 || value_out[186] != 1'b0 || value_out[251] != 1'b1) begin
+      fail($sformatf("capture mode with dropped fill returns: ready %0d cmd %0d req %0d fill credit %0d, expected 1 0 0 1",
+                     value_out[136], value_out[137], value_out[186], value_out[251]));
+    end
+
+    note("leave test_mode with every clock stopped and reset every domain");
+    stop_clocks();
+    u_tester.test_mode = 1'b0;
+    #(test_period);
+    core_clock_run = 1;
+    fabric_clock_run = 1;
+    test_clock_run = 1;
+    test_reset();
+    repeat (3) @(posedge test_clk);
+    fabric_reset();
+    #(core_period * 0.37);
+    core_rst_n = 1'b0;
+    wait_core(4);
+    monitors(1);
+    u_ahb.enable = 0;
+    wait_core(4);
+    #(core_period * 0.41);
+    core_rst_n = 1'b1;
+    wait_ready();
+    u_ahb.enable = 1;
     warm(0, 16, 1, 0);
 
     note("WS_EXTEST: outputs driven by the WBR, inputs captured from the pins");

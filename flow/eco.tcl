@@ -1,29 +1,41 @@
 # Ainslie-L2 timing ECO on the routed database
 
-# Read both corners, the routed database and the layout constraints
+# Read both corners' libraries and the routed database
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
+foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
+  read_liberty $lib
 }
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 source $::env(SETRC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Time the pass's own mode, and the layout constraints beside it as a guard. A hold buffer that the scan
+# modes need on a port or boundary path also lies on that path's functional setup, so hold repair in the
+# scan modes must see functional setup too.
+set eco_modes [list eco]
+read_sdc -mode eco $::env(ECO_SDC)
+if {[info exists ::env(ECO_GUARD_SDC)] && $::env(ECO_GUARD_SDC) ne ""} {
+  read_sdc -mode guard $::env(ECO_GUARD_SDC)
+  lappend eco_modes guard
+}
 
 # Extract the routed wires and time them at each corner
 proc extract_and_read {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  read_spef -name routed $spef
+  if {![info exists ::eco_scenes]} {
+    set ::eco_scenes {}
+    foreach mode $::eco_modes {
+      define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS) -spef routed
+      define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS) -spef routed
+      lappend ::eco_scenes ${mode}_slow ${mode}_fast
+    }
+  }
 }
 
 proc eco_figures {} {
@@ -53,10 +65,13 @@ proc cell_places {block} {
   return $places
 }
 
-# Repair when setup misses, hold comes within its margin, or a limit is broken
+# Repair when setup or hold comes within its margin, or a limit is broken. Sign-off read the port paths into the
+# boundary cells 2.5 ps slower than this extraction, so setup keeps 3 ps in hand. More takes the hold slack that
+# the scan modes need on the same paths.
+set setup_margin 3.0
 set hold_margin 5.0
 lassign $before setup hold slew capacitance fanout
-if {$setup >= 0 && $hold >= $hold_margin && $slew == 0 && $capacitance == 0} {
+if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $capacitance == 0} {
   puts "eco: nothing to repair; the routed design is written out unchanged"
 } else {
   # Take the fillers out and open an incremental global route
@@ -68,8 +83,8 @@ if {$setup >= 0 && $hold >= $hold_margin && $slew == 0 && $capacitance == 0} {
   # margin, because the flow has repaired hold with its own margin and any margin here otherwise pads thousands of
   # ends that already meet.
   repair_design
-  repair_timing -setup -setup_margin 0 -verbose
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only -verbose
 
   # Lock the cells that did not change, so legalization moves only new and resized ones
   set locked {}

@@ -28,16 +28,24 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macros: M5 straps over each macro down to its M4 supply pins, and up to the core's M6.
-# The grid's halo is half the rows' keep-out, so the core straps still reach every rail beside a macro.
-set macro_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && [$master getName] ni $macro_masters} {
-    lappend macro_masters [$master getName]
-  }
-}
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# Tag macros: M5 straps down to their M4 supply pins, and up to the core's M6.
+# Each grid's halo is half the rows' keep-out, so the core straps still reach every rail beside a macro.
+define_pdn_grid -name tag_macros -voltage_domains CORE -macro -cells {fakeram_256x128} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid tag_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid tag_macros -layers {M4 M5}
+add_pdn_connect -grid tag_macros -layers {M5 M6}
+
+# Register files: a stack of their own from M4 to M8. Each draws about twice a tag macro's power on a fifth of
+# its area, and the core grid leaves one M7 strap of each net and few M6 vias over it. M5 at half the tag pitch
+# doubles the taps on each M4 pin, and the own M6 and M7 straps multiply the vias from M5 up to M8.
+# The halo is the rows' whole keep-out here, because with half of it the core's M6 and M7 straps were cut to
+# stubs in the 4.3 um gaps of the columns, whose vias broke the V6 cut spacing.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
+  -halo {2.16 2.16 2.16 2.16}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.64 -pitch 3.6 -offset 0.6
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid register_files -layers {M7 M8} -cut_pitch 0.114

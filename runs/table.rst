@@ -9,17 +9,18 @@ views are typical only, so every figure that passes through a macro is an estima
 areas are in the run records. Overflow is global placement's final density overflow up to run 05
 and global routing's from run 08 on. DRC counts the router's markers.
 
-========================================  ==================  ========  ========  =========  ========  ===  ==========  ======
-Run                                       Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells
-========================================  ==================  ========  ========  =========  ========  ===  ==========  ======
-`01 <01_first_placement.rst>`_            detailed placement  +15.1     0         +1.4       not kept  n/a  14,414      53,520
-`02 <02_wrapper_case_analysis.rst>`_      constraints check   n/a       n/a       n/a        n/a       n/a  14,414      53,520
-`03 <03_placement_density.rst>`_          detailed placement  -36.7     -175.7    +7.9       0.099     n/a  14,368      53,021
-`04 <04_equivalence_open_values.rst>`_    equivalence         -36.7     -175.7    +7.9       0.099     n/a  14,368      53,021
-`05 <05_ci_pass_through_placement.rst>`_  floorplan check     -53.2     -592.2    +10.1      0.099     n/a  14,000      50,217
-`06 <06_barred_cells_and_outline.rst>`_   detailed placement  +62.8     0         -6.9       0.100     n/a  13,979      49,955
-`07 <07_scan_stitching.rst>`_             clock tree          +4.5      0         +20.0      n/a       n/a  13,979      49,955
-`08 <08_clock_tree_and_routing.rst>`_     ECO and GDS         +21.3     0         +19.7      0         0    13,983      50,210
-`09 <09_first_signoff.rst>`_              sign-off            +21.7     0         +0.8       0         0    13,983      50,210
-`10 <10_power_grid.rst>`_                 ECO and GDS         +0.2      0         +5.2       0         0    13,983      50,210
-========================================  ==================  ========  ========  =========  ========  ===  ==========  ======
+====================================================  ==================  ========  ========  =========  ========  ===  ==========  ======
+Run                                                   Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells
+====================================================  ==================  ========  ========  =========  ========  ===  ==========  ======
+`01 <01_first_placement.rst>`_                        detailed placement  +15.1     0         +1.4       not kept  n/a  14,414      53,520
+`02 <02_wrapper_case_analysis.rst>`_                  constraints check   n/a       n/a       n/a        n/a       n/a  14,414      53,520
+`03 <03_placement_density.rst>`_                      detailed placement  -36.7     -175.7    +7.9       0.099     n/a  14,368      53,021
+`04 <04_equivalence_open_values.rst>`_                equivalence         -36.7     -175.7    +7.9       0.099     n/a  14,368      53,021
+`05 <05_ci_pass_through_placement.rst>`_              floorplan check     -53.2     -592.2    +10.1      0.099     n/a  14,000      50,217
+`06 <06_barred_cells_and_outline.rst>`_               detailed placement  +62.8     0         -6.9       0.100     n/a  13,979      49,955
+`07 <07_scan_stitching.rst>`_                         clock tree          +4.5      0         +20.0      n/a       n/a  13,979      49,955
+`08 <08_clock_tree_and_routing.rst>`_                 ECO and GDS         +21.3     0         +19.7      0         0    13,983      50,210
+`09 <09_first_signoff.rst>`_                          sign-off            +21.7     0         +0.8       0         0    13,983      50,210
+`10 <10_power_grid.rst>`_                             ECO and GDS         +0.2      0         +5.2       0         0    13,983      50,210
+`11 <11_register_file_grid_and_second_signoff.rst>`_  sign-off            -2.3      -2.7      +3.9       0         0    14,017      50,681
+====================================================  ==================  ========  ========  =========  ========  ===  ==========  ======

@@ -72,18 +72,25 @@ to_ns = "$power_to"
 macro_mw = { fakeram_256x128 = 3.0, fakeregfile_128x64 = 1.0, fakeregfile_64x64 = 1.0 }
 
 # Resets: asserted asynchronously, released through a two-stage reset synchronizer in each domain
+# The wrapper's instruction update stage and MBIST start bit clear without test_clk
+[[crossing]]
+scheme = "other"
+from = ["test_rst_n"]
+to = ["u_wrapper.wir_update*", "u_wrapper.mbist_select_stage*", "u_wrapper.mbist_start_stage*"]
+reason = "cleared directly by test_rst_n, so that a slice whose tester is absent and whose test_clk is stopped starts in WS_BYPASS (second review, case S2); the clear is asynchronous by design, and these flops are not scanned"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n", "test_rst_n"]
 modes = ["func", "mbist"]
 reason = "each reset is released through a two-stage reset synchronizer in every domain that it clears"
 
-# Resets in the scan modes, where the synchronizers are bypassed
+# Resets in the scan modes, where the group clocks are the test clock
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "fabric_rst_n", "test_rst_n"]
 modes = ["shift", "capture"]
-reason = "with test_mode high the reset synchronizers are bypassed, so the tester drives each reset and holds it through shift and capture"
+reason = "the tester releases each reset through its two-stage synchronizer on the test clock before the first shift and holds it through shift and capture"
 
 # Register handshake: request into the core clock, acknowledge back into the fabric clock
 [[crossing]]

@@ -278,6 +278,10 @@ because 96 copies make area the cost. The outline comes from the first
 synthesis: the standard-cell area plus 7,116 um2 of macros, divided by
 0.56, gives the core area, and the aspect ratio gives the sides. At the
 plan's estimate of 8,500 um2 of cells the core is about 212 by 132 um.
+Synthesis at 34 MSHRs gives about 7,030 um2 of cells, and the scan flops,
+taps and port buffers add 17% by placement, so the outline is sized from
+1.168 times the synthesized area. The core is 209.14 by 131.22 um, and the
+placed design fills 55.8% of it.
 
 ::
 

@@ -76,8 +76,8 @@ rests on about three times the macro power that the specification plans.
 Whole sign-off
 --------------
 
-The whole sign-off of the final build runs with ``patience = 3`` and 8 cores; its log is
-``build/signoff-full-2.log``. At the time of writing these checks had ended:
+The whole sign-off of the final build ran with ``patience = 3`` and 8 cores, and these checks had
+ended when it was stopped:
 
 =============  ============================  ==========================================================
 Check          Result                        Note
@@ -148,7 +148,8 @@ placed-design bar of 56% +- 1 refuses.
 Not checked
 -----------
 
-Coverage, mutants and the timing audit (sdc, clocks, constrained, exceptions) of the whole run had
-not ended when this was written, nor had its verdict. The shift workload's power and drop run after the
-whole run, and are not measured yet. ``runs/signoff.csv`` is not written, because slack and crossings
-fail.
+The whole run was stopped after drc, when the session that ran it ended, so mutants, the timing
+audit (sdc, clocks, constrained, exceptions) and the verdict were not reached; coverage had passed
+(3 of 3). Mutants were measured on the same RTL and bench in CI instead (25 of 30 over all modules).
+The shift workload's power and drop were not measured. ``runs/signoff.csv`` is not written, because
+slack and crossings fail. The crossing entry for the wrapper's direct clears was added after this run.

@@ -152,4 +152,9 @@ The whole run was stopped after drc, when the session that ran it ended, so muta
 audit (sdc, clocks, constrained, exceptions) and the verdict were not reached; coverage had passed
 (3 of 3). Mutants were measured on the same RTL and bench in CI instead (25 of 30 over all modules).
 The shift workload's power and drop were not measured. ``runs/signoff.csv`` is not written, because
-slack and crossings fail. The crossing entry for the wrapper's direct clears was added after this run.
+slack and crossings fail.
+
+After the run, the wrapper's direct clears got a crossing entry of their own (scheme other, with the
+reason), and crossings alone on the same layout passed::
+
+  PASS  crossings    18 of 18 items passed, 127 s

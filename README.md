@@ -37,7 +37,10 @@ an estimate.
 ## Status
 
 The block is **not signed off**. The last whole sign-off (run 11) passed
-every check of function, logic, layout and the decks but three. What is open
+every check of function, logic, layout and the decks that it reached but
+slack and crossings; crossings passes since the wrapper's direct clears by
+`test_rst_n` got their own entry (18 of 18, a partial run on the same
+layout). What is open
 stands in [signoff/pending](signoff/pending):
 
 * setup misses by 2.3 ps at SS in func and mbist, on three port paths into
@@ -45,8 +48,6 @@ stands in [signoff/pending](signoff/pending):
   `flow/eco.tcl`, gave +3.9 ps in a scratch build that was not signed off;
 * the mutants catch 25 of 30 over all modules against 26 (control logic
   passes);
-* the wrapper's direct clears by `test_rst_n` failed the crossings check's
-  reset item; their own crossing entry has been added since and not yet run;
 * the shift workload's power and drop, the timing audit's sdc, clocks,
   constrained and exceptions items, and `runs/signoff.csv` are not yet
   judged on the final layout.

@@ -140,7 +140,7 @@ var
   fillChannel: array [0..FILL_CREDITS-1] of Entry;
   fillChannelCount: 0..FILL_CREDITS;
 
--- helpers
+-- functions
 
 function quota(t: Tenant): Way;
 begin

@@ -12,8 +12,10 @@ scan in four groups.
 
 ## Targets and results
 
-Figures come from commit e11067e and the runs named in the last column
-(records in [runs/](runs/table.rst)). Every timing and power figure that
+Layout figures come from run 11, built from the RTL of commit ced4556 and
+the flow of commit e11067e before its 3 ps ECO setup margin; bench, coverage
+and mutant figures come from CI on commit bd7d985. Each run is recorded in
+[runs/](runs/table.rst). Every timing and power figure that
 passes through an SRAM macro rests on the macros' typical-only views and is
 an estimate.
 
@@ -76,6 +78,7 @@ a line `N passed, N failed`. Other targets:
 |---|---|
 | `make flow` | synthesis, outline, floorplan and placement |
 | `make signoff` | the whole flow to GDS with the ECO stage, the sign-off command and the project's own checks |
+| `make handoff` | the hand-off views: GDS, abstract, timing views, netlist, parasitics, constraints, pin order, scan chains ([doc/integration.rst](doc/integration.rst)) |
 | `make checks`, `make checks-bad` | the project's own checks, and each check failing on its bad input |
 | `make model` | the Murphi models of the miss protocol (outside CI) |
 | `make picture` | the layout picture in `runs/` |

@@ -151,10 +151,23 @@ Not checked
 The whole run was stopped after drc, when the session that ran it ended, so mutants, the timing
 audit (sdc, clocks, constrained, exceptions) and the verdict were not reached; coverage had passed
 (3 of 3). Mutants were measured on the same RTL and bench in CI instead (25 of 30 over all modules).
-The shift workload's power and drop were not measured. ``runs/signoff.csv`` is not written, because
+``runs/signoff.csv`` is not written, because
 slack and crossings fail.
 
 After the run, the wrapper's direct clears got a crossing entry of their own (scheme other, with the
 reason), and crossings alone on the same layout passed::
 
   PASS  crossings    18 of 18 items passed, 127 s
+
+Shift workload
+--------------
+
+The shift variant (run ``shift_power``, alternating data through every chain, window 10,531 to
+13,731 ns) ran power and drop alone on the same layout::
+
+  PASS  power        5 of 5 items passed
+  figures: power_mw=26.676, macro_power_mw=21.982, ir_drop_pct=0.519, ir_drop_mv=3.634
+
+The drop is 0.52% against 2.4%. The configuration gives the macros their accessed figures in this
+variant too, where the requirements take 0.05 mW for an idle macro, so the figure is pessimistic.
+

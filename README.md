@@ -28,7 +28,7 @@ an estimate.
 | Size | about 50,000 instances, ceiling 100,000 | 50,681 synthesized cells at `MSHR_ENTRIES` = 34 | run 11 |
 | Outline | about 1.6:1 at 56% | 209.14 x 131.22 um core, 1.594:1, 55.8% placed, 57.3% final | run 11 |
 | SLVT share | at most 35% of instances | 7.8% of 58,564 cells | own check, run 11 |
-| Static IR drop | 2.4% per rail at each workload's own power | all-miss workload: VDD 2.12%, VSS 1.84% at 73.2 mW; shift workload not measured | sign-off, run 11 |
+| Static IR drop | 2.4% per rail at each workload's own power | all-miss workload: VDD 2.12%, VSS 1.84% at 73.2 mW; shift workload: 0.52% at 26.7 mW | sign-off, run 11 |
 | Scan groups | within 5%, chains of a group within one cell | 2,410 / 2,415 / 2,464 / 2,424 cells (1.5%); chains 602 to 616 | run 07, floorplan check |
 | Wrapper, scan, MBIST on the final netlist | all pass | all twelve bench runs pass on the final netlist from four starts; scan shift passes through all 16 chains | sign-off gatesim and own check, run 11 |
 | DRC, LVS | no class beyond a stock block's | both pass | sign-off, run 11 |
@@ -50,15 +50,16 @@ stands in [signoff/pending](signoff/pending):
   `flow/eco.tcl`, gave +3.9 ps in a scratch build that was not signed off;
 * the mutants catch 25 of 30 over all modules against 26 (control logic
   passes);
-* the shift workload's power and drop, the timing audit's sdc, clocks,
-  constrained and exceptions items, and `runs/signoff.csv` are not yet
-  judged on the final layout.
+* the timing audit's sdc, clocks, constrained and exceptions items and
+  `runs/signoff.csv` are not yet judged on the final layout (the early
+  sign-off in CI passes sdc, constrained and exceptions on the placed
+  layout).
 
 Closed: the full-size RTL (RTL freeze at commit ced4556; a later RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit message), the twelve bench runs on RTL and netlists, coverage, the
 Murphi models, equivalence, structure, placement, grid, routing, electrical
-limits, power and the all-miss drop, DRC and LVS, and the project's own
+limits, power and the drop of both workloads, DRC and LVS, and the project's own
 checks of SLVT share, scan groups and chains, group skew and reset X. The
 placed utilization is 55.8%; the final layout reads 57.3% after clock tree
 and repair.

@@ -36,8 +36,7 @@ FINISH_SCRIPTS = flow/config.mk flow/pre_final_report.tcl flow/barred_cells.tcl
 FLOW_LOCK = flock $(FLOW_DIR)/.lock
 
 ORFS = $(FLOW_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
-  WORK_HOME=$(abspath $(FLOW_DIR)) PROJECT_ROOT=$(PROJECT_ROOT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=8 \
-  DIE_AREA="$$(sed -n 's/^DIE_AREA = //p' $(OUTLINE_MK))" CORE_AREA="$$(sed -n 's/^CORE_AREA = //p' $(OUTLINE_MK))"
+  WORK_HOME=$(abspath $(FLOW_DIR)) PROJECT_ROOT=$(PROJECT_ROOT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=8
 
 .PHONY: all flow synth outline floorplan place cts grt route finish gds eco constraints-check equivalence early floorplan-check \
   floorplan-check-bad floorplan-check-chains signoff-design bumps signoff handoff ci model picture picture-routed FORCE
@@ -64,7 +63,7 @@ $(SYNTH_NETLIST_FILES): $(STAMP_DIR)/synth
 
 synth: $(SYNTH_NETLIST_FILES)
 
-# Outline from the synthesized area
+# The outline that the synthesized area would give, beside the fixed one of flow/config.mk, for the floorplan check
 $(STAMP_DIR)/outline: $(SYNTH_NETLIST_FILES) FORCE
 	$(call content_stamp,$(SYNTH_NETLIST_FILES) flow/outline.tcl flow/libraries.mk)
 
@@ -76,8 +75,8 @@ $(OUTLINE_MK): $(STAMP_DIR)/outline
 outline: $(OUTLINE_MK)
 
 # Floorplan: netlist into the flow, outline, scan swap, pins, macros, taps and grid
-$(STAMP_DIR)/floorplan: $(SYNTH_NETLIST_FILES) $(OUTLINE_MK) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST_FILES) $(OUTLINE_MK) $(CONSTRAINTS) $(FLOOR_SCRIPTS))
+$(STAMP_DIR)/floorplan: $(SYNTH_NETLIST_FILES) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST_FILES) $(CONSTRAINTS) $(FLOOR_SCRIPTS))
 
 $(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
 	@mkdir -p $(RESULTS_DIR)
@@ -224,12 +223,13 @@ signoff: eco bumps
 	@test ! -e $(FLOW_DIR)/signoff.failed
 
 # Floorplan and scan targets on the placed design
-floorplan-check: $(RESULTS_DIR)/3_place.odb
+floorplan-check: $(RESULTS_DIR)/3_place.odb $(OUTLINE_MK)
 	openroad -python -exit scripts/check_floorplan.py -- --def $(PLACED_DEF) --lefs $(FLOW_LEFS) --config flow/config.mk --outline $(OUTLINE_MK)
 
 # Show the check failing on a deliberately bad placement, for the planted faults and not for a crash
 BAD_FLOORPLAN_FAULTS = "FAIL tag macro tag0 is R0, planned MY" "FAIL 3 pins off their planned side" \
-  "FAIL signal routing tops out at M9, planned M7" "FAIL macro tag0 has a halo" "FAIL synthesized utilization 32.0%"
+  "FAIL signal routing tops out at M9, planned M7" "FAIL macro tag0 has a halo" "FAIL synthesized utilization 32.0%" \
+  "FAIL DIE_AREA is 0.000 0.000 212.160 134.190, planned 0 0 213.462 135.540"
 floorplan-check-bad:
 	@mkdir -p $(FLOW_DIR)
 	@if openroad -python -exit scripts/check_floorplan.py -- --def tests/cases/bad_floorplan.def --lefs $(FLOW_LEFS) \
@@ -241,7 +241,7 @@ floorplan-check-bad:
 	@echo "the floorplan check refused tests/cases/bad_floorplan.def for each planted fault"
 
 # Ask for stitched chains, which fails until stitching lands
-floorplan-check-chains: $(RESULTS_DIR)/3_place.odb
+floorplan-check-chains: $(RESULTS_DIR)/3_place.odb $(OUTLINE_MK)
 	openroad -python -exit scripts/check_floorplan.py -- --def $(PLACED_DEF) --lefs $(FLOW_LEFS) --config flow/config.mk \
 	  --outline $(OUTLINE_MK) --chains
 

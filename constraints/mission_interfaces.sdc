@@ -75,3 +75,13 @@ set_max_delay 4000 -ignore_clock_latency -from [get_clocks {core_clk fabric_clk}
 # Scan inputs reach only the SI of each chain's first register, which takes them only in shift. In these modes bound
 # each path from them by one test period, which still holds the 1.6 ns input budget of the test port.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports {test_si[*]}] -to [get_clocks {core_clk fabric_clk}]
+
+# Functional inputs reach the input boundary cells' shift stages, which take a pin only under a boundary-register
+# instruction (WS_EXTEST, WS_PRELOAD, WS_INTEST), whose capture mode times the pin against test_clk. Here the instruction
+# is held at WS_BYPASS or WS_MBIST and the shift stages hold, but synthesis folds the capture enable into each stage's
+# D mux, so the case analysis does not cut the pin's path, and the crossing bounds above would count the input budget and
+# the mean clock arrival of the reference register against it (640 ps and 373 ps of 1,176 ps for a crossbar input).
+# Bound each such path by one test period, as for the scan inputs; the bench asserts that the stages hold.
+set functional_inputs [get_ports {xbar_req_valid xbar_req_data[*] dp_cmd_credit mem_req_credit mem_fill_valid mem_fill_data[*]
+  ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_max_delay 4000 -ignore_clock_latency -from $functional_inputs -to [get_pins {u_wrapper.u_boundary_in.shift_stage*/D}]

@@ -280,8 +280,11 @@ synthesis: the standard-cell area plus 7,116 um2 of macros, divided by
 plan's estimate of 8,500 um2 of cells the core is about 212 by 132 um.
 Synthesis at 34 MSHRs gives about 7,030 um2 of cells, and the scan flops,
 taps and port buffers add 17% by placement, so the outline is sized from
-1.168 times the synthesized area. The core is 209.14 by 131.22 um, and the
-placed design fills 55.8% of it.
+1.168 times the synthesized area. The outline was fixed at RTL freeze as
+a core of 209.142 by 131.220 um (3,873 sites by 486 rows) inside a die of
+213.462 by 135.540 um, with a margin of 2.16 um on every side, and the flow
+settings hold these figures. The die area of 28,932.6 um2 is a sign-off
+goal of at most 28,933 um2.
 
 ::
 

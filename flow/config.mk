@@ -26,6 +26,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # Barred cells; the platform sets this list later, so override keeps ours
 override export DONT_USE_CELLS = $(FLOW_DONT_USE)
 
+# Outline, fixed at RTL freeze: core 209.142 x 131.220 um (3,873 sites by 243 pairs of rows) with a 2.16 um margin on
+# every side, so the die is 213.462 x 135.540 um (28,932.6 um2). The specification derives it from 56% placed
+# utilization at 1.6:1; flow/outline.tcl repeats that derivation from each synthesis for the floorplan check only.
+export DIE_AREA = 0 0 213.462 135.540
+export CORE_AREA = 2.160 2.160 211.302 133.380
+
 # Floorplan; the barred cells are set before the floorplan's own timing repair
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/dont_use.tcl
 export PLACE_SITE = asap7sc7p5t

@@ -1,4 +1,5 @@
-# Ainslie-L2 outline from the synthesized area
+# Ainslie-L2 outline that the synthesized area gives. The flow's outline is fixed in flow/config.mk at RTL freeze;
+# this derivation, the specification's, is written beside it for the floorplan check and for comparison.
 
 set utilization 0.56
 set aspect 1.6
@@ -52,9 +53,9 @@ puts [format "outline: cells %.1f um2 (%.1f placed), macros %.1f um2, core %.2f 
 
 # Write the outline for the flow
 set out [open $::env(OUTLINE_MK) w]
-puts $out "# Written by flow/outline.tcl from the synthesized netlist"
-puts $out [format "DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
-puts $out [format "CORE_AREA = %.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+puts $out "# Written by flow/outline.tcl from the synthesized netlist; the flow takes its outline from flow/config.mk"
+puts $out [format "DERIVED_DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
+puts $out [format "DERIVED_CORE_AREA = %.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 puts $out [format "SYNTH_CELL_AREA = %.1f" $cell_area]
 puts $out [format "SYNTH_MACRO_AREA = %.1f" $macro_area]
 puts $out [format "PLACED_GROWTH = %.3f" $placed_growth]

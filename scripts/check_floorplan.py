@@ -76,6 +76,19 @@ def check_utilization(block, synth_area, sized_area, growth):
            f"placed utilization {placed_pct:.1f}% is {UTILIZATION_TARGET}% within {PLACED_UTILIZATION_TOLERANCE} points")
 
 
+def check_outline(block, settings):
+    """The die and core are the fixed figures of the flow settings, to the nanometre."""
+    for key, box in (("DIE_AREA", block.getDieArea()), ("CORE_AREA", block.getCoreArea())):
+        if key not in settings:
+            report(False, f"{key} is not set in the flow settings")
+            continue
+        planned = [float(word) for word in settings[key].split()]
+        placed = [microns(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+        text = " ".join(f"{value:.3f}" for value in placed)
+        report(len(planned) == 4 and all(abs(a - b) < 0.0005 for a, b in zip(planned, placed)),
+               f"{key} is {text}, planned {settings[key]}")
+
+
 def macros_of(block, master_name):
     found = [inst for inst in block.getInsts() if inst.getMaster().getName() == master_name]
     return sorted(found, key=lambda inst: [int(part) if part.isdigit() else part
@@ -323,6 +336,8 @@ def main():
     growth = float(outline.get("PLACED_GROWTH", "1.0"))
     sized_area = float(outline["SYNTH_CELL_AREA"]) * growth + float(outline["SYNTH_MACRO_AREA"])
 
+    print("-- outline")
+    check_outline(block, settings)
     print("-- utilization")
     check_utilization(block, synth_area, sized_area, growth)
     print("-- macros")

@@ -98,3 +98,9 @@ max = 5
 figure = "hit_lookups_per_cycle"
 value = "bench_hit_stream_lookups / bench_hit_stream_cycles"
 min = 1.0
+
+# Outline fixed at RTL freeze: core 209.142 x 131.220 um, sized for 56% placed utilization at 1.6:1,
+# with a 2.16 um margin on every side, so the die is 213.462 x 135.540 um
+[[goal]]
+figure = "die_area_um2"
+max = 28933

@@ -43,6 +43,10 @@ Hand-off views
    * - Scan
      - ``scan_chains.json``
      - the 16 chains in shift order, with their groups
+   * - Test description
+     - ``test/``
+     - WIR codes, WBY, boundary order, chains and shift timing as JSON and
+       CSV, described in :doc:`test`
 
 Timing through the macros rests on their typical-only views with a 10%
 derate, so every timing figure of the block is an estimate until the macros
@@ -85,7 +89,7 @@ g shifts only on the edges where it reads g, so change ``test_si[4g+k]``
 and sample ``test_so[4g+k]`` between that group's edges. For MBIST, load
 WS_MBIST, keep ``test_mode`` low and ``core_clk`` running, write start 0
 then 1 into the MBIST register, and read done and fail back. A core reset
-must follow MBIST before functional traffic.
+must follow MBIST before functional traffic. :doc:`test` gives each step.
 
 Power
 -----

@@ -11,6 +11,9 @@ CHECK_NETLIST ?= $(PLACED_NETLIST)
 ROUTED_DEF ?= $(RESULTS_DIR)/6_final.def
 ROUTED_SPEF ?= $(RESULTS_DIR)/6_final.spef
 SCAN_CHAINS ?= $(RESULTS_DIR)/scan_chains.json
+TEST_NETLIST ?= $(RESULTS_DIR)/7_eco.v
+TEST_CHAINS ?= $(SCAN_CHAINS)
+TEST_DESCRIPTION_DIR ?= build/handoff/test
 SKEW_MODES = func shift capture mbist
 SKEW_CORNER_LIBS ?= $(SLOW_STD_LIBS) $(MACRO_LIBS)
 CASE_LIBS = $(foreach lib,$(SLOW_STD_LIBS),$(if $(findstring _RVT_,$(lib)),$(lib)))
@@ -18,11 +21,12 @@ CASE_LEFS = $(foreach lef,$(FLOW_LEFS),$(if $(findstring _tech_,$(lef))$(findstr
 
 .PHONY: checks checks-bad check-slvt-share check-slvt-share-bad check-utilization check-utilization-bad \
   check-clock-skew check-clock-skew-bad check-xcheck check-xcheck-bad check-scan-shift check-scan-shift-small \
-  check-scan-shift-bad
+  check-scan-shift-bad test-description test-description-bad check-test-netlist check-test-netlist-bad
 
-checks: check-slvt-share check-utilization check-clock-skew check-xcheck check-scan-shift
+checks: check-slvt-share check-utilization check-clock-skew check-xcheck check-scan-shift check-test-netlist
 
-checks-bad: check-slvt-share-bad check-utilization-bad check-clock-skew-bad check-xcheck-bad check-scan-shift-bad
+checks-bad: check-slvt-share-bad check-utilization-bad check-clock-skew-bad check-xcheck-bad check-scan-shift-bad \
+  test-description-bad
 
 # Pass only when the check fails on a bad input, with the expected message: 1 command, 2 log, 3 message
 define expect_failure
@@ -87,3 +91,26 @@ check-scan-shift-small:
 
 check-scan-shift-bad:
 	$(call expect_failure,python3 scripts/scan_shift.py tests/cases/scan_broken.v --chains tests/cases/scan_small.json --expect-chains 4 --work $(CHECKS_DIR)/scan_shift_bad,$(CHECKS_DIR)/scan_shift_bad.log,FAIL: the pattern never reaches test_so[4])
+
+# Test description for the test team: wrapper, boundary, chains and shift timing
+test-description:
+	python3 scripts/test_description.py $(TEST_NETLIST) --chains $(TEST_CHAINS) --out $(TEST_DESCRIPTION_DIR)
+
+test-description-bad:
+	$(call expect_failure,python3 scripts/test_description.py tests/cases/description_short.v --chains tests/cases/description_short.json --out $(CHECKS_DIR)/test_description_bad,$(CHECKS_DIR)/test_description_bad.log,inconsistencies between the netlist)
+	@grep -qF "the netlist has 2 input boundary cells, the RTL has 136" $(CHECKS_DIR)/test_description_bad.log \
+	  || { echo "the short boundary was not refused"; exit 1; }
+	@grep -qF "register u_chain.cell_5\$$_DFF_P_ is not in the netlist" $(CHECKS_DIR)/test_description_bad.log \
+	  || { echo "the missing chain register was not refused"; exit 1; }
+
+# Wrapper instructions, scan through the wrapper and MBIST on the final netlist, from the ports.
+# The bad case needs that netlist too: it injects a macro fault, one inverted capture and one cut chain.
+check-test-netlist:
+	python3 scripts/test_netlist.py $(TEST_NETLIST) --chains $(TEST_CHAINS) --work $(CHECKS_DIR)/test_netlist
+
+check-test-netlist-bad:
+	$(call expect_failure,python3 scripts/test_netlist.py $(TEST_NETLIST) --chains $(TEST_CHAINS) --faults tests/cases/test_netlist_faults.json --work $(CHECKS_DIR)/test_netlist_bad,$(CHECKS_DIR)/test_netlist_bad.log,FAIL ws_mbist: fail 0010000000)
+	@grep -qF "FAIL wp_intest_shift: chain 4:" $(CHECKS_DIR)/test_netlist_bad.log \
+	  || { echo "the cut chain 4 was not refused"; exit 1; }
+	@grep -qF "captured bits differ from the RTL, such as u_registers.hits[5][13]" $(CHECKS_DIR)/test_netlist_bad.log \
+	  || { echo "the inverted capture of u_registers.hits[5][13] was not refused"; exit 1; }

@@ -216,10 +216,11 @@ def main():
     return 0
 
 
-try:
-    sys.exit(main())
-except SystemExit:
-    raise
-except Exception as error:
-    print(f"FAIL scan_shift: the check could not run: {error!r}")
-    sys.exit(1)
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except SystemExit:
+        raise
+    except Exception as error:
+        print(f"FAIL scan_shift: the check could not run: {error!r}")
+        sys.exit(1)

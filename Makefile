@@ -210,15 +210,17 @@ bumps: $(FINAL_DEF)
 
 # Whole sign-off from a clean checkout: the flow to GDS with its ECO, every check on the all-miss workload, power and
 # drop on the shift workload, then the project's own checks. Utilization is judged on the placed design, the rest on the
-# final one. Each step runs on its own line, so that make -n only prints the sign-off runs.
+# final one. Each step runs on its own line, so that make -n only prints the sign-off runs. SIGNOFF_FLAGS=--record writes
+# the whole run's figures to runs/signoff.csv.
 SHIFT_POWER = -D variant=-shift -D power_mode=shift -D power_run=test=shift_power \
   -D power_from=shift_window_start_ns -D power_to=shift_window_end_ns
+SIGNOFF_FLAGS ?=
 signoff: eco bumps
 	@rm -f $(FLOW_DIR)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) || touch $(FLOW_DIR)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || touch $(FLOW_DIR)/signoff.failed
 	signoff run $(SIGNOFF_CONFIG) $(SHIFT_POWER) --only power,ir || touch $(FLOW_DIR)/signoff.failed
 	$(MAKE) --no-print-directory check-utilization || touch $(FLOW_DIR)/signoff.failed
-	$(MAKE) --no-print-directory check-slvt-share check-clock-skew check-xcheck check-scan-shift CHECK_DEF=$(FINAL_DEF) \
+	$(MAKE) --no-print-directory check-slvt-share check-clock-skew check-xcheck check-scan-shift check-test-netlist CHECK_DEF=$(FINAL_DEF) \
 	  CHECK_NETLIST=$(FINAL_NETLIST) ROUTED_DEF=$(FINAL_DEF) ROUTED_SPEF=$(FINAL_SPEF) || touch $(FLOW_DIR)/signoff.failed
 	@test ! -e $(FLOW_DIR)/signoff.failed
 

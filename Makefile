@@ -39,7 +39,8 @@ ORFS = $(FLOW_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN
   WORK_HOME=$(abspath $(FLOW_DIR)) PROJECT_ROOT=$(PROJECT_ROOT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=8
 
 .PHONY: all flow synth outline floorplan place cts grt route finish gds eco constraints-check equivalence early floorplan-check \
-  floorplan-check-bad floorplan-check-chains signoff-design bumps signoff handoff ci model picture picture-routed FORCE
+  floorplan-check-bad floorplan-check-chains signoff-design bumps signoff handoff handoff-sessions handoff-checks-bad ci \
+  model picture picture-routed FORCE
 
 all: flow
 
@@ -275,24 +276,95 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Hand-off views for chip integration, from the final layout: GDS, abstract, a timing view for each corner (each in a
-# session of its own), netlist, parasitics, constraints, pin order and scan chains
+# Hand-off views for chip integration, from the final layout. The final files are make variables: pointed at another
+# database (FINAL_DEF, FINAL_NETLIST, FINAL_SPEF and FINAL_GDS together), the target takes it as it is and runs no flow.
 HANDOFF_DIR = build/handoff
-handoff: $(FINAL_GDS)
-	@mkdir -p $(HANDOFF_DIR)
+HANDOFF_WORK = $(HANDOFF_DIR)_work
+HANDOFF_JOBS = 4
+HANDOFF_TIMEOUT = 20m
+HANDOFF_CORNERS = ss tt ff
+FINAL_CHAINS = $(dir $(FINAL_DEF))scan_chains.json
+HANDOFF_FLOW = $(if $(filter $(RESULTS_DIR)/%,$(FINAL_DEF)),$(FINAL_GDS))
+# The whole sign-off's own reports, which also time the core registers behind the group clock gates in capture
+SIGNOFF_TIMING = build/signoff/$(DESIGN_TOP)/timing
+
+# Sessions: the slow-corner timing of each mode first, since it writes that mode's SDC
+HANDOFF_REPORTS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(MODES),$(HANDOFF_DIR)/timing/$(mode)_$(corner).rpt))
+HANDOFF_VIEWS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ainslie_l2_%.lib)
+HANDOFF_CHECKS = $(MODES:%=$(HANDOFF_WORK)/%_sdc_check.log)
+handoff_libs = $(if $(filter ss,$(1)),$(SLOW_STD_LIBS),$(if $(filter ff,$(1)),$(FAST_STD_LIBS),$(TYPICAL_STD_LIBS))) $(MACRO_LIBS)
+
+# One OpenROAD session on one thread, bounded in time, with its own log: 1 name, 2 environment, 3 script
+define handoff_session
+	@echo "handoff: $(1) started"
+	@start=$$(date +%s); \
+	env $(2) FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(FINAL_SPEF) HANDOFF_LEFS="$(FLOW_LEFS)" \
+	  timeout $(HANDOFF_TIMEOUT) openroad -exit -no_init -threads 1 $(3) > $(HANDOFF_WORK)/$(1).log 2>&1; \
+	status=$$?; took=$$(( $$(date +%s) - start )); echo "$(1) $$took s, exit $$status" >> $(HANDOFF_WORK)/times.txt; \
+	if [ $$status -ne 0 ]; then grep -v STA-1212 $(HANDOFF_WORK)/$(1).log | tail -20; \
+	  if [ $$status -eq 124 ]; then echo "handoff: $(1) ran out of its $(HANDOFF_TIMEOUT)"; fi; exit 1; fi; \
+	echo "handoff: $(1) done in $$took s"
+endef
+
+handoff: $(HANDOFF_FLOW)
+	@case "$(HANDOFF_DIR)" in build/?*) ;; *) echo "HANDOFF_DIR must lie under build/"; exit 1;; esac
+	@for file in $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) $(FINAL_CHAINS); do \
+	  test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; done
+	@test $(words $(sort $(dir $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS)))) -eq 1 \
+	  || { echo "handoff: the final DEF, netlist, SPEF and GDS lie in different folders"; exit 1; }
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_DIR)/timing $(HANDOFF_WORK)
+	@date +%s > $(HANDOFF_WORK)/start
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/ainslie_l2.gds
 	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/ainslie_l2.v
 	cp $(FINAL_SPEF) $(HANDOFF_DIR)/ainslie_l2.spef
-	cp constraints/*.sdc $(HANDOFF_DIR)/
-	cp $(RESULTS_DIR)/scan_chains.json $(HANDOFF_DIR)/
+	cp $(FINAL_CHAINS) $(HANDOFF_DIR)/scan_chains.json
 	python3 scripts/pin_order.py $(FINAL_DEF) --out $(HANDOFF_DIR)/ainslie_l2_pins.csv
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=slow HANDOFF_LEFS="$(FLOW_LEFS)" \
-	  HANDOFF_LIBS="$(SLOW_STD_LIBS) $(MACRO_LIBS)" FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(FINAL_SPEF) \
-	  openroad -exit -threads 4 flow/handoff.tcl > $(HANDOFF_DIR)/slow.log 2>&1 || { tail -20 $(HANDOFF_DIR)/slow.log; exit 1; }
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=fast HANDOFF_LEFS="$(FLOW_LEFS)" \
-	  HANDOFF_LIBS="$(FAST_STD_LIBS) $(MACRO_LIBS)" FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(FINAL_SPEF) \
-	  openroad -exit -threads 4 flow/handoff.tcl > $(HANDOFF_DIR)/fast.log 2>&1 || { tail -20 $(HANDOFF_DIR)/fast.log; exit 1; }
-	@ls $(HANDOFF_DIR)
+	python3 scripts/boundary_register.py $(FINAL_NETLIST) --lefs $(FLOW_LEFS) --out $(HANDOFF_DIR)/ainslie_l2_boundary.csv
+	python3 scripts/test_description.py $(FINAL_NETLIST) --chains $(FINAL_CHAINS) --out $(HANDOFF_DIR)/test
+	@for mode in $(MODES); do for corner in SS TT FF; do for report in setup hold; do \
+	  source=$(SIGNOFF_TIMING)/$$mode/$$corner/$$report.rpt; \
+	  test -s $$source || { echo "handoff: $$source is missing: run make signoff first"; exit 1; }; \
+	  mkdir -p $(HANDOFF_DIR)/signoff_timing; cp $$source $(HANDOFF_DIR)/signoff_timing/$${mode}_$${corner}_$$report.rpt; \
+	done; done; done
+	@echo "copies, pin order and boundary register $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s" >> $(HANDOFF_WORK)/times.txt
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-sessions
+	python3 scripts/handoff_index.py $(HANDOFF_DIR) --database $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) $(FINAL_CHAINS)
+	@echo "handoff $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s" >> $(HANDOFF_WORK)/times.txt
+	@cat $(HANDOFF_WORK)/times.txt
+	@ls -R $(HANDOFF_DIR)
+
+handoff-sessions: $(HANDOFF_REPORTS) $(MODES:%=$(HANDOFF_DIR)/%.sdc) $(HANDOFF_VIEWS) $(HANDOFF_DIR)/ainslie_l2.lef $(HANDOFF_CHECKS)
+
+# Timing of one mode and corner; the slow-corner session also writes the mode's stand-alone SDC
+$(HANDOFF_DIR)/timing/%.rpt:
+	$(call handoff_session,timing_$*,HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
+	  HANDOFF_LIBS="$(call handoff_libs,$(lastword $(subst _, ,$*)))" HANDOFF_REPORT=$@ \
+	  HANDOFF_SDC=$(if $(filter ss,$(lastword $(subst _, ,$*))),$(HANDOFF_DIR)/$(firstword $(subst _, ,$*)).sdc),flow/handoff_timing.tcl)
+
+$(HANDOFF_DIR)/%.sdc: $(HANDOFF_DIR)/timing/%_ss.rpt
+	@test -s $@ || { echo "handoff: $@ was not written"; exit 1; }
+
+# Each SDC alone in a fresh session, timed against the session that wrote it
+$(HANDOFF_WORK)/%_sdc_check.log: $(HANDOFF_DIR)/%.sdc
+	$(call handoff_session,sdc_check_$*,CHECK_SDC=$< CHECK_REPORT=$(HANDOFF_DIR)/timing/$*_ss.rpt \
+	  HANDOFF_LIBS="$(SLOW_STD_LIBS) $(MACRO_LIBS)",flow/handoff_sdc_check.tcl)
+	@grep -h "^PASS handoff_sdc" $(HANDOFF_WORK)/sdc_check_$*.log > $@
+
+# Timing view of one corner, in a session of its own, from the functional SDC; the abstract comes with the slow one
+$(HANDOFF_DIR)/ainslie_l2_%.lib: $(HANDOFF_DIR)/func.sdc
+	$(call handoff_session,view_$*,HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_SDC=$< \
+	  HANDOFF_LIB_OUT=$@ HANDOFF_WORK=$(HANDOFF_WORK) $(if $(filter ss,$*),HANDOFF_LEF_OUT=$(HANDOFF_DIR)/ainslie_l2.lef),flow/handoff_views.tcl)
+
+$(HANDOFF_DIR)/ainslie_l2.lef: $(HANDOFF_DIR)/ainslie_l2_ss.lib
+	@test -s $@ || { echo "handoff: $@ was not written"; exit 1; }
+
+# Show the hand-off checks failing on bad inputs: an SDC that sources a file, one with a proc, and a boundary
+# register whose RTL order the netlist contradicts
+handoff-checks-bad:
+	$(call expect_failure,env CHECK_SDC=tests/cases/handoff_source.sdc openroad -exit -no_init -threads 1 flow/handoff_sdc_check.tcl,$(CHECKS_DIR)/handoff_source_bad.log,FAIL handoff_sdc: handoff_source.sdc: line 6: source is not an SDC command)
+	$(call expect_failure,env CHECK_SDC=tests/cases/handoff_proc.sdc openroad -exit -no_init -threads 1 flow/handoff_sdc_check.tcl,$(CHECKS_DIR)/handoff_proc_bad.log,FAIL handoff_sdc: handoff_proc.sdc: line 6: proc is not an SDC command)
+	$(call expect_failure,python3 scripts/boundary_register.py $(FINAL_NETLIST) --top tests/cases/boundary_swapped.sv --lefs $(FLOW_LEFS),$(CHECKS_DIR)/boundary_swapped_bad.log,FAIL boundary_register: input cell 65 takes mem_req_credit in the RTL but dp_cmd_credit in the netlist)
 
 # Murphi models, outside CI
 model:

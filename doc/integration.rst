@@ -8,45 +8,170 @@ power grid up to M9, signal pins on M1 to M7, and no level below it.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff``.
+``ainslie_l2`` is delivered as one flat hard macro. Every view in
+``build/handoff`` is made from the final database of the flow (the DEF,
+netlist, SPEF and GDS after the ECO, and ``scan_chains.json`` beside them) by
+``make handoff``, which also writes an index, ``README.rst``, with the
+SHA-256 of each database file and the worst slacks of every mode and corner.
+Each file that a script writes names that script and the database in its
+header.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Notes
-   * - Layout
-     - ``ainslie_l2.gds``
-     - the kit's cells and the project's routing; the SRAM macros are
-       abstract in the kit and appear as their LEF outlines
-   * - Abstract
-     - ``ainslie_l2.lef``
-     - pins, and every routing layer that the block uses as an obstruction
-   * - Timing
-     - ``ainslie_l2_slow.lib``, ``ainslie_l2_fast.lib``
-     - one view per corner, each written in a session of its own, without the
-       input driver, from the functional constraints
-   * - Netlist
-     - ``ainslie_l2.v``
-     - the final netlist with scan stitched
-   * - Parasitics
-     - ``ainslie_l2.spef``
-     - extracted from the final layout with the kit's one set of RC rules
-   * - Constraints
-     - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``
-     - the block's own constraints for each mode
-   * - Pin order
-     - ``ainslie_l2_pins.csv``
-     - each pin's edge, layer and position
-   * - Scan
-     - ``scan_chains.json``
-     - the 16 chains in shift order, with their groups
-   * - Test description
-     - ``test/``
+   * - File
+     - Contents
+     - Made by
+   * - ``ainslie_l2.gds``
+     - layout, streamed from the final DEF with the kit's cell layouts; the
+       SRAM macros appear as their LEF outlines
+     - copied
+   * - ``ainslie_l2.lef``
+     - abstract with the pins, and every routing layer that the block uses as
+       an obstruction
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``ainslie_l2_ss.lib``, ``ainslie_l2_tt.lib``, ``ainslie_l2_ff.lib``
+     - timing views at SS, TT and FF in functional mode
+     - ``write_timing_model``, one session for each corner
+   * - ``ainslie_l2.v``
+     - final netlist, with the scan chains stitched
+     - copied
+   * - ``ainslie_l2.spef``
+     - parasitics of the final layout, extracted once with the kit's RC rules
+     - copied
+   * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``
+     - stand-alone constraints of each mode
+     - ``write_sdc`` in the mode's SS timing session
+   * - ``ainslie_l2_pins.csv``
+     - each pin's edge, layer and position, in order along each edge
+     - ``scripts/pin_order.py``
+   * - ``ainslie_l2_boundary.csv``
+     - wrapper boundary register from ``test_wsi`` to ``test_wso``
+     - ``scripts/boundary_register.py``
+   * - ``scan_chains.json``
+     - the 16 scan chains in shift order, with their groups
+     - copied
+   * - ``timing/MODE_CORNER.rpt``
+     - timing of each mode at SS, TT and FF
+     - ``flow/handoff_timing.tcl``, one session for each mode and corner
+   * - ``signoff_timing/MODE_CORNER_setup.rpt``, ``..._hold.rpt``
+     - the worst setup and hold paths of each mode and corner, as the whole
+       sign-off timed them
+     - copied from the sign-off's reports, so ``make signoff`` must run first
+   * - ``test/``
      - WIR codes, WBY, boundary order, chains and shift timing as JSON and
        CSV, described in :doc:`test`
+     - ``scripts/test_description.py``
+
+Making the views
+~~~~~~~~~~~~~~~~
+
+``make handoff`` runs the flow first if its final files are out of date. To
+make the views from another database, name its four files on the command
+line; the flow then does not run, and the scan chains are taken from
+``scan_chains.json`` in the same folder::
+
+   make handoff FINAL_DEF=DIR/7_eco.def FINAL_NETLIST=DIR/7_eco.v \
+     FINAL_SPEF=DIR/7_eco.spef FINAL_GDS=DIR/7_eco.gds
+
+The target runs its OpenROAD sessions four at a time on one thread each
+(``HANDOFF_JOBS``), and stops any session after 20 minutes
+(``HANDOFF_TIMEOUT``). Logs and the time of each session are written to
+``build/handoff_work``. A session that fails, warns on reading its
+constraints or runs out of time fails the target.
+
+Timing reports
+~~~~~~~~~~~~~~
+
+Each report comes from an OpenROAD session of its own that reads the final
+DEF, the Liberty of one corner, the final SPEF and the mode's committed
+constraints, in that order, so that the port delays count from the mean clock
+arrival of the extracted tree at that corner. The constraints set the 5%
+derate on cells and nets, 10% on the SRAM macros, and propagate every clock;
+the session fails if a clock is ideal or a driver with a load has no
+parasitics. The kit has one set of RC rules, so the one SPEF is read at every
+corner, and each report says so in its header.
+
+A report holds, in this order: the worst setup and hold slack of each path
+group, the clock latency and skew, the worst setup and hold path of each path
+group, the worst paths from the input ports and to the output ports, and the
+worst slew, capacitance and fanout against their limits, with any violations.
+Each path lists the slew, capacitance and fanout of every stage. Times are in
+ps and capacitances in fF.
+
+The header also counts the register clock pins without a clock and the
+endpoints without a check, and the report ends with their list. Note that in
+capture the enable of each group clock gate is held at 1, and OpenSTA passes
+no rising edge through such a gate, so the registers of the four scan groups
+launch and capture nothing in the capture reports: 20,481 endpoints are
+unchecked there, and those reports cover the wrapper on ``test_clk`` alone.
+The sign-off times these registers through the gates, so for capture take
+``signoff_timing/capture_CORNER_*.rpt``.
+
+Constraints
+~~~~~~~~~~~
+
+The committed constraints use procedures of the sign-off installation to
+place port delays against the mean clock arrival. The delivered SDC of each
+mode is therefore written by ``write_sdc`` from the mode's SS session, with
+propagated clocks, and holds only SDC commands. Each port delay names its
+reference register by ``-reference_pin``, so that your timer counts it from
+that register's clock arrival at every corner.
+
+Each delivered SDC is checked in a fresh session that has no such procedures.
+The check refuses any command outside the SDC standard (``source`` and
+``proc`` among them), then reads the SDC on the final layout and fails on any
+error or warning, and finally times it on the SPEF and requires the worst
+setup and hold slack of the session that wrote it, within 0.15 ps.
+``make handoff-checks-bad`` shows the check refusing
+``tests/cases/handoff_source.sdc`` and ``tests/cases/handoff_proc.sdc``.
+
+Timing views
+~~~~~~~~~~~~
+
+Each view is written in a session that loads its own corner alone, because
+with several corners loaded the fast view takes the slow clock-to-output.
+The session reads the delivered ``func.sdc`` without the driving cells of
+``core_clk``, ``fabric_clk`` and ``test_clk``, which ``write_timing_model``
+would otherwise count into every arc. The input driver of the data ports
+stays. The arcs carry the block's own derates (5%, and 10% on the SRAM
+macros), so you should give the ``ainslie_l2`` instances a derate of 1.0 at
+the top to avoid counting them twice. Note that the views cover functional
+mode only; time the scan and MBIST modes at the top with the netlist, the
+SPEF and the mode's SDC.
+
+Boundary register
+~~~~~~~~~~~~~~~~~
+
+``ainslie_l2_boundary.csv`` lists the 286 boundary cells in shift order,
+position 0 next to ``test_wsi``: the 136 input cells in the order of the
+``input_pin`` concatenation of the top, least significant bit first, then the
+150 output cells in the order of ``output_pin``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``position``
+     - place in the serial path, 0 next to ``test_wsi``
+   * - ``register``, ``cell``
+     - input or output register, and the cell's index in it
+   * - ``port``, ``direction``
+     - the port bit that the cell captures or drives
+   * - ``shift_instance``, ``update_instance``
+     - the shift and update flops of the cell in the final netlist
+
+The script takes the order from the RTL and checks every cell in the final
+netlist: each shift flop takes the previous cell (or ``test_wsi``), each input
+cell captures exactly its own port, each output cell updates from its own
+shift flop and drives exactly its own port, and ``test_wso`` reads the last
+cell. Synthesis has removed the update flops of the input cells whose bit the
+core never reads (``ahb_htrans[0]`` and ``ahb_hwdata[31:16]``), so these
+cells shift and capture but drive nothing in INTEST. ``make
+handoff-checks-bad`` shows the check refusing
+``tests/cases/boundary_swapped.sv``, a top in which two input cells trade
+places.
 
 Timing through the macros rests on their typical-only views with a 10%
 derate, so every timing figure of the block is an estimate until the macros

@@ -34,6 +34,14 @@ FAST_STD_LIBS = $(foreach vt,$(VT_FLAVORS),\
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz)
 
+# Typical-corner standard cells, for the hand-off views and reports
+TYPICAL_STD_LIBS = $(foreach vt,$(VT_FLAVORS),\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_TT_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_TT_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_TT_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz)
+
 # Cell layouts and fillers for the GDS of the ECO
 CELL_GDS = $(foreach vt,$(VT_FLAVORS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 FILL_CELL_NAMES = $(foreach vt,$(VT_FLAVORS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))

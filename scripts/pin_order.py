@@ -45,7 +45,9 @@ def main():
 
     # Write the table
     with open(args.out, "w", newline="") as handle:
-        writer = csv.writer(handle)
+        handle.write("# Ainslie-L2 pin order, each edge along its length, positions in um from the die origin\n")
+        handle.write("# Written by scripts/pin_order.py from the final layout %s\n" % args.def_path)
+        writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(["pin", "edge", "layer", "x_um", "y_um"])
         for pin in pins:
             writer.writerow([pin[0], pin[1], pin[2], "%.3f" % pin[3], "%.3f" % pin[4]])

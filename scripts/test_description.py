@@ -240,8 +240,9 @@ def instruction_rows(codes, decode, wir_bits, problems):
     return rows
 
 
-def write_csv(path, rows, fields):
+def write_csv(path, rows, fields, source):
     with open(path, "w", newline="") as output:
+        output.write(f"# Written by scripts/test_description.py from {source}\n")
         writer = csv.DictWriter(output, fieldnames=fields, extrasaction="ignore", lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
@@ -359,13 +360,14 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "test_description.json").write_text(json.dumps(description, indent=2) + "\n")
-    write_csv(out / "instructions.csv", instructions, ["code", "binary", "name", "data_register", "ports"])
+    source = f"{args.netlist} and {args.chains}"
+    write_csv(out / "instructions.csv", instructions, ["code", "binary", "name", "data_register", "ports"], source)
     write_csv(out / "boundary.csv", cells, ["position", "port_bit", "direction", "kind", "shift_register",
-                                            "update_register"])
+                                            "update_register"], source)
     write_csv(out / "chains.csv", chain_rows, ["chain", "group", "length", "scan_in", "scan_out", "inverting",
-                                               "first_register", "last_register", "first_cell", "last_cell"])
+                                               "first_register", "last_register", "first_cell", "last_cell"], source)
     write_csv(out / "shift_timing.csv", timing_rows, ["group", "chains", "test_phase", "first_shift_edge",
-                                                      "edges_between_shifts", "shift_period_ns", "offset_ns"])
+                                                      "edges_between_shifts", "shift_period_ns", "offset_ns"], source)
     print(f"test_description: WIR {wir_bits} bits, WBY {len(bypass)}, WBR {len(cells)} cells "
           f"({description['boundary']['capture_only_cells']} capture-only), MBIST register {len(mbist)}, "
           f"{len(chain_rows)} chains of {min(row['length'] for row in chain_rows)} to "

@@ -1,0 +1,125 @@
+# Ainslie-L2 stand-alone SDC check
+
+set sdc_file $::env(CHECK_SDC)
+
+proc fail {text} {
+  puts "FAIL handoff_sdc: [file tail $::sdc_file]: $text"
+  exit 1
+}
+
+# Commands of the SDC standard, and the Tcl that it allows
+set sdc_commands {
+  current_design current_instance sdc_version set_hierarchy_separator set_units set list expr
+  create_clock create_generated_clock group_path set_clock_gating_check set_clock_groups set_clock_latency
+  set_clock_sense set_sense set_clock_transition set_clock_uncertainty set_data_check set_disable_timing
+  set_false_path set_ideal_latency set_ideal_network set_ideal_transition set_input_delay set_max_delay
+  set_max_time_borrow set_min_delay set_multicycle_path set_output_delay set_propagated_clock
+  set_case_analysis set_drive set_driving_cell set_fanout_load set_input_transition set_load set_logic_dc
+  set_logic_one set_logic_zero set_max_area set_operating_conditions set_port_fanout_number set_resistance
+  set_timing_derate set_voltage set_wire_load_min_block_size set_wire_load_mode set_wire_load_model
+  set_wire_load_selection_group set_max_capacitance set_max_fanout set_max_transition set_min_capacitance
+  set_max_dynamic_power set_max_leakage_power
+}
+set object_commands {
+  all_clocks all_inputs all_outputs all_registers get_cells get_clocks get_lib_cells get_lib_pins get_libs
+  get_nets get_pins get_ports list expr
+}
+
+if {![file readable $sdc_file]} {
+  fail "cannot read the file"
+}
+puts "handoff_sdc: checking $sdc_file"
+
+# Split the text into commands and refuse any outside the standard, source and proc among them
+set handle [open $sdc_file]
+set text [read $handle]
+close $handle
+set command ""
+set first_line 0
+set line_number 0
+set commands 0
+foreach line [split $text "\n"] {
+  incr line_number
+  if {$command eq ""} {
+    set first_line $line_number
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+  }
+  append command $line "\n"
+  if {[string index $line end] eq "\\" || ![info complete $command]} {
+    continue
+  }
+  incr commands
+  set name [lindex [regexp -inline {^\s*(\S+)} $command] 1]
+  if {$name ni $sdc_commands} {
+    fail "line $first_line: $name is not an SDC command"
+  }
+  foreach {match nested} [regexp -all -inline {\[\s*([A-Za-z_][A-Za-z_0-9:]*)} $command] {
+    if {$nested ni $object_commands} {
+      fail "line $first_line: $nested inside brackets is not an SDC object command"
+    }
+  }
+  set command ""
+}
+if {$command ne ""} {
+  fail "line $first_line: the last command is not complete"
+}
+if {$commands == 0} {
+  fail "no command found"
+}
+puts "handoff_sdc: $commands commands, each of the SDC standard"
+
+# Read the final layout in a fresh session, without the port budget procedures
+foreach lef $::env(HANDOFF_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(FINAL_DEF)
+if {[info commands at_mean_arrival] ne "" || [namespace exists ::clock_arrival]} {
+  fail "the session knows the port budget procedures before the SDC is read"
+}
+
+# Read the SDC alone; any error or warning fails
+utl::redirectStringBegin
+set failed [catch {read_sdc $sdc_file} message]
+set log [utl::redirectStringEnd]
+puts $log
+if {$failed} {
+  fail "read_sdc stopped: $message"
+}
+if {[regexp -line {^.*(WARNING|Warning|ERROR|Error).*$} $log line]} {
+  fail "read_sdc warned: $line"
+}
+if {[info commands at_mean_arrival] ne "" || [namespace exists ::clock_arrival]} {
+  fail "reading the SDC brought in the port budget procedures"
+}
+if {[llength [all_clocks]] == 0} {
+  fail "the SDC creates no clock"
+}
+puts "handoff_sdc: [file tail $sdc_file] reads alone, with [llength [all_clocks]] clocks"
+
+# Time it on the parasitics and compare with the session that wrote it
+if {[info exists ::env(CHECK_REPORT)] && $::env(CHECK_REPORT) ne ""} {
+  set handle [open $::env(CHECK_REPORT)]
+  set written [read $handle]
+  close $handle
+  if {![regexp -line {^summary: .* setup_ps (\S+) hold_ps (\S+)} $written -> setup_expected hold_expected]} {
+    fail "no summary line in $::env(CHECK_REPORT)"
+  }
+  read_spef $::env(FINAL_SPEF)
+  utl::redirectStringBegin
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  set worst [utl::redirectStringEnd]
+  if {![regexp {worst slack max (\S+)} $worst -> setup_slack] || ![regexp {worst slack min (\S+)} $worst -> hold_slack]} {
+    fail "no worst slack found in: $worst"
+  }
+  if {abs($setup_slack - $setup_expected) > 0.15 || abs($hold_slack - $hold_expected) > 0.15} {
+    fail "setup $setup_slack and hold $hold_slack ps alone, against $setup_expected and $hold_expected ps in [file tail $::env(CHECK_REPORT)]"
+  }
+  puts "handoff_sdc: setup $setup_slack and hold $hold_slack ps, as in [file tail $::env(CHECK_REPORT)]"
+}
+puts "PASS handoff_sdc: [file tail $sdc_file]"

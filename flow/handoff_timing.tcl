@@ -1,0 +1,217 @@
+# Ainslie-L2 hand-off timing of one mode and corner
+
+set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+set report $::env(HANDOFF_REPORT)
+set def_file $::env(FINAL_DEF)
+set spef_file $::env(FINAL_SPEF)
+set start [clock seconds]
+
+proc progress {text} {
+  puts "handoff timing $::mode $::corner: $text ([expr {[clock seconds] - $::start}] s)"
+}
+
+proc heading {text} {
+  set handle [open $::report a]
+  puts $handle "== $text"
+  close $handle
+}
+
+# Refuse missing inputs
+foreach file [concat $::env(HANDOFF_LEFS) $::env(HANDOFF_LIBS) [list $def_file $spef_file constraints/$mode.sdc]] {
+  if {![file readable $file]} {
+    error "handoff timing: cannot read $file"
+  }
+}
+
+# Read the kit, the macros and the final layout
+foreach lef $::env(HANDOFF_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+read_def $def_file
+progress "read the layout"
+
+# Read the parasitics before the constraints, whose port delays count from the mean clock arrival
+read_spef $spef_file
+progress "read the parasitics"
+
+# Read the mode's constraints on the built tree; any warning stops the run
+set ::clock_tree_built 1
+utl::redirectStringBegin
+set failed [catch {read_sdc constraints/$mode.sdc} message]
+set sdc_log [utl::redirectStringEnd]
+puts $sdc_log
+if {$failed} {
+  error "handoff timing: constraints/$mode.sdc stopped: $message"
+}
+if {[regexp -line {^.*(WARNING|Warning|ERROR|Error).*$} $sdc_log line]} {
+  error "handoff timing: constraints/$mode.sdc warned: $line"
+}
+progress "read constraints/$mode.sdc"
+
+# Refuse an ideal clock
+foreach clock [all_clocks] {
+  if {![get_property $clock is_propagated]} {
+    error "handoff timing: clock [get_name $clock] is not propagated in mode $mode"
+  }
+}
+
+# Refuse a driver without parasitics unless its net has no load
+utl::redirectStringBegin
+report_parasitic_annotation -report_unannotated
+set annotation [utl::redirectStringEnd]
+set open_drivers {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    error "handoff timing: driver $name has loads but no parasitics"
+  }
+  lappend open_drivers $name
+}
+if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
+  error "handoff timing: some drivers are only partly annotated:\n$annotation"
+}
+
+# Count the register clock pins that get no clock and the endpoints without a check. A clock gate whose
+# enable is held at 1 passes no rising edge in OpenSTA, so the registers behind it go unchecked here.
+utl::redirectStringBegin
+check_setup -verbose -no_clock -unconstrained_endpoints
+set gaps [utl::redirectStringEnd]
+set unclocked 0
+set unconstrained 0
+set counted [expr {[regexp {There (?:is|are) (\d+) unclocked register} $gaps -> unclocked]
+  + [regexp {There (?:is|are) (\d+) unconstrained endpoint} $gaps -> unconstrained]}]
+if {!$counted && [string trim $gaps] ne ""} {
+  error "handoff timing: check_setup printed what this script cannot count:\n$gaps"
+}
+progress "$unclocked register clock pins without a clock, $unconstrained unconstrained endpoints"
+
+# Write the constraints as the timer holds them, and take the derates for the header
+write_sdc -no_timestamp -digits 4 $report.sdc
+set handle [open $report.sdc]
+set body [read $handle]
+close $handle
+file delete $report.sdc
+set derates [regexp -all -inline -line {^set_timing_derate .*$} $body]
+if {![llength $derates]} {
+  error "handoff timing: constraints/$mode.sdc sets no timing derate"
+}
+
+# Write the stand-alone constraints from the timed session
+if {[info exists ::env(HANDOFF_SDC)] && $::env(HANDOFF_SDC) ne ""} {
+  set sdc_out $::env(HANDOFF_SDC)
+  set handle [open $sdc_out w]
+  puts $handle "# Ainslie-L2 $mode mode constraints"
+  puts $handle "#"
+  puts $handle "# Written by flow/handoff_timing.tcl (write_sdc) in the $mode session at corner $corner, from"
+  puts $handle "# constraints/$mode.sdc on the final layout $def_file"
+  puts $handle "# with parasitics $spef_file and propagated clocks."
+  puts $handle "# Port delays count from the register named by -reference_pin, the one nearest the mean clock arrival"
+  puts $handle "# at $corner. Times are in ps and capacitances in fF, the units of the kit's Liberty."
+  puts -nonewline $handle $body
+  close $handle
+  progress "wrote $sdc_out"
+}
+
+# Measure the worst slacks for the summary
+utl::redirectStringBegin
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+set worst [utl::redirectStringEnd]
+if {![regexp {worst slack max (\S+)} $worst -> setup_slack] || ![regexp {worst slack min (\S+)} $worst -> hold_slack]
+    || ![regexp {tns max (\S+)} $worst -> setup_tns] || ![regexp {tns min (\S+)} $worst -> hold_tns]} {
+  error "handoff timing: no worst slack found in:\n$worst"
+}
+progress "timed the layout"
+
+# Write the header
+set handle [open $report w]
+puts $handle "Ainslie-L2 timing, mode $mode, corner $corner"
+puts $handle ""
+puts $handle "Written by flow/handoff_timing.tcl in one session for this mode and corner."
+puts $handle "Layout: $def_file"
+puts $handle "Parasitics: $spef_file, the final layout's single extraction with the kit's one set of RC rules"
+puts $handle "  (rcx_patterns.rules), read unchanged at every corner."
+puts $handle "Constraints: constraints/$mode.sdc, with port delays from the mean clock arrival at this corner and"
+puts $handle "  every clock propagated. Its derates, as the timer holds them:"
+foreach line $derates {
+  puts $handle "  $line"
+}
+puts $handle "Liberty:"
+foreach lib $::env(HANDOFF_LIBS) {
+  puts $handle "  [file tail $lib]"
+}
+puts $handle "Drivers without parasitics, each without a load: [llength $open_drivers]"
+puts $handle "Register clock pins without a clock: $unclocked. Endpoints without a check: $unconstrained."
+if {$unclocked || $unconstrained} {
+  puts $handle "  These are not timed here, and the list ends the report. One cause: a clock gate whose enable is"
+  puts $handle "  held at 1 passes no rising edge in OpenSTA, so the registers behind it launch and capture nothing."
+}
+puts $handle "Times in ps, capacitances in fF."
+puts $handle ""
+puts $handle "summary: mode $mode corner $corner setup_ps $setup_slack hold_ps $hold_slack setup_tns_ps $setup_tns hold_tns_ps $hold_tns unclocked $unclocked unconstrained $unconstrained"
+close $handle
+
+# Report the worst slack of each group
+heading "Worst slack of each path group, setup"
+report_checks -path_delay max -format slack_only -digits 1 >> $report
+heading "Worst slack of each path group, hold"
+report_checks -path_delay min -format slack_only -digits 1 >> $report
+
+# Report the clocks' latency and skew
+heading "Clock latency"
+report_clock_latency -digits 1 >> $report
+progress "reported the summary"
+
+# Report the worst setup and hold path of each clock and group
+set fields {slew cap fanout input_pin}
+foreach side {max min} {
+  heading "Worst [dict get {max setup min hold} $side] path of each path group"
+  report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded -fields $fields -digits 1 >> $report
+}
+progress "reported the clock paths"
+
+# Report the worst port paths in one search for each side, because a search from the inputs is slow
+heading "Worst setup and hold path from an input port, each path group"
+report_checks -path_delay min_max -from [all_inputs -no_clocks] -format full_clock_expanded -fields $fields -digits 1 >> $report
+heading "Worst setup and hold path to an output port, each path group"
+report_checks -path_delay min_max -to [all_outputs] -format full_clock_expanded -fields $fields -digits 1 >> $report
+progress "reported the port paths"
+
+# Report slew, capacitance and fanout
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -max_fanout -digits 1
+set limits [utl::redirectStringEnd]
+set handle [open $report a]
+puts $handle "== Worst slew, capacitance and fanout"
+puts -nonewline $handle $limits
+foreach {kind words} {"max slew" slew "max capacitance" capacitance "max fanout" fanout} {
+  if {[string first $kind $limits] < 0} {
+    puts $handle "No $words limit is set on any pin, by Liberty or by the constraints."
+  }
+}
+close $handle
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+set violations [utl::redirectStringEnd]
+set handle [open $report a]
+puts $handle "== Slew, capacitance and fanout violations"
+puts $handle [expr {[string trim $violations] eq "" ? "None." : $violations}]
+puts $handle "== Drivers without parasitics"
+foreach name $open_drivers {
+  puts $handle "  $name"
+}
+puts $handle "== Register clock pins without a clock, and endpoints without a check"
+puts -nonewline $handle $gaps
+puts $handle "== End"
+close $handle
+progress "done: setup $setup_slack ps, hold $hold_slack ps"

@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+"""Index of the ainslie_l2 hand-off folder: each file, what it is, and the worst slacks of every mode and corner."""
+
+import argparse
+import hashlib
+import os
+import re
+import sys
+
+MODES = ["func", "shift", "capture", "mbist"]
+CORNERS = ["ss", "tt", "ff"]
+CORNER_NAMES = {"ss": "SS (0.63 V, 100 C)", "tt": "TT (0.70 V, 25 C)", "ff": "FF (0.77 V, 0 C)"}
+
+# Files and what they are; "made" names the script whose header each file must carry
+FILES = [
+    ("ainslie_l2.gds", "Layout, streamed from the final DEF with the kit's cell layouts", None),
+    ("ainslie_l2.lef", "Abstract: pins, and every layer that the block uses as an obstruction", "flow/handoff_views.tcl"),
+    ("ainslie_l2_ss.lib", "Timing view at SS, functional mode", "flow/handoff_views.tcl"),
+    ("ainslie_l2_tt.lib", "Timing view at TT, functional mode", "flow/handoff_views.tcl"),
+    ("ainslie_l2_ff.lib", "Timing view at FF, functional mode", "flow/handoff_views.tcl"),
+    ("ainslie_l2.v", "Final netlist, with the scan chains stitched", None),
+    ("ainslie_l2.spef", "Parasitics of the final layout, one extraction with the kit's RC rules", None),
+] + [
+    ("%s.sdc" % mode, "Stand-alone constraints of mode %s" % mode, "flow/handoff_timing.tcl") for mode in MODES
+] + [
+    ("ainslie_l2_pins.csv", "Pin order: each pin's edge, layer and position", "scripts/pin_order.py"),
+    ("ainslie_l2_boundary.csv", "Wrapper boundary register from test_wsi to test_wso", "scripts/boundary_register.py"),
+    ("scan_chains.json", "The 16 scan chains in shift order, with their groups", None),
+] + [
+    ("timing/%s_%s.rpt" % (mode, corner), "Timing of mode %s at %s" % (mode, corner.upper()), "flow/handoff_timing.tcl")
+    for mode in MODES for corner in CORNERS
+] + [
+    ("signoff_timing/%s_%s_%s.rpt" % (mode, corner.upper(), kind),
+     "The whole sign-off's worst %s paths of mode %s at %s" % (kind, mode, corner.upper()), None)
+    for mode in MODES for corner in CORNERS for kind in ("setup", "hold")
+] + [
+    ("test/test_description.json", "Test description: WIR, WBY, boundary register, chains and shift timing",
+     "scripts/test_description.py"),
+    ("test/instructions.csv", "Every WIR code with its data register", "scripts/test_description.py"),
+    ("test/boundary.csv", "Boundary register from test_wsi to test_wso, with port bit, direction and kind",
+     "scripts/test_description.py"),
+    ("test/chains.csv", "The 16 chains: group, length, scan ports, first and last register", "scripts/test_description.py"),
+    ("test/shift_timing.csv", "The test_clk edges on which each group shifts", "scripts/test_description.py"),
+]
+
+
+def fail(text):
+    print("FAIL handoff_index: " + text)
+    sys.exit(1)
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder")
+    parser.add_argument("--database", nargs="+", required=True, help="the final files the views were made from")
+    args = parser.parse_args()
+
+    # Refuse a missing or empty file, a written file without its header, and a file that is not listed
+    listed = {name for name, _, _ in FILES} | {"README.rst"}
+    for name, _, made in FILES:
+        path = os.path.join(args.folder, name)
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            fail("%s is missing or empty" % name)
+        if made:
+            with open(path, errors="replace") as handle:
+                head = handle.read(2000)
+            if "Written by " + made not in head and '"generator": "%s"' % made not in head:
+                fail("%s does not say in its header that %s wrote it" % (name, made))
+    for root, _, names in os.walk(args.folder):
+        for name in names:
+            relative = os.path.relpath(os.path.join(root, name), args.folder)
+            if relative not in listed:
+                fail("%s is in the folder but not in the index" % relative)
+
+    # Collect the worst slacks from each report's summary line
+    slacks = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            with open(os.path.join(args.folder, "timing", "%s_%s.rpt" % (mode, corner))) as handle:
+                match = re.search(r"^summary: mode \S+ corner \S+ setup_ps (\S+) hold_ps (\S+) .* "
+                                  r"unclocked (\d+) unconstrained (\d+)$", handle.read(), re.M)
+            if not match:
+                fail("timing/%s_%s.rpt has no summary line" % (mode, corner))
+            setup, hold, unclocked, unconstrained = match.groups()
+            slacks[mode, corner] = "%s / %s, %s, %s" % (setup, hold, unclocked, unconstrained)
+
+    # Write the index
+    lines = [
+        "ainslie_l2 hand-off",
+        "===================",
+        "",
+        ".. Written by scripts/handoff_index.py from the folder's own files and the final database below.",
+        "",
+        "These files describe the final layout of ``ainslie_l2`` for chip integration.",
+        "They were made from these files of the final database:",
+        "",
+    ]
+    for path in args.database:
+        if not os.path.isfile(path):
+            fail("database file %s is missing" % path)
+        lines.append("* ``%s`` (sha256 ``%s``)" % (path, digest(path)))
+    lines += ["", "Files", "-----", "", ".. list-table::", "   :header-rows: 1", "", "   * - File", "     - Contents",
+              "     - Made by"]
+    for name, text, made in FILES:
+        origin = "copied from the whole sign-off's report" if name.startswith("signoff_timing/") else "copied from the final database"
+        lines += ["   * - ``%s``" % name, "     - %s" % text, "     - %s" % (made or origin)]
+    lines += ["", "Worst slack", "-----------", "",
+              "Worst setup and hold slack in ps over all path groups, from ``timing/MODE_CORNER.rpt``, then the",
+              "register clock pins without a clock and the endpoints without a check, which that report lists.", "",
+              ".. list-table::", "   :header-rows: 1", "", "   * - Mode"]
+    lines += ["     - %s setup / hold, unclocked, unchecked" % CORNER_NAMES[corner] for corner in CORNERS]
+    for mode in MODES:
+        lines.append("   * - %s" % mode)
+        lines += ["     - %s" % slacks[mode, corner] for corner in CORNERS]
+    with open(os.path.join(args.folder, "README.rst"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("PASS handoff_index: %d files listed in %s" % (len(FILES), os.path.join(args.folder, "README.rst")))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

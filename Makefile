@@ -40,7 +40,7 @@ ORFS = $(FLOW_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN
 
 .PHONY: all flow synth outline floorplan place cts grt route finish gds eco constraints-check equivalence early floorplan-check \
   floorplan-check-bad floorplan-check-chains signoff-design bumps signoff handoff handoff-sessions handoff-checks-bad ci \
-  model picture picture-routed FORCE
+  model picture picture-routed picture-units FORCE
 
 all: flow
 
@@ -257,6 +257,10 @@ picture: $(RESULTS_DIR)/3_place.odb
 picture-routed: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) FLOW_LEFS="$(FLOW_LEFS)" PICTURE=runs/ainslie_l2_routed.png PICTURE_WIRES=1 \
 	  openroad -exit flow/picture.tcl
+
+# Layout picture of the final design with the cells coloured by unit, for the README
+picture-units: $(FINAL_DEF)
+	openroad -python -exit scripts/unit_picture.py -- --def $(FINAL_DEF) --lefs $(FLOW_LEFS) --out runs/ainslie_l2_units.png
 
 # Continuous integration: every step runs in turn, a step on the placed design counts as failed when the flow failed,
 # and the summary counts them

@@ -68,6 +68,7 @@
   "bench": {
     "top": "ainslie_l2_tb",
     "files": [
+      "tb/l2_fault_pkg.sv",
       "model/l2_ref_model.sv",
       "tb/l2_xbar_driver.sv",
       "tb/l2_partition_agent.sv",

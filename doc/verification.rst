@@ -4,7 +4,13 @@ Verification
 The top-level testbench ``ainslie_l2_tb`` drives one ``ainslie_l2`` at its
 ports and judges it against a reference model written from the interface
 specification and the lookup pipeline chapter. It never looks inside the
-design. You build it with Verilator (``--binary --timing``) and run it once
+design, as the sign-off requires of the bench. A second bench of the same
+top, listed as an extra bench in the sign-off configuration, adds
+``tb/l2_inside_binds.sv``, which binds a fault module into each macro model,
+so that MBIST can be run with one cell stuck, and a watch onto the
+wrapper's boundary shift stages (section Wrapper watch). The extra bench
+counts for coverage and mutants, but not at a release. You build it with
+Verilator (``--binary --timing``) and run it once
 for each run in the table below. Every run ends with ``BENCH PASS`` as its
 last line, or with ``BENCH FAIL`` and ``$error``.
 
@@ -22,6 +28,18 @@ The bench models everything around the slice.
    * - ``tb/ainslie_l2_tb.sv``
      - Clocks, resets, the design, the port monitor, the watchdogs and the
        runs.
+   * - ``tb/l2_inside_binds.sv``
+     - The binds of the extra bench alone.
+   * - ``tb/l2_fault_pkg.sv``
+     - The stuck cell that a run asks for, and the counts of the watch.
+   * - ``tb/l2_macro_fault.sv``
+     - Bound into every macro model. The instance whose path holds the
+       place that the run names (``u_targets.g_bank[2]``, for example) sets
+       one bit of one row to its stuck value before every rising edge, so
+       every read and every write sees the cell stuck.
+   * - ``tb/l2_boundary_watch.sv``
+     - Bound into ``l2_wrapper``: the shift-stage assertions of section
+       Wrapper watch.
    * - ``tb/l2_xbar_driver.sv``
      - Crossbar: a request queue on valid/ready, with optional gaps. It is
        reset with ``core_rst_n`` and drops its queue then.
@@ -140,9 +158,14 @@ Runs
 ----
 
 A run is chosen with ``+test=NAME``. The random run also takes
-``+seed=N``. The twelve runs together took 3.0 seconds of simulation in the
-sign-off bench, against a limit of 40 seconds (``mbist`` 0.65 s, ``qos``
-0.40 s, ``protocol`` 0.07 s and ``shift_power`` 0.10 s).
+``+seed=N``. The twelve runs together took 4.7 seconds of simulation in the
+sign-off bench, against a limit of 40 seconds (``mbist`` 1.58 s,
+``wrapper`` 0.81 s, ``qos`` 0.59 s, ``protocol`` 0.09 s and
+``shift_power`` 0.12 s). The sign-off allows twelve runs, so the boundary
+steps run inside ``wrapper`` (``+test=boundary`` runs them alone). The
+fault steps need the binds, so they run only in the extra bench, as
+``+test=mbist_faults``; the extra bench also runs ``wrapper`` and ``mbist``
+under the watch.
 
 Each run prints a ``COVER_`` line (for example ``COVER_R3``) after the
 checks of a review finding, second-review case or protocol finding have
@@ -188,8 +211,13 @@ run, so a log shows which cases a run reached.
      - ``COVER_R1``, ``COVER_R3``, ``COVER_R4``, fill check errors
    * - ``+test=qos``
      - With two memory credits returned slowly, 32 dirty victims and clean
-       misses. Then a core reset gives 16 credits. Fill bucket with rate 0
-       grants exactly its burst of 16, and rate 16 gives grants 14 to 18
+       misses. Then eight core resets give 16 credits, one for each tenant,
+       whose fill bucket is emptied (burst 0) before the reset and set to
+       burst 16 and rate 0 by the first access that the reset allows, on
+       the third fabric edge after the reset ends. The tenant must then get
+       exactly 16 grants for 20 misses, because its tokens start at the
+       reset burst and not at what the reset rate has refilled since the
+       release. Tenant 2 goes last, and rate 16 then gives it grants 14 to 18
        cycles apart. Burst 2 and rate 8 after a long idle time give two
        grants within 4 cycles, then grants 30 to 34 cycles apart. A zero
        writeback bucket holds a dirty grant. With an empty writeback bucket
@@ -204,10 +232,14 @@ run, so a log shows which cases a run reached.
        the set is pending too. With the partition credits spent and both
        fill returns accepted, the returned credits serve C, whose free
        wakes B, then the FILL and targets of A, in consecutive cycles at
-       the north port. B must then be served in A's way. The step is meant
-       to bring B back to L1 right behind A's last target command, but
-       mutant 7 below shows that it does not reach the three-cycle event
-       window. Quota 2 in a set where four other tenants own ways 0 to
+       the north port. B reaches L1 right behind A's last target command
+       and parks again in the cycle after A's free, so only the three-cycle
+       event history can wake it, and it must be served in A's way within
+       2,000 cycles. The step runs once for each of the eight replay
+       entries: misses of tenant 6, whose fill bucket is empty, take its
+       two queued entries and then park in the entries below B (STATUS
+       exact before and after B parks), and are let go before the credits
+       are spent. Quota 2 in a set where four other tenants own ways 0 to
        11: four serial misses leave the tenant with two ways, none of
        them below way 12. A queued entry whose grant waits 200 idle
        cycles for a token
@@ -276,8 +308,23 @@ run, so a log shows which cases a run reached.
        captured from the pins), then WS_EXTEST with ``test_clk`` stopped
        and a test reset: the ports must be functional while the reset pin
        is low and after it rises, with no ``test_clk`` edge, and traffic
-       must then run.
-     - every wrapper instruction, ``COVER_S6``, ``COVER_S2``
+       must then run. Then the boundary steps (``+test=boundary`` runs them
+       alone). Under WS_PRELOAD, with traffic running, a one and then a
+       zero walk through all 286 cells to ``test_wso``. A random output
+       pattern preloaded and updated under WS_PRELOAD leaves the ports
+       functional, and the WIR update to WS_EXTEST alone puts it on the
+       output pins. Under WS_EXTEST a one and then a zero walk through every
+       cell, one shift and one update at a time: after each update the 150
+       output pins must show the odd bit in its own cell or in none, and
+       ``test_wso`` must show it after 286 shifts. With the core and fabric
+       clocks stopped, the input cells capture 18 pin patterns: bit *b* of
+       the cell number and its complement for *b* = 0 to 7, then all 0 and
+       all 1. Under WS_INTEST, AHB writes of 0x5AA5 to tenant 7's
+       ``FILL_BUCKET`` and 0xA55A to its ``WB_BUCKET`` are applied from the
+       input cells, each held for 60 ``test_clk`` cycles, and must read back
+       over AHB in WS_BYPASS.
+     - every wrapper instruction, ``COVER_S6``, ``COVER_S2``, boundary
+       cells
    * - ``+test=mbist``
      - Traffic, then MBIST started through the WS_MBIST register and polled
        until every macro is done, without fail, within 5,000 core cycles
@@ -288,8 +335,20 @@ run, so a log shows which cases a run reached.
        clear at once and stays clear for 5,000 cycles. A third run after
        the abort completes. After a test reset, start reads 0 and a single
        update of 1 starts a fourth run that completes. A core reset
-       follows, then traffic.
-     - ``COVER_R7`` (MBIST on every macro)
+       follows, then traffic. The fault steps, which the extra bench runs
+       as ``+test=mbist_faults``: a run without faults reports no fail. One cell of
+       each of the ten macros in turn is held stuck (both values, rows and
+       bits spread over the macros), and each run, started after a WIR
+       update through WS_BYPASS, must report done on every macro and fail
+       on that macro alone, so the start also clears the fail of the run
+       before. A run after the last fault is removed reports no fail. Two
+       more runs are started with the core clock stopped and then stepped,
+       first in chunks of 32 edges and then edge by edge, with the MBIST
+       register read between steps. The done flags of the 64-, 128- and
+       256-row macros must come exactly 640 and 1,280 core edges apart
+       (March C- takes 10 operations per row), each within 5,000 edges.
+       A core reset follows, then traffic.
+     - ``COVER_R7`` (MBIST on every macro), MBIST fail on every macro
    * - ``+test=random +seed=1``
      - Random quotas (3 to 16), buckets, classes and reserves, then 4,000
        random requests on three sets with random credit stalls and STATUS
@@ -394,6 +453,29 @@ while the reset pin is low. ``xbar_req_ready`` must rise 256 to 266 core
 cycles after the release. ``test_phase`` must be 0 from the first
 ``test_clk`` edge of a test reset.
 
+Wrapper watch
+-------------
+
+The func and mbist constraints bound the paths from the functional inputs
+into the input boundary shift stages by one test period, because those
+stages hold while the WIR holds WS_BYPASS or WS_MBIST. ``l2_boundary_watch``, bound into
+``l2_wrapper``, asserts on every ``test_clk`` edge that follows an edge
+with one of these instructions that neither the input nor the output shift
+stages have changed. A test reset clears the stages, so the assertions
+pause while the wrapper's synchronized reset is low. A failure is an
+``$error`` and ends the run. Each run prints how many edges were judged.
+
+The watch was seen to fail on a throw-away copy of the RTL in which the
+input cells also shift under WS_MBIST. The ``mbist`` run stopped at the
+first MBIST register shift with
+``input boundary shift stages changed on a test_clk edge under instruction
+5``, although every port check of that run would have passed. On the RTL
+every run passes it (23,339 edges judged in ``mbist``).
+
+The flattened netlists of the mutant check and the gate-level runs have no
+``l2_wrapper`` module, so the watch does not run there, and each run says
+so in its log.
+
 Choices where the specification is open
 ---------------------------------------
 
@@ -423,7 +505,21 @@ Choices where the specification is open
 * The bench does not require a new MBIST run to clear the done bits of the
   previous run. It shows that a run started by letting done rise from a
   cleared state, which a WIR update to another instruction gives. The
-  done and fail bits after a test reset are not checked.
+  done and fail bits after a test reset are not checked. A new start must
+  clear the fail bits, because each fault run must flag its own macro
+  alone.
+* The March lengths are judged against each other, not against a fixed
+  count: every macro starts at the same core edge, so a March C- of 10
+  operations per row puts the done flags of the three macro sizes 640 and
+  1,280 edges apart, whatever the fixed start and drain cycles are. The
+  core clock is stopped and stepped for this, which the design allows
+  because MBIST runs on ``core_clk`` alone.
+* A stuck cell is held by writing it before every rising edge of the
+  macro's clock. A macro is found by a part of its instance path
+  (``u_tag_array.g_macro[1]``, ``u_victim.g_macro[0]``,
+  ``u_targets.g_bank[2]``), with dots and brackets read as underscores so
+  that the escaped names of a flattened netlist match as well. The run
+  fails if not exactly one macro model takes the fault.
 * Port values at the first clock edge of a reset are not checked, nor are
   ports before that edge.
 
@@ -446,18 +542,32 @@ Not covered
   traffic runs, and the exact cycle of grants against the token buckets
   beyond the spacing checked in the qos run.
 * The ``dp_cmd_data`` and ``mem_req_data`` values in cycles without valid.
-* MBIST fault detection: the macros have no fault to find, so only done
-  and a clear fail are seen.
+* MBIST faults other than one stuck cell at a time, such as coupling or
+  address faults.
+* The input update stages under WS_INTEST, apart from the AHB cells that
+  the two register writes use (``ahb_hwdata[15:0]``, the address and the
+  controls). The other input cells reach the core only under WS_INTEST
+  and WP_INTEST, and are checked there only by the idle capture of the
+  ``wrapper`` run.
+* The input cells' capture is judged on 18 coded pin patterns, not on a
+  one and a zero walked over the pins one at a time, which would take
+  272 captures of 286 shifts each and outrun the run watchdog.
+* The boundary watch on the flattened netlists (section Wrapper watch).
 
 Results on the current RTL
 --------------------------
 
-The twelve runs were made with the sign-off bench (``--only design,bench``)
-on the RTL with ``MSHR_ENTRIES`` = 34 and its macro models, with Verilator
-5.046. Every run passed, and the bench check passed with 17 of 17 items.
-The mutant check first runs all twelve on the RTL as Yosys reads it, and
-they passed there too. The runs on the final netlist were made with an
-earlier version of the bench and were not repeated.
+The twelve runs were made with the sign-off bench (``--only
+bench,mutants``) on the RTL with ``MSHR_ENTRIES`` = 34 and its macro
+models, with Verilator 5.046. Every run passed, and the bench check passed
+with 17 of 17 items. The mutant check first runs all twelve on the RTL as
+Yosys reads it, and they passed there too, with the macro faults taken by
+the flattened netlist's macro models. The design check fails one item,
+``bench/inside``, on the four ``bind`` statements of the fault module and
+the wrapper watch, because the sign-off's bench rules allow no reach into
+the design. The runs on the final netlist were made with an earlier
+version of the bench and were not repeated, so it is untried whether the
+fault module finds the macros there by their instance names.
 
 .. list-table::
    :header-rows: 1
@@ -496,13 +606,11 @@ the bench, and both now pass in the RTL and in the Yosys reading.
 Mutants
 -------
 
-The mutant check (``--only mutants``, the draw of the current sign-off,
-685 s) was run on the bench with the quota check, the quota-2 step and the
-capture-mode step, with a sweep of twelve new quota-1 misses sent 0 to 11
-cycles after the fill return of the tenant's pending way in place of the
-woken quota-1 step. It
-caught two more mutants than before these steps. It was not repeated with
-the final form of that step, which was run only against mutant 7.
+The mutant check (``signoff run signoff/ainslie_l2.toml --only
+bench,mutants -j 4``, the draw of the current sign-off, 1,504 s) was run
+on the bench with the fault steps, the boundary steps, the replay-entry
+loop and the per-tenant core resets. The bench check passed with 17 of 17
+items, and the twelve runs took 4.7 s of simulation.
 
 .. list-table::
    :header-rows: 1
@@ -513,19 +621,46 @@ the final form of that step, which was run only against mutant 7.
      - Bar
      - Result
    * - all modules
-     - 25 of 30
+     - 29 of 30
      - 26 of 30
-     - fail
+     - pass
    * - control logic
-     - 14 of 20
+     - 15 of 20
      - 14 of 20
      - pass
 
-Mutant 4 (owner compare inverted for way 11 in ``u_victim``) fails the
-``qos`` run, in the quota-2 step, on the model's victim prediction and on
-the way quota check. Mutant 20 (enable of group 1's clock gate inverted)
-fails the ``wrapper`` run, because ``mem_fill_credit`` is captured low in
-capture mode. These mutants survive.
+The earlier survivors are now caught as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - No.
+     - Change
+     - Caught by
+   * - 7
+     - Wake at park lost for a woken replay that parks again (replay
+       entry 2 of the flattened netlist)
+     - ``qos``, replay-entry loop: B in entry 2 is never woken, "ID 383
+       not answered after 2000 cycles". A copy of the RTL with the same
+       change in any one of the eight entries fails the same way.
+   * - 11
+     - ``bist_fail`` of target bank 2 held in reset
+     - ``mbist``, fault steps: "fault in macro 8: fail 0000000000".
+   * - 13
+     - Drain count bit 0 of the victim March set during the run
+     - ``mbist``, March lengths: "victim macros done 639 core edges after
+       the target macros, March C- gives 640".
+   * - 21
+     - Bit 115 (``ahb_hwdata[12]``) of the input update stage stuck at 0
+     - ``wrapper``, WS_INTEST writes: "read of 0x1e0 gave 0x00004aa5,
+       expected 0x00005aa5".
+   * - 106
+     - Fill tokens of tenant 0 held through a core reset
+     - ``qos``, per-tenant resets: "tenant 0 had 10 grants from a full
+       bucket of 16 with rate 0".
+
+These mutants survive.
 
 .. list-table::
    :header-rows: 1
@@ -534,46 +669,25 @@ capture mode. These mutants survive.
    * - No.
      - Change
      - Why it survives
-   * - 7
-     - Wake at park lost for a woken replay that parks again
-     - The ``qos`` step with the woken quota-1 miss, run on this mutant
-       from the mutant check's netlist, passes: B is granted 6 cycles
-       after A's last target command, so its second parking does not
-       fall within three cycles of the freeing event. The sweep of the
-       mutant check, and a form of the step with a new miss behind the
-       spent credits in place of the woken one, did not catch it either. A queue-event sweep was not written,
-       because a grant lowers the queued count in the cycle its event is
-       raised, so an operation cannot park on the ``queue`` event after
-       it.
-   * - 11
-     - ``bist_fail`` of target bank 2 held in reset
-     - The macro models have no fault, so fail is never set.
-   * - 13, 16
-     - Drain count of the victim March, and target bank 1 read at every
-       target read
-     - Neither changes done, fail or any port. Extra reads of an idle bank
-       and the drain timing inside a March element are not visible.
-   * - 21
-     - Bit 115 (``ahb_hwdata[12]``) of the input update stage stuck at 0
-     - Seen only by an AHB write driven through the WBR under WS_INTEST or
-       WP_INTEST, which needs the AHB handshake to run from held inputs.
+   * - 16
+     - Target bank 1 read at every target read
+     - The extra read changes only bank 1's read register, and
+       ``l2_targets`` passes on the data of the bank that L1 read last, so
+       bank 1's data is used only right after a read of its own. MBIST
+       takes the macro ports from the functional side. A copy of the RTL
+       with this change passed all runs.
    * - 96
-     - Dirty flag of a tenant's second queued entry updated at any depth
-     - The clean-before-dirty and dirty-before-clean steps in ``qos`` do
-       not show it.
+     - Dirty flag of a tenant's second queued entry written at any depth
+     - The tail flags are read only at a grant with two entries queued,
+       and the push that makes the second entry writes them as well.
    * - 97, 107
      - Queued state code of entry 32, and the victim dirty bit of entry
        14 loaded outside allocation
      - The entry that a miss takes is not visible before its grant.
    * - 99
      - CONTROL offset ignored in the counter clear
-     - Refused writes and writes of bit 0 to other registers leave the
-       counters, so the clear appears to need a condition that only a
-       CONTROL write meets.
-   * - 106
-     - Fill tokens not reset by a core reset
-     - The reset rate (255) refills an empty bucket in 17 cycles, before
-       the earliest register write after a core reset.
+     - ``CONTROL`` is the only global register that a write can commit,
+       so the offset compare never decides.
    * - 109
      - Victim row result register of L3 loaded in every cycle
      - The register is loaded with each L2 read, so a load in idle cycles

@@ -55,6 +55,15 @@ model = ["rtl/sim/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/sim/fakeregfile_64x64.sv"]
 
+# A second bench of the same top that reaches inside the design, which the main bench may not: stuck cells in the
+# macro models for MBIST, and a watch on the wrapper's boundary shift stages under WS_BYPASS and WS_MBIST, on which
+# the constraints' bound into those stages rests. It counts for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "ainslie_l2_tb"
+files = ["tb/l2_fault_pkg.sv", "model/l2_ref_model.sv", "tb/l2_xbar_driver.sv", "tb/l2_partition_agent.sv", "tb/l2_memory_agent.sv", "tb/l2_ahb_master.sv", "tb/l2_tester.sv", "tb/ainslie_l2_tb.sv", "tb/l2_macro_fault.sv", "tb/l2_boundary_watch.sv", "tb/l2_inside_binds.sv"]
+plusargs = ["+test=mbist_faults", "+test=wrapper", "+test=mbist"]
+timescale = "1ns/1ps"
+
 # Scan is stitched by the flow after synthesis
 [[inserted]]
 hold = { test_se = 0, test_mode = 0 }

@@ -630,12 +630,19 @@ module ainslie_l2_tb;
     end
     finishing = 1;
     model.final_check();
-    errors = bench_errors + model.errors + u_partition.errors + u_memory.errors + u_ahb.errors;
+    errors = bench_errors + model.errors + u_partition.errors + u_memory.errors + u_ahb.errors
+             + l2_fault_pkg::watch_errors;
     note($sformatf("accepted %0d, hits %0d, served after fill %0d, fills %0d, evicts %0d, writebacks %0d",
                    model.count_accepted, model.count_hits, model.count_merged, model.count_fills,
                    model.count_evicts, model.count_writebacks));
     note($sformatf("errors: bench %0d model %0d partition %0d memory %0d ahb %0d", bench_errors, model.errors,
                    u_partition.errors, u_memory.errors, u_ahb.errors));
+    if (l2_fault_pkg::watches_attached > 0) begin
+      note($sformatf("boundary watch: %0d test_clk edges under WS_BYPASS or WS_MBIST, %0d changes",
+                     l2_fault_pkg::watch_edges, l2_fault_pkg::watch_errors));
+    end else begin
+      note("boundary watch not attached: the design has no wrapper module here");
+    end
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1146,20 +1153,42 @@ module ainslie_l2_tb;
 
     covered("R5");
 
-    note("core reset to give the memory side sixteen credits");
+    // Empty a tenant's fill bucket before a core reset, then set rate 0 in the first access that the reset allows.
+    // Its tokens must be the full reset burst, not what the reset rate has refilled since the release. Each tenant
+    // takes a reset of its own, tenant 2 last, whose four waiting misses feed the rate steps below.
+    note("core resets give the memory side sixteen credits, each after emptying one tenant's fill bucket");
     u_memory.initial_credits = 16;
     u_memory.credit_delay_min = 2;
     u_memory.credit_delay_max = 6;
-    core_reset();
+    for (int i = 0; i < TENANTS; i++) begin
+      int tenant = (i + 3) % TENANTS;
+      reg_write(tenant_register(tenant, REG_FILL_BUCKET), 0);
+      #(core_period * 0.37);
+      core_rst_n = 1'b0;
+      wait_core(8);
+      #(core_period * 0.41);
+      core_rst_n = 1'b1;
 
-    note("fill bucket with rate 0 grants exactly its burst");
-    reg_write(tenant_register(2, REG_FILL_BUCKET), 16'h1000);
-    for (int i = 0; i < 20; i++) begin
-      void'(send(make_line(100 + i, 1), 2, 0));
-    end
-    wait_core(400);
-    if (model.grants[2] != 16) begin
-      fail($sformatf("tenant 2 had %0d grants from a full bucket of 16 with rate 0", model.grants[2]));
+      // The reset ends at the second core edge, and the slave takes an access from the second fabric edge after it
+      wait_core(2);
+      repeat (2) @(posedge fabric_clk);
+      reg_write(tenant_register(tenant, REG_FILL_BUCKET), 16'h1000);
+      wait_ready();
+
+      note($sformatf("fill bucket of tenant %0d with rate 0, written during the invalidation, grants its reset burst",
+                     tenant));
+      for (int j = 0; j < 20; j++) begin
+        void'(send(make_line(100 + j, 1), tenant, 0));
+      end
+      wait_core(400);
+      if (model.grants[tenant] != 16) begin
+        fail($sformatf("tenant %0d had %0d grants from a full bucket of 16 with rate 0", tenant,
+                       model.grants[tenant]));
+      end
+      if (tenant != 2) begin
+        reg_write(tenant_register(tenant, REG_FILL_BUCKET), 16'h10FF);
+        drain();
+      end
     end
 
     note("rate 16 gives one token every 16 cycles");
@@ -1324,40 +1353,70 @@ module ainslie_l2_tb;
 
     // Hold the fill returns of C and A behind spent partition credits. When the credits come back, the
     // free of C wakes B while A's way is still held, and B then waits behind the FILL and four targets of A.
+    // B reaches L1 right behind A's last target, so it parks again at L3 in the cycle after A's free and
+    // only the three-cycle event history can wake it. Blockers that park first put B in each replay entry.
     note("a woken quota-1 miss that parks again while its only way is freed is still woken");
-    line_a = make_line(241, 1);
-    line = make_line(241, 2);
-    u_memory.hold_line[line] = 1;
-    u_memory.hold_line[line_a] = 1;
-    x = send(line, 0, 0);
-    wait_fill_requested(line);
-    a = send(line_a, 5, 0);
-    wait_fill_requested(line_a);
-    for (int i = 1; i <= 3; i++) begin
-      void'(send(line_a, i, 0));
+    for (int entry = 0; entry < REPLAY_ENTRIES; entry++) begin
+      int blockers[$];
+      int set = 241 + entry;
+
+      // fill two ways of the set
+      line_a = make_line(set, 1);
+      line = make_line(set, 2);
+      u_memory.hold_line[line] = 1;
+      u_memory.hold_line[line_a] = 1;
+      x = send(line, 0, 0);
+      wait_fill_requested(line);
+      a = send(line_a, 5, 0);
+      wait_fill_requested(line_a);
+      for (int i = 1; i <= 3; i++) begin
+        void'(send(line_a, i, 0));
+      end
+
+      // park blockers of a tenant without fill tokens in the lower replay entries
+      reg_write(tenant_register(6, REG_FILL_BUCKET), 0);
+      for (int i = 0; i < QUEUED_PER_TENANT + entry; i++) begin
+        blockers.push_back(send(make_line(250 + i % 4, 10 * entry + i + 1), 6, 0));
+      end
+      wait_core(100);
+      check_status_exact(2, QUEUED_PER_TENANT, entry, $sformatf("replay entry %0d: blockers parked", entry));
+
+      // park B in the next entry, then let the blockers go
+      b = send(make_line(set, 3), 5, 0);
+      wait_core(60);
+      check_status_exact(2, QUEUED_PER_TENANT, entry + 1, $sformatf("replay entry %0d: B parked", entry));
+      reg_write(tenant_register(6, REG_FILL_BUCKET), 16'h10FF);
+      foreach (blockers[i]) begin
+        wait_answered(blockers[i]);
+      end
+      wait_core(60);
+      check_status_exact(2, 0, 1, $sformatf("replay entry %0d: B alone parked", entry));
+
+      // spend the partition credits, then return both fills
+      u_partition.hold = 1;
+      count = u_partition.dut_credits;
+      for (int i = 0; i < count; i++) begin
+        void'(send(make_line(76, 1 + i % 4), 0, 0));
+      end
+      wait_credits_spent();
+      u_memory.hold_line.delete(line);
+      wait_fill_returned(line);
+      u_memory.hold_line.delete(line_a);
+      wait_fill_returned(line_a);
+      wait_core(10);
+      if (model.answered(x) || model.answered(a) || model.answered(b)) begin
+        fail("a command left without a partition credit");
+      end
+
+      // B must be served in A's way once A is freed
+      u_partition.hold = 0;
+      wait_answered(b, 2000);
+      if (model.results.exists(a) && model.results.exists(b) && model.results[a].way != model.results[b].way) begin
+        fail($sformatf("replay entry %0d: quota-1 miss took way %0d, its own way is %0d", entry,
+                       model.results[b].way, model.results[a].way));
+      end
+      drain();
     end
-    b = send(make_line(241, 3), 5, 0);
-    wait_core(60);
-    u_partition.hold = 1;
-    count = u_partition.dut_credits;
-    for (int i = 0; i < count; i++) begin
-      void'(send(make_line(76, 1 + i % 4), 0, 0));
-    end
-    wait_credits_spent();
-    u_memory.hold_line.delete(line);
-    wait_fill_returned(line);
-    u_memory.hold_line.delete(line_a);
-    wait_fill_returned(line_a);
-    wait_core(10);
-    if (model.answered(x) || model.answered(a) || model.answered(b)) begin
-      fail("a command left without a partition credit");
-    end
-    u_partition.hold = 0;
-    wait_answered(b, 2000);
-    if (model.results.exists(a) && model.results.exists(b) && model.results[a].way != model.results[b].way) begin
-      fail($sformatf("quota-1 miss took way %0d, its own way is %0d", model.results[b].way, model.results[a].way));
-    end
-    drain();
 
     note("quota 2 in a set where four other tenants own twelve ways");
     reg_write(tenant_register(5, REG_WAY_QUOTA), 2);
@@ -2479,6 +2538,362 @@ module ainslie_l2_tb;
     drain();
   endtask
 
+  // MBIST fault reports and March lengths
+  typedef struct {
+    string place;
+    int row;
+    int bit_index;
+    bit value;
+  } macro_fault_t;
+
+  // Clear done with a WIR update through WS_BYPASS, start a run with start written 0 then 1, and poll until every
+  // macro is done
+  task automatic mbist_run(string what, output bit [MACROS-1:0] done, output bit [MACROS-1:0] failed);
+    bit start;
+    longint start_cycle;
+    u_tester.load_instruction(WS_BYPASS);
+    u_tester.load_instruction(WS_MBIST);
+    mbist_write(1'b0);
+    mbist_write(1'b1);
+    start_cycle = cycle;
+    mbist_expect_started(what);
+    done = '0;
+    while (done != '1 && cycle - start_cycle < 5000) begin
+      mbist_read(start, done, failed);
+    end
+    if (done != '1) begin
+      fail($sformatf("%s: done %b after 5000 cycles", what, done));
+    end
+  endtask
+
+  // Run the core clock for a number of rising edges, then hold it low
+  task automatic core_edges(int count);
+    if (count <= 0) begin
+      return;
+    end
+    core_clock_run = 1;
+    repeat (count) @(posedge core_clk);
+    core_clock_run = 0;
+    @(negedge core_clk);
+  endtask
+
+  // Read the MBIST register once the stopped core's flags have crossed the two test_clk stages
+  task automatic mbist_read_stopped(output bit [MACROS-1:0] done, output bit [MACROS-1:0] failed);
+    bit start;
+    repeat (3) @(posedge test_clk);
+    mbist_read(start, done, failed);
+  endtask
+
+  // Start a run with the core clock stopped, so that its edges count from the start
+  task automatic mbist_stepped_start();
+    core_clock_run = 1;
+    u_tester.load_instruction(WS_BYPASS);
+    u_tester.load_instruction(WS_MBIST);
+    mbist_write(1'b0);
+    wait_core(8);
+    core_clock_run = 0;
+    @(negedge core_clk);
+    mbist_write(1'b1);
+  endtask
+
+  task automatic test_mbist_faults();
+    localparam int TYPES = 3;
+    localparam int CHUNK = 32;
+    localparam int TYPE_MACRO[TYPES] = '{6, 4, 0};
+    localparam int TYPE_ROWS[TYPES] = '{64, 128, 256};
+    localparam string TYPE_NAME[TYPES] = '{"target", "victim", "tag"};
+    macro_fault_t faults[MACROS];
+    bit [MACROS-1:0] done;
+    bit [MACROS-1:0] failed;
+    int edges;
+    int chunk_edge[TYPES];
+    int done_edge[TYPES];
+
+    note("traffic before MBIST");
+    warm(0, 16, 1, 0);
+    drain();
+    u_tester.load_instruction(WS_MBIST);
+
+    note("a run without faults reports no fail");
+    mbist_run("fault-free run", done, failed);
+    if (failed != 0) begin
+      fail($sformatf("fault-free run: fail %b", failed));
+    end
+
+    // One stuck cell for each macro, in the register bit order: tags 0 to 3, victims 4 and 5, targets 6 to 9
+    faults[0] = '{"u_tag_array.g_macro[0].", 0, 0, 1'b1};
+    faults[1] = '{"u_tag_array.g_macro[1].", 200, 77, 1'b0};
+    faults[2] = '{"u_tag_array.g_macro[2].", 131, 127, 1'b1};
+    faults[3] = '{"u_tag_array.g_macro[3].", 255, 31, 1'b0};
+    faults[4] = '{"u_victim.g_macro[0].", 127, 63, 1'b1};
+    faults[5] = '{"u_victim.g_macro[1].", 33, 5, 1'b0};
+    faults[6] = '{"u_targets.g_bank[0].", 1, 12, 1'b0};
+    faults[7] = '{"u_targets.g_bank[1].", 63, 0, 1'b1};
+    faults[8] = '{"u_targets.g_bank[2].", 40, 40, 1'b1};
+    faults[9] = '{"u_targets.g_bank[3].", 17, 58, 1'b0};
+
+    // Each run must flag its own macro alone, so the start also clears the fail of the run before
+    for (int m = 0; m < MACROS; m++) begin
+      note($sformatf("macro %0d: row %0d bit %0d stuck at %0d", m, faults[m].row, faults[m].bit_index,
+                     faults[m].value));
+      l2_fault_pkg::inject(faults[m].place, faults[m].row, faults[m].bit_index, faults[m].value);
+      mbist_run($sformatf("fault in macro %0d", m), done, failed);
+      if (l2_fault_pkg::fault_holders != 1) begin
+        fail($sformatf("macro %0d: %0d macro models took the fault", m, l2_fault_pkg::fault_holders));
+      end
+      if (failed != MACROS'(1) << m) begin
+        fail($sformatf("fault in macro %0d: fail %b", m, failed));
+      end
+    end
+
+    note("the next start clears the last fail");
+    l2_fault_pkg::remove();
+    mbist_run("run after the faults", done, failed);
+    if (failed != 0) begin
+      fail($sformatf("run after the faults were removed: fail %b", failed));
+    end
+
+    // March C- takes 10N operations on N rows, and every macro starts at the same edge, so the done flags of the
+    // 64-, 128- and 256-row macros must come exactly 640 and 1280 core edges apart. Stepping the core clock
+    // gives each flag's edge exactly: first in chunks, then edge by edge in a second run.
+    note("March lengths: done edges found in chunks of 32");
+    mbist_stepped_start();
+    edges = 0;
+    chunk_edge = '{-1, -1, -1};
+    while (chunk_edge[TYPES - 1] < 0 && edges < 5000) begin
+      core_edges(CHUNK);
+      edges += CHUNK;
+      mbist_read_stopped(done, failed);
+      for (int t = 0; t < TYPES; t++) begin
+        if (done[TYPE_MACRO[t]] && chunk_edge[t] < 0) begin
+          chunk_edge[t] = edges;
+        end
+      end
+    end
+
+    note("March lengths: done edges stepped one by one");
+    mbist_stepped_start();
+    edges = 0;
+    done_edge = '{-1, -1, -1};
+    for (int t = 0; t < TYPES; t++) begin
+      if (chunk_edge[t] < 0) begin
+        fail($sformatf("%s macros never done in %0d core edges", TYPE_NAME[t], edges));
+        continue;
+      end
+      core_edges(chunk_edge[t] - CHUNK - edges);
+      edges = chunk_edge[t] - CHUNK;
+      while (done_edge[t] < 0 && edges < chunk_edge[t]) begin
+        core_edges(1);
+        edges++;
+        mbist_read_stopped(done, failed);
+        if (done[TYPE_MACRO[t]]) begin
+          done_edge[t] = edges;
+        end
+      end
+      note($sformatf("%s macros done at core edge %0d of the run (%0d rows)", TYPE_NAME[t], done_edge[t],
+                     TYPE_ROWS[t]));
+      if (done_edge[t] < 0 || done_edge[t] > 5000) begin
+        fail($sformatf("%s macros: done edge %0d not within 5000", TYPE_NAME[t], done_edge[t]));
+      end
+    end
+    for (int t = 1; t < TYPES; t++) begin
+      if (done_edge[t] - done_edge[t - 1] != 10 * (TYPE_ROWS[t] - TYPE_ROWS[t - 1])) begin
+        fail($sformatf("%s macros done %0d core edges after the %s macros, March C- gives %0d", TYPE_NAME[t],
+                       done_edge[t] - done_edge[t - 1], TYPE_NAME[t - 1], 10 * (TYPE_ROWS[t] - TYPE_ROWS[t - 1])));
+      end
+    end
+    if (failed != 0) begin
+      fail($sformatf("stepped run: fail %b", failed));
+    end
+
+    note("core reset after MBIST, then traffic");
+    core_clock_run = 1;
+    mbist_write(1'b0);
+    u_tester.load_instruction(WS_BYPASS);
+    core_reset();
+    warm(0, 16, 1, 0);
+    traffic(300, 0, 8, 20, 30);
+    drain();
+  endtask
+
+  // WBR walks under WS_PRELOAD and WS_EXTEST, and AHB writes applied from the input cells under WS_INTEST
+  function automatic bit [WBR_INPUTS-1:0] ahb_inputs(bit select, int address, bit write, logic [31:0] wdata);
+    return {1'b1, wdata, 3'd2, write, select ? 2'b10 : 2'b00, 12'(address), select, 16'd0, 1'b0, 1'b0, 1'b0,
+            64'd0, 1'b0};
+  endfunction
+
+  task automatic walk_outputs(bit walking);
+    bit [511:0] stream_in;
+    bit [511:0] stream_out;
+    bit [149:0] expected;
+
+    // fill the register with the background, then step the odd bit through every cell
+    stream_in = walking ? '0 : '1;
+    u_tester.shift_stream(1'b0, WBR_CELLS, stream_in, stream_out);
+    for (int position = 0; position <= WBR_CELLS; position++) begin
+      stream_in = walking ? '0 : '1;
+      stream_in[0] = position == 0 ? walking : !walking;
+      u_tester.shift_stream(1'b0, 1, stream_in, stream_out);
+      if (position == WBR_CELLS) begin
+        if (stream_out[0] != walking) begin
+          fail($sformatf("walking %0d did not reach test_wso after %0d cells", walking, WBR_CELLS));
+        end
+        break;
+      end
+      if (stream_out[0] != !walking) begin
+        fail($sformatf("walking %0d: test_wso %0d with the odd bit in cell %0d", walking, stream_out[0], position));
+      end
+      u_tester.update(1'b0);
+      expected = walking ? '0 : '1;
+      if (position >= WBR_INPUTS) begin
+        expected[position - WBR_INPUTS] = walking;
+      end
+      if (pin_outputs != expected) begin
+        for (int i = 0; i < 150; i++) begin
+          if (pin_outputs[i] != expected[i]) begin
+            fail($sformatf("walking %0d in cell %0d: output cell %0d is %0d on the pin", walking, position,
+                           WBR_INPUTS + i, pin_outputs[i]));
+            break;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic apply_inputs(bit [149:0] outputs, bit [WBR_INPUTS-1:0] inputs);
+    bit [511:0] value_in;
+    bit [511:0] value_out;
+    value_in = '0;
+    value_in[WBR_INPUTS-1:0] = inputs;
+    value_in[WBR_CELLS-1:WBR_INPUTS] = outputs;
+    u_tester.shift(1'b0, WBR_CELLS, value_in, value_out);
+    u_tester.update(1'b0);
+  endtask
+
+  task automatic test_boundary();
+    bit [511:0] value_in;
+    bit [511:0] value_out;
+    bit [149:0] outputs;
+    bit [WBR_INPUTS-1:0] pattern;
+    bit [31:0] written[2];
+    int address[2];
+
+    note("warm sets 0 to 15");
+    warm(0, 16, 1, 0);
+
+    note("WS_PRELOAD: a one and a zero walk through the WBR while traffic runs");
+    u_tester.load_instruction(WS_PRELOAD);
+    traffic_stop = 0;
+    fork
+      traffic(200, 0, 16, 3, 20);
+      begin
+        for (int walking = 1; walking >= 0; walking--) begin
+          value_in = walking ? '0 : '1;
+          u_tester.shift_stream(1'b0, WBR_CELLS, value_in, value_out);
+          value_in[0] = walking;
+          u_tester.shift_stream(1'b0, WBR_CELLS + 1, value_in, value_out);
+          for (int i = 0; i <= WBR_CELLS; i++) begin
+            if (value_out[i] != (i == WBR_CELLS ? walking : !walking)) begin
+              fail($sformatf("WS_PRELOAD walking %0d: test_wso %0d after %0d shifts", walking, value_out[i], i));
+              break;
+            end
+          end
+        end
+      end
+    join
+    drain();
+
+    note("WS_PRELOAD loads the update stage and leaves the ports functional");
+    outputs = random_outputs();
+    value_in = '0;
+    value_in[WBR_CELLS-1:WBR_INPUTS] = outputs;
+    u_tester.shift(1'b0, WBR_CELLS, value_in, value_out);
+    u_tester.update(1'b0);
+    functional_check("WS_PRELOAD");
+    drain();
+
+    note("WS_EXTEST drives the preloaded outputs without another update");
+    monitors(0);
+    u_tester.load_instruction(WS_EXTEST);
+    check_output_pins(outputs, "WS_EXTEST after WS_PRELOAD");
+
+    note("WS_EXTEST: a one and a zero walk through every cell, each update checked at the output pins");
+    walk_outputs(1'b1);
+    walk_outputs(1'b0);
+
+    // Give pin i bit b of i, and then its complement, so every input cell captures both values and no two
+    // cells capture the same sequence
+    note("WS_EXTEST: input cells capture the pins, coded by cell number");
+
+    // Stop the core and fabric clocks while the pins are forced, so that coded credit and valid pins held for
+    // hundreds of cycles never reach the running core
+    core_clock_run = 0;
+    fabric_clock_run = 0;
+    #(test_period * 2);
+    pin_force_on = 1;
+    for (int code = 0; code < 18; code++) begin
+      for (int i = 0; i < WBR_INPUTS; i++) begin
+        pattern[i] = code < 16 ? (i >> (code / 2)) & 1 : 0;
+      end
+      if (code % 2 == 1) begin
+        pattern = ~pattern;
+      end
+      pin_force = pattern;
+      u_tester.capture(1'b0);
+      u_tester.shift(1'b0, WBR_CELLS, '0, value_out);
+      for (int i = 0; i < WBR_INPUTS; i++) begin
+        if (value_out[i] != pattern[i]) begin
+          fail($sformatf("WS_EXTEST capture code %0d: input cell %0d holds %0d, pin was %0d", code, i, value_out[i],
+                         pattern[i]));
+          break;
+        end
+      end
+    end
+    pin_force = '0;
+    pin_force_on = 0;
+    core_clock_run = 1;
+    fabric_clock_run = 1;
+    u_tester.load_instruction(WS_BYPASS);
+
+    note("reset the core and fabric after the wrapper drove the pins");
+    monitors(1);
+    u_ahb.enable = 0;
+    fabric_reset();
+    u_ahb.enable = 1;
+    core_reset();
+    warm(0, 16, 1, 0);
+    drain();
+
+    note("WS_INTEST: AHB writes from the input cells reach the registers");
+    monitors(0);
+    u_tester.load_instruction(WS_PRELOAD);
+    u_tester.capture(1'b0);
+    u_tester.shift(1'b0, WBR_CELLS, '0, value_out);
+    outputs = value_out[WBR_CELLS-1:WBR_INPUTS];
+    apply_inputs(outputs, ahb_inputs(1'b0, 0, 1'b0, 32'd0));
+    u_tester.load_instruction(WS_INTEST);
+    address = '{tenant_register(7, REG_FILL_BUCKET), tenant_register(7, REG_WB_BUCKET)};
+    written = '{32'h0000_5AA5, 32'h0000_A55A};
+
+    // The held address phase repeats the same write until the next update takes the select away
+    for (int i = 0; i < 2; i++) begin
+      apply_inputs(outputs, ahb_inputs(1'b1, address[i], 1'b1, written[i]));
+      repeat (60) @(posedge test_clk);
+      apply_inputs(outputs, ahb_inputs(1'b0, address[i], 1'b1, written[i]));
+      repeat (30) @(posedge test_clk);
+    end
+    u_tester.load_instruction(WS_BYPASS);
+    monitors(1);
+    for (int i = 0; i < 2; i++) begin
+      void'(model.register_write(address[i], written[i]));
+      model.register_done();
+      reg_check(address[i]);
+      reg_write(address[i], 32'h0000_10FF);
+    end
+    functional_check("after WS_INTEST");
+    drain();
+  endtask
+
   // Random traffic over a small line pool
   task automatic test_random();
     note("random quotas, buckets, classes and reserves");
@@ -2850,11 +3265,16 @@ module ainslie_l2_tb;
       "ordering": test_ordering();
       "resets": test_resets();
       "ahb": test_ahb();
-      "wrapper": test_wrapper();
+      "wrapper": begin
+        test_wrapper();
+        test_boundary();
+      end
       "mbist": test_mbist();
       "random": test_random();
       "protocol": test_protocol();
       "shift_power": test_shift_power();
+      "mbist_faults": test_mbist_faults();
+      "boundary": test_boundary();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

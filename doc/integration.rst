@@ -187,6 +187,21 @@ gives the exact positions, so that neighbouring copies can abut their
 channels. M8 and M9 inside the block carry only VDD and VSS straps, which
 line up with a bump grid of 50 um pitch.
 
+Signals and clocks are routed on M2 to M7 (clocks from M4 up), so M8 and M9
+are free for the chip's grid over the block. Each SRAM macro has a keep-out
+of 2.16 um on every side, and the abstract marks every layer that the block
+uses as an obstruction. The outline is fixed: a die of 213.462 by 135.540 um
+with a core of 209.142 by 131.220 um and a margin of 2.16 um.
+
+The drop analysis of the sign-off feeds each rail from bumps on a 50 um grid
+with VDD and VSS alternating in both directions, each over its 16 um
+footprint on the block's M9 straps (``signoff/bumps.toml``, written by
+``scripts/bumps.py`` from the final DEF). The centres used are VDD at
+(25, 25), (25, 125), (75, 75), (125, 25), (125, 125) and (175, 75), and VSS at
+(25, 75), (75, 25), (75, 125), (125, 75), (175, 25) and (175, 125), in um
+from the die's lower left corner. The chip's bumps over the block must feed
+these straps at least as closely.
+
 Clocks and resets
 -----------------
 
@@ -195,6 +210,35 @@ counts its port budgets from the mean arrival of each clock at its port
 registers, so the top must balance its clock to the block's clock pin with
 the insertion delay given in the timing views. Each reset is asynchronous at
 the pin and is synchronized inside; the clocks must run during a reset.
+
+The insertion delays below are the propagated clock arrivals at the block's
+registers and macros in functional mode, from ``timing/func_CORNER.rpt`` of
+the hand-off of run 12 (rising edge, earliest and latest register or macro
+clock pin, in ps). The latest ``core_clk`` arrival is at the victim macros'
+read clock.
+
+==============  ==============  ==============  ==============
+Clock           SS              TT              FF
+==============  ==============  ==============  ==============
+``core_clk``    343.5 to 544.7  247.0 to 395.3  191.7 to 319.7
+``fabric_clk``  136.4 to 162.4  98.8 to 118.0   77.3 to 92.8
+==============  ==============  ==============  ==============
+
+The top must meet these port budgets, counted from the mean clock arrival
+at the block's port registers, at every corner. They are the block's own
+input and output delays, so the top keeps the rest of the period.
+
+=======================================  ========  ===============  ==================
+Ports                                    Clock     Budget (ps)      Edge
+=======================================  ========  ===============  ==================
+``xbar_req_valid``, ``xbar_req_data``,   core_clk  640 in, 640 out  south
+``xbar_req_ready``
+``dp_cmd_credit``, ``dp_cmd_valid``,     core_clk  470 in, 470 out  north
+``dp_cmd_data``
+``mem_*``                                core_clk  590 in, 590 out  east
+``ahb_*``                                fabric    900 in, 900 out  west
+``test_*``                               test_clk  1,600            west
+=======================================  ========  ===============  ==================
 
 After ``core_rst_n`` rises the data partition returns its command credits
 (8 to 31) and the memory side its request credits (2 to 31), by pulsing
@@ -223,3 +267,24 @@ The static drop limit of the block is its share of the 3% budget at 1.25
 times each workload's power. Where the chip's grid above the block adds its
 own drop, the two add, so the chip team must keep its own share within what
 the block leaves.
+
+==========================  ========  ==================  =========================
+Workload                    Power     Drop, VDD / VSS     Source
+==========================  ========  ==================  =========================
+all misses, func            73.2 mW   1.91% / 1.85%       whole sign-off, run 12
+shift                       26.7 mW   0.51%, worst rail   sign-off, run 12 (a bound)
+mbist                       not run
+capture                     not run
+==========================  ========  ==================  =========================
+
+Power is at TT from the final netlist's own activity. The all-miss figure
+counts 55.9 mW in the macros: the macros' typical Liberty power plus the
+accessed figures of the specification (3.0 mW for a tag macro, 1.0 mW for a
+register file), so the macro share is about three times the plan's. The
+shift figure gives the disabled macros their accessed figures too, where the
+specification allows 0.05 mW, so it is an upper bound. The mbist and capture
+workloads are not measured yet.
+
+Every timing and power figure that passes through an SRAM macro rests on the
+macros' typical-only views (with a 10% timing derate), and is an estimate
+until the macros have views at the slow and fast corners.

@@ -8,61 +8,80 @@ service. It is one flat ASAP7 block, `ainslie_l2`, at 850 MHz, with about
 50,000 instances, ten SRAM macros and an IEEE 1500 wrapper with staggered
 scan in four groups.
 
-<img src="runs/ainslie_l2_routed.png" alt="routed layout of ainslie_l2" width="420">
+<img src="runs/ainslie_l2_units.png" alt="final layout of ainslie_l2, cells coloured by unit" width="420">
+
+The picture shows the final layout of run 12 with the cells coloured by unit
+(`make picture-units`): tag array red, lookup and replay orange, pending-line
+table blue, QoS arbiter purple, victim and targets green, ingress and egress
+yellow, wrapper, MBIST and test clocks cyan, registers and AHB pink. The ten
+macros are outlined: four tag macros along the north edge, two victim macros
+and a column of four target macros to the east.
 
 ## Targets and results
 
-Layout figures come from run 11, built from the RTL of commit ced4556 and
-the flow of commit e11067e before its 3 ps ECO setup margin; bench, coverage
-and mutant figures come from CI on commit bd7d985. Each run is recorded in
-[runs/](runs/table.rst). Every timing and power figure that
-passes through an SRAM macro rests on the macros' typical-only views and is
-an estimate.
+Layout and sign-off figures come from run 12 (whole sign-off `make signoff`
+on the build of commit c226f43, whose flow a clean checkout reproduces bit
+for bit); bench, coverage, gate-level and mutant figures come from the
+sign-off of commit 567773f. Each run is recorded in
+[runs/](runs/table.rst). Every timing and power figure that passes through an
+SRAM macro rests on the macros' typical-only views and is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, core | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup -2.3 ps at SS in func and mbist (3 port paths); hold +19.1 ps at FF | sign-off, run 11 |
-| Timing in all four modes | setup and hold met at SS, TT, FF | shift and capture: setup +489 ps, hold +3.9 ps; func and mbist as above | sign-off, run 11 |
+| Clock, core | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup +35.4 ps at SS in func and mbist; hold +11.2 ps at FF | sign-off, run 12 |
+| Timing in all four modes | setup and hold met at SS, TT, FF | shift and capture: setup +402.3 ps, hold +7.8 ps at FF; func and mbist as above | sign-off, run 12 |
 | Request to hit command | at most 5 core cycles | 4 | bench, run basic |
 | Read hits | 1 lookup per cycle | 256 lookups in 256 cycles | bench, run workload |
-| Size | about 50,000 instances, ceiling 100,000 | 50,681 synthesized cells at `MSHR_ENTRIES` = 34 | run 11 |
-| Outline | about 1.6:1 at 56% | 209.14 x 131.22 um core, 1.594:1, 55.8% placed, 57.3% final | run 11 |
-| SLVT share | at most 35% of instances | 7.8% of 58,564 cells | own check, run 11 |
-| Static IR drop | 2.4% per rail at each workload's own power | all-miss workload: VDD 2.12%, VSS 1.84% at 73.2 mW; shift workload: 0.52% at 26.7 mW | sign-off, run 11 |
-| Scan groups | within 5%, chains of a group within one cell | 2,410 / 2,415 / 2,464 / 2,424 cells (1.5%); chains 602 to 616 | run 07, floorplan check |
-| Wrapper, scan, MBIST on the final netlist | all pass | all twelve bench runs pass on the final netlist from four starts; scan shift passes through all 16 chains | sign-off gatesim and own check, run 11 |
-| DRC, LVS | no class beyond a stock block's | both pass | sign-off, run 11 |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 25 of 30 overall, control passes | sign-off, CI |
-| Coverage | 90% of lines and branches | passes | sign-off, CI |
-
+| Size | about 50,000 instances, ceiling 100,000 | 50,345 synthesized cells at `MSHR_ENTRIES` = 34 | run 12 |
+| Die area | at most 28,933 um2 | 28,932.6 um2: die 213.462 x 135.540 um, core 209.142 x 131.220 um | floorplan check, run 12 |
+| Utilization | 56% placed, within a point | 56.0% placed | floorplan check, run 12 |
+| Static IR drop | 2.4% per rail at each workload's own power | all-miss workload: VDD 1.91%, VSS 1.85% at 73.2 mW; shift workload: 0.51% at 26.7 mW (a bound, idle macros at their accessed figures) | sign-off, run 12 |
+| Scan groups | within 5%, chains of a group within one cell | 2,410 / 2,415 / 2,464 / 2,424 cells (1.5%); chains 602 to 616 | floorplan check, run 12 |
+| Wrapper, scan, MBIST on the final netlist | all pass | 24 of 24 gate-level runs; 13 test-feature cases from the ports, 9,713 captured bits equal to the RTL's | sign-off gatesim and own check, run 12 |
+| DRC, LVS | no class beyond a stock block's | both pass | sign-off, run 12 |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 29 of 30 overall (27 by the main bench alone), 15 of 20 in control | sign-off, commit 567773f |
+| Coverage | 90% of lines and branches | 98.9% of lines, 97.9% of branches by the main bench | sign-off, commit 567773f |
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off (run 11) passed
-every check of function, logic, layout and the decks that it reached but
-slack and crossings; crossings passes since the wrapper's direct clears by
-`test_rst_n` got their own entry (18 of 18, a partial run on the same
-layout). What is open
-stands in [signoff/pending](signoff/pending):
+The block is **not signed off**. The last whole sign-off (run 12, 3 hours 22
+minutes) ended SIGNOFF FAIL. It passed lock, design, bench, coverage,
+gatesim, size, equivalence, rtl, structure, crossings, placement, macros,
+grid, routing, DRC, LVS, corners, parasitics, slack in every mode and corner,
+power, IR drop and the goals, the die area among them. What is open stands
+in [signoff/pending](signoff/pending):
 
-* setup misses by 2.3 ps at SS in func and mbist, on three port paths into
-  the boundary cells of `xbar_req_data`; an ECO margin of 3 ps, now in
-  `flow/eco.tcl`, gave +3.9 ps in a scratch build that was not signed off;
-* the mutants catch 25 of 30 over all modules against 26 (control logic
-  passes);
-* the timing audit's sdc, clocks, constrained and exceptions items and
-  `runs/signoff.csv` are not yet judged on the final layout (the early
-  sign-off in CI passes sdc, constrained and exceptions on the placed
-  layout).
+* the timing audit behind sdc, clocks, constrained and exceptions ran out of
+  its 180 minutes in shift mode; func, mbist and capture ended in 89 to 116
+  minutes, but the items are judged over all modes and have no verdict. The
+  cause and the planned constraint change are in
+  [run 12](runs/12_fixed_outline_and_audit_time.rst);
+* `runs/signoff.csv` has no row, because no whole run has yet ended within
+  the audit's time;
+* run 12 failed the slew limit at SS on one net (328 ps against 320 ps, an
+  AO32x1 driving eight loads), which the ECO stage's two-corner session does
+  not count; three trial ECOs left it unchanged, and the ECO is to judge slew
+  with the slow corner alone next.
 
-Closed: the full-size RTL (RTL freeze at commit ced4556; a later RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit message), the twelve bench runs on RTL and netlists, coverage, the
-Murphi models, equivalence, structure, placement, grid, routing, electrical
-limits, power and the drop of both workloads, DRC and LVS, and the project's own
-checks of SLVT share, scan groups and chains, group skew and reset X. The
-placed utilization is 55.8%; the final layout reads 57.3% after clock tree
-and repair.
+Closed since run 11: the 2.3 ps setup miss into the boundary cells (now
++35.4 ps at SS, with those port paths bounded by one test period because the
+boundary register holds under WS_BYPASS and WS_MBIST), the outline as a fixed
+figure of the flow (die 28,932.6 um2 against 28,933), and the mutants (29 of 30
+over all modules and 15 of 20 in control, from an extra bench that binds stuck
+cells into the macro models; 27 of 30 by the main bench alone, which is what a
+release counts).
+
+Also closed: the full-size RTL (RTL freeze at commit ced4556; a later RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit message), the twelve bench runs on RTL and netlists, the Murphi
+models, and the project's own checks of SLVT share, scan groups and chains,
+group skew, reset X and the test features on the final netlist. The hand-off
+target (`make handoff`) builds every view of [doc/integration.rst](doc/integration.rst)
+from the final database and the sign-off's reports; the drop reports of the
+shift, mbist and capture workloads that the hand-off also calls for are not
+written yet, because the sign-off configuration cannot yet give the idle
+macros their 0.05 mW in the shift workload, and the bench has no capture
+workload.
 
 ## Using the repository
 

@@ -22,7 +22,9 @@ and a column of four target macros to the east.
 Layout and sign-off figures come from run 12 (whole sign-off `make signoff`
 on the build of commit c226f43, whose flow a clean checkout reproduces bit
 for bit); bench, coverage, gate-level and mutant figures come from the
-sign-off of commit 567773f. Each run is recorded in
+sign-off of commit 567773f. CI (`make ci` through `.ci/run`) passed on
+commit da0f27e in a clean clone with an empty HOME: 7 passed, 0 failed, in 32
+minutes on a shared machine. Each run is recorded in
 [runs/](runs/table.rst). Every timing and power figure that passes through an
 SRAM macro rests on the macros' typical-only views and is an estimate.
 
@@ -36,6 +38,7 @@ SRAM macro rests on the macros' typical-only views and is an estimate.
 | Die area | at most 28,933 um2 | 28,932.6 um2: die 213.462 x 135.540 um, core 209.142 x 131.220 um | floorplan check, run 12 |
 | Utilization | 56% placed, within a point | 56.0% placed | floorplan check, run 12 |
 | Static IR drop | 2.4% per rail at each workload's own power | all-miss workload: VDD 1.91%, VSS 1.85% at 73.2 mW; shift workload: 0.51% at 26.7 mW (a bound, idle macros at their accessed figures) | sign-off, run 12 |
+| SLVT share | at most 35% of instances | 1.9% of 60,315 cells | own check, run 12 |
 | Scan groups | within 5%, chains of a group within one cell | 2,410 / 2,415 / 2,464 / 2,424 cells (1.5%); chains 602 to 616 | floorplan check, run 12 |
 | Wrapper, scan, MBIST on the final netlist | all pass | 24 of 24 gate-level runs; 13 test-feature cases from the ports, 9,713 captured bits equal to the RTL's | sign-off gatesim and own check, run 12 |
 | DRC, LVS | no class beyond a stock block's | both pass | sign-off, run 12 |
@@ -96,13 +99,13 @@ a line `N passed, N failed`. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make flow` | synthesis, outline, floorplan and placement |
+| `make flow` | synthesis, floorplan, placement, clock tree, routing, the ECO stage and the GDS |
 | `make signoff` | the whole flow to GDS with the ECO stage, the sign-off command and the project's own checks |
 | `make handoff` | the hand-off views: GDS, abstract, timing views, netlist, parasitics, stand-alone constraints, pin order, scan chains, boundary register and timing reports of every mode and corner ([doc/integration.rst](doc/integration.rst)) |
 | `make handoff-checks-bad` | the hand-off checks of constraints and boundary register, each failing on its bad input |
 | `make checks`, `make checks-bad` | the project's own checks, and each check failing on its bad input |
 | `make model` | the Murphi models of the miss protocol (outside CI) |
-| `make picture` | the layout picture in `runs/` |
+| `make picture`, `make picture-units` | the placed picture, and the final layout coloured by unit, in `runs/` |
 
 The installed `signoff` command (version 1.6d) is a required tool: it is the
 project's sign-off, and only its SIGNOFF PASS is signed off. The synthesis,

@@ -192,5 +192,13 @@ Three trial ECO builds, none kept: a slew margin of 5% and then 10% in ``repair_
 resistances on the cut layers before extraction, and the sign-off's process-corner definition before
 extraction. None changed the ECO's figures (worst setup 25.6 ps, 0 slew violations, 280 cells added in
 the capture pass), which points at the ECO's limit check rather than at the extraction. The ECO was
-restored and the final layout rebuilt to the same DEF as run 12 (d03a4618...). The next step is to
-judge and repair slew in a session with the slow corner alone, as sign-off does.
+restored and the final layout rebuilt to the same DEF as run 12 (d03a4618...).
+
+A probe session set up as the ECO's (the router's session, both corners' Liberty, ``read_sdc -mode``,
+one scene for each corner) reported 0 slew violations and a slew of 0 ps on ``_075404_/Y`` under
+the layout constraints, and warned that the fast Liberty, read last, gives the delays of every cell
+that both corners define. A fourth trial ECO pass with the slow Liberty alone and the layout
+constraints still counted no violation, so the pin is not timed at all under ``constraints/flow.sdc``
+in that session, while func, shift, capture and mbist all time it. The next step is to repair slew
+in the ECO under the sign-off modes' own constraints, at the slow corner alone, and to find which
+setting of the layout constraints leaves the net untimed.

@@ -198,7 +198,8 @@ A probe session set up as the ECO's (the router's session, both corners' Liberty
 one scene for each corner) reported 0 slew violations and a slew of 0 ps on ``_075404_/Y`` under
 the layout constraints, and warned that the fast Liberty, read last, gives the delays of every cell
 that both corners define. A fourth trial ECO pass with the slow Liberty alone and the layout
-constraints still counted no violation, so the pin is not timed at all under ``constraints/flow.sdc``
-in that session, while func, shift, capture and mbist all time it. The next step is to repair slew
-in the ECO under the sign-off modes' own constraints, at the slow corner alone, and to find which
-setting of the layout constraints leaves the net untimed.
+constraints still counted no violation, and a fifth, an ECO pass under ``constraints/func.sdc``
+beside the layout constraints, counted none either, although a plain session of our own with the
+same func constraints, one corner and no scenes reads 354 ps there. So the ECO's session, with its
+scenes, leaves the pin without a slew whatever the constraints. The next step is to judge and repair
+slew in the ECO from a plain one-corner session, as the sign-off times it.

@@ -200,6 +200,9 @@ the layout constraints, and warned that the fast Liberty, read last, gives the d
 that both corners define. A fourth trial ECO pass with the slow Liberty alone and the layout
 constraints still counted no violation, and a fifth, an ECO pass under ``constraints/func.sdc``
 beside the layout constraints, counted none either, although a plain session of our own with the
-same func constraints, one corner and no scenes reads 354 ps there. So the ECO's session, with its
-scenes, leaves the pin without a slew whatever the constraints. The next step is to judge and repair
-slew in the ECO from a plain one-corner session, as the sign-off times it.
+same func constraints, one corner and no scenes reads 354 ps there. A sixth trial added a last ECO
+pass in a plain session of the router's, with the slow Liberty alone, ``constraints/func.sdc`` and
+no scenes, and it counted no violation either. So the router's own timer leaves that pin without a
+slew in every set-up tried, while the open timer that sign-off runs reads 325 to 354 ps, depending on
+the extraction. The router was seen to fail here, so the next step is a slew pass of the ECO on the
+open timer, which then stands in for this one repair.

@@ -62,9 +62,9 @@ in [signoff/pending](signoff/pending):
 * `runs/signoff.csv` has no row, because no whole run has yet ended within
   the audit's time;
 * run 12 failed the slew limit at SS on one net (328 ps against 320 ps, an
-  AO32x1 driving eight loads), which the ECO stage's session leaves without
-  a slew; five trial ECOs left it unchanged, and the ECO is to judge slew from
-  a plain one-corner session next.
+  AO32x1 driving eight loads), to which the router's timer, where the ECO
+  runs, gives no slew; six trial ECOs left it unchanged, and a slew pass on the
+  open timer that sign-off uses is next.
 
 Closed since run 11: the 2.3 ps setup miss into the boundary cells (now
 +35.4 ps at SS, with those port paths bounded by one test period because the

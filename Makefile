@@ -145,11 +145,15 @@ FINAL_NETLIST = $(RESULTS_DIR)/7_eco.v
 FINAL_SPEF = $(RESULTS_DIR)/7_eco.spef
 FINAL_GDS = $(RESULTS_DIR)/7_eco.gds
 ECO_MODES = capture shift flow
+# Slew pass on the open timer: drivers of pins within the margin of the slow Liberty's 320 ps limit take a faster flavor.
+# Its extraction read run 12's miss at 328.3 ps, as the sign-off did, so the margin is small.
+SLEW_LIMIT_PS = 320
+SLEW_MARGIN_PS = 3
 $(STAMP_DIR)/eco: $(RESULTS_DIR)/6_final.gds FORCE
-	$(call content_stamp,$(RESULTS_DIR)/6_final.def flow/eco.tcl flow/config.mk flow/libraries.mk $(CONSTRAINTS))
+	$(call content_stamp,$(RESULTS_DIR)/6_final.def flow/eco.tcl flow/eco_slew.tcl flow/eco_swap.tcl flow/config.mk flow/libraries.mk $(CONSTRAINTS))
 
-# Repair hold in the scan modes first, whose port and reset paths the layout constraints do not time, and finish
-# with the layout constraints, which also report the final figures. The scan passes time the layout constraints
+# Repair hold in the scan modes first, whose port and reset paths the layout constraints do not time, then the layout
+# constraints, and finish with the slew pass, whose flavor swaps keep every wire. The scan passes time the layout constraints
 # beside their own, so that their hold buffers spend no functional setup.
 $(FINAL_DEF): $(STAMP_DIR)/eco
 	@mkdir -p $(LOG_DIR)
@@ -162,7 +166,18 @@ $(FINAL_DEF): $(STAMP_DIR)/eco
 	  grep "^eco:" $(LOG_DIR)/7_eco_$$mode.log | sed "s/^eco:/eco $$mode:/"; \
 	  input=$(RESULTS_DIR)/7_eco_$$mode.odb; \
 	done
-	for kind in odb def v spef; do cp $(RESULTS_DIR)/7_eco_flow.$$kind $(RESULTS_DIR)/7_eco.$$kind; done
+	SLEW_DEF=$(RESULTS_DIR)/7_eco_flow.def SLEW_SPEF=$(RESULTS_DIR)/7_eco_slew.spef SLEW_SDC=constraints/func.sdc \
+	  SETRC_TCL=$(ASAP7_DIR)/setRC.tcl RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  SLEW_LIMIT_PS=$(SLEW_LIMIT_PS) SLEW_MARGIN_PS=$(SLEW_MARGIN_PS) SLEW_SWAPS=$(RESULTS_DIR)/7_eco_slew.swaps \
+	  FLOW_LEFS="$(FLOW_LEFS)" SLOW_LIBS="$(SLOW_STD_LIBS) $(MACRO_LIBS)" \
+	  openroad -no_splash -no_init -threads 8 -exit flow/eco_slew.tcl > $(LOG_DIR)/7_eco_slew.log 2>&1 \
+	  || { grep -v "^\[" $(LOG_DIR)/7_eco_slew.log | tail -30; exit 1; }
+	@grep "^eco slew:" $(LOG_DIR)/7_eco_slew.log
+	ECO_IN=$(RESULTS_DIR)/7_eco_flow.odb ECO_OUT=$(RESULTS_DIR)/7_eco_swap SLEW_SWAPS=$(RESULTS_DIR)/7_eco_slew.swaps \
+	  FLOW_LEFS="$(FLOW_LEFS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  $(PNR) -threads 8 flow/eco_swap.tcl > $(LOG_DIR)/7_eco_swap.log 2>&1 || { tail -30 $(LOG_DIR)/7_eco_swap.log; exit 1; }
+	@grep "^eco swap:" $(LOG_DIR)/7_eco_swap.log
+	for kind in odb def v spef; do cp $(RESULTS_DIR)/7_eco_swap.$$kind $(RESULTS_DIR)/7_eco.$$kind; done
 
 # Stream from the results folder, where the technology file finds its LEFs
 $(FINAL_GDS): $(FINAL_DEF)

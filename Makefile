@@ -236,7 +236,7 @@ signoff: eco bumps
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || touch $(FLOW_DIR)/signoff.failed
 	signoff run $(SIGNOFF_CONFIG) $(SHIFT_POWER) --only power,ir || touch $(FLOW_DIR)/signoff.failed
 	$(MAKE) --no-print-directory check-utilization || touch $(FLOW_DIR)/signoff.failed
-	$(MAKE) --no-print-directory check-slvt-share check-clock-skew check-xcheck check-scan-shift check-test-netlist CHECK_DEF=$(FINAL_DEF) \
+	$(MAKE) --no-print-directory check-scan-select check-slvt-share check-clock-skew check-xcheck check-scan-shift check-test-netlist CHECK_DEF=$(FINAL_DEF) \
 	  CHECK_NETLIST=$(FINAL_NETLIST) ROUTED_DEF=$(FINAL_DEF) ROUTED_SPEF=$(FINAL_SPEF) || touch $(FLOW_DIR)/signoff.failed
 	@test ! -e $(FLOW_DIR)/signoff.failed
 
@@ -279,7 +279,8 @@ picture-units: $(FINAL_DEF)
 
 # Continuous integration: every step runs in turn, a step on the placed design counts as failed when the flow failed,
 # and the summary counts them
-CI_STEPS = signoff-design place constraints-check equivalence early floorplan-check floorplan-check-bad
+CI_STEPS = signoff-design place constraints-check equivalence early floorplan-check floorplan-check-bad check-scan-select \
+  check-scan-select-bad
 CI_AFTER_FLOW = constraints-check equivalence early floorplan-check
 ci:
 	@passed=0; failed=0; missed=""; flow_failed=0; \

@@ -21,11 +21,11 @@ CASE_LEFS = $(foreach lef,$(FLOW_LEFS),$(if $(findstring _tech_,$(lef))$(findstr
 
 .PHONY: checks checks-bad check-slvt-share check-slvt-share-bad check-utilization check-utilization-bad \
   check-clock-skew check-clock-skew-bad check-xcheck check-xcheck-bad check-scan-shift check-scan-shift-small \
-  check-scan-shift-bad test-description test-description-bad check-test-netlist check-test-netlist-bad
+  check-scan-shift-bad test-description test-description-bad check-test-netlist check-test-netlist-bad check-scan-select check-scan-select-bad
 
-checks: check-slvt-share check-utilization check-clock-skew check-xcheck check-scan-shift check-test-netlist
+checks: check-scan-select check-slvt-share check-utilization check-clock-skew check-xcheck check-scan-shift check-test-netlist
 
-checks-bad: check-slvt-share-bad check-utilization-bad check-clock-skew-bad check-xcheck-bad check-scan-shift-bad \
+checks-bad: check-scan-select-bad check-slvt-share-bad check-utilization-bad check-clock-skew-bad check-xcheck-bad check-scan-shift-bad \
   test-description-bad
 
 # Pass only when the check fails on a bad input, with the expected message: 1 command, 2 log, 3 message
@@ -35,6 +35,13 @@ define expect_failure
 	@grep -qF "$(3)" $(2) || { cat $(2); echo "the check failed, but not with: $(3)"; exit 1; }
 	@echo "refused as expected: $(3)"
 endef
+
+# Scan cells store SI with SE at 1, which the shift constraints rely on
+check-scan-select:
+	python3 scripts/scan_select.py $(foreach lib,$(SLOW_STD_LIBS) $(FAST_STD_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib)))
+
+check-scan-select-bad:
+	$(call expect_failure,python3 scripts/scan_select.py tests/cases/scan_cell_leaky.lib,$(CHECKS_DIR)/scan_select_bad.log,FAIL scan_select: SDFH_LEAKY: with SE = 1 the next state depends on D)
 
 # SLVT share
 check-slvt-share:

@@ -328,12 +328,19 @@ run, so a log shows which cases a run reached.
    * - ``+test=mbist``
      - Traffic, then MBIST started through the WS_MBIST register and polled
        until every macro is done, without fail, within 5,000 core cycles
-       (figure ``mbist_cycles``). A WIR update to WS_BYPASS clears done. A
-       second update of start as 1 starts nothing (done stays 0 for 5,000
-       cycles). Start written 0 then 1 starts a second run, which a WIR
-       update to WS_BYPASS aborts once the first macros are done: done is
-       clear at once and stays clear for 5,000 cycles. A third run after
-       the abort completes. After a test reset, start reads 0 and a single
+       (figure ``mbist_cycles``). The first run gives the power window of
+       mode ``mbist``, from 8 to 600 core cycles after the update that
+       writes start as 1 (figures ``mbist_window_start_ns`` and
+       ``mbist_window_end_ns``). Launch comes about four cycles after that
+       update and the 64-word target banks finish 645 cycles after launch,
+       so all ten macros march through the window. A read of the MBIST
+       register three ``test_clk`` cycles after the window, past the done
+       synchronizer, must show no macro done. A WIR update to WS_BYPASS
+       clears done. A second update of start as 1 starts nothing (done
+       stays 0 for 5,000 cycles). Start written 0 then 1 starts a second
+       run, which a WIR update to WS_BYPASS aborts once the first macros
+       are done: done is clear at once and stays clear for 5,000 cycles.
+       A third run after the abort completes. After a test reset, start reads 0 and a single
        update of 1 starts a fourth run that completes. A core reset
        follows, then traffic. The fault steps, which the extra bench runs
        as ``+test=mbist_faults``: a run without faults reports no fail. One cell of
@@ -389,10 +396,15 @@ run, so a log shows which cases a run reached.
        (``dp_cmd_valid`` and ``mem_req_valid`` low, as the WBR holds them),
        and ``test_phase`` must step 1, 2, 3, 0 after the shift edges and be
        0 while ``test_se`` is low. ``test_so`` is not judged, because the
-       RTL ties it low and only the final netlist carries the chains. Then
+       RTL ties it low and only the final netlist carries the chains. Right
+       after the shift window comes the capture workload (figures
+       ``capture_window_start_ns`` and ``capture_window_end_ns``): random
+       bits are loaded on two edges of each group, ``test_se`` drops for one
+       capture edge that reaches every group, and random bits are shifted on
+       two more edges of each group while the capture is unloaded. Then
        ``test_se`` drops, ``test_mode`` drops with every clock stopped,
        each domain is reset and a miss and a hit are served.
-     - power workload of the shift mode
+     - power workloads of the shift and capture modes
 
 Figures
 -------
@@ -428,11 +440,19 @@ The bench prints these figures. The sign-off prefixes them with
      - mbist
      - core cycles from the start until every macro reports done, to the
        polling step of about 80 cycles
+   * - ``mbist_window_start_ns``, ``mbist_window_end_ns``
+     - mbist
+     - the window for power in which all ten macros march, 592 core cycles
+       rounded inward to whole ns
    * - ``shift_window_start_ns``, ``shift_window_end_ns``
      - shift_power
      - the steady shift window for power, after 2,480 ``test_clk`` cycles
        that fill the chains and lasting 800 cycles (200 edges of each
        group)
+   * - ``capture_window_start_ns``, ``capture_window_end_ns``
+     - shift_power
+     - the capture window for power, 17 ``test_clk`` cycles: eight load
+       edges, the capture edge and eight unload edges
 
 Protocol and reset checks
 -------------------------

@@ -2431,6 +2431,11 @@ module ainslie_l2_tb;
     note($sformatf("%s: done %b fail %b", what, done, failed));
   endtask
 
+  // Power window of the first run, in core cycles from the start update. Launch comes about four cycles after it,
+  // and the 64-word target banks finish 645 cycles after launch, so all ten macros march through the window.
+  localparam int MBIST_WINDOW_DELAY = 8;
+  localparam int MBIST_WINDOW_CYCLES = 592;
+
   task automatic test_mbist();
     bit start;
     bit [MACROS-1:0] done;
@@ -2438,6 +2443,9 @@ module ainslie_l2_tb;
     longint start_cycle;
     longint done_cycle[MACROS];
     longint abort_cycle;
+    real window_start;
+    longint window_start_ns;
+    longint window_end_ns;
 
     note("traffic before MBIST");
     warm(0, 32, 1, 0);
@@ -2448,7 +2456,22 @@ module ainslie_l2_tb;
     u_tester.load_instruction(WS_MBIST);
     mbist_write(1'b1);
     start_cycle = cycle;
+    window_start = $realtime + MBIST_WINDOW_DELAY * core_period;
+    window_start_ns = longint'($ceil(window_start));
+    window_end_ns = longint'($floor(window_start + MBIST_WINDOW_CYCLES * core_period));
+    $display("FIGURE mbist_window_start_ns %0d", window_start_ns);
+    $display("FIGURE mbist_window_end_ns %0d", window_end_ns);
     mbist_expect_started("first run");
+
+    // Read done three test cycles after the window, past the two-stage done synchronizer
+    if ($realtime < window_end_ns + 3 * test_period) begin
+      #(window_end_ns + 3 * test_period - $realtime);
+    end
+    mbist_read(start, done, failed);
+    if (done != 0) begin
+      fail($sformatf("done %b at the end of the power window: not every macro marched through it", done));
+    end
+    note($sformatf("power window %0d to %0d ns: no macro done", window_start_ns, window_end_ns));
     foreach (done_cycle[m]) begin
       done_cycle[m] = -1;
     end
@@ -3126,6 +3149,7 @@ module ainslie_l2_tb;
   // Scan shift workload for power
   localparam int LONGEST_CHAIN = 620;
   localparam int STEADY_GROUP_EDGES = 200;
+  localparam int CAPTURE_GROUP_EDGES = 2;
 
   bit output_watch = 0;
   bit [149:0] held_outputs;
@@ -3150,11 +3174,26 @@ module ainslie_l2_tb;
     end
   endtask
 
+  // Shift random bits into every chain on the given number of test_clk edges, checking the phase after each
+  task automatic shift_random(int edges);
+    for (int i = 0; i < edges; i++) begin
+      u_tester.test_si = 16'($urandom);
+      @(posedge test_clk);
+      #0.5;
+      if (test_phase != 2'((i + 1) % SCAN_GROUPS)) begin
+        fail($sformatf("test_phase %0d after %0d shift edges of the capture workload", test_phase, i + 1));
+      end
+      @(negedge test_clk);
+    end
+  endtask
+
   task automatic test_shift_power();
     int shift_cycles = SCAN_GROUPS * (LONGEST_CHAIN + STEADY_GROUP_EDGES);
     int fill_cycles = SCAN_GROUPS * LONGEST_CHAIN;
     longint start_ns;
     longint end_ns;
+    longint capture_start_ns;
+    longint capture_end_ns;
     logic pattern;
     int id;
 
@@ -3208,6 +3247,27 @@ module ainslie_l2_tb;
     $display("FIGURE shift_window_end_ns %0d", end_ns);
     note($sformatf("steady window of %0d group edges, %0d ns", (shift_cycles - fill_cycles) / SCAN_GROUPS,
                    end_ns - start_ns));
+
+    note($sformatf("capture workload: %0d load edges of each group, one capture edge, %0d unload edges",
+                   CAPTURE_GROUP_EDGES, CAPTURE_GROUP_EDGES));
+    capture_start_ns = longint'($realtime);
+    shift_random(SCAN_GROUPS * CAPTURE_GROUP_EDGES);
+
+    // Capture on the one edge with test_se low, which reaches every group
+    u_tester.test_se = 1'b0;
+    u_tester.test_si = '0;
+    @(posedge test_clk);
+    #0.5;
+    if (test_phase != 0) begin
+      fail($sformatf("test_phase %0d after the capture edge", test_phase));
+    end
+    @(negedge test_clk);
+    u_tester.test_se = 1'b1;
+
+    shift_random(SCAN_GROUPS * CAPTURE_GROUP_EDGES);
+    capture_end_ns = longint'($realtime);
+    $display("FIGURE capture_window_start_ns %0d", capture_start_ns);
+    $display("FIGURE capture_window_end_ns %0d", capture_end_ns);
 
     note("drop test_se, then test_mode with every clock stopped");
     u_tester.test_se = 1'b0;

@@ -40,7 +40,7 @@ ORFS = $(FLOW_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN
 
 .PHONY: all flow synth outline floorplan place cts grt route finish gds eco constraints-check equivalence early floorplan-check \
   floorplan-check-bad floorplan-check-chains signoff-design bumps signoff handoff handoff-sessions handoff-checks-bad ci \
-  model picture picture-routed picture-units FORCE
+  model picture picture-routed picture-units handoff-ir handoff-ir-bad FORCE
 
 all: flow
 
@@ -385,6 +385,58 @@ handoff-checks-bad:
 	$(call expect_failure,env CHECK_SDC=tests/cases/handoff_source.sdc openroad -exit -no_init -threads 1 flow/handoff_sdc_check.tcl,$(CHECKS_DIR)/handoff_source_bad.log,FAIL handoff_sdc: handoff_source.sdc: line 6: source is not an SDC command)
 	$(call expect_failure,env CHECK_SDC=tests/cases/handoff_proc.sdc openroad -exit -no_init -threads 1 flow/handoff_sdc_check.tcl,$(CHECKS_DIR)/handoff_proc_bad.log,FAIL handoff_sdc: handoff_proc.sdc: line 6: proc is not an SDC command)
 	$(call expect_failure,python3 scripts/boundary_register.py $(FINAL_NETLIST) --top tests/cases/boundary_swapped.sv --lefs $(FLOW_LEFS),$(CHECKS_DIR)/boundary_swapped_bad.log,FAIL boundary_register: input cell 65 takes mem_req_credit in the RTL but dp_cmd_credit in the netlist)
+
+# Static drop of every mode for the hand-off: power and drop of the shift, mbist and capture workloads, one sign-off
+# run each, and of the all-miss workload, whose run of the whole sign-off is reused when it was made on this layout.
+# Pointed at another layout (IR_LAYOUT without .def, with IR_SYNTH), the target takes it as it is and runs no flow.
+# Note that make handoff empties build/handoff, this folder included.
+IR_DIR = $(HANDOFF_DIR)/ir
+IR_RUNS = build/handoff_ir
+IR_LAYOUT = $(RESULTS_DIR)/7_eco
+IR_SYNTH = $(SYNTH_NETLIST_FILES)
+IR_FUNC_RUN = build/signoff/$(DESIGN_TOP)
+IR_JOBS = 4
+IR_FLOW = $(if $(filter $(RESULTS_DIR)/%,$(IR_LAYOUT)),$(FINAL_GDS))
+IR_SIGNOFF = signoff run $(SIGNOFF_CONFIG) -D layout=$(IR_LAYOUT) -D synth=$(IR_SYNTH) -j $(IR_JOBS) --only power,ir
+
+# The scan workloads leave the macros idle
+IR_SHIFT = -D variant=-shift-idle -D macro_power=idle -D power_mode=shift -D power_run=test=shift_power \
+  -D power_from=shift_window_start_ns -D power_to=shift_window_end_ns
+IR_MBIST = -D variant=-mbist -D power_mode=mbist -D power_run=test=mbist \
+  -D power_from=mbist_window_start_ns -D power_to=mbist_window_end_ns
+IR_CAPTURE = -D variant=-capture -D macro_power=idle -D power_mode=capture -D power_run=test=shift_power \
+  -D power_from=capture_window_start_ns -D power_to=capture_window_end_ns
+IR_REPORT = python3 scripts/ir_report.py --limits signoff/ainslie_l2.limits.toml --bumps signoff/bumps.toml \
+  --design design.json
+
+# A failed run, a drop over the limit among them, stops no other run; the target fails after the report step
+handoff-ir: $(IR_FLOW)
+	@case "$(IR_DIR)" in build/?*) ;; *) echo "IR_DIR must lie under build/"; exit 1;; esac
+	@for file in $(IR_LAYOUT).def $(IR_LAYOUT).gds $(IR_SYNTH); do \
+	  test -s $$file || { echo "handoff-ir: $$file is missing"; exit 1; }; done
+	rm -rf $(IR_DIR) $(IR_RUNS)
+	@mkdir -p $(IR_RUNS)
+	@layout=$$(sha256sum < $(IR_LAYOUT).def | cut -c1-64); \
+	if test -s $(IR_FUNC_RUN)/ir/VSS.voltage.csv && grep -qF "\"$$layout\"" $(IR_FUNC_RUN)/report.json; then \
+	  echo "handoff-ir: reusing the all-miss run $(IR_FUNC_RUN) of this layout"; echo $(IR_FUNC_RUN) > $(IR_RUNS)/func_run; \
+	else \
+	  echo "handoff-ir: no whole sign-off of this layout in $(IR_FUNC_RUN), so the all-miss workload runs too"; \
+	  echo $(IR_RUNS)/func > $(IR_RUNS)/func_run; \
+	fi
+	test $$(cat $(IR_RUNS)/func_run) != $(IR_RUNS)/func || $(IR_SIGNOFF) --out $(IR_RUNS)/func || touch $(IR_RUNS)/failed
+	$(IR_SIGNOFF) $(IR_SHIFT) --out $(IR_RUNS)/shift || touch $(IR_RUNS)/failed
+	$(IR_SIGNOFF) $(IR_MBIST) --out $(IR_RUNS)/mbist || touch $(IR_RUNS)/failed
+	$(IR_SIGNOFF) $(IR_CAPTURE) --out $(IR_RUNS)/capture || touch $(IR_RUNS)/failed
+	$(IR_REPORT) --def $(IR_LAYOUT).def --out $(IR_DIR) func=$$(cat $(IR_RUNS)/func_run) shift=$(IR_RUNS)/shift \
+	  mbist=$(IR_RUNS)/mbist capture=$(IR_RUNS)/capture
+	@test ! -e $(IR_RUNS)/failed || { echo "handoff-ir: a sign-off run failed; its report above says which"; exit 1; }
+
+# Show the drop reports refusing an unparsable pin voltage and a missing run, and listing a rail over the limit
+handoff-ir-bad:
+	$(call expect_failure,$(IR_REPORT) --def tests/cases/ir_small.def --out $(CHECKS_DIR)/ir_report_bad capture=tests/cases/ir_bad_run,$(CHECKS_DIR)/ir_report_bad.log,FAIL ir_report: tests/cases/ir_bad_run/ir/VSS.voltage.csv line 4)
+	$(call expect_failure,$(IR_REPORT) --def tests/cases/ir_small.def --out $(CHECKS_DIR)/ir_report_missing capture=tests/cases/ir_missing_run,$(CHECKS_DIR)/ir_report_missing.log,FAIL ir_report: tests/cases/ir_missing_run/report.json is missing)
+	$(call expect_failure,$(IR_REPORT) --def tests/cases/ir_small.def --out $(CHECKS_DIR)/ir_report_over capture=tests/cases/ir_over_run,$(CHECKS_DIR)/ir_report_over.log,MISS ir_report: over the limit of 2.4%: capture VDD)
+	@test -s $(CHECKS_DIR)/ir_report_over/capture.txt || { echo "the rail over the limit left no report"; exit 1; }
 
 # Murphi models, outside CI
 model:

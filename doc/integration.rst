@@ -80,6 +80,25 @@ The target runs its OpenROAD sessions four at a time on one thread each
 ``build/handoff_work``. A session that fails, warns on reading its
 constraints or runs out of time fails the target.
 
+Drop reports
+~~~~~~~~~~~~
+
+``make handoff-ir`` writes the static drop of every mode into
+``build/handoff/ir``: a report of each mode (``MODE.txt``) with its workload,
+window, power, worst drop of each rail and the limit, a map of each rail
+(``MODE_VDD.png``, ``MODE_VSS.png``) and ``summary.csv``. Each comes from a
+sign-off run of power and drop (``--only power,ir``) on the final layout,
+one for each workload, in ``build/handoff_ir``. The all-miss run of the whole
+sign-off is reused when it was made on the same layout. The target runs after
+``make handoff``, which empties ``build/handoff``. To take another layout as
+it is, without running the flow, name it on the command line::
+
+   make handoff-ir IR_LAYOUT=DIR/7_eco IR_SYNTH=DIR/synth.v
+
+Each sign-off run took about 20 minutes on four cores (``IR_JOBS``). A run
+that fails, or a rail over the limit, fails the target after every report
+is written.
+
 Timing reports
 ~~~~~~~~~~~~~~
 
@@ -268,22 +287,40 @@ times each workload's power. Where the chip's grid above the block adds its
 own drop, the two add, so the chip team must keep its own share within what
 the block leaves.
 
-==========================  ========  ==================  =========================
-Workload                    Power     Drop, VDD / VSS     Source
-==========================  ========  ==================  =========================
-all misses, func            73.2 mW   1.91% / 1.85%       whole sign-off, run 12
-shift                       26.7 mW   0.51%, worst rail   sign-off, run 12 (a bound)
-mbist                       not run
-capture                     not run
-==========================  ========  ==================  =========================
+The figures below come from ``make handoff-ir`` on the final layout after
+the slew ECO (DEF SHA-256 ``b34b1822...``), one sign-off run of power and
+drop for each workload. Every rail of every mode is within the 2.4% limit
+(16.8 mV at 0.7 V).
 
-Power is at TT from the final netlist's own activity. The all-miss figure
-counts 55.9 mW in the macros: the macros' typical Liberty power plus the
-accessed figures of the specification (3.0 mW for a tag macro, 1.0 mW for a
-register file), so the macro share is about three times the plan's. The
-shift figure gives the disabled macros their accessed figures too, where the
-specification allows 0.05 mW, so it is an upper bound. The mbist and capture
-workloads are not measured yet.
+====================  ========  ==========  ===============  ===============
+Workload, mode        Window    Power       Drop, VDD        Drop, VSS
+====================  ========  ==========  ===============  ===============
+all misses, func      6,245 ns  73.2 mW     13.39 mV, 1.91%  12.94 mV, 1.85%
+shift                 3,200 ns  9.17 mW     1.98 mV, 0.28%   1.86 mV, 0.27%
+MBIST, mbist          695 ns    72.2 mW     13.27 mV, 1.90%  12.81 mV, 1.83%
+capture               68 ns     9.99 mW     2.08 mV, 0.30%   1.96 mV, 0.28%
+====================  ========  ==========  ===============  ===============
+
+Power is at TT from the final netlist's own activity in the window that the
+testbench prints for each workload. The all-miss window holds the miss
+stream of every tenant, the shift window 200 shift edges of each scan group,
+and the MBIST window 591 core cycles at 850 MHz in which all ten macros
+march. The capture window is 17 ``test_clk`` cycles: two load edges of each
+group, the capture edge and two unload edges of each group. In func and
+mbist each macro adds its accessed figure from the specification (3.0 mW
+for a tag macro, 1.0 mW for a register file) to its typical Liberty power,
+which is 37.9 mW of the macros' 55.9 mW in func and 38.0 mW of 56.0 mW in
+mbist, so the macro share is about three times the plan's. In shift and
+capture each macro adds the idle 0.05 mW, and the Liberty power of the
+idle macros is another 4.0 mW (shift) and 4.5 mW (capture). The worst VDD
+pin in func and mbist is on target bank 0 at (190.9, 19.2) um, and the
+worst pins of every mode lie between x = 190 and 199 um, on the target
+macros or in the rows east of them. ``build/handoff/ir`` holds a drop map of each
+mode and rail.
+
+The drop is static. It averages the capture edge, on which every group
+switches at once, over its 68 ns window, and does not show the edge's own
+peak current.
 
 Every timing and power figure that passes through an SRAM macro rests on the
 macros' typical-only views (with a 10% timing derate), and is an estimate

@@ -26,7 +26,7 @@ CASE_LEFS = $(foreach lef,$(FLOW_LEFS),$(if $(findstring _tech_,$(lef))$(findstr
 checks: check-scan-select check-slvt-share check-utilization check-clock-skew check-xcheck check-scan-shift check-test-netlist
 
 checks-bad: check-scan-select-bad check-slvt-share-bad check-utilization-bad check-clock-skew-bad check-xcheck-bad check-scan-shift-bad \
-  test-description-bad
+  test-description-bad handoff-ir-bad
 
 # Pass only when the check fails on a bad input, with the expected message: 1 command, 2 log, 3 message
 define expect_failure

@@ -1,6 +1,6 @@
 # Ainslie-L2 sign-off configuration
 
-include = ["signoff/ainslie_l2.limits.toml", "signoff/bumps.toml"]
+include = ["signoff/ainslie_l2.limits.toml", "signoff/bumps.toml", "signoff/macro_power_$macro_power.toml"]
 design = "design.json"
 name = "ainslie_l2$variant"
 
@@ -11,6 +11,8 @@ patience = 3
 # -D layout=PATH (without .def)
 # Power workload: the all-miss stream in mode func by default; the shift workload is the variant
 # -D variant=-shift -D power_mode=shift -D power_run=test=shift_power -D power_from=shift_window_start_ns -D power_to=shift_window_end_ns
+# The macro figures come from signoff/macro_power_$macro_power.toml, because power.macro_mw takes no variable:
+# accessed by default, or -D macro_power=idle for workloads that leave the macros idle (make handoff-ir)
 [vars]
 synth = "build/flow/synth/synth.v"
 layout = "build/flow/results/asap7/ainslie_l2/base/7_eco"
@@ -19,6 +21,7 @@ power_mode = "func"
 power_run = "test=workload"
 power_from = "miss_window_start_ns"
 power_to = "miss_window_end_ns"
+macro_power = "accessed"
 
 [files]
 synth = "$synth"
@@ -72,13 +75,12 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # Power and IR drop. Every macro is read or written in every cycle of the all-miss window, so each counts
-# its full figure. The bump feeds are generated into signoff/bumps.toml.
+# its full figure, which the included macro power file gives. The bump feeds are generated into signoff/bumps.toml.
 [power]
 mode = "$power_mode"
 workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
-macro_mw = { fakeram_256x128 = 3.0, fakeregfile_128x64 = 1.0, fakeregfile_64x64 = 1.0 }
 
 # Resets: asserted asynchronously, released through a two-stage reset synchronizer in each domain
 # The wrapper's instruction update stage and MBIST start bit clear without test_clk

@@ -24,4 +24,5 @@ Run                                                   Stage reached       WNS (p
 `10 <10_power_grid.rst>`_                             ECO and GDS         +0.2      0         +5.2       0         0    13,983      50,210
 `11 <11_register_file_grid_and_second_signoff.rst>`_  sign-off            -2.3      -2.7      +3.9       0         0    14,017      50,681
 `12 <12_fixed_outline_and_audit_time.rst>`_            sign-off            +35.4     0         +11.2      0         0    13,998      50,345
+`13 <13_slew_pass_and_shift_audit.rst>`_               sign-off            +35.4     0         +11.2      0         0    13,998      50,345
 ====================================================  ==================  ========  ========  =========  ========  ===  ==========  ======

@@ -42,9 +42,9 @@ views and is an estimate.
 | Read hits | 1 lookup per cycle | 256 lookups in 256 cycles | bench, run workload |
 | Size | about 50,000 instances, ceiling 100,000 | 50,345 synthesized cells at `MSHR_ENTRIES` = 34 | run 13 |
 | Die area | at most 28,933 um2 | 28,932.6 um2: die 213.462 x 135.540 um, core 209.142 x 131.220 um | sign-off goals, run 13 |
-| Utilization | 56% placed, within a point | 56.0% placed | own check, run 12 (same placement) |
+| Utilization | 56% placed, within a point | 55.97% placed | own check, run 13 |
 | Static IR drop | 2.4% per rail at each workload's own power | all-miss (func): VDD 1.91%, VSS 1.85% at 73.2 mW; shift: 0.28% at 9.17 mW; mbist: 1.90% at 72.2 mW; capture: 0.30% at 9.99 mW | sign-off run 13; `make handoff-ir` |
-| SLVT share | at most 35% of instances | 1.9% of 60,315 cells | own check, run 12 (same cells but one R to L swap) |
+| SLVT share | at most 35% of instances | 1.9% of 60,315 cells | own check, run 13 |
 | Scan groups | within 5%, chains of a group within one cell | 2,410 / 2,415 / 2,464 / 2,424 cells (1.5%); chains 602 to 616 | floorplan check, run 12 |
 | Wrapper, scan, MBIST on the final netlist | all pass | 24 of 24 gate-level runs; 13 test-feature cases from the ports pass, 9,713 captured bits equal to the RTL's; scan shift through all 16 chains | sign-off gatesim and own checks, run 13 |
 | DRC, LVS | no class beyond a stock block's | both pass | sign-off, run 13 |

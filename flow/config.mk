@@ -60,7 +60,7 @@ export SKIP_REPORT_METRICS = 1
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 20
 
-# Clock tree: skew bounded, SRAM clock pins moved onto the register tree, repair on the built tree
+# Clock tree: skew bounded, each SRAM on a clock buffer of its own at leaf depth, repair on the built tree
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -4,7 +4,7 @@
 set_wire_rc -clock -layer M5
 
 # Take the SRAM clock pins off their nets, because the tree builder would give the macros a tree of their own,
-# clocked apart from the registers that face them. The clock tree hook hangs them on the register tree.
+# clocked apart from the registers that face them. The post-tree hook gives each macro a buffer at leaf depth.
 set block [ord::get_db_block]
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {

@@ -155,3 +155,26 @@ that feeds the nearest leaf's driver, so that the register leaves keep only thei
 layout from the clock tree on, so it needs a new build and a whole run; it stays in
 ``signoff/pending`` with this figure and cause until then. The project's own clock skew check, which
 looks at arrival times only, did not see it.
+
+The fix, after the run
+----------------------
+
+``flow/post_cts.tcl`` now gives each macro one buffer of its own: the master of the nearest
+non-inverted leaf driver, fed from that driver's input net, placed on the row site nearest the
+macro's clock pins, and driving only those pins (``clkbuf_sram_0`` to ``clkbuf_sram_9``; BUFx10 for
+the tag and target macros, BUFx8 for the victim macros). A scratch build from synthesis with it,
+timed in a session of our own at TT with the same extraction as the slew pass:
+
+==========================  ============================  ============  ==============================
+Layout                      worst register clock pin      over 60 ps    worst macro clock pin
+==========================  ============================  ============  ==============================
+run 13                      233.3 ps                      87            (on the same leaves)
+with the macro buffers      27.0 ps                       0             53.8 ps (victim macro 1, rclk)
+==========================  ============================  ============  ==============================
+
+On that build the ECO ended at +47.5 ps setup (run 13: +25.6 ps), and ``signoff run --only
+electrical,slack`` passed both (setup +56.7 ps, hold +7.6 ps). The clocks check itself needs the
+audit and did not run in the time left, and no whole run has judged this layout, so the pending row
+stays with these figures. The four tag macros' buffers hang on one upstream net, 23 to 83 um from the
+nearest leaf driver; its own slew was not reported.
+

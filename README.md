@@ -60,10 +60,14 @@ SIGNOFF FAIL with 27 checks passed and two failed:
 * **clocks**: clock-pin slew at TT is up to 233.3 ps on 87 register clock
   pins against 60 ps. The post-tree hook hangs each SRAM clock pin on the
   nearest register leaf, and seven leaves took one to four macro clock pins.
-  The fix, a clock buffer of its own for each macro at leaf depth, changes
-  the layout from the clock tree on and needs a whole run. It is listed in
-  [signoff/pending](signoff/pending) with its figure and cause. The other 40
-  items of the check pass.
+  The fix, a clock buffer of its own for each macro at leaf depth, landed
+  after the run (commit 7b9796a). On a scratch build with it, the worst
+  register clock-pin slew at TT was 27.0 ps with none over 60 ps (a session
+  of our own), and sign-off electrical and slack passed (setup +56.7 ps, hold
+  +7.6 ps); the clocks check and the rest of a whole run have not judged that
+  layout, so the item stays in [signoff/pending](signoff/pending). The other
+  40 items of the check pass. From that commit on, the checkout builds this
+  new layout, not run 13's.
 * **record**: the run wrote its figures to `runs/signoff.csv`, but its own
   pending row was still listed. The row is now committed and the pending
   row removed, so the next whole run compares its figures with these.

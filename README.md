@@ -103,7 +103,7 @@ The test command, which CI runs, is
 
 It runs the sign-off bench, the flow through global and detailed placement
 with its checks, equivalence of the placed netlist with the RTL, the early
-sign-off on the placed layout and the floorplan and scan check, and ends with
+sign-off on the placed layout, the floorplan and scan check and the scan-select proof, and ends with
 a line `N passed, N failed`. Other targets:
 
 | Target | What it does |

@@ -25,8 +25,8 @@ whole `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit
 The drop figures of the shift, mbist and capture workloads come from
 `make handoff-ir` on the same layout (final DEF SHA-256 b34b1822...) with the
 bench of commit 1fee6bc. CI (`make ci` through `.ci/run`) passed on commit
-2e6d294 in a clean clone with an empty HOME: 9 passed, 0 failed, in 28
-minutes. Each run is recorded in [runs/](runs/table.rst), and the whole run's
+364f69e in a clean clone with an empty HOME: 9 passed, 0 failed, in 23
+minutes; the commits after it change only this README. Each run is recorded in [runs/](runs/table.rst), and the whole run's
 figures in [runs/signoff.csv](runs/signoff.csv). Every timing and power
 figure that passes through an SRAM macro rests on the macros' typical-only
 views and is an estimate.

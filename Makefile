@@ -226,18 +226,23 @@ bumps: $(FINAL_DEF)
 
 # Whole sign-off from a clean checkout: the flow to GDS with its ECO, every check on the all-miss workload, power and
 # drop on the shift workload, then the project's own checks. Utilization is judged on the placed design, the rest on the
-# final one. Each step runs on its own line, so that make -n only prints the sign-off runs. SIGNOFF_FLAGS=--record writes
+# final one. The whole sign-off runs in the background, since the shift-power variant (its own output folder) and the own
+# checks read only the flow's results; their output goes to signoff_side.log, which is printed once the sign-off has
+# ended. Each step runs on its own line, so that make -n only prints the sign-off runs. SIGNOFF_FLAGS=--record writes
 # the whole run's figures to runs/signoff.csv.
 SHIFT_POWER = -D variant=-shift -D power_mode=shift -D power_run=test=shift_power \
   -D power_from=shift_window_start_ns -D power_to=shift_window_end_ns
 SIGNOFF_FLAGS ?=
+SIDE_LOG = $(FLOW_DIR)/signoff_side.log
 signoff: eco bumps
-	@rm -f $(FLOW_DIR)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || touch $(FLOW_DIR)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) $(SHIFT_POWER) --only power,ir || touch $(FLOW_DIR)/signoff.failed
-	$(MAKE) --no-print-directory check-utilization || touch $(FLOW_DIR)/signoff.failed
+	@rm -f $(FLOW_DIR)/signoff.failed $(FLOW_DIR)/signoff.ended $(SIDE_LOG)
+	{ signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || touch $(FLOW_DIR)/signoff.failed; touch $(FLOW_DIR)/signoff.ended; } &
+	signoff run $(SIGNOFF_CONFIG) $(SHIFT_POWER) --only power,ir >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
+	$(MAKE) --no-print-directory check-utilization >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
 	$(MAKE) --no-print-directory check-scan-select check-slvt-share check-clock-skew check-xcheck check-scan-shift check-test-netlist CHECK_DEF=$(FINAL_DEF) \
-	  CHECK_NETLIST=$(FINAL_NETLIST) ROUTED_DEF=$(FINAL_DEF) ROUTED_SPEF=$(FINAL_SPEF) || touch $(FLOW_DIR)/signoff.failed
+	  CHECK_NETLIST=$(FINAL_NETLIST) ROUTED_DEF=$(FINAL_DEF) ROUTED_SPEF=$(FINAL_SPEF) >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
+	@while [ ! -e $(FLOW_DIR)/signoff.ended ]; do sleep 20; done
+	@echo "== shift-power variant and own checks, run beside the sign-off ($(SIDE_LOG)) =="; cat $(SIDE_LOG)
 	@test ! -e $(FLOW_DIR)/signoff.failed
 
 # Floorplan and scan targets on the placed design

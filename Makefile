@@ -353,7 +353,12 @@ handoff: $(HANDOFF_FLOW)
 	  mkdir -p $(HANDOFF_DIR)/signoff_timing; cp $$source $(HANDOFF_DIR)/signoff_timing/$${mode}_$${corner}_$$report.rpt; \
 	done; done; done
 	@echo "copies, pin order and boundary register $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s" >> $(HANDOFF_WORK)/times.txt
-	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-sessions
+	@# The drop runs of handoff-ir go beside the timing sessions, their output into a log that is printed after them
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-sessions & sessions=$$!; \
+	$(MAKE) --no-print-directory handoff-ir IR_LAYOUT=$(FINAL_DEF:.def=) > $(HANDOFF_WORK)/ir.log 2>&1 || touch $(HANDOFF_WORK)/ir.failed; \
+	wait $$sessions; status=$$?; echo "== drop reports ($(HANDOFF_WORK)/ir.log) =="; grep -E "^(PASS|FAIL|MISS)|ir_report: mode|SIGNOFF" $(HANDOFF_WORK)/ir.log; \
+	exit $$status
+	@test ! -e $(HANDOFF_WORK)/ir.failed || { tail -20 $(HANDOFF_WORK)/ir.log; echo "handoff: the drop reports failed"; exit 1; }
 	python3 scripts/handoff_index.py $(HANDOFF_DIR) --database $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) $(FINAL_CHAINS)
 	@echo "handoff $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s" >> $(HANDOFF_WORK)/times.txt
 	@cat $(HANDOFF_WORK)/times.txt
@@ -384,23 +389,28 @@ $(HANDOFF_DIR)/ainslie_l2_%.lib: $(HANDOFF_DIR)/func.sdc
 $(HANDOFF_DIR)/ainslie_l2.lef: $(HANDOFF_DIR)/ainslie_l2_ss.lib
 	@test -s $@ || { echo "handoff: $@ was not written"; exit 1; }
 
-# Show the hand-off checks failing on bad inputs: an SDC that sources a file, one with a proc, and a boundary
-# register whose RTL order the netlist contradicts
+# Show the hand-off checks failing on bad inputs: an SDC that sources a file, one with a proc, a boundary register
+# whose RTL order the netlist contradicts, and, after make handoff, a copy of the hand-off without one drop report
 handoff-checks-bad:
 	$(call expect_failure,env CHECK_SDC=tests/cases/handoff_source.sdc openroad -exit -no_init -threads 1 flow/handoff_sdc_check.tcl,$(CHECKS_DIR)/handoff_source_bad.log,FAIL handoff_sdc: handoff_source.sdc: line 6: source is not an SDC command)
 	$(call expect_failure,env CHECK_SDC=tests/cases/handoff_proc.sdc openroad -exit -no_init -threads 1 flow/handoff_sdc_check.tcl,$(CHECKS_DIR)/handoff_proc_bad.log,FAIL handoff_sdc: handoff_proc.sdc: line 6: proc is not an SDC command)
 	$(call expect_failure,python3 scripts/boundary_register.py $(FINAL_NETLIST) --top tests/cases/boundary_swapped.sv --lefs $(FLOW_LEFS),$(CHECKS_DIR)/boundary_swapped_bad.log,FAIL boundary_register: input cell 65 takes mem_req_credit in the RTL but dp_cmd_credit in the netlist)
+	@test -s $(HANDOFF_DIR)/README.rst || { echo "handoff-checks-bad: run make handoff first"; exit 1; }
+	rm -rf $(CHECKS_DIR)/handoff_index_bad
+	cp -r $(HANDOFF_DIR) $(CHECKS_DIR)/handoff_index_bad
+	rm $(CHECKS_DIR)/handoff_index_bad/ir/mbist.txt
+	$(call expect_failure,python3 scripts/handoff_index.py $(CHECKS_DIR)/handoff_index_bad --database $(FINAL_DEF),$(CHECKS_DIR)/handoff_index_bad.log,FAIL handoff_index: ir/mbist.txt is missing or empty)
 
 # Static drop of every mode for the hand-off: power and drop of the shift, mbist and capture workloads, one sign-off
 # run each, and of the all-miss workload, whose run of the whole sign-off is reused when it was made on this layout.
 # Pointed at another layout (IR_LAYOUT without .def, with IR_SYNTH), the target takes it as it is and runs no flow.
-# Note that make handoff empties build/handoff, this folder included.
+# make handoff runs it beside its timing sessions; alone, it rewrites only build/handoff/ir.
 IR_DIR = $(HANDOFF_DIR)/ir
 IR_RUNS = build/handoff_ir
 IR_LAYOUT = $(RESULTS_DIR)/7_eco
 IR_SYNTH = $(SYNTH_NETLIST_FILES)
 IR_FUNC_RUN = build/signoff/$(DESIGN_TOP)
-IR_JOBS = 4
+IR_JOBS = 3
 IR_FLOW = $(if $(filter $(RESULTS_DIR)/%,$(IR_LAYOUT)),$(FINAL_GDS))
 IR_SIGNOFF = signoff run $(SIGNOFF_CONFIG) -D layout=$(IR_LAYOUT) -D synth=$(IR_SYNTH) -j $(IR_JOBS) --only power,ir
 
@@ -428,10 +438,14 @@ handoff-ir: $(IR_FLOW)
 	  echo "handoff-ir: no whole sign-off of this layout in $(IR_FUNC_RUN), so the all-miss workload runs too"; \
 	  echo $(IR_RUNS)/func > $(IR_RUNS)/func_run; \
 	fi
-	test $$(cat $(IR_RUNS)/func_run) != $(IR_RUNS)/func || $(IR_SIGNOFF) --out $(IR_RUNS)/func || touch $(IR_RUNS)/failed
-	$(IR_SIGNOFF) $(IR_SHIFT) --out $(IR_RUNS)/shift || touch $(IR_RUNS)/failed
-	$(IR_SIGNOFF) $(IR_MBIST) --out $(IR_RUNS)/mbist || touch $(IR_RUNS)/failed
-	$(IR_SIGNOFF) $(IR_CAPTURE) --out $(IR_RUNS)/capture || touch $(IR_RUNS)/failed
+	@# The runs go side by side, each with its own log, whose last lines are printed once all have ended
+	{ test $$(cat $(IR_RUNS)/func_run) != $(IR_RUNS)/func || $(IR_SIGNOFF) --out $(IR_RUNS)/func > $(IR_RUNS)/func.log 2>&1 || touch $(IR_RUNS)/failed; } & \
+	{ $(IR_SIGNOFF) $(IR_SHIFT) --out $(IR_RUNS)/shift > $(IR_RUNS)/shift.log 2>&1 || touch $(IR_RUNS)/failed; } & \
+	{ $(IR_SIGNOFF) $(IR_MBIST) --out $(IR_RUNS)/mbist > $(IR_RUNS)/mbist.log 2>&1 || touch $(IR_RUNS)/failed; } & \
+	{ $(IR_SIGNOFF) $(IR_CAPTURE) --out $(IR_RUNS)/capture > $(IR_RUNS)/capture.log 2>&1 || touch $(IR_RUNS)/failed; } & \
+	wait
+	@for run in func shift mbist capture; do test -e $(IR_RUNS)/$$run.log || continue; \
+	  echo "== $(IR_RUNS)/$$run.log"; tail -4 $(IR_RUNS)/$$run.log; done
 	$(IR_REPORT) --def $(IR_LAYOUT).def --out $(IR_DIR) func=$$(cat $(IR_RUNS)/func_run) shift=$(IR_RUNS)/shift \
 	  mbist=$(IR_RUNS)/mbist capture=$(IR_RUNS)/capture
 	@test ! -e $(IR_RUNS)/failed || { echo "handoff-ir: a sign-off run failed; its report above says which"; exit 1; }

@@ -62,6 +62,11 @@ header.
      - WIR codes, WBY, boundary order, chains and shift timing as JSON and
        CSV, described in :doc:`test`
      - ``scripts/test_description.py``
+   * - ``ir/``
+     - power, worst drop per rail and drop maps of the func, shift, mbist and
+       capture workloads
+     - ``scripts/ir_report.py``, from one sign-off run of power and drop for
+       each workload
 
 Making the views
 ~~~~~~~~~~~~~~~~
@@ -83,21 +88,23 @@ constraints or runs out of time fails the target.
 Drop reports
 ~~~~~~~~~~~~
 
-``make handoff-ir`` writes the static drop of every mode into
-``build/handoff/ir``: a report of each mode (``MODE.txt``) with its workload,
-window, power, worst drop of each rail and the limit, a map of each rail
-(``MODE_VDD.png``, ``MODE_VSS.png``) and ``summary.csv``. Each comes from a
-sign-off run of power and drop (``--only power,ir``) on the final layout,
-one for each workload, in ``build/handoff_ir``. The all-miss run of the whole
-sign-off is reused when it was made on the same layout. The target runs after
-``make handoff``, which empties ``build/handoff``. To take another layout as
-it is, without running the flow, name it on the command line::
+``make handoff`` also writes the static drop of every mode into
+``build/handoff/ir``, by running ``make handoff-ir`` beside its timing
+sessions: a report of each mode (``MODE.txt``) with its workload, window,
+power, worst drop of each rail and the limit, a map of each rail
+(``MODE_VDD.png``, ``MODE_VSS.png``) and ``summary.csv``, whose figures the
+index repeats. Each comes from a sign-off run of power and drop
+(``--only power,ir``) on the final layout, one for each workload, in
+``build/handoff_ir``; the three or four runs go side by side on three threads
+each (``IR_JOBS``), each with its own log. The all-miss run of the whole
+sign-off is reused when it was made on the same layout. Alone,
+``make handoff-ir`` rewrites only ``build/handoff/ir``; to take another layout
+as it is, without running the flow, name it on the command line::
 
    make handoff-ir IR_LAYOUT=DIR/7_eco IR_SYNTH=DIR/synth.v
 
-Each sign-off run took about 20 minutes on four cores (``IR_JOBS``). A run
-that fails, or a rail over the limit, fails the target after every report
-is written.
+A run that fails, or a rail over the limit, fails the target after every
+report is written, and then fails ``make handoff`` before its index.
 
 Timing reports
 ~~~~~~~~~~~~~~

@@ -695,7 +695,11 @@ These mutants survive.
        ``l2_targets`` passes on the data of the bank that L1 read last, so
        bank 1's data is used only right after a read of its own. MBIST
        takes the macro ports from the functional side. A copy of the RTL
-       with this change passed all runs.
+       with this change passed all runs. No equivalence run shows it
+       unreachable: the equivalence check treats the macros as black
+       boxes, so the extra read enable is a difference at a macro pin, and
+       a proof at the ports needs a sequential check with the macro
+       models, which has not been run.
    * - 96
      - Dirty flag of a tenant's second queued entry written at any depth
      - The tail flags are read only at a grant with two entries queued,

@@ -2,6 +2,7 @@
 """Index of the ainslie_l2 hand-off folder: each file, what it is, and the worst slacks of every mode and corner."""
 
 import argparse
+import csv
 import hashlib
 import os
 import re
@@ -41,6 +42,13 @@ FILES = [
      "scripts/test_description.py"),
     ("test/chains.csv", "The 16 chains: group, length, scan ports, first and last register", "scripts/test_description.py"),
     ("test/shift_timing.csv", "The test_clk edges on which each group shifts", "scripts/test_description.py"),
+    ("ir/summary.csv", "Power, worst drop per rail and result of every mode's workload", "scripts/ir_report.py"),
+] + [
+    ("ir/%s.txt" % mode, "Static drop of mode %s: workload, window, power, worst drop per rail" % mode,
+     "scripts/ir_report.py") for mode in MODES
+] + [
+    ("ir/%s_%s.png" % (mode, rail), "Drop map of mode %s on %s" % (mode, rail), "scripts/ir_report.py")
+    for mode in MODES for rail in ("VDD", "VSS")
 ]
 
 
@@ -120,6 +128,31 @@ def main():
     for mode in MODES:
         lines.append("   * - %s" % mode)
         lines += ["     - %s" % slacks[mode, corner] for corner in CORNERS]
+    # Static drop of every mode, from the drop reports' summary
+    drops = {}
+    with open(os.path.join(args.folder, "ir", "summary.csv")) as handle:
+        rows = list(csv.reader(line for line in handle if not line.startswith("#")))
+    if not rows or rows[0][:1] != ["mode"]:
+        fail("ir/summary.csv has no header row")
+    header = rows[0]
+    for row in rows[1:]:
+        if len(row) != len(header):
+            fail("ir/summary.csv: a row has %d fields, not %d" % (len(row), len(header)))
+        record = dict(zip(header, row))
+        drops[record["mode"], record["rail"]] = record
+    lines += ["", "Static drop", "-----------", "",
+              "Power and worst drop of each mode's workload, from ``ir/summary.csv``; the limit is the specification's",
+              "share of the supply at the workload's own power.", "",
+              ".. list-table::", "   :header-rows: 1", "",
+              "   * - Mode", "     - Power (mW)", "     - VDD drop (%)", "     - VSS drop (%)", "     - Limit (%)",
+              "     - Result"]
+    for mode in MODES:
+        if (mode, "VDD") not in drops or (mode, "VSS") not in drops:
+            fail("ir/summary.csv has no row of mode %s on each rail" % mode)
+        vdd, vss = drops[mode, "VDD"], drops[mode, "VSS"]
+        result = "pass" if vdd["result"] == "pass" and vss["result"] == "pass" else "MISS"
+        lines += ["   * - %s" % mode, "     - %s" % vdd["power_mw"], "     - %s" % vdd["worst_drop_pct"],
+                  "     - %s" % vss["worst_drop_pct"], "     - %s" % vdd["limit_pct"], "     - %s" % result]
     with open(os.path.join(args.folder, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("PASS handoff_index: %d files listed in %s" % (len(FILES), os.path.join(args.folder, "README.rst")))

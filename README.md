@@ -110,8 +110,8 @@ a line `N passed, N failed`. Other targets:
 |---|---|
 | `make flow` | synthesis, floorplan, placement, clock tree, routing, the ECO stage and the GDS |
 | `make signoff` | the whole flow to GDS with the ECO stage, the sign-off command and the project's own checks |
-| `make handoff` | the hand-off views: GDS, abstract, timing views, netlist, parasitics, stand-alone constraints, pin order, scan chains, boundary register and timing reports of every mode and corner ([doc/integration.rst](doc/integration.rst)) |
-| `make handoff-ir` | power, worst drop per rail and drop maps of the func, shift, mbist and capture workloads, after `make handoff` |
+| `make handoff` | the hand-off views: GDS, abstract, timing views, netlist, parasitics, stand-alone constraints, pin order, scan chains, boundary register, timing reports of every mode and corner, and the drop reports of `make handoff-ir` ([doc/integration.rst](doc/integration.rst)) |
+| `make handoff-ir` | power, worst drop per rail and drop maps of the func, shift, mbist and capture workloads, alone into `build/handoff/ir` |
 | `make handoff-checks-bad` | the hand-off checks of constraints and boundary register, each failing on its bad input |
 | `make checks`, `make checks-bad` | the project's own checks, and each check failing on its bad input |
 | `make model` | the Murphi models of the miss protocol (outside CI) |

@@ -39,7 +39,7 @@ ORFS = $(FLOW_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN
   WORK_HOME=$(abspath $(FLOW_DIR)) PROJECT_ROOT=$(PROJECT_ROOT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=8
 
 .PHONY: all flow synth outline floorplan place cts grt route finish gds eco constraints-check equivalence early floorplan-check \
-  floorplan-check-bad floorplan-check-chains signoff-design bumps signoff handoff handoff-sessions handoff-checks-bad ci \
+  floorplan-check-bad floorplan-check-chains signoff-design bumps signoff record handoff handoff-sessions handoff-checks-bad ci \
   model picture picture-routed picture-units handoff-ir handoff-ir-bad FORCE
 
 all: flow
@@ -229,7 +229,7 @@ bumps: $(FINAL_DEF)
 # final one. The whole sign-off runs in the background, since the shift-power variant (its own output folder) and the own
 # checks read only the flow's results; their output goes to signoff_side.log, which is printed once the sign-off has
 # ended. Each step runs on its own line, so that make -n only prints the sign-off runs. SIGNOFF_FLAGS=--record writes
-# the whole run's figures to runs/signoff.csv.
+# the whole run's figures to runs/signoff.csv; SIGNOFF_FLAGS=--release runs the release bars (see record below).
 SHIFT_POWER = -D variant=-shift -D power_mode=shift -D power_run=test=shift_power \
   -D power_from=shift_window_start_ns -D power_to=shift_window_end_ns
 SIGNOFF_FLAGS ?=
@@ -244,6 +244,13 @@ signoff: eco bumps
 	@while [ ! -e $(FLOW_DIR)/signoff.ended ]; do sleep 20; done
 	@echo "== shift-power variant and own checks, run beside the sign-off ($(SIDE_LOG)) =="; cat $(SIDE_LOG)
 	@test ! -e $(FLOW_DIR)/signoff.failed
+
+# Renew the record (runs/signoff.csv) on the current layout with the checks whose figures a layout change moves; the
+# audit's figures (endpoints, exceptions) stay. A release run (SIGNOFF_FLAGS=--release) compares its figures with the
+# record and cannot write it, so a release is make record, a commit of runs/signoff.csv, then make signoff.
+RECORD_CHECKS = bench,design,size,placement,routing,power,ir,slack,goals
+record: eco bumps
+	signoff run $(SIGNOFF_CONFIG) --record --only $(RECORD_CHECKS) --out build/signoff/record
 
 # Floorplan and scan targets on the placed design
 floorplan-check: $(RESULTS_DIR)/3_place.odb $(OUTLINE_MK)

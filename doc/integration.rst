@@ -239,15 +239,17 @@ the pin and is synchronized inside; the clocks must run during a reset.
 
 The insertion delays below are the propagated clock arrivals at the block's
 registers and macros in functional mode, from ``timing/func_CORNER.rpt`` of
-the hand-off of run 12 (rising edge, earliest and latest register or macro
-clock pin, in ps). The latest ``core_clk`` arrival is at the victim macros'
-read clock.
+the hand-off of the final layout of run 14 (DEF SHA-256 ``bb6d4eaf...``;
+rising edge, earliest and latest register or macro clock pin, in ps). The
+latest ``core_clk`` arrival is at the victim macros' read clock; each SRAM
+macro has a clock buffer of its own at the depth of the register leaves.
 
 ==============  ==============  ==============  ==============
 Clock           SS              TT              FF
 ==============  ==============  ==============  ==============
-``core_clk``    343.5 to 544.7  247.0 to 395.3  191.7 to 319.7
-``fabric_clk``  136.4 to 162.4  98.8 to 118.0   77.3 to 92.8
+``core_clk``    343.0 to 468.8  246.5 to 333.1  191.1 to 262.6
+``fabric_clk``  136.5 to 162.4  98.8 to 118.0   77.3 to 92.8
+``test_clk``    376.7 to 439.8  267.3 to 319.6  204.4 to 250.0
 ==============  ==============  ==============  ==============
 
 The top must meet these port budgets, counted from the mean clock arrival
@@ -294,18 +296,19 @@ times each workload's power. Where the chip's grid above the block adds its
 own drop, the two add, so the chip team must keep its own share within what
 the block leaves.
 
-The figures below come from ``make handoff-ir`` on the final layout after
-the slew ECO (DEF SHA-256 ``b34b1822...``), one sign-off run of power and
-drop for each workload. Every rail of every mode is within the 2.4% limit
-(16.8 mV at 0.7 V).
+The figures below come from the drop reports of ``make handoff`` on the
+final layout of run 14 (DEF SHA-256 ``bb6d4eaf...``), one sign-off run of
+power and drop for each workload; the all-miss run is the renewal of the
+record on that layout (``make record``). Every rail of every mode is within
+the 2.4% limit (16.8 mV at 0.7 V).
 
 ====================  ========  ==========  ===============  ===============
 Workload, mode        Window    Power       Drop, VDD        Drop, VSS
 ====================  ========  ==========  ===============  ===============
-all misses, func      6,245 ns  73.2 mW     13.39 mV, 1.91%  12.94 mV, 1.85%
-shift                 3,200 ns  9.17 mW     1.98 mV, 0.28%   1.86 mV, 0.27%
-MBIST, mbist          695 ns    72.2 mW     13.27 mV, 1.90%  12.81 mV, 1.83%
-capture               68 ns     9.99 mW     2.08 mV, 0.30%   1.96 mV, 0.28%
+all misses, func      6,245 ns  73.2 mW     13.59 mV, 1.94%  12.83 mV, 1.83%
+shift                 3,200 ns  9.09 mW     1.93 mV, 0.28%   1.89 mV, 0.27%
+MBIST, mbist          695 ns    72.2 mW     13.52 mV, 1.93%  12.69 mV, 1.81%
+capture               68 ns     9.93 mW     2.04 mV, 0.29%   2.00 mV, 0.29%
 ====================  ========  ==========  ===============  ===============
 
 Power is at TT from the final netlist's own activity in the window that the
@@ -320,10 +323,11 @@ which is 37.9 mW of the macros' 55.9 mW in func and 38.0 mW of 56.0 mW in
 mbist, so the macro share is about three times the plan's. In shift and
 capture each macro adds the idle 0.05 mW, and the Liberty power of the
 idle macros is another 4.0 mW (shift) and 4.5 mW (capture). The worst VDD
-pin in func and mbist is on target bank 0 at (190.9, 19.2) um, and the
-worst pins of every mode lie between x = 190 and 199 um, on the target
-macros or in the rows east of them. ``build/handoff/ir`` holds a drop map of each
-mode and rail.
+pin in func and mbist is the clock buffer of target bank 3 at
+(184.1, 128.3) um, by the north edge, and the worst VSS pin a register
+leaf buffer at (198.4, 81.0) um; in shift and capture the worst pins of both
+rails are at (197.5, 45.1) um, east of the target macros.
+``build/handoff/ir`` holds a drop map of each mode and rail.
 
 The drop is static. It averages the capture edge, on which every group
 switches at once, over its 68 ns window, and does not show the edge's own

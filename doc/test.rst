@@ -9,7 +9,7 @@ fabric registers form 16 scan chains in four groups that shift on staggered
 ``test_clk`` edges, and a March C- controller tests the ten SRAM macros on
 ``core_clk``. The ports are listed in :doc:`interface`.
 
-The figures of this guide come from the final netlist of run 11 and its
+The figures of this guide come from the final netlist of run 14 and its
 ``scan_chains.json``, through the two scripts named below. Where a figure
 depends on the layout (chain lengths, first and last registers, capture-only
 cells), take it again from the description files of the netlist that you
@@ -195,98 +195,98 @@ c/4. The 16 chains hold 9,713 scan cells. Each chain is listed below from
      - 0
      - 603
      - yes
-     - ``u_core.u_tag_array.row_l3[2][7]``
-     - ``u_core.u_tag_array.update_row[1][31]``
+     - ``u_core.u_ingress.skid_data[0][39]``
+     - ``u_core.u_lookup.u_replay.request[5][60]``
    * - 1
      - 0
      - 603
      - yes
-     - ``u_core.u_tag_array.tag_l2[2][0]``
-     - ``u_core.u_ingress.skid_data[0][7]``
+     - ``u_core.u_lookup.u_replay.request[7][41]``
+     - ``u_core.u_lookup.u_replay.in_flight[6]``
    * - 2
      - 0
      - 602
      - no
-     - ``u_core.u_lookup.u_replay.request[4][41]``
-     - ``u_core.u_ingress.skid_data[0][3]``
+     - ``u_core.u_lookup.u_replay.older[2][0]``
+     - ``u_core.u_tag_array.update_row[0][21]``
    * - 3
      - 0
      - 602
      - no
-     - ``u_core.u_ingress.skid_data[1][3]``
-     - ``u_core.u_lookup.merge_event``
+     - ``u_core.u_tag_array.row_l3[3][14]``
+     - ``u_core.u_tag_array.tag_l2[1][18]``
    * - 4
      - 1
      - 604
      - no
      - ``u_core.u_egress.second_data[19]``
-     - ``u_core.u_qos_arbiter.wb_accumulator[6][7]``
+     - ``u_registers.mem_class_reg[1][1]``
    * - 5
      - 1
      - 604
      - no
-     - ``u_core.u_qos_arbiter.fill_accumulator[2][7]``
-     - ``u_core.u_victim.owners_q[13]``
+     - ``u_registers.mem_class_reg[1][0]``
+     - ``u_registers.wb_burst_reg[2][4]``
    * - 6
      - 1
      - 604
      - no
-     - ``u_core.u_victim.owners_q[24]``
-     - ``u_registers.merges[5][13]``
+     - ``u_registers.wb_burst_reg[7][6]``
+     - ``u_registers.hits[6][11]``
    * - 7
      - 1
      - 603
      - yes
-     - ``u_registers.misses[3][13]``
-     - ``u_registers.fill_check_count``
+     - ``u_registers.hits[6][14]``
+     - ``u_registers.merges[2][28]``
    * - 8
      - 2
      - 616
      - no
-     - ``u_core.u_mshr.g_entry[7].u_entry.line[18]``
-     - ``u_core.u_mshr.g_entry[14].u_entry.line[22]``
+     - ``u_core.u_mshr.g_copy[0].line_q[16]``
+     - ``u_core.u_mshr.g_entry[19].u_entry.victim_tag[12]``
    * - 9
      - 2
      - 616
      - no
-     - ``u_core.u_mshr.g_entry[8].u_entry.line[21]``
-     - ``u_core.u_mshr.g_entry[10].u_entry.victim_tag[5]``
+     - ``u_core.u_mshr.g_entry[20].u_entry.line[18]``
+     - ``u_core.u_mshr.g_entry[10].u_entry.line[30]``
    * - 10
      - 2
      - 616
      - no
-     - ``u_core.u_mshr.g_entry[12].u_entry.victim_tag[5]``
-     - ``u_core.u_mshr.g_entry[13].u_entry.way[2]``
+     - ``u_core.u_mshr.recent_entry[1][4]``
+     - ``u_core.u_mshr.g_entry[20].u_entry.victim_tag[21]``
    * - 11
      - 2
      - 616
      - no
-     - ``u_core.u_mshr.g_entry[12].u_entry.way[3]``
-     - ``u_mbist.u_tag_march.compare``
+     - ``u_core.u_mshr.g_entry[16].u_entry.victim_tag[21]``
+     - ``u_core.u_mshr.line_l2[36]``
    * - 12
      - 3
      - 606
      - no
-     - ``u_core.u_mshr.g_entry[47].u_entry.victim_tag[9]``
-     - ``u_core.u_mshr.g_copy[3].line_q[17]``
+     - ``u_core.u_mshr.g_entry[30].u_entry.victim_tag[7]``
+     - ``u_core.u_mshr.g_entry[23].u_entry.victim_tag[10]``
    * - 13
      - 3
      - 606
      - no
-     - ``u_core.u_mshr.g_copy[3].line_q[15]``
-     - ``u_core.u_mshr.g_copy[4].line_q[22]``
+     - ``u_core.u_mshr.g_entry[23].u_entry.line[20]``
+     - ``u_core.u_mshr.g_entry[31].u_entry.victim_tag[21]``
    * - 14
      - 3
      - 606
      - no
-     - ``u_core.u_mshr.g_entry[29].u_entry.line[22]``
-     - ``u_core.u_mshr.g_entry[35].u_entry.line[30]``
+     - ``u_core.u_mshr.g_entry[30].u_entry.victim_tag[21]``
+     - ``u_core.u_mshr.g_entry[28].u_entry.line[0]``
    * - 15
      - 3
      - 606
      - no
-     - ``u_core.u_mshr.g_entry[36].u_entry.victim_tag[14]``
-     - ``u_core.u_mshr.g_entry[48].u_entry.way[0]``
+     - ``u_core.u_mshr.g_entry[24].u_entry.line[7]``
+     - ``u_core.u_mshr.g_copy[6].line_q[36]``
 
 Every scan cell of this netlist passes its state to the next cell inverted
 (the inverting flag in ``scan_chains.json``). A bit therefore arrives in cell
@@ -409,7 +409,7 @@ The run lengths below are for each macro type. The first column counts core
 cycles from the launch inside the MBIST controller to its done, from the
 RTL reference run of ``scripts/test_netlist.py``. It is ten operations for
 each address plus five cycles. The second column is what the ports show in
-the netlist run of the same script on run 11. It counts the core cycles from
+the netlist run of the same script on run 14. It counts the core cycles from
 the update that writes start as 1 to the first capture that shows the macro
 done, polling about every 24 ``test_clk`` cycles (about 80 core cycles).
 
@@ -474,8 +474,8 @@ a stuck bit in target bank 1, an inverted D input on
 ``u_registers.hits[5][13]`` and chain 4 cut after its first cell, and passes
 only when the script fails on all three.
 
-On the final netlist of run 11 every case passed, and the whole script took
-20 to 28 seconds on four threads over the runs made.
+On the final netlist of run 14 every case passed; its three simulations took
+9 seconds each, side by side, and 19 seconds in all.
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +517,7 @@ On the final netlist of run 11 every case passed, and the whole script took
      - 16 chains as described
    * - ``wp_intest_capture``
      - one random pattern loaded, captured and unloaded, compared with the RTL
-     - 9,713 of 9,713 bits equal, 1,171 changed at capture
+     - 9,713 of 9,713 bits equal, 1,068 changed at capture
    * - ``after_scan``
      - every domain reset after scan, ``ID`` read through the AHB pins
      - ready after 258 cycles
@@ -530,7 +530,8 @@ On the final netlist of run 11 every case passed, and the whole script took
 
 The simulation is four-state with zero delays, so it shows function and not
 timing. The capture comparison of ``make check-test-netlist`` covers one
-pattern (seed 1), and seeds 2 to 5, run by hand, passed as well. The 112 output
+pattern (seed 1). Seeds 2 to 5, run by hand on the final netlist of run 11,
+passed as well; they have not been run on the netlist of run 14. The 112 output
 pins of ``dp_cmd_data`` and ``mem_req_data`` come from registers without
 reset and were unknown in the RTL run, so the port comparisons leave them out. The WBR capture of the core's
 outputs is exercised under WS_INTEST and WS_EXTEST, but not on the scan

@@ -10,8 +10,8 @@ scan in four groups.
 
 <img src="runs/ainslie_l2_units.png" alt="final layout of ainslie_l2, cells coloured by unit" width="420">
 
-The picture shows the final layout of run 13 with the cells coloured by unit
-(`make picture-units`): tag array red, lookup and replay orange, pending-line
+The picture shows the final layout of run 14 (DEF SHA-256 bb6d4eaf...) with
+the cells coloured by unit (`make picture-units`): tag array red, lookup and replay orange, pending-line
 table blue, QoS arbiter purple, victim and targets green, ingress and egress
 yellow, wrapper, MBIST and test clocks cyan, registers and AHB pink. The ten
 macros are outlined: four tag macros along the north edge, two victim macros

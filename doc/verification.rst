@@ -649,6 +649,11 @@ items, and the twelve runs took 4.7 s of simulation.
      - 14 of 20
      - pass
 
+At the release bars, which count the main bench alone, run 14 caught 27 of
+30 overall (90%) and 15 of 20 in control (75%): survivors 11 and 13, which
+only the extra bench catches, and 16, with 96, 97, 99, 107 and 109 in
+control.
+
 The earlier survivors are now caught as follows.
 
 .. list-table::

@@ -27,7 +27,7 @@ release bars, and the project's own checks passed. Nothing is open in
 ## Targets and results
 
 Unless a row says otherwise, every figure comes from run 14 (commit 373adf3,
-3 hours 7 minutes in all: flow to GDS 13 minutes, then the sign-off with the shift-power variant and the own
+3 hours 7 minutes in all: flow to GDS 11 minutes, then the sign-off with the shift-power variant and the own
 checks beside it). The layout of that run (final DEF SHA-256 bb6d4eaf...,
 netlist 5e8d10bb...) is the same as the one built from commit 57d9640, from
 which `make handoff` wrote the hand-off views and the drop reports of the
@@ -43,7 +43,7 @@ macros' typical-only views and is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, core | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup +56.7 ps at SS in func and mbist; hold +18.5 ps at FF | sign-off slack, run 14 |
+| Clock, core | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV | setup +56.7 ps at SS, hold +18.5 ps at FF, in func and mbist | sign-off slack, run 14 |
 | Timing in all four modes | setup and hold met at SS, TT, FF | shift and capture: setup +509.3 ps at SS, hold +7.6 ps at FF (capture) and +9.2 ps (shift); func and mbist as above | sign-off slack, run 14 |
 | Clock-pin slew | at most 60 ps at TT | 27.0 ps worst, 0 of 10,350 register clock pins over (run 13: 233.3 ps, 87 over) | sign-off clocks, run 14 |
 | Port skew | port registers within 5% of the period of the mean arrival of their clock | 13.8 ps for core_clk (bound 58.8 ps); worst 28.1 ps, test_clk in capture (bound 200 ps) | sign-off clocks, run 14 |

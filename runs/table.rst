@@ -23,7 +23,8 @@ Run                                                   Stage reached       WNS (p
 `09 <09_first_signoff.rst>`_                          sign-off            +21.7     0         +0.8       0         0    13,983      50,210
 `10 <10_power_grid.rst>`_                             ECO and GDS         +0.2      0         +5.2       0         0    13,983      50,210
 `11 <11_register_file_grid_and_second_signoff.rst>`_  sign-off            -2.3      -2.7      +3.9       0         0    14,017      50,681
-`12 <12_fixed_outline_and_audit_time.rst>`_            sign-off            +35.4     0         +11.2      0         0    13,998      50,345
-`13 <13_slew_pass_and_shift_audit.rst>`_               sign-off            +35.4     0         +11.2      0         0    13,998      50,345
-`14 <14_clock_buffers_and_release.rst>`_               release sign-off    +56.7     0         +18.5      0         0    13,998      50,345
+`12 <12_fixed_outline_and_audit_time.rst>`_           sign-off            +35.4     0         +11.2      0         0    13,998      50,345
+`13 <13_slew_pass_and_shift_audit.rst>`_              sign-off            +35.4     0         +11.2      0         0    13,998      50,345
+`14 <14_clock_buffers_and_release.rst>`_              release sign-off    +56.7     0         +18.5      0         0    13,998      50,345
+`15 <15_release_repeat_and_handoff.rst>`_             release sign-off    +56.7     0         +18.5      0         0    13,998      50,345
 ====================================================  ==================  ========  ========  =========  ========  ===  ==========  ======

@@ -28,15 +28,19 @@ release bars, and the project's own checks passed. Nothing is open in
 
 Unless a row says otherwise, every figure comes from run 14 (commit 373adf3,
 3 hours 7 minutes in all: flow to GDS 11 minutes, then the sign-off with the shift-power variant and the own
-checks beside it). The layout of that run (final DEF SHA-256 bb6d4eaf...,
-netlist 5e8d10bb...) is the same as the one built from commit 57d9640, from
-which `make handoff` wrote the hand-off views and the drop reports of the
-shift, mbist and capture workloads. CI (`make ci` through `.ci/run`) passed
-on commit 7dd59c5 in a clean clone with an empty HOME: 9 passed, 0 failed,
-in 32 minutes while run 14 shared the machine; the commits after it change
-only the README, the run records and the docs. Each run is recorded in
-[runs/](runs/table.rst), run 14 in
-[runs/14_clock_buffers_and_release.rst](runs/14_clock_buffers_and_release.rst),
+checks beside it). Run 15 repeated that release run on a new machine, on
+commit 11927b5, whose changes since 373adf3 are only to the README, the run
+records and the docs: it wrote the same final DEF and netlist (SHA-256
+bb6d4eaf... and 5e8d10bb...), ended SIGNOFF PASS with the same 29 checks and
+the same 30 record figures, in 2 hours 26 minutes from flow to verdict, and `make handoff` then
+built the 68 hand-off files, with the drop reports of the shift, mbist and
+capture workloads, from that run's database in 26 minutes. CI (`make ci`
+through `.ci/run`) passed on commit 11927b5 in a clean clone with an empty
+HOME: 9 passed, 0 failed, in 37 minutes beside run 15; the commits after it
+change only the README and the run records. Each run is recorded in
+[runs/](runs/table.rst), runs 14 and 15 in
+[runs/14_clock_buffers_and_release.rst](runs/14_clock_buffers_and_release.rst)
+and [runs/15_release_repeat_and_handoff.rst](runs/15_release_repeat_and_handoff.rst),
 and the record of figures in [runs/signoff.csv](runs/signoff.csv). Every
 timing and power figure that passes through an SRAM macro rests on the
 macros' typical-only views and is an estimate.
@@ -53,7 +57,7 @@ macros' typical-only views and is an estimate.
 | Size | about 50,000 instances, ceiling 100,000 | 50,335 synthesized cells at `MSHR_ENTRIES` = 34; 58,375 placed standard cells | sign-off size and placement, run 14 |
 | Die area | at most 28,933 um2 | 28,932.6 um2: die 213.462 x 135.540 um, core 209.142 x 131.220 um | sign-off goals, run 14 |
 | Utilization | 56% placed, within a point | 55.97% placed | own check, run 14 |
-| Static IR drop | 2.4% per rail at each workload's own power | all-miss (func): VDD 1.94%, VSS 1.83% at 73.2 mW; shift: 0.28% at 9.09 mW; mbist: 1.93% at 72.2 mW; capture: 0.29% at 9.93 mW | sign-off ir, run 14 (func); `make handoff` drop reports (the others) |
+| Static IR drop | 2.4% per rail at each workload's own power | all-miss (func): VDD 1.94%, VSS 1.83% at 73.2 mW; shift: 0.28% at 9.09 mW; mbist: 1.93% at 72.2 mW; capture: 0.29% at 9.93 mW | sign-off ir, run 14 (func); `make handoff` drop reports, run 15 (the others, equal to those of the run 14 layout) |
 | SLVT share | at most 35% of instances | 3.0% of 58,375 standard cells | own check, run 14 |
 | Scan groups | within 5%, chains of a group within one cell | 2,410 / 2,415 / 2,464 / 2,424 cells (the largest 1.5% over the mean); chains 602 to 616 | test description of the final netlist, run 14 |
 | Group clock skew | group tree means within 30 ps | 10.9 ps (core_clk), 11.7 ps (test_clk in capture) | own check, run 14 |
@@ -90,8 +94,9 @@ Also closed, in earlier runs: the full-size RTL (RTL freeze at commit
 ced4556), the fixed outline, the slew ECO on the open timer, the timing
 audit's run time (the shift constraints hold the scan flops' D pins at 0),
 the twelve bench runs on RTL and netlists, the Murphi models, the hand-off
-views (`make handoff`, from the final database of run 14's layout, 68 files
-with the drop reports of every mode) and the test description.
+views (`make handoff`, from the final database of run 15, the same layout
+as run 14's, 68 files with the drop reports of every mode) and the test
+description.
 
 Open, none of it a failing check; each is written down here and in the run
 record:

@@ -530,8 +530,11 @@ On the final netlist of run 14 every case passed; its three simulations took
 
 The simulation is four-state with zero delays, so it shows function and not
 timing. The capture comparison of ``make check-test-netlist`` covers one
-pattern (seed 1). Seeds 2 to 5, run by hand on the final netlist of run 11,
-passed as well; they have not been run on the netlist of run 14. The 112 output
+pattern (seed 1). Seeds 2 to 5, run by hand with ``scripts/test_netlist.py
+--seed`` on the final netlist of run 15 (the same netlist as run 14's,
+SHA-256 ``5e8d10bb...``), passed as well: all 13 cases each, the 9,713
+captured bits equal to the RTL's, with 953, 1,072, 962 and 1,011 of them
+changed at the capture edge. They are not part of ``make checks``. The 112 output
 pins of ``dp_cmd_data`` and ``mem_req_data`` come from registers without
 reset and were unknown in the RTL run, so the port comparisons leave them out. The WBR capture of the core's
 outputs is exercised under WS_INTEST and WS_EXTEST, but not on the scan

@@ -71,6 +71,18 @@ corner's libraries. The drop reports are those of run 14: func 1.94% / 1.83% at 
 ``proc``, the boundary register whose RTL order the netlist contradicts, and the hand-off without
 ``ir/mbist.txt``.
 
+Capture patterns
+----------------
+
+The capture comparison of the own checks uses one pattern (seed 1). Seeds 2 to 5 were run by hand on
+this run's final netlist::
+
+  python3 scripts/test_netlist.py build/flow/results/asap7/ainslie_l2/base/7_eco.v \
+    --chains build/flow/results/asap7/ainslie_l2/base/scan_chains.json --seed N --work build/checks/test_netlist_seedN
+
+Each passed its 13 cases; the capture case compared 9,713 bits with the RTL's, of which 953, 1,072,
+962 and 1,011 changed at the capture edge (seeds 2 to 5; 1,068 for seed 1).
+
 CI
 --
 

@@ -704,7 +704,18 @@ These mutants survive.
        unreachable: the equivalence check treats the macros as black
        boxes, so the extra read enable is a difference at a macro pin, and
        a proof at the ports needs a sequential check with the macro
-       models, which has not been run.
+       models, which has not been run. By reasoning on the RTL, not by a
+       run, it is not unreachable in scan: ``bank_l2`` has no reset and is
+       a scan register, so after L1 reads bank 1 at row A and then bank 0
+       at row B, a scan load that sets ``bank_l2`` to 1 and ``read_valid``
+       to 0 (shift holds the macros' reads off) lets the capture edge take
+       bank 1's row B instead of row A, and the unload shows it at
+       ``test_so``. The bench cannot load scan chains, which the flow
+       stitches after synthesis, and the final-netlist test compares the
+       netlist's capture with the unmutated RTL's, so neither runs this
+       sequence on a mutated design; a test that catches the mutant is a
+       capture after functional traffic on a netlist with the mutation,
+       which has not been written.
    * - 96
      - Dirty flag of a tenant's second queued entry written at any depth
      - The tail flags are read only at a grant with two entries queued,

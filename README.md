@@ -104,9 +104,12 @@ record:
 * Mutants 11, 13 and 16 survive the main bench (27 of 30, bar 26), and
   96, 97, 99, 107 and 109 in control (15 of 20, bar 14). The extra bench,
   which a release does not count, catches 11 and 13 (29 of 30 in run 13).
-  No equivalence run shows that mutant 16 cannot reach a port: the
-  equivalence check treats the macros as black boxes, and a sequential
-  check with the macro models has not been run.
+  No equivalence run shows that mutant 16 cannot reach a port, and by
+  reasoning it can, through a scan capture after functional traffic
+  (`bank_l2` loaded to 1 while bank 1's read register holds another
+  bank's row); the bench cannot load scan chains, and no netlist test
+  with the mutation has been written (doc/verification.rst, section
+  Mutants).
 * The equivalence of the final netlist with the RTL rests on 20,000 random
   cycles at 12 of 32,601 compare points (`u_core.u_victim.at_quota_q` and 9
   more), as the sign-off notes.

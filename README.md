@@ -35,9 +35,9 @@ bb6d4eaf... and 5e8d10bb...), ended SIGNOFF PASS with the same 29 checks and
 the same 30 record figures, in 2 hours 26 minutes from flow to verdict, and `make handoff` then
 built the 68 hand-off files, with the drop reports of the shift, mbist and
 capture workloads, from that run's database in 26 minutes. CI (`make ci`
-through `.ci/run`) passed on commit 11927b5 in a clean clone with an empty
-HOME: 9 passed, 0 failed, in 37 minutes beside run 15; the commits after it
-change only the README and the run records. Each run is recorded in
+through `.ci/run`) passed on commit f67f14f in a clean clone with an empty
+HOME: 9 passed, 0 failed, in 29 minutes (and on 11927b5 in 37 minutes beside
+run 15); the commits after it change only the README and the run records. Each run is recorded in
 [runs/](runs/table.rst), runs 14 and 15 in
 [runs/14_clock_buffers_and_release.rst](runs/14_clock_buffers_and_release.rst)
 and [runs/15_release_repeat_and_handoff.rst](runs/15_release_repeat_and_handoff.rst),

@@ -87,7 +87,7 @@ CI
 --
 
 ``.ci/run`` on commit 11927b5 in a clean clone with an empty HOME: 9 passed, 0 failed, in 36 minutes
-57 seconds beside this run. After the record of this run and the documentation changes below it,
+57 seconds beside this run. After this record and the documentation commits that followed it,
 again on commit f67f14f, alone on the machine: 9 passed, 0 failed, in 28 minutes 35 seconds.
 
 What this run decides

@@ -405,8 +405,15 @@ and changes nothing.
      - WO
      - 
      - 0: write 1 to clear every counter; reads as 0
+   * - 0x014
+     - ``TENANT_HOLD``
+     - RW
+     - 0
+     - 7:0 grant hold, one bit per tenant (bit t for tenant t); 31:8 read
+       as 0 and are ignored on writes. Since release 1.1.
 
-``CONFIG`` reset value is for ``MSHR_ENTRIES`` = 34.
+``CONFIG`` reset value is for ``MSHR_ENTRIES`` = 34. The global addresses
+0x018 to 0x0FC are unmapped. Before release 1.1, 0x014 was unmapped too.
 
 .. list-table:: Tenant registers, at 0x100 + 0x20 x tenant
    :header-rows: 1
@@ -466,6 +473,61 @@ capped at the new burst when it is written. A lower quota evicts nothing: the
 tenant can then only replace its own ways of a set until it is below the
 quota. A new reserve applies from the next grant.
 
+Tenant grant hold
+~~~~~~~~~~~~~~~~~
+
+``TENANT_HOLD`` lets software stop the miss requests of one tenant while it
+rewrites that tenant's ``FILL_BUCKET``, ``WB_BUCKET``, ``MSHR_RESERVE`` and
+``MEM_CLASS``, so that no miss request goes out under a half-written set of
+figures. While bit t is 1, the QoS arbiter grants none of tenant t's queued
+misses. Everything else of tenant t goes on: its lookups, hits, merges into
+pending entries, parking and replay, the fills and writebacks of misses that
+were granted before the hold, its counters, and the refill of its tokens up
+to its burst. Grants of the other tenants follow the usual rules, and the
+round-robin order skips a held tenant as it skips one that is not eligible.
+When the bit is cleared, the tenant's queued misses are granted in their
+queue order under the usual rules (tokens, MSHR reserve or borrowing, memory
+request credits and a quota-legal victim).
+
+Timing of a write. A write to ``TENANT_HOLD`` takes effect at the rising
+``core_clk`` edge at which the register half raises its acknowledge; the
+AHB slave gives OKAY only after that acknowledge has crossed into the fabric
+clock, so the hold already applies when the master sees the OKAY. The grant
+decided in the core cycle that ends at that edge is made with the old value:
+a grant of the newly held tenant registered at that same edge still goes out
+(one miss request, with its writeback if the victim is dirty). No grant of
+the tenant is registered at any later edge while its bit is 1. Likewise,
+after a write that clears the bit, the first grant of the tenant can be
+registered at the next edge after the write. A read returns the value that
+the register holds at the core edge at which the read is taken.
+
+Resets. Either reset clears ``TENANT_HOLD``: ``core_rst_n``, and also
+``fabric_rst_n`` alone, which reaches the register half through its
+synchronizer into the core clock. The register clears at the first rising
+``core_clk`` edge after either reset pin falls, so a fabric reset never
+leaves a hold set that its writer no longer knows of. An access to
+``TENANT_HOLD`` in the first cycle after a reset has ended (as the section
+on resets below defines it) is served like any other access.
+
+Other tenants can stall for the length of a hold. A held tenant's queued
+entries keep their lines pending and their dirty victims unwritten, so:
+
+- the held tenant's own further misses fill its two-entry queue and then
+  park in the shared replay queue of 8 entries;
+- any tenant's access to the line of a held tenant's queued entry merges (up
+  to the target limit) or parks, and any tenant's access to the dirty victim
+  line of such an entry parks until that victim's writeback, even after the
+  held tenant has stopped sending.
+
+Once the replay queue has no more free entries than the new requests in the
+pipeline's first three stages, the slice admits no new request of any tenant
+(``xbar_req_ready`` stays low) until the hold is cleared. Hits and fills
+already past admission complete during the stall, and register accesses do
+not pass through admission, so a write that clears the hold always
+completes. When the bit is cleared, the slice recovers, and every accepted
+request is answered exactly once. The hold is therefore meant for the short
+rewrite of one tenant's figures, not for stopping a tenant for long.
+
 The AHB slave carries each access into the core domain over a
 request/acknowledge handshake. It holds ``ahb_hreadyout`` low in the first
 data-phase cycle and until the acknowledgement returns, then gives OKAY (read
@@ -502,7 +564,8 @@ A reset of one domain alone clears only that domain.
        access that is in progress when the core reset is asserted, or that
        starts while the core is in reset, completes with ERROR.
    * - ``fabric_rst_n``
-     - the AHB slave and both halves of the register handshake
+     - the AHB slave, both halves of the register handshake and
+       ``TENANT_HOLD``
      - ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY from the first fabric
        edge of the reset; an
        access in progress is abandoned and the register it addressed is left

@@ -121,3 +121,31 @@ check-test-netlist-bad:
 	  || { echo "the cut chain 4 was not refused"; exit 1; }
 	@grep -qF "captured bits differ from the RTL, such as u_registers.hits[5][13]" $(CHECKS_DIR)/test_netlist_bad.log \
 	  || { echo "the inverted capture of u_registers.hits[5][13] was not refused"; exit 1; }
+
+# Scan enable from test_se to every scan cell against the tester's window, at the slow corner
+SCAN_ENABLE_DIR = $(CHECKS_DIR)/scan_enable
+SCAN_ENABLE_TIMEOUT = 1800
+
+.PHONY: check-scan-enable check-scan-enable-bad
+
+check-scan-enable:
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@status=0; SCAN_ENABLE_DEF=$(CHECK_DEF) SCAN_ENABLE_SPEF=$(ROUTED_SPEF) SCAN_ENABLE_SDC=constraints/capture.sdc \
+	  SCAN_ENABLE_CHAINS=$(SCAN_CHAINS) SCAN_ENABLE_LEFS="$(FLOW_LEFS)" SCAN_ENABLE_LIBS="$(SKEW_CORNER_LIBS)" \
+	  SCAN_ENABLE_REPORT_DIR=$(SCAN_ENABLE_DIR) timeout $(SCAN_ENABLE_TIMEOUT) \
+	  openroad -exit -no_init -threads 4 scripts/scan_enable_timing.tcl > $(SCAN_ENABLE_DIR)/scan_enable.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|scan_enable:)|Error" $(SCAN_ENABLE_DIR)/scan_enable.log; \
+	tail -1 $(SCAN_ENABLE_DIR)/scan_enable.log | grep -q "^PASS scan_enable: " || status=1; \
+	test $$status -eq 0
+
+check-scan-enable-bad:
+	@mkdir -p $(SCAN_ENABLE_DIR)/bad
+	CASE_LEFS="$(CASE_LEFS)" CASE_LIBS="$(CASE_LIBS)" CASE_DEF=$(SCAN_ENABLE_DIR)/bad/scan_enable_slow.def \
+	  CASE_SPEF=$(SCAN_ENABLE_DIR)/bad/scan_enable_slow.spef \
+	  openroad -exit -no_init -threads 4 tests/cases/scan_enable_slow_layout.tcl > $(SCAN_ENABLE_DIR)/bad/layout.log 2>&1 \
+	  || { tail -20 $(SCAN_ENABLE_DIR)/bad/layout.log; exit 1; }
+	$(call expect_failure,env SCAN_ENABLE_DEF=$(SCAN_ENABLE_DIR)/bad/scan_enable_slow.def SCAN_ENABLE_SPEF=$(SCAN_ENABLE_DIR)/bad/scan_enable_slow.spef SCAN_ENABLE_SDC=tests/cases/scan_enable_slow.sdc SCAN_ENABLE_CHAINS=tests/cases/scan_enable_slow.json SCAN_ENABLE_LEFS="$(CASE_LEFS)" SCAN_ENABLE_LIBS="$(CASE_LIBS)" SCAN_ENABLE_REPORT_DIR=$(SCAN_ENABLE_DIR)/bad timeout $(SCAN_ENABLE_TIMEOUT) openroad -exit -no_init -threads 4 scripts/scan_enable_timing.tcl,$(SCAN_ENABLE_DIR)/bad/check.log,FAIL scan_enable: u_chain0_1/SE misses the capture edge by)
+	@grep -qF "FAIL scan_enable: u_chain1_1/SE has no timed path from test_se" $(SCAN_ENABLE_DIR)/bad/check.log \
+	  || { echo "the tied scan enable pin was not refused"; exit 1; }
+	@grep -qF "FAIL scan_enable: u_chain0_1/SE misses its first shift edge by" $(SCAN_ENABLE_DIR)/bad/check.log \
+	  || { echo "the slow scan enable pin was not refused at its first shift edge"; exit 1; }

@@ -1,0 +1,42 @@
+// Two scan groups of two cells, one scan enable pin behind a slow path and one tied low
+
+module scan_enable_slow (test_clk, test_se, test_si, test_so);
+  input test_clk;
+  input test_se;
+  input [1:0] test_si;
+  output [1:0] test_so;
+  wire clk;
+  wire low;
+  wire [1:0] middle;
+  wire [23:0] slow;
+  BUFx4_ASAP7_75t_R u_clock (.A(test_clk), .Y(clk));
+  TIELOx1_ASAP7_75t_R u_low (.L(low));
+  HB4xp67_ASAP7_75t_R u_slow0 (.A(test_se), .Y(slow[0]));
+  HB4xp67_ASAP7_75t_R u_slow1 (.A(slow[0]), .Y(slow[1]));
+  HB4xp67_ASAP7_75t_R u_slow2 (.A(slow[1]), .Y(slow[2]));
+  HB4xp67_ASAP7_75t_R u_slow3 (.A(slow[2]), .Y(slow[3]));
+  HB4xp67_ASAP7_75t_R u_slow4 (.A(slow[3]), .Y(slow[4]));
+  HB4xp67_ASAP7_75t_R u_slow5 (.A(slow[4]), .Y(slow[5]));
+  HB4xp67_ASAP7_75t_R u_slow6 (.A(slow[5]), .Y(slow[6]));
+  HB4xp67_ASAP7_75t_R u_slow7 (.A(slow[6]), .Y(slow[7]));
+  HB4xp67_ASAP7_75t_R u_slow8 (.A(slow[7]), .Y(slow[8]));
+  HB4xp67_ASAP7_75t_R u_slow9 (.A(slow[8]), .Y(slow[9]));
+  HB4xp67_ASAP7_75t_R u_slow10 (.A(slow[9]), .Y(slow[10]));
+  HB4xp67_ASAP7_75t_R u_slow11 (.A(slow[10]), .Y(slow[11]));
+  HB4xp67_ASAP7_75t_R u_slow12 (.A(slow[11]), .Y(slow[12]));
+  HB4xp67_ASAP7_75t_R u_slow13 (.A(slow[12]), .Y(slow[13]));
+  HB4xp67_ASAP7_75t_R u_slow14 (.A(slow[13]), .Y(slow[14]));
+  HB4xp67_ASAP7_75t_R u_slow15 (.A(slow[14]), .Y(slow[15]));
+  HB4xp67_ASAP7_75t_R u_slow16 (.A(slow[15]), .Y(slow[16]));
+  HB4xp67_ASAP7_75t_R u_slow17 (.A(slow[16]), .Y(slow[17]));
+  HB4xp67_ASAP7_75t_R u_slow18 (.A(slow[17]), .Y(slow[18]));
+  HB4xp67_ASAP7_75t_R u_slow19 (.A(slow[18]), .Y(slow[19]));
+  HB4xp67_ASAP7_75t_R u_slow20 (.A(slow[19]), .Y(slow[20]));
+  HB4xp67_ASAP7_75t_R u_slow21 (.A(slow[20]), .Y(slow[21]));
+  HB4xp67_ASAP7_75t_R u_slow22 (.A(slow[21]), .Y(slow[22]));
+  HB4xp67_ASAP7_75t_R u_slow23 (.A(slow[22]), .Y(slow[23]));
+  SDFHx1_ASAP7_75t_R u_chain0_0 (.CLK(clk), .D(low), .SE(test_se), .SI(test_si[0]), .QN(middle[0]));
+  SDFHx1_ASAP7_75t_R u_chain0_1 (.CLK(clk), .D(low), .SE(slow[23]), .SI(middle[0]), .QN(test_so[0]));
+  SDFHx1_ASAP7_75t_R u_chain1_0 (.CLK(clk), .D(low), .SE(test_se), .SI(test_si[1]), .QN(middle[1]));
+  SDFHx1_ASAP7_75t_R u_chain1_1 (.CLK(clk), .D(low), .SE(low), .SI(middle[1]), .QN(test_so[1]));
+endmodule

@@ -38,7 +38,7 @@ FLOW_LOCK = flock $(FLOW_DIR)/.lock
 ORFS = $(FLOW_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
   WORK_HOME=$(abspath $(FLOW_DIR)) PROJECT_ROOT=$(PROJECT_ROOT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=8
 
-.PHONY: all flow synth outline floorplan place cts grt route finish gds eco constraints-check equivalence early floorplan-check \
+.PHONY: hold-sources hold-synth hold-eco signoff-design-hold all flow synth outline floorplan place cts grt route finish gds eco constraints-check equivalence early floorplan-check \
   floorplan-check-bad floorplan-check-chains signoff-design bumps signoff record handoff handoff-sessions handoff-checks-bad ci \
   model picture picture-routed picture-units handoff-ir handoff-ir-bad FORCE
 
@@ -46,7 +46,7 @@ all: flow
 
 # Record the content of a stage's inputs and settings; the stamp changes only when they do
 define content_stamp
-	@mkdir -p $(STAMP_DIR)
+	@mkdir -p $(dir $@)
 	@{ test -z "$(filter-out $(wildcard $(1)),$(1))" || { echo "missing inputs: $(filter-out $(wildcard $(1)),$(1))" >&2; exit 1; }; \
 	   sha256sum $(1); echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
@@ -193,6 +193,100 @@ eco: $(FINAL_GDS)
 
 flow: eco
 
+# Tenant-hold ECO of release 1.1: the frozen 1.0 RTL, bench and model with eco/tenant_hold.patch applied, in a copy.
+# The copy is synthesized for equivalence and simulation only; the layout change is the ECO stage on the 1.0 database.
+HOLD_DIR = build/hold
+HOLD_SRC = $(HOLD_DIR)/src
+HOLD_PATCH = eco/tenant_hold.patch
+HOLD_DESIGN = $(HOLD_SRC)/design.json
+HOLD_SYNTH_DIR = $(HOLD_DIR)/synth
+HOLD_SYNTH = $(HOLD_SYNTH_DIR)/synth.v
+HOLD_SOURCES := design.json $(RTL_FILES) $(wildcard tb/*.sv) model/l2_ref_model.sv
+HOLD_RTL_FILES := $(addprefix $(HOLD_SRC)/,$(RTL_FILES))
+HOLD_STAMP_DIR = $(HOLD_DIR)/stamps
+
+$(HOLD_STAMP_DIR)/sources: FORCE
+	$(call content_stamp,$(HOLD_PATCH) $(HOLD_SOURCES) scripts/hold_design.py)
+
+$(HOLD_DESIGN): $(HOLD_STAMP_DIR)/sources
+	rm -rf $(HOLD_SRC)
+	@mkdir -p $(HOLD_SRC)
+	cp -r rtl tb model design.json $(HOLD_SRC)/
+	patch -p1 -s -d $(HOLD_SRC) < $(HOLD_PATCH)
+	python3 scripts/hold_design.py $@ --root $(HOLD_SRC)
+
+hold-sources: $(HOLD_DESIGN)
+
+$(HOLD_STAMP_DIR)/synth: $(HOLD_DESIGN) FORCE
+	$(call content_stamp,$(HOLD_RTL_FILES) $(SYNTH_CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/libraries.mk,$(FLOW_DONT_USE))
+
+$(HOLD_SYNTH): SYNTH_DIR = $(HOLD_SYNTH_DIR)
+$(HOLD_SYNTH): RTL_FILES = $(HOLD_RTL_FILES)
+$(HOLD_SYNTH): $(HOLD_STAMP_DIR)/synth
+	@mkdir -p $(HOLD_SYNTH_DIR)
+	@echo "synthesis of the tenant-hold copy"
+	$(synthesize)
+
+hold-synth: $(HOLD_SYNTH)
+
+# Tenant-hold ECO stage on the routed 1.0 database. The plan finds, by simulating both netlists, the nets of the 1.0
+# netlist that take the change, and where the hold bits join the scan chains; the edit adds and places the cells,
+# rewires and routes the touched nets. The 1.0 ECO's passes then repair setup, hold and slew on the result.
+HOLD_LAYOUT = $(HOLD_DIR)/layout
+HOLD_FINAL = $(HOLD_LAYOUT)/hold
+HOLD_PLAN = $(HOLD_LAYOUT)/plan
+HOLD_LOG_DIR = $(HOLD_LAYOUT)/logs
+
+$(HOLD_STAMP_DIR)/eco: $(FINAL_DEF) $(HOLD_SYNTH) FORCE
+	$(call content_stamp,$(FINAL_DEF) $(HOLD_SYNTH) $(HOLD_SRC)/rtl/ainslie_l2.sv scripts/eco_hold_plan.py scripts/netlist_sim.py \
+	  flow/eco_hold.tcl flow/eco.tcl flow/eco_slew.tcl flow/eco_swap.tcl flow/config.mk flow/libraries.mk $(CONSTRAINTS))
+
+$(HOLD_FINAL).def: $(HOLD_STAMP_DIR)/eco
+	@mkdir -p $(HOLD_LOG_DIR)
+	python3 scripts/eco_hold_plan.py --netlist $(FINAL_NETLIST) --reference $(HOLD_SYNTH) --def $(FINAL_DEF) \
+	  --chains $(RESULTS_DIR)/scan_chains.json --libs $(SLOW_STD_LIBS) --top-rtl $(HOLD_SRC)/rtl/ainslie_l2.sv \
+	  --out $(HOLD_PLAN).json --tcl-out $(HOLD_PLAN).tcl --chains-out $(HOLD_LAYOUT)/scan_chains.json \
+	  > $(HOLD_LOG_DIR)/plan.log 2>&1 || { tail -20 $(HOLD_LOG_DIR)/plan.log; exit 1; }
+	@grep "^eco plan:" $(HOLD_LOG_DIR)/plan.log | grep -v "nets searched\|goes into"
+	ECO_IN=$(RESULTS_DIR)/7_eco.odb ECO_OUT=$(HOLD_LAYOUT)/hold_edit ECO_SDC=constraints/func.sdc ECO_PLAN=$(HOLD_PLAN).tcl \
+	  FLOW_LEFS="$(FLOW_LEFS)" SLOW_LIBS="$(SLOW_STD_LIBS) $(MACRO_LIBS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  SETRC_TCL=$(ASAP7_DIR)/setRC.tcl FILL_CELLS="$(FILL_CELL_NAMES)" \
+	  $(PNR) -threads 8 flow/eco_hold.tcl > $(HOLD_LOG_DIR)/edit.log 2>&1 || { tail -30 $(HOLD_LOG_DIR)/edit.log; exit 1; }
+	@grep "^eco hold:" $(HOLD_LOG_DIR)/edit.log | grep -v " um from its aim"
+	@input=$(HOLD_LAYOUT)/hold_edit.odb; for mode in $(ECO_MODES); do \
+	  guard=constraints/flow.sdc; if [ $$mode = flow ]; then guard=; fi; \
+	  ECO_IN=$$input ECO_OUT=$(HOLD_LAYOUT)/hold_$$mode ECO_SDC=constraints/$$mode.sdc ECO_GUARD_SDC=$$guard FLOW_LEFS="$(FLOW_LEFS)" \
+	    SLOW_LIBS="$(SLOW_STD_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_STD_LIBS) $(MACRO_LIBS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	    SETRC_TCL=$(ASAP7_DIR)/setRC.tcl FILL_CELLS="$(FILL_CELL_NAMES)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	    $(PNR) -threads 8 flow/eco.tcl > $(HOLD_LOG_DIR)/$$mode.log 2>&1 || { tail -30 $(HOLD_LOG_DIR)/$$mode.log; exit 1; }; \
+	  grep "^eco:" $(HOLD_LOG_DIR)/$$mode.log | sed "s/^eco:/eco $$mode:/"; \
+	  input=$(HOLD_LAYOUT)/hold_$$mode.odb; \
+	done
+	SLEW_DEF=$(HOLD_LAYOUT)/hold_flow.def SLEW_SPEF=$(HOLD_LAYOUT)/hold_slew.spef SLEW_SDC=constraints/func.sdc \
+	  SETRC_TCL=$(ASAP7_DIR)/setRC.tcl RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  SLEW_LIMIT_PS=$(SLEW_LIMIT_PS) SLEW_MARGIN_PS=$(SLEW_MARGIN_PS) SLEW_SWAPS=$(HOLD_LAYOUT)/hold_slew.swaps \
+	  FLOW_LEFS="$(FLOW_LEFS)" SLOW_LIBS="$(SLOW_STD_LIBS) $(MACRO_LIBS)" \
+	  openroad -no_splash -no_init -threads 8 -exit flow/eco_slew.tcl > $(HOLD_LOG_DIR)/slew.log 2>&1 \
+	  || { grep -v "^\[" $(HOLD_LOG_DIR)/slew.log | tail -30; exit 1; }
+	@grep "^eco slew:" $(HOLD_LOG_DIR)/slew.log
+	ECO_IN=$(HOLD_LAYOUT)/hold_flow.odb ECO_OUT=$(HOLD_LAYOUT)/hold_swap SLEW_SWAPS=$(HOLD_LAYOUT)/hold_slew.swaps \
+	  FLOW_LEFS="$(FLOW_LEFS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  $(PNR) -threads 8 flow/eco_swap.tcl > $(HOLD_LOG_DIR)/swap.log 2>&1 || { tail -30 $(HOLD_LOG_DIR)/swap.log; exit 1; }
+	@grep "^eco swap:" $(HOLD_LOG_DIR)/swap.log
+	for kind in odb def v spef; do cp $(HOLD_LAYOUT)/hold_swap.$$kind $(HOLD_FINAL).$$kind; done
+
+# Stream from the 1.0 results folder, where the technology file finds its LEFs
+$(HOLD_FINAL).gds: $(HOLD_FINAL).def
+	cd $(RESULTS_DIR) && GDS_ALLOW_EMPTY="fake.*" KLAYOUT_CMD=$$(command -v klayout) $(FLOW_HOME)/scripts/klayout.sh -zz \
+	  -rd design_name=$(DESIGN_TOP) -rd in_def=$(abspath $(HOLD_FINAL).def) -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$(abspath $(HOLD_FINAL).gds) -rd tech_file=$(abspath $(FLOW_DIR))/objects/asap7/$(DESIGN_TOP)/base/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(abspath $(HOLD_LOG_DIR))/gds.log 2>&1 \
+	  || { tail -20 $(abspath $(HOLD_LOG_DIR))/gds.log; exit 1; }
+	@if grep "WARNING" $(HOLD_LOG_DIR)/gds.log | grep -v "Matches GDS_ALLOW_EMPTY"; then \
+	  echo "the GDS stream warned beyond the empty macros"; exit 1; fi
+
+hold-eco: $(HOLD_FINAL).gds
+
 # Constraints of every mode on the placed design: warnings are errors
 MODES = func shift capture mbist
 constraints-check: $(RESULTS_DIR)/3_place.odb
@@ -217,40 +311,56 @@ equivalence: $(EQUIVALENCE_NETLIST)
 early: $(RESULTS_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
+# The release that make signoff, record and handoff serve: 1.1, the layout of the tenant-hold ECO on the 1.0 database
+RELEASE_CONFIG = signoff/ainslie_l2_hold.toml
+RELEASE_LIMITS = signoff/ainslie_l2_hold.limits.toml
+RELEASE_NAME = ainslie_l2_hold
+RELEASE_DESIGN = $(HOLD_DESIGN)
+RELEASE_SYNTH = $(HOLD_SYNTH)
+RELEASE_DEF = $(HOLD_FINAL).def
+RELEASE_NETLIST = $(HOLD_FINAL).v
+RELEASE_SPEF = $(HOLD_FINAL).spef
+RELEASE_GDS = $(HOLD_FINAL).gds
+
 signoff-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+# The same checks of the patched copy under the release's configuration
+signoff-design-hold: $(HOLD_DESIGN)
+	signoff run $(RELEASE_CONFIG) --only lock,design,bench
 
 # Bump feeds for the drop analysis, from the final DEF's M9 straps
 bumps: $(FINAL_DEF)
 	python3 scripts/bumps.py $(FINAL_DEF) --out signoff/bumps.toml
 
-# Whole sign-off from a clean checkout: the flow to GDS with its ECO, every check on the all-miss workload, power and
-# drop on the shift workload, then the project's own checks. Utilization is judged on the placed design, the rest on the
-# final one. The whole sign-off runs in the background, since the shift-power variant (its own output folder) and the own
-# checks read only the flow's results; their output goes to signoff_side.log, which is printed once the sign-off has
-# ended. Each step runs on its own line, so that make -n only prints the sign-off runs. SIGNOFF_FLAGS=--record writes
-# the whole run's figures to runs/signoff.csv; SIGNOFF_FLAGS=--release runs the release bars (see record below).
+# Whole sign-off from a clean checkout: the 1.0 flow to GDS with its ECO, the tenant-hold ECO stage on that database,
+# every check of the release's configuration on the all-miss workload, power and drop on the shift workload, then the
+# project's own checks on the release's layout. The whole sign-off runs in the background, since the shift-power
+# variant (its own output folder) and the own checks read only the flow's results; their output goes to
+# signoff_side.log, which is printed once the sign-off has ended. Each step runs on its own line, so that make -n only
+# prints the sign-off runs. SIGNOFF_FLAGS=--release runs the release bars (see record below).
 SHIFT_POWER = -D variant=-shift -D power_mode=shift -D power_run=test=shift_power \
   -D power_from=shift_window_start_ns -D power_to=shift_window_end_ns
 SIGNOFF_FLAGS ?=
 SIDE_LOG = $(FLOW_DIR)/signoff_side.log
-signoff: eco bumps
+RELEASE_CHECKS = CHECK_DEF=$(RELEASE_DEF) CHECK_NETLIST=$(RELEASE_NETLIST) ROUTED_DEF=$(RELEASE_DEF) ROUTED_SPEF=$(RELEASE_SPEF) \
+  SCAN_CHAINS=$(RELEASE_CHAINS) TEST_NETLIST=$(RELEASE_NETLIST) TEST_DESIGN=$(RELEASE_DESIGN)
+signoff: hold-eco hold-synth bumps
 	@rm -f $(FLOW_DIR)/signoff.failed $(FLOW_DIR)/signoff.ended $(SIDE_LOG)
-	{ signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || touch $(FLOW_DIR)/signoff.failed; touch $(FLOW_DIR)/signoff.ended; } &
-	signoff run $(SIGNOFF_CONFIG) $(SHIFT_POWER) --only power,ir >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
-	$(MAKE) --no-print-directory check-utilization >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
-	$(MAKE) --no-print-directory check-scan-select check-slvt-share check-clock-skew check-xcheck check-scan-shift check-test-netlist CHECK_DEF=$(FINAL_DEF) \
-	  CHECK_NETLIST=$(FINAL_NETLIST) ROUTED_DEF=$(FINAL_DEF) ROUTED_SPEF=$(FINAL_SPEF) >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
+	{ signoff run $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) || touch $(FLOW_DIR)/signoff.failed; touch $(FLOW_DIR)/signoff.ended; } &
+	signoff run $(RELEASE_CONFIG) $(SHIFT_POWER) --only power,ir >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
+	$(MAKE) --no-print-directory check-utilization check-scan-select check-slvt-share check-clock-skew check-xcheck check-scan-shift \
+	  check-test-netlist check-scan-enable $(RELEASE_CHECKS) >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
 	@while [ ! -e $(FLOW_DIR)/signoff.ended ]; do sleep 20; done
 	@echo "== shift-power variant and own checks, run beside the sign-off ($(SIDE_LOG)) =="; cat $(SIDE_LOG)
 	@test ! -e $(FLOW_DIR)/signoff.failed
 
-# Renew the record (runs/signoff.csv) on the current layout with the checks whose figures a layout change moves; the
+# Renew the record (runs/signoff.csv) on the release's layout with the checks whose figures a layout change moves; the
 # audit's figures (endpoints, exceptions) stay. A release run (SIGNOFF_FLAGS=--release) compares its figures with the
 # record and cannot write it, so a release is make record, a commit of runs/signoff.csv, then make signoff.
 RECORD_CHECKS = bench,design,size,placement,routing,power,ir,slack,goals
-record: eco bumps
-	signoff run $(SIGNOFF_CONFIG) --record --only $(RECORD_CHECKS) --out build/signoff/record
+record: hold-eco hold-synth bumps
+	signoff run $(RELEASE_CONFIG) --record --only $(RECORD_CHECKS) --out build/signoff/record
 
 # Floorplan and scan targets on the placed design
 floorplan-check: $(RESULTS_DIR)/3_place.odb $(OUTLINE_MK)
@@ -291,7 +401,7 @@ picture-units: $(FINAL_DEF)
 
 # Continuous integration: every step runs in turn, a step on the placed design counts as failed when the flow failed,
 # and the summary counts them
-CI_STEPS = signoff-design place constraints-check equivalence early floorplan-check floorplan-check-bad check-scan-select \
+CI_STEPS = signoff-design signoff-design-hold place constraints-check equivalence early floorplan-check floorplan-check-bad check-scan-select \
   check-scan-select-bad
 CI_AFTER_FLOW = constraints-check equivalence early floorplan-check
 ci:
@@ -308,17 +418,17 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Hand-off views for chip integration, from the final layout. The final files are make variables: pointed at another
-# database (FINAL_DEF, FINAL_NETLIST, FINAL_SPEF and FINAL_GDS together), the target takes it as it is and runs no flow.
+# Hand-off views for chip integration, from the release's layout. The final files are make variables: pointed at another
+# database (RELEASE_DEF, RELEASE_NETLIST, RELEASE_SPEF and RELEASE_GDS together), the target takes it as it is and runs no flow.
 HANDOFF_DIR = build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)_work
 HANDOFF_JOBS = 4
 HANDOFF_TIMEOUT = 20m
 HANDOFF_CORNERS = ss tt ff
-FINAL_CHAINS = $(dir $(FINAL_DEF))scan_chains.json
-HANDOFF_FLOW = $(if $(filter $(RESULTS_DIR)/%,$(FINAL_DEF)),$(FINAL_GDS))
+RELEASE_CHAINS = $(dir $(RELEASE_DEF))scan_chains.json
+HANDOFF_FLOW = $(if $(filter $(HOLD_LAYOUT)/%,$(RELEASE_DEF)),$(RELEASE_GDS))
 # The whole sign-off's own reports, which also time the core registers behind the group clock gates in capture
-SIGNOFF_TIMING = build/signoff/$(DESIGN_TOP)/timing
+SIGNOFF_TIMING = build/signoff/$(RELEASE_NAME)/timing
 
 # Sessions: the slow-corner timing of each mode first, since it writes that mode's SDC
 HANDOFF_REPORTS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(MODES),$(HANDOFF_DIR)/timing/$(mode)_$(corner).rpt))
@@ -330,7 +440,7 @@ handoff_libs = $(if $(filter ss,$(1)),$(SLOW_STD_LIBS),$(if $(filter ff,$(1)),$(
 define handoff_session
 	@echo "handoff: $(1) started"
 	@start=$$(date +%s); \
-	env $(2) FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(FINAL_SPEF) HANDOFF_LEFS="$(FLOW_LEFS)" \
+	env $(2) FINAL_DEF=$(RELEASE_DEF) FINAL_SPEF=$(RELEASE_SPEF) HANDOFF_LEFS="$(FLOW_LEFS)" \
 	  timeout $(HANDOFF_TIMEOUT) openroad -exit -no_init -threads 1 $(3) > $(HANDOFF_WORK)/$(1).log 2>&1; \
 	status=$$?; took=$$(( $$(date +%s) - start )); echo "$(1) $$took s, exit $$status" >> $(HANDOFF_WORK)/times.txt; \
 	if [ $$status -ne 0 ]; then grep -v STA-1212 $(HANDOFF_WORK)/$(1).log | tail -20; \
@@ -340,20 +450,20 @@ endef
 
 handoff: $(HANDOFF_FLOW)
 	@case "$(HANDOFF_DIR)" in build/?*) ;; *) echo "HANDOFF_DIR must lie under build/"; exit 1;; esac
-	@for file in $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) $(FINAL_CHAINS); do \
+	@for file in $(RELEASE_DEF) $(RELEASE_NETLIST) $(RELEASE_SPEF) $(RELEASE_GDS) $(RELEASE_CHAINS); do \
 	  test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; done
-	@test $(words $(sort $(dir $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS)))) -eq 1 \
+	@test $(words $(sort $(dir $(RELEASE_DEF) $(RELEASE_NETLIST) $(RELEASE_SPEF) $(RELEASE_GDS)))) -eq 1 \
 	  || { echo "handoff: the final DEF, netlist, SPEF and GDS lie in different folders"; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_DIR)/timing $(HANDOFF_WORK)
 	@date +%s > $(HANDOFF_WORK)/start
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/ainslie_l2.gds
-	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/ainslie_l2.v
-	cp $(FINAL_SPEF) $(HANDOFF_DIR)/ainslie_l2.spef
-	cp $(FINAL_CHAINS) $(HANDOFF_DIR)/scan_chains.json
-	python3 scripts/pin_order.py $(FINAL_DEF) --out $(HANDOFF_DIR)/ainslie_l2_pins.csv
-	python3 scripts/boundary_register.py $(FINAL_NETLIST) --lefs $(FLOW_LEFS) --out $(HANDOFF_DIR)/ainslie_l2_boundary.csv
-	python3 scripts/test_description.py $(FINAL_NETLIST) --chains $(FINAL_CHAINS) --out $(HANDOFF_DIR)/test
+	cp $(RELEASE_GDS) $(HANDOFF_DIR)/ainslie_l2.gds
+	cp $(RELEASE_NETLIST) $(HANDOFF_DIR)/ainslie_l2.v
+	cp $(RELEASE_SPEF) $(HANDOFF_DIR)/ainslie_l2.spef
+	cp $(RELEASE_CHAINS) $(HANDOFF_DIR)/scan_chains.json
+	python3 scripts/pin_order.py $(RELEASE_DEF) --out $(HANDOFF_DIR)/ainslie_l2_pins.csv
+	python3 scripts/boundary_register.py $(RELEASE_NETLIST) --lefs $(FLOW_LEFS) --out $(HANDOFF_DIR)/ainslie_l2_boundary.csv
+	python3 scripts/test_description.py $(RELEASE_NETLIST) --design $(RELEASE_DESIGN) --chains $(RELEASE_CHAINS) --out $(HANDOFF_DIR)/test
 	@for mode in $(MODES); do for corner in SS TT FF; do for report in setup hold; do \
 	  source=$(SIGNOFF_TIMING)/$$mode/$$corner/$$report.rpt; \
 	  test -s $$source || { echo "handoff: $$source is missing: run make signoff first"; exit 1; }; \
@@ -362,11 +472,11 @@ handoff: $(HANDOFF_FLOW)
 	@echo "copies, pin order and boundary register $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s" >> $(HANDOFF_WORK)/times.txt
 	@# The drop runs of handoff-ir go beside the timing sessions, their output into a log that is printed after them
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-sessions & sessions=$$!; \
-	$(MAKE) --no-print-directory handoff-ir IR_LAYOUT=$(FINAL_DEF:.def=) > $(HANDOFF_WORK)/ir.log 2>&1 || touch $(HANDOFF_WORK)/ir.failed; \
+	$(MAKE) --no-print-directory handoff-ir IR_LAYOUT=$(RELEASE_DEF:.def=) > $(HANDOFF_WORK)/ir.log 2>&1 || touch $(HANDOFF_WORK)/ir.failed; \
 	wait $$sessions; status=$$?; echo "== drop reports ($(HANDOFF_WORK)/ir.log) =="; grep -E "^(PASS|FAIL|MISS)|ir_report: mode|SIGNOFF" $(HANDOFF_WORK)/ir.log; \
 	exit $$status
 	@test ! -e $(HANDOFF_WORK)/ir.failed || { tail -20 $(HANDOFF_WORK)/ir.log; echo "handoff: the drop reports failed"; exit 1; }
-	python3 scripts/handoff_index.py $(HANDOFF_DIR) --database $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) $(FINAL_CHAINS)
+	python3 scripts/handoff_index.py $(HANDOFF_DIR) --database $(RELEASE_DEF) $(RELEASE_NETLIST) $(RELEASE_SPEF) $(RELEASE_GDS) $(RELEASE_CHAINS)
 	@echo "handoff $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s" >> $(HANDOFF_WORK)/times.txt
 	@cat $(HANDOFF_WORK)/times.txt
 	@ls -R $(HANDOFF_DIR)
@@ -401,12 +511,12 @@ $(HANDOFF_DIR)/ainslie_l2.lef: $(HANDOFF_DIR)/ainslie_l2_ss.lib
 handoff-checks-bad:
 	$(call expect_failure,env CHECK_SDC=tests/cases/handoff_source.sdc openroad -exit -no_init -threads 1 flow/handoff_sdc_check.tcl,$(CHECKS_DIR)/handoff_source_bad.log,FAIL handoff_sdc: handoff_source.sdc: line 6: source is not an SDC command)
 	$(call expect_failure,env CHECK_SDC=tests/cases/handoff_proc.sdc openroad -exit -no_init -threads 1 flow/handoff_sdc_check.tcl,$(CHECKS_DIR)/handoff_proc_bad.log,FAIL handoff_sdc: handoff_proc.sdc: line 6: proc is not an SDC command)
-	$(call expect_failure,python3 scripts/boundary_register.py $(FINAL_NETLIST) --top tests/cases/boundary_swapped.sv --lefs $(FLOW_LEFS),$(CHECKS_DIR)/boundary_swapped_bad.log,FAIL boundary_register: input cell 65 takes mem_req_credit in the RTL but dp_cmd_credit in the netlist)
+	$(call expect_failure,python3 scripts/boundary_register.py $(RELEASE_NETLIST) --top tests/cases/boundary_swapped.sv --lefs $(FLOW_LEFS),$(CHECKS_DIR)/boundary_swapped_bad.log,FAIL boundary_register: input cell 65 takes mem_req_credit in the RTL but dp_cmd_credit in the netlist)
 	@test -s $(HANDOFF_DIR)/README.rst || { echo "handoff-checks-bad: run make handoff first"; exit 1; }
 	rm -rf $(CHECKS_DIR)/handoff_index_bad
 	cp -r $(HANDOFF_DIR) $(CHECKS_DIR)/handoff_index_bad
 	rm $(CHECKS_DIR)/handoff_index_bad/ir/mbist.txt
-	$(call expect_failure,python3 scripts/handoff_index.py $(CHECKS_DIR)/handoff_index_bad --database $(FINAL_DEF),$(CHECKS_DIR)/handoff_index_bad.log,FAIL handoff_index: ir/mbist.txt is missing or empty)
+	$(call expect_failure,python3 scripts/handoff_index.py $(CHECKS_DIR)/handoff_index_bad --database $(RELEASE_DEF),$(CHECKS_DIR)/handoff_index_bad.log,FAIL handoff_index: ir/mbist.txt is missing or empty)
 
 # Static drop of every mode for the hand-off: power and drop of the shift, mbist and capture workloads, one sign-off
 # run each, and of the all-miss workload, whose run of the whole sign-off is reused when it was made on this layout.
@@ -414,12 +524,12 @@ handoff-checks-bad:
 # make handoff runs it beside its timing sessions; alone, it rewrites only build/handoff/ir.
 IR_DIR = $(HANDOFF_DIR)/ir
 IR_RUNS = build/handoff_ir
-IR_LAYOUT = $(RESULTS_DIR)/7_eco
-IR_SYNTH = $(SYNTH_NETLIST_FILES)
-IR_FUNC_RUN = build/signoff/$(DESIGN_TOP)
+IR_LAYOUT = $(RELEASE_DEF:.def=)
+IR_SYNTH = $(RELEASE_SYNTH)
+IR_FUNC_RUN = build/signoff/$(RELEASE_NAME)
 IR_JOBS = 3
-IR_FLOW = $(if $(filter $(RESULTS_DIR)/%,$(IR_LAYOUT)),$(FINAL_GDS))
-IR_SIGNOFF = signoff run $(SIGNOFF_CONFIG) -D layout=$(IR_LAYOUT) -D synth=$(IR_SYNTH) -j $(IR_JOBS) --only power,ir
+IR_FLOW = $(if $(filter $(HOLD_LAYOUT)/%,$(IR_LAYOUT)),$(RELEASE_GDS))
+IR_SIGNOFF = signoff run $(RELEASE_CONFIG) -D layout=$(IR_LAYOUT) -D synth=$(IR_SYNTH) -j $(IR_JOBS) --only power,ir
 
 # The scan workloads leave the macros idle
 IR_SHIFT = -D variant=-shift-idle -D macro_power=idle -D power_mode=shift -D power_run=test=shift_power \
@@ -428,8 +538,8 @@ IR_MBIST = -D variant=-mbist -D power_mode=mbist -D power_run=test=mbist \
   -D power_from=mbist_window_start_ns -D power_to=mbist_window_end_ns
 IR_CAPTURE = -D variant=-capture -D macro_power=idle -D power_mode=capture -D power_run=test=shift_power \
   -D power_from=capture_window_start_ns -D power_to=capture_window_end_ns
-IR_REPORT = python3 scripts/ir_report.py --limits signoff/ainslie_l2.limits.toml --bumps signoff/bumps.toml \
-  --design design.json
+IR_REPORT = python3 scripts/ir_report.py --limits $(RELEASE_LIMITS) --bumps signoff/bumps.toml \
+  --design $(RELEASE_DESIGN)
 
 # A failed run, a drop over the limit among them, stops no other run; the target fails after the report step
 handoff-ir: $(IR_FLOW)

@@ -13,6 +13,7 @@ ROUTED_SPEF ?= $(RESULTS_DIR)/6_final.spef
 SCAN_CHAINS ?= $(RESULTS_DIR)/scan_chains.json
 TEST_NETLIST ?= $(RESULTS_DIR)/7_eco.v
 TEST_CHAINS ?= $(SCAN_CHAINS)
+TEST_DESIGN ?= design.json
 TEST_DESCRIPTION_DIR ?= build/handoff/test
 SKEW_MODES = func shift capture mbist
 SKEW_CORNER_LIBS ?= $(SLOW_STD_LIBS) $(MACRO_LIBS)
@@ -101,7 +102,7 @@ check-scan-shift-bad:
 
 # Test description for the test team: wrapper, boundary, chains and shift timing
 test-description:
-	python3 scripts/test_description.py $(TEST_NETLIST) --chains $(TEST_CHAINS) --out $(TEST_DESCRIPTION_DIR)
+	python3 scripts/test_description.py $(TEST_NETLIST) --design $(TEST_DESIGN) --chains $(TEST_CHAINS) --out $(TEST_DESCRIPTION_DIR)
 
 test-description-bad:
 	$(call expect_failure,python3 scripts/test_description.py tests/cases/description_short.v --chains tests/cases/description_short.json --out $(CHECKS_DIR)/test_description_bad,$(CHECKS_DIR)/test_description_bad.log,inconsistencies between the netlist)
@@ -113,10 +114,10 @@ test-description-bad:
 # Wrapper instructions, scan through the wrapper and MBIST on the final netlist, from the ports.
 # The bad case needs that netlist too: it injects a macro fault, one inverted capture and one cut chain.
 check-test-netlist:
-	python3 scripts/test_netlist.py $(TEST_NETLIST) --chains $(TEST_CHAINS) --work $(CHECKS_DIR)/test_netlist
+	python3 scripts/test_netlist.py $(TEST_NETLIST) --design $(TEST_DESIGN) --chains $(TEST_CHAINS) --work $(CHECKS_DIR)/test_netlist
 
 check-test-netlist-bad:
-	$(call expect_failure,python3 scripts/test_netlist.py $(TEST_NETLIST) --chains $(TEST_CHAINS) --faults tests/cases/test_netlist_faults.json --work $(CHECKS_DIR)/test_netlist_bad,$(CHECKS_DIR)/test_netlist_bad.log,FAIL ws_mbist: fail 0010000000)
+	$(call expect_failure,python3 scripts/test_netlist.py $(TEST_NETLIST) --design $(TEST_DESIGN) --chains $(TEST_CHAINS) --faults tests/cases/test_netlist_faults.json --work $(CHECKS_DIR)/test_netlist_bad,$(CHECKS_DIR)/test_netlist_bad.log,FAIL ws_mbist: fail 0010000000)
 	@grep -qF "FAIL wp_intest_shift: chain 4:" $(CHECKS_DIR)/test_netlist_bad.log \
 	  || { echo "the cut chain 4 was not refused"; exit 1; }
 	@grep -qF "captured bits differ from the RTL, such as u_registers.hits[5][13]" $(CHECKS_DIR)/test_netlist_bad.log \

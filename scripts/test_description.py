@@ -249,11 +249,14 @@ def write_csv(path, rows, fields, source):
 
 
 def main():
+    global DESIGN
     parser = argparse.ArgumentParser(description="write the wrapper, boundary, scan and shift timing description")
     parser.add_argument("netlist")
+    parser.add_argument("--design", default=str(DESIGN), help="design description whose RTL the netlist implements")
     parser.add_argument("--chains", required=True, help="chain description (JSON)")
     parser.add_argument("--out", required=True, help="folder for the description")
     args = parser.parse_args()
+    DESIGN = Path(args.design)
 
     print(f"test_description: netlist {args.netlist}")
     print(f"test_description: chains {args.chains}")

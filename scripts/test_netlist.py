@@ -408,14 +408,17 @@ def judge_capture(chains, run, reference, stored, unload_streams, unload_shifts)
 
 
 def main():
+    global DESIGN
     parser = argparse.ArgumentParser(description="wrapper instructions, scan and MBIST of a netlist from its ports")
     parser.add_argument("netlist")
+    parser.add_argument("--design", default=str(DESIGN), help="design description whose RTL the netlist implements")
     parser.add_argument("--chains", required=True, help="chain description (JSON)")
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "test_netlist"), help="scratch folder")
     parser.add_argument("--faults", help="fault file: a macro fault and netlist edits for the main run")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for the simulations")
     args = parser.parse_args()
+    DESIGN = Path(args.design)
     began = time.time()
 
     work = Path(args.work).resolve()

@@ -20,13 +20,14 @@ SKEW_CORNER_LIBS ?= $(SLOW_STD_LIBS) $(MACRO_LIBS)
 CASE_LIBS = $(foreach lib,$(SLOW_STD_LIBS),$(if $(findstring _RVT_,$(lib)),$(lib)))
 CASE_LEFS = $(foreach lef,$(FLOW_LEFS),$(if $(findstring _tech_,$(lef))$(findstring _28_R_,$(lef)),$(lef)))
 
-.PHONY: checks checks-bad check-slvt-share check-slvt-share-bad check-utilization check-utilization-bad \
+.PHONY: checks checks-bad check-slvt-share check-slvt-share-bad check-utilization check-utilization-bad check-utilization-eco \
+  check-utilization-eco-bad \
   check-clock-skew check-clock-skew-bad check-xcheck check-xcheck-bad check-scan-shift check-scan-shift-small \
   check-scan-shift-bad test-description test-description-bad check-test-netlist check-test-netlist-bad check-scan-select check-scan-select-bad
 
 checks: check-scan-select check-slvt-share check-utilization check-clock-skew check-xcheck check-scan-shift check-test-netlist
 
-checks-bad: check-scan-select-bad check-slvt-share-bad check-utilization-bad check-clock-skew-bad check-xcheck-bad check-scan-shift-bad \
+checks-bad: check-scan-select-bad check-slvt-share-bad check-utilization-bad check-utilization-eco-bad check-scan-enable-bad check-clock-skew-bad check-xcheck-bad check-scan-shift-bad \
   test-description-bad handoff-ir-bad
 
 # Pass only when the check fails on a bad input, with the expected message: 1 command, 2 log, 3 message
@@ -58,6 +59,14 @@ check-utilization:
 check-utilization-bad:
 	$(call expect_failure,python3 scripts/utilization.py tests/cases/utilization_square.def --lefs $(FLOW_LEFS),$(CHECKS_DIR)/utilization_bad.log,FAIL utilization: aspect ratio 1.000)
 	@grep -qF "FAIL utilization: 2.70% of the core" $(CHECKS_DIR)/utilization_bad.log || { echo "utilization of the bad case not refused"; exit 1; }
+
+# An ECO's layout keeps the core of the database it started from and moves utilization by at most 0.1 point
+ECO_START_DEF ?= $(RESULTS_DIR)/7_eco.def
+check-utilization-eco:
+	python3 scripts/utilization.py $(CHECK_DEF) --lefs $(FLOW_LEFS) --eco-start $(ECO_START_DEF)
+
+check-utilization-eco-bad:
+	$(call expect_failure,python3 scripts/utilization.py tests/cases/utilization_square.def --lefs $(FLOW_LEFS) --eco-start tests/cases/utilization_square_start.def,$(CHECKS_DIR)/utilization_eco_bad.log,FAIL utilization: +1.200 points from the ECO's start)
 
 # Group clock tree balance, every mode at the slow corner. Capture frees test_se for the timer,
 # and shift has one group on each clock, so it only prints its trees.

@@ -68,16 +68,9 @@ def def_layout(path):
     return scale, rows, masters
 
 
-def main():
-    parser = argparse.ArgumentParser(description="utilization and aspect ratio of the core of a DEF")
-    parser.add_argument("def_file")
-    parser.add_argument("--lefs", nargs="+", required=True, help="technology, cell and macro LEFs")
-    args = parser.parse_args()
-
-    print(f"utilization: reading {len(args.lefs)} LEFs")
-    sizes, classes = lef_sizes(args.lefs)
-    print(f"utilization: reading {args.def_file}")
-    scale, rows, masters = def_layout(args.def_file)
+def measure(def_file, sizes, classes):
+    """Core size and the areas of cells and macros of a DEF, or None when a cell is in no LEF."""
+    scale, rows, masters = def_layout(def_file)
 
     # take the core as the bounding box of the rows
     left = bottom = float("inf")
@@ -115,22 +108,62 @@ def main():
         counts[kind] += 1
     if missing:
         print(f"FAIL utilization: {len(missing)} cells are in no LEF, such as {sorted(missing)[:5]}")
-        return 1
+        return None
     for kind in areas:
         print(f"utilization: {kind}: {counts[kind]} instances, {areas[kind]:.1f} um2")
+
+    return core_width, core_height, core_area, areas
+
+
+def main():
+    parser = argparse.ArgumentParser(description="utilization and aspect ratio of the core of a DEF")
+    parser.add_argument("def_file")
+    parser.add_argument("--lefs", nargs="+", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--eco-start", help="DEF of the database that an ECO started from")
+    parser.add_argument("--eco-max-change", type=float, default=0.1, help="points that an ECO may add or take")
+    args = parser.parse_args()
+
+    print(f"utilization: reading {len(args.lefs)} LEFs")
+    sizes, classes = lef_sizes(args.lefs)
+    print(f"utilization: reading {args.def_file}")
+    measured = measure(args.def_file, sizes, classes)
+    if measured is None:
+        return 1
+    core_width, core_height, core_area, areas = measured
 
     failed = False
     used = areas["standard cells"] + areas["macros"]
     utilization = 100.0 * used / core_area
-    ok = abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
-    failed |= not ok
-    print(f"{'PASS' if ok else 'FAIL'} utilization: {utilization:.2f}% of the core against "
-          f"{UTILIZATION_PCT:.0f}% +- {UTILIZATION_TOLERANCE_PCT:.1f} points")
+    # the planned utilization holds for the placed design; an ECO's layout is judged by its change
+    if args.eco_start:
+        print(f"utilization: {utilization:.2f}% of the core")
+    else:
+        ok = abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
+        failed |= not ok
+        print(f"{'PASS' if ok else 'FAIL'} utilization: {utilization:.2f}% of the core against "
+              f"{UTILIZATION_PCT:.0f}% +- {UTILIZATION_TOLERANCE_PCT:.1f} points")
     aspect = core_width / core_height
     ok = abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE
     failed |= not ok
     print(f"{'PASS' if ok else 'FAIL'} utilization: aspect ratio {aspect:.3f} against "
           f"{ASPECT_RATIO} +- {ASPECT_TOLERANCE}")
+
+    # an ECO keeps the start's core and changes its utilization by little
+    if args.eco_start:
+        start = measure(args.eco_start, sizes, classes)
+        if start is None:
+            return 1
+        start_width, start_height, start_area, start_areas = start
+        same = abs(start_width - core_width) < 1e-6 and abs(start_height - core_height) < 1e-6
+        failed |= not same
+        print(f"{'PASS' if same else 'FAIL'} utilization: core {core_width:.3f} x {core_height:.3f} um against the ECO's "
+              f"start {start_width:.3f} x {start_height:.3f} um")
+        before = 100.0 * (start_areas["standard cells"] + start_areas["macros"]) / start_area
+        change = utilization - before
+        ok = abs(change) <= args.eco_max_change
+        failed |= not ok
+        print(f"{'PASS' if ok else 'FAIL'} utilization: {change:+.3f} points from the ECO's start ({before:.2f}% to "
+              f"{utilization:.2f}%) against at most {args.eco_max_change} points")
 
     print(f"{'FAIL' if failed else 'PASS'} utilization: {args.def_file}")
     return 1 if failed else 0

@@ -496,6 +496,56 @@ The flattened netlists of the mutant check and the gate-level runs have no
 ``l2_wrapper`` module, so the watch does not run there, and each run says
 so in its log.
 
+Scan enable timing
+------------------
+
+The shift and capture constraints hold ``test_se`` by case analysis, so
+sign-off times no path from it. ``make check-scan-enable`` runs
+``scripts/scan_enable_timing.tcl`` on the routed layout and its parasitics
+at the slow corner. It reads the capture constraints, frees ``test_se``, and
+times it to the SE pin of every scan cell. Set ``CHECK_DEF`` and
+``ROUTED_SPEF`` to the same layout, and ``SCAN_CHAINS`` to its chain
+description.
+
+The latest change of ``test_se`` is taken as the later of two times: the
+falling ``test_clk`` edge, after which the test guide has the tester change
+it, and the constraints' 1.6 ns after the rising edge. A fall must reach
+every pin before the capture edge with 120 ps of uncertainty. A rise must
+reach each pin of group g before that group's first shift edge, the
+(g+1)th rising edge, with the 480 ps of the shift clocks. Hold is judged at
+the edge ahead of the change, with ``test_se`` changing as early as the
+constraints allow. Adding the 1.6 ns to the falling edge would leave the
+block 0.4 ns of the 2,280 ps that the specification gives its test ports,
+so that reading is not used. A pin without a timed path, a chain cell
+without a scan enable pin, or parasitics of another layout fail the check.
+``make check-scan-enable-bad`` passes only when the check refuses
+``tests/cases/scan_enable_slow.v``, in which one scan enable pin lies
+behind 24 buffers and another is tied low.
+
+On the 1.0 layout (final DEF SHA-256 ``bb6d4eaf...``), all 9,713 scan
+enable pins passed in 3 min 56 s. The other 637 registers have no SE pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Worst slack
+     - Pin
+   * - ``test_se`` falls, capture edge
+     - 1,384.2 ps
+     - ``u_core.u_mshr.g_entry[15].u_entry.line[36]`` (group 2)
+   * - ``test_se`` rises, first shift edge
+     - 1,240.7 ps
+     - ``u_core.u_tag_array.update_row[1][98]`` (group 0)
+   * - hold at the edge before a change
+     - 58.9 ps
+     - ``u_core.u_qos_arbiter.fill_tokens[2][3]`` (group 1)
+
+The check also lists the 22 other endpoints of ``test_se`` without judging
+them: the phase counter, the four group clock gate enables and the macro
+enables. Their worst setup slack at the next edge was 1,437.7 ps and their
+worst hold slack 57.9 ps. The fast corner is not run.
+
 Choices where the specification is open
 ---------------------------------------
 

@@ -237,17 +237,24 @@ HOLD_FINAL = $(HOLD_LAYOUT)/hold
 HOLD_PLAN = $(HOLD_LAYOUT)/plan
 HOLD_LOG_DIR = $(HOLD_LAYOUT)/logs
 
-$(HOLD_STAMP_DIR)/eco: $(FINAL_DEF) $(HOLD_SYNTH) FORCE
-	$(call content_stamp,$(FINAL_DEF) $(HOLD_SYNTH) $(HOLD_SRC)/rtl/ainslie_l2.sv scripts/eco_hold_plan.py scripts/netlist_sim.py \
-	  flow/eco_hold.tcl flow/eco.tcl flow/eco_slew.tcl flow/eco_swap.tcl flow/config.mk flow/libraries.mk $(CONSTRAINTS))
+$(HOLD_STAMP_DIR)/plan: $(FINAL_DEF) $(HOLD_SYNTH) FORCE
+	$(call content_stamp,$(FINAL_DEF) $(FINAL_NETLIST) $(RESULTS_DIR)/scan_chains.json $(HOLD_SYNTH) $(HOLD_SRC)/rtl/ainslie_l2.sv \
+	  scripts/eco_hold_plan.py scripts/netlist_sim.py flow/libraries.mk)
 
-$(HOLD_FINAL).def: $(HOLD_STAMP_DIR)/eco
+$(HOLD_PLAN).tcl: $(HOLD_STAMP_DIR)/plan
 	@mkdir -p $(HOLD_LOG_DIR)
 	python3 scripts/eco_hold_plan.py --netlist $(FINAL_NETLIST) --reference $(HOLD_SYNTH) --def $(FINAL_DEF) \
 	  --chains $(RESULTS_DIR)/scan_chains.json --libs $(SLOW_STD_LIBS) --top-rtl $(HOLD_SRC)/rtl/ainslie_l2.sv \
 	  --out $(HOLD_PLAN).json --tcl-out $(HOLD_PLAN).tcl --chains-out $(HOLD_LAYOUT)/scan_chains.json \
 	  > $(HOLD_LOG_DIR)/plan.log 2>&1 || { tail -20 $(HOLD_LOG_DIR)/plan.log; exit 1; }
 	@grep "^eco plan:" $(HOLD_LOG_DIR)/plan.log | grep -v "nets searched\|goes into"
+
+$(HOLD_STAMP_DIR)/eco: $(HOLD_PLAN).tcl FORCE
+	$(call content_stamp,$(HOLD_PLAN).tcl $(RESULTS_DIR)/7_eco.odb flow/eco_hold.tcl flow/eco.tcl flow/eco_slew.tcl flow/eco_swap.tcl \
+	  flow/config.mk flow/libraries.mk $(CONSTRAINTS))
+
+$(HOLD_FINAL).def: $(HOLD_STAMP_DIR)/eco
+	@mkdir -p $(HOLD_LOG_DIR)
 	ECO_IN=$(RESULTS_DIR)/7_eco.odb ECO_OUT=$(HOLD_LAYOUT)/hold_edit ECO_SDC=constraints/func.sdc ECO_PLAN=$(HOLD_PLAN).tcl \
 	  FLOW_LEFS="$(FLOW_LEFS)" SLOW_LIBS="$(SLOW_STD_LIBS) $(MACRO_LIBS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  SETRC_TCL=$(ASAP7_DIR)/setRC.tcl FILL_CELLS="$(FILL_CELL_NAMES)" \
@@ -349,7 +356,8 @@ signoff: hold-eco hold-synth bumps
 	@rm -f $(FLOW_DIR)/signoff.failed $(FLOW_DIR)/signoff.ended $(SIDE_LOG)
 	{ signoff run $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) || touch $(FLOW_DIR)/signoff.failed; touch $(FLOW_DIR)/signoff.ended; } &
 	signoff run $(RELEASE_CONFIG) $(SHIFT_POWER) --only power,ir >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
-	$(MAKE) --no-print-directory check-utilization check-scan-select check-slvt-share check-clock-skew check-xcheck check-scan-shift \
+	$(MAKE) --no-print-directory check-utilization >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
+	$(MAKE) --no-print-directory check-utilization-eco check-scan-select check-slvt-share check-clock-skew check-xcheck check-scan-shift \
 	  check-test-netlist check-scan-enable $(RELEASE_CHECKS) >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
 	@while [ ! -e $(FLOW_DIR)/signoff.ended ]; do sleep 20; done
 	@echo "== shift-power variant and own checks, run beside the sign-off ($(SIDE_LOG)) =="; cat $(SIDE_LOG)

@@ -81,7 +81,7 @@ foreach cell [dict get $plan cells] {
   if {$master eq "NULL"} {
     error "eco hold: no master [dict get $cell master]"
   }
-  set inst [odb::dbInst_create $block $master [dict get $cell name]]
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} [dict get $cell name]]]
   if {$inst eq "NULL"} {
     error "eco hold: [dict get $cell name] could not be made"
   }

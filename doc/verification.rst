@@ -747,25 +747,22 @@ These mutants survive.
    * - 16
      - Target bank 1 read at every target read
      - The extra read changes only bank 1's read register, and
-       ``l2_targets`` passes on the data of the bank that L1 read last, so
-       bank 1's data is used only right after a read of its own. MBIST
-       takes the macro ports from the functional side. A copy of the RTL
-       with this change passed all runs. No equivalence run shows it
-       unreachable: the equivalence check treats the macros as black
-       boxes, so the extra read enable is a difference at a macro pin, and
-       a proof at the ports needs a sequential check with the macro
-       models, which has not been run. By reasoning on the RTL, not by a
-       run, it is not unreachable in scan: ``bank_l2`` has no reset and is
-       a scan register, so after L1 reads bank 1 at row A and then bank 0
-       at row B, a scan load that sets ``bank_l2`` to 1 and ``read_valid``
-       to 0 (shift holds the macros' reads off) lets the capture edge take
-       bank 1's row B instead of row A, and the unload shows it at
-       ``test_so``. The bench cannot load scan chains, which the flow
-       stitches after synthesis, and the final-netlist test compares the
-       netlist's capture with the unmutated RTL's, so neither runs this
-       sequence on a mutated design; a test that catches the mutant is a
-       capture after functional traffic on a netlist with the mutation,
-       which has not been written.
+       ``l2_targets`` passes on the data of the bank that L1 read last. A
+       sequential equivalence check of ``l2_targets`` with the macro models
+       against the unmutated RTL (``make -C formal mutant16``, k-induction)
+       proves that ``read_data`` and ``bist_fail`` always match, with
+       ``test_se`` low, the BIST inputs driven by the MBIST controller and
+       no target read while BIST is selected. Since the rest of the design
+       is the same, no port of the RTL can then see the mutant. Outside
+       those conditions the unit's ports differ: with ``test_se`` high, or
+       a bank-1 read while BIST is selected but idle, L1 receives a
+       different stale word, and ``make -C formal mutant16-counterexamples``
+       prints each sequence. The unmutated RTL also returns stale data
+       there, so no bench test checks them. The proof shares the two
+       copies' memories, which is sound because both start in the same
+       state; a run with separate memories did not finish in 1,200 s.
+       The scan capture through ``bank_l2`` exists only in the netlist's
+       chains and is not covered by this check.
    * - 96
      - Dirty flag of a tenant's second queued entry written at any depth
      - The tail flags are read only at a grant with two entries queued,

@@ -82,3 +82,60 @@ clean:
 	rm -f $(BUILD)/*.m $(BUILD)/*.c $(BUILD)/*.run $(BUILD)/*.log
 
 .PHONY: all counterexamples clean
+
+# Mutant 16 of the sign-off draw, target bank 1 read at every target read, against the RTL.
+# The .sby reads the mutated copies from this folder, so it stays fixed.
+MUTANT16 := ../build/formal/mutant16
+MUTANT16_RENAME := -e 's/^module l2_targets$$/module l2_targets_mutant/'
+MUTANT16_EDIT := -e '42s/(read_valid && read_bank == k\[1:0\])/(read_valid \&\& (k == 1 || read_bank == k[1:0]))/'
+MUTANT16_BAD_EDIT := -e '68s/row_read\[bank_l2\]\[25:0\]/row_read[1][25:0]/'
+MUTANT16_SOURCES := mutant16/mutant16.sby mutant16/miter.sv mutant16/sources.f ../rtl/l2_targets.sv
+
+# write a mutated copy, which must differ from the RTL in its name and one line
+$(MUTANT16)/mutant16.sv $(MUTANT16)/bad.sv: $(MUTANT16)/%.sv: ../rtl/l2_targets.sv Makefile
+	mkdir -p $(MUTANT16)
+	sed $(MUTANT16_RENAME) $(if $(filter bad,$*),$(MUTANT16_BAD_EDIT),$(MUTANT16_EDIT)) $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" -eq 2 || { echo "mutant16: the edit of $* did not apply"; rm -f $@; exit 1; }
+
+# run one task of mutant16.sby and print its result line
+define mutant16_run
+	@echo "mutant16 $(1): running"
+	@cd mutant16 && timeout 1500 sby -f -d ../$(MUTANT16)/$(1) mutant16.sby $(1) > ../$(MUTANT16)/$(1).log 2>&1; true
+	@grep -E 'summary: (successful|engine_0|  failed|  reached)|DONE' $(MUTANT16)/$(1).log | sed 's/^SBY [0-9:]* \[[^]]*\] /  /'
+endef
+
+# the ports must agree in the modes of the specification
+mutant16: $(MUTANT16)/mutant16.sv $(MUTANT16_SOURCES)
+	$(call mutant16_run,modes)
+	@if [ "$$(cut -d' ' -f1 $(MUTANT16)/modes/status 2>/dev/null)" = PASS ] \
+	  && grep -q 'successful proof by k-induction' $(MUTANT16)/modes.log; then \
+	  echo "mutant16: PASS, proved by k-induction"; \
+	else echo "mutant16: FAIL, see $(MUTANT16)/modes.log"; exit 1; fi
+
+# Each must end in a port difference, which the mutant shows without the controller, with
+# test_se high, or with a target read while BIST is selected.
+mutant16-counterexamples: $(MUTANT16)/mutant16.sv $(MUTANT16_SOURCES)
+	@for task in free scan_enable bist_traffic; do \
+	  $(MAKE) --no-print-directory mutant16-expect-$$task || exit 1; done
+
+# a visible change, read_data taken from bank 1, must show at a port in the same set-up
+mutant16-bad: $(MUTANT16)/bad.sv $(MUTANT16_SOURCES)
+	@$(MAKE) --no-print-directory mutant16-expect-bad
+
+mutant16-expect-%:
+	$(call mutant16_run,$*)
+	@ports=$$(grep -n 'assert (original_' mutant16/miter.sv | cut -d: -f1 | paste -sd'|'); \
+	if [ "$$(cut -d' ' -f1 $(MUTANT16)/$*/status 2>/dev/null)" = FAIL ] \
+	  && grep -qE "failed assertion .* at miter.sv:($$ports)\." $(MUTANT16)/$*.log; then \
+	  tclsh mutant16/trace.tcl $(MUTANT16)/$*/engine_0/trace.vcd; \
+	  echo "mutant16 $*: PASS, the ports differ"; \
+	else echo "mutant16 $*: FAIL, no port difference reported, see $(MUTANT16)/$*.log"; exit 1; fi
+
+# the mutant's read register must be seen to differ under the same assumptions
+mutant16-reach: $(MUTANT16)/mutant16.sv $(MUTANT16_SOURCES)
+	$(call mutant16_run,reach)
+	@if [ "$$(cut -d' ' -f1 $(MUTANT16)/reach/status 2>/dev/null)" = PASS ]; then \
+	  echo "mutant16 reach: PASS"; \
+	else echo "mutant16 reach: FAIL, see $(MUTANT16)/reach.log"; exit 1; fi
+
+.PHONY: mutant16 mutant16-counterexamples mutant16-bad mutant16-reach

@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began.
 Each finding below was worked as a concrete case through the plan, and the
 plan was changed as stated. A second set of cases came from reading the plan
 later; those are marked S1 to S6. The protocol models found P1 to P4, and
-the first whole sign-off found D1. The last column names the bench run,
+the first whole sign-off found D1. The tenant-hold change of release 1.1
+was reviewed as a plan before the patch, and its findings are E1 to E5.
+The last column names the bench run,
 assertion or flow check that covers the case, as described in
 :doc:`verification`.
 
@@ -200,3 +202,58 @@ assertion or flow check that covers the case, as described in
        test mode too, and the tester controls reset with a two-edge
        latency. This changes the plan's reset scheme.
      - sign-off crossings check, reset item; bench run ``resets``
+   * - E1
+     - A write of 0xFF to 0x014 is refused by the AHB slave's own decode,
+       which still takes word 5 as unmapped and every global word but
+       ``CONTROL`` as read-only, so it never reaches the register. The 1.0
+       bench writes 0xFFFFFFFF to 0x014 as its unmapped address, which
+       after the change would hold every tenant.
+     - serious
+     - The decode and read-only test of ``l2_ahb`` change with the
+       register, and the bench's unmapped-address probes move to 0x018.
+     - bench run ``ahb`` (0x014 read and write, wrong size and unaligned
+       address, 0x018 unmapped) on the patched RTL and in the sign-off's
+       gate-level runs of the ECO netlist; sign-off equiv and rtl of the
+       ECO netlist
+   * - E2
+     - A held tenant's queued entry keeps its dirty victim unwritten.
+       Another tenant's read of that victim parks on the writeback event,
+       later accesses park behind it, and once the free replay entries no
+       longer exceed the operations in L1 to L3, no tenant is admitted.
+     - serious
+     - The specification states that other tenants can stall for the
+       length of a hold, through the held tenant's own traffic and through
+       the lines and victims of its queued entries.
+     - bench run ``qos`` (the held tenant's own misses filling its queue
+       and the replay queue; another tenant's access to the dirty victim
+       of a held entry, with the entry in table slots 14 and 32 and the
+       victim dirty and clean), each checking the stall, the recovery at
+       the clear and that every request is answered exactly once
+   * - E3
+     - Eight new flip-flops stitched into one chain make it 611 cells
+       against 604 in its group, and a flip-flop on another group's clock
+       loses a bit on every staggered shift.
+     - serious
+     - Two hold bits go into each chain of the register file's scan group,
+       each clocked from the leaf of the chain cell before it.
+     - scan shift through all 16 chains and the 13 test-feature cases on
+       the ECO netlist (group 1 chains 606, 606, 606 and 605 cells; 9,721
+       captured bits equal to the patched RTL's), run 16
+   * - E4
+     - A hold bit set before a fabric reset alone stays set, and the
+       tenant's resumed traffic stops the slice with nobody left to clear
+       it.
+     - serious
+     - Either reset clears ``TENANT_HOLD``.
+     - bench run ``resets`` (a core reset alone and a fabric reset alone in
+       mid-traffic with tenants 2 and 5 held, then a read and a write of
+       ``TENANT_HOLD`` in the first access after each reset)
+   * - E5
+     - A gate on the eligibility adds a stage to the grant-and-update
+       loop, the block's hardest path.
+     - minor
+     - The hold gates each tenant's queue term, the net of the queue depth
+       nearest the eligibility; the ECO reports the loop's slack at SS.
+     - ECO stage report, run 16: worst setup slack into the 489 arbiter
+       registers 47.5 ps before and 46.9 ps after (extraction of the ECO
+       stage); sign-off slack of the ECO layout

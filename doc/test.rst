@@ -9,11 +9,69 @@ fabric registers form 16 scan chains in four groups that shift on staggered
 ``test_clk`` edges, and a March C- controller tests the ten SRAM macros on
 ``core_clk``. The ports are listed in :doc:`interface`.
 
-The figures of this guide come from the final netlist of run 14 and its
-``scan_chains.json``, through the two scripts named below. Where a figure
+The figures of this guide come from the final netlist of release 1.1 (the
+tenant-hold ECO, run 16) and its ``scan_chains.json``, through the two
+scripts named below. Where a figure
 depends on the layout (chain lengths, first and last registers, capture-only
 cells), take it again from the description files of the netlist that you
 receive.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds the register ``TENANT_HOLD`` (:doc:`interface`, section
+Registers) as an ECO on the routed 1.0 layout. For test this brings eight
+scan cells, the hold bits ``u_registers.tenant_hold[0]`` to ``[7]``, two in
+each chain of group 1, each clocked from the group 1 clock leaf of the chain
+cell before it. Chains 4 to 7 grow from 604, 604, 604 and 603 cells to 606,
+606, 606 and 605, so the group stays within one cell and every chain keeps
+its output polarity. The other chains, the wrapper, the boundary register,
+the shift timing and MBIST are unchanged. Take the chain order again from
+the 1.1 ``scan_chains.json``, because every cell after a hold bit in its
+chain has moved by one or two places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold bit
+     - Chain
+     - Cell
+     - After
+   * - 1
+     - 4
+     - 558
+     - ``u_core.u_qos_arbiter.fill_tokens[1][5]``
+   * - 0
+     - 4
+     - 564
+     - ``u_registers.word[6]``
+   * - 2
+     - 5
+     - 191
+     - ``u_registers.fill_rate_reg[7][4]``
+   * - 3
+     - 5
+     - 197
+     - ``u_registers.fill_rate_reg[7][5]``
+   * - 4
+     - 6
+     - 59
+     - ``u_registers.wb_rate_reg[2][0]``
+   * - 5
+     - 6
+     - 61
+     - ``u_registers.wb_rate_reg[2][1]``
+   * - 7
+     - 7
+     - 75
+     - ``u_registers.merges[3][0]``
+   * - 6
+     - 7
+     - 82
+     - ``u_registers.merges[1][8]``
+
+Cells are counted from 0 at ``test_si``. In function, either reset clears
+the hold bits.
 
 Description files
 -----------------
@@ -179,7 +237,7 @@ Scan chains
 -----------
 
 Chain *c* runs from ``test_si[c]`` to ``test_so[c]`` and belongs to group
-c/4. The 16 chains hold 9,713 scan cells. Each chain is listed below from
+c/4. The 16 chains hold 9,721 scan cells. Each chain is listed below from
 ``chains.csv``, and its full cell order is in ``scan_chains.json``.
 
 .. list-table::
@@ -217,25 +275,25 @@ c/4. The 16 chains hold 9,713 scan cells. Each chain is listed below from
      - ``u_core.u_tag_array.tag_l2[1][18]``
    * - 4
      - 1
-     - 604
+     - 606
      - no
      - ``u_core.u_egress.second_data[19]``
      - ``u_registers.mem_class_reg[1][1]``
    * - 5
      - 1
-     - 604
+     - 606
      - no
      - ``u_registers.mem_class_reg[1][0]``
      - ``u_registers.wb_burst_reg[2][4]``
    * - 6
      - 1
-     - 604
+     - 606
      - no
      - ``u_registers.wb_burst_reg[7][6]``
      - ``u_registers.hits[6][11]``
    * - 7
      - 1
-     - 603
+     - 605
      - yes
      - ``u_registers.hits[6][14]``
      - ``u_registers.merges[2][28]``
@@ -474,8 +532,8 @@ a stuck bit in target bank 1, an inverted D input on
 ``u_registers.hits[5][13]`` and chain 4 cut after its first cell, and passes
 only when the script fails on all three.
 
-On the final netlist of run 14 every case passed; its three simulations took
-9 seconds each, side by side, and 19 seconds in all.
+On the final netlist of release 1.1 (run 16) every case passed; its three
+simulations took 7 seconds each, side by side, and 18 seconds in all.
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +575,7 @@ On the final netlist of run 14 every case passed; its three simulations took
      - 16 chains as described
    * - ``wp_intest_capture``
      - one random pattern loaded, captured and unloaded, compared with the RTL
-     - 9,713 of 9,713 bits equal, 1,068 changed at capture
+     - 9,721 of 9,721 bits equal, 1,035 changed at capture
    * - ``after_scan``
      - every domain reset after scan, ``ID`` read through the AHB pins
      - ready after 258 cycles
@@ -530,9 +588,9 @@ On the final netlist of run 14 every case passed; its three simulations took
 
 The simulation is four-state with zero delays, so it shows function and not
 timing. The capture comparison of ``make check-test-netlist`` covers one
-pattern (seed 1). Seeds 2 to 5, run by hand with ``scripts/test_netlist.py
---seed`` on the final netlist of run 15 (the same netlist as run 14's,
-SHA-256 ``5e8d10bb...``), passed as well: all 13 cases each, the 9,713
+pattern (seed 1). On the release 1.0 netlist, seeds 2 to 5, run by hand
+with ``scripts/test_netlist.py --seed`` on the final netlist of run 15 (the
+same netlist as run 14's, SHA-256 ``5e8d10bb...``), passed as well: all 13 cases each, the 9,713
 captured bits equal to the RTL's, with 953, 1,072, 962 and 1,011 of them
 changed at the capture edge. They are not part of ``make checks``. The 112 output
 pins of ``dp_cmd_data`` and ``mem_req_data`` come from registers without

@@ -282,15 +282,21 @@ $(HOLD_FINAL).def: $(HOLD_STAMP_DIR)/eco
 	@grep "^eco swap:" $(HOLD_LOG_DIR)/swap.log
 	for kind in odb def v spef; do cp $(HOLD_LAYOUT)/hold_swap.$$kind $(HOLD_FINAL).$$kind; done
 
-# Stream from the 1.0 results folder, where the technology file finds its LEFs
+# Stream a copy of the DEF placed in the 1.0 results folder, because the technology file finds its LEFs relative to
+# the DEF; from another folder the stream loses the wires' vias with warnings only. Any warning but the stock DEF
+# units note and the empty macros fails the stream.
+HOLD_STREAM_DEF = $(RESULTS_DIR)/8_hold_stream.def
 $(HOLD_FINAL).gds: $(HOLD_FINAL).def
+	cp $(HOLD_FINAL).def $(HOLD_STREAM_DEF)
 	cd $(RESULTS_DIR) && GDS_ALLOW_EMPTY="fake.*" KLAYOUT_CMD=$$(command -v klayout) $(FLOW_HOME)/scripts/klayout.sh -zz \
-	  -rd design_name=$(DESIGN_TOP) -rd in_def=$(abspath $(HOLD_FINAL).def) -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd design_name=$(DESIGN_TOP) -rd in_def=$(abspath $(HOLD_STREAM_DEF)) -rd in_files="$(CELL_GDS)" -rd seal_file="" \
 	  -rd out_file=$(abspath $(HOLD_FINAL).gds) -rd tech_file=$(abspath $(FLOW_DIR))/objects/asap7/$(DESIGN_TOP)/base/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(abspath $(HOLD_LOG_DIR))/gds.log 2>&1 \
-	  || { tail -20 $(abspath $(HOLD_LOG_DIR))/gds.log; exit 1; }
-	@if grep "WARNING" $(HOLD_LOG_DIR)/gds.log | grep -v "Matches GDS_ALLOW_EMPTY"; then \
-	  echo "the GDS stream warned beyond the empty macros"; exit 1; fi
+	  || { rm -f $(HOLD_STREAM_DEF); tail -20 $(abspath $(HOLD_LOG_DIR))/gds.log; exit 1; }
+	rm -f $(HOLD_STREAM_DEF)
+	@if grep -i "warning" $(HOLD_LOG_DIR)/gds.log | grep -v "Matches GDS_ALLOW_EMPTY" \
+	  | grep -v "DEF UNITS does not match reader DBU"; then \
+	  rm -f $@; echo "the GDS stream warned beyond the DEF units and the empty macros"; exit 1; fi
 
 hold-eco: $(HOLD_FINAL).gds
 

@@ -12,7 +12,7 @@ patience = 3
 [vars]
 hold_src = "build/hold/src"
 synth = "build/hold/synth/synth.v"
-layout = "build/flow/results/asap7/ainslie_l2/base/8_hold"
+layout = "build/hold/layout/hold"
 start = "build/flow/results/asap7/ainslie_l2/base/7_eco"
 variant = ""
 power_mode = "func"

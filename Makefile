@@ -404,14 +404,14 @@ picture: $(RESULTS_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) FLOW_LEFS="$(FLOW_LEFS)" PICTURE=runs/ainslie_l2_placed.png \
 	  openroad -exit flow/picture.tcl
 
-# Layout picture of the final design, with its signal wires
-picture-routed: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) FLOW_LEFS="$(FLOW_LEFS)" PICTURE=runs/ainslie_l2_routed.png PICTURE_WIRES=1 \
+# Layout picture of the release's final design, with its signal wires
+picture-routed: $(RELEASE_DEF)
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(RELEASE_DEF) FLOW_LEFS="$(FLOW_LEFS)" PICTURE=runs/ainslie_l2_routed.png PICTURE_WIRES=1 \
 	  openroad -exit flow/picture.tcl
 
-# Layout picture of the final design with the cells coloured by unit, for the README
-picture-units: $(FINAL_DEF)
-	openroad -python -exit scripts/unit_picture.py -- --def $(FINAL_DEF) --lefs $(FLOW_LEFS) --out runs/ainslie_l2_units.png
+# Layout picture of the release's final design with the cells coloured by unit, for the README
+picture-units: $(RELEASE_DEF)
+	openroad -python -exit scripts/unit_picture.py -- --def $(RELEASE_DEF) --lefs $(FLOW_LEFS) --out runs/ainslie_l2_units.png
 
 # Continuous integration: every step runs in turn, a step on the placed design counts as failed when the flow failed,
 # and the summary counts them

@@ -505,7 +505,8 @@ Resets. Either reset clears ``TENANT_HOLD``: ``core_rst_n``, and also
 ``fabric_rst_n`` alone, which reaches the register half through its
 synchronizer into the core clock. The register clears at the first rising
 ``core_clk`` edge after either reset pin falls, so a fabric reset never
-leaves a hold set that its writer no longer knows of. An access to
+leaves a hold set that its writer no longer knows of, and a
+``TENANT_HOLD`` write that a fabric reset cuts leaves it 0. An access to
 ``TENANT_HOLD`` in the first cycle after a reset has ended (as the section
 on resets below defines it) is served like any other access.
 

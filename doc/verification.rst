@@ -257,6 +257,20 @@ run, so a log shows which cases a run reached.
        still borrow.
      - ``COVER_R5``, ``COVER_S3``, ``COVER_S4``, ``COVER_S5``, token
        buckets, credits, quotas
+   * - ``+test=qos``, tenant hold (release 1.1; ``+test=hold`` alone)
+     - From a fresh core reset: tenant 5 held while the other seven send
+       500 requests (its hits, write hits and merges answered, the others'
+       grants going on, its queued misses granted in queue order after the
+       clear, the first within 8 cycles of the OKAY); tenants 1 and 6 held
+       and cleared one at a time. The held tenant's own misses filling its
+       queue and the replay queue: nothing admitted for 400 cycles, then
+       every request answered once after the clear. Another tenant's access
+       to the dirty victim of a held miss (way quota 1), parked until the
+       clear, with the replay queue filled behind it. A held miss in table
+       entry 14 or 32 with a dirty or a clean victim. A ``TENANT_HOLD``
+       write swept over 18 offsets against one grant of the tenant every
+       16 cycles: at most one grant after the OKAY, none later.
+     - E2, E5 function
    * - ``+test=ordering``
      - Partition credits withheld, then writes and reads to the same lines
        queued behind ten hits, then released. A write parked on a dirty
@@ -275,8 +289,13 @@ run, so a log shows which cases a run reached.
        edge after the release. A test reset in mid-traffic after a WBR
        shift under WS_PRELOAD, then a WBY shift from the third
        ``test_clk`` edge after the release, the first that the wrapper
-       takes.
-     - ``COVER_S1``, ``COVER_R6``
+       takes. Since release 1.1 (``+test=hold_resets`` alone): a core reset
+       alone and a fabric reset alone, each in mid-traffic with two tenants
+       held, the held tenants' misses granted after the reset with no
+       register write, and ``TENANT_HOLD`` read or written in the first
+       access after each reset; a fabric reset that cuts a ``TENANT_HOLD``
+       write leaves it 0.
+     - ``COVER_S1``, ``COVER_R6``, E4
    * - ``+test=ahb``
      - Reset value of every register, read-back of every read-write
        register with unused bits set, ERROR for every other size, unaligned
@@ -289,8 +308,11 @@ run, so a log shows which cases a run reached.
        then refused writes (read-only, unaligned, unmapped, CONTROL with a
        byte size) and writes of bit 0 to other registers, which must leave
        the counters. CONTROL writes of 0 and 1, and counter reads during
-       traffic.
-     - ``COVER_R11``, ``COVER_R10``, counters
+       traffic. Since release 1.1 the unmapped probes use 0x018, and
+       ``TENANT_HOLD`` is read back with bits 31:8 at 0, gives ERROR for
+       every other size and for 0x015 to 0x017, and leaves the counters
+       alone, while 0x018, 0x01C, 0x080 and 0x0FC stay unmapped.
+     - ``COVER_R11``, ``COVER_R10``, counters, E1
    * - ``+test=wrapper``
      - WBY and WIR lengths, WBY holding its bit over idle edges, codes 6
        and 7, the MBIST register length,
@@ -703,6 +725,17 @@ At the release bars, which count the main bench alone, run 14 caught 27 of
 30 overall (90%) and 15 of 20 in control (75%): survivors 11 and 13, which
 only the extra bench catches, and 16, with 96, 97, 99, 107 and 109 in
 control.
+
+On the patched copy of release 1.1 (``signoff run
+signoff/ainslie_l2_hold.toml --only mutants``, the same draw of 30 mutants
+and 20 in control), the main bench alone caught 27 of 30 overall and 18 of
+20 in control, with the extra bench 29 of 30. The survivors are 11 and 13,
+which only the extra bench catches, 16, and 96 and 109 in control. The hold
+steps of ``qos`` now catch 97 and 107 (a held miss in table entries 14 and
+32 while other lookups pass its victim), and 99 is caught since
+``TENANT_HOLD`` is a second global register that a write can commit. None of
+the drawn mutants lies in the hold logic, so these figures say nothing of
+how well the bench checks that logic; no other draw was run.
 
 The earlier survivors are now caught as follows.
 

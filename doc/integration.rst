@@ -5,13 +5,32 @@ These notes are for the chip team that places 96 copies of ``ainslie_l2``
 beside their data partitions. The block is one flat hard macro with its own
 power grid up to M9, signal pins on M1 to M7, and no level below it.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds the register ``TENANT_HOLD`` at 0x014, a grant hold for each
+tenant (:doc:`interface`, section Registers). Software that used to see
+ERROR at 0x014 now reaches the register, and a write there holds the grants
+of the tenants whose bits it sets; 0x018 to 0x0FC stay unmapped. Either
+reset clears the register.
+
+The change is an ECO on the routed 1.0 layout: 94 cells are added in free
+sites, 8 of them scan flip-flops, and no 1.0 cell moves. The ports, the pin
+shapes and their order, the die and core outline, the macros and their
+places and the power grid are those of 1.0. The sign-off checks this on the
+1.0 database (``frozen``: ports, pins, pin order, outline and placement),
+and the pin section of the 1.1 DEF is byte for byte that of 1.0. The scan
+chains of group 1 are two cells longer each (:doc:`test`, section Changes in
+release 1.1). The hand-off views are made again from the 1.1 database; the
+figures below that name run 14 are those of release 1.0.
+
 Hand-off views
 --------------
 
 ``ainslie_l2`` is delivered as one flat hard macro. Every view in
-``build/handoff`` is made from the final database of the flow (the DEF,
-netlist, SPEF and GDS after the ECO, and ``scan_chains.json`` beside them) by
-``make handoff``, which also writes an index, ``README.rst``, with the
+``build/handoff`` is made from the release's final database (for release 1.1
+the DEF, netlist, SPEF and GDS of the tenant-hold ECO in ``build/hold/layout``,
+and ``scan_chains.json`` beside them) by ``make handoff``, which also writes an index, ``README.rst``, with the
 SHA-256 of each database file and the worst slacks of every mode and corner.
 Each file that a script writes names that script and the database in its
 header.
@@ -71,13 +90,13 @@ header.
 Making the views
 ~~~~~~~~~~~~~~~~
 
-``make handoff`` runs the flow first if its final files are out of date. To
-make the views from another database, name its four files on the command
-line; the flow then does not run, and the scan chains are taken from
-``scan_chains.json`` in the same folder::
+``make handoff`` runs the flow and the ECO stage first if their files are
+out of date. To make the views from another database, name its four files on
+the command line; the flow then does not run, and the scan chains are taken
+from ``scan_chains.json`` in the same folder::
 
-   make handoff FINAL_DEF=DIR/7_eco.def FINAL_NETLIST=DIR/7_eco.v \
-     FINAL_SPEF=DIR/7_eco.spef FINAL_GDS=DIR/7_eco.gds
+   make handoff RELEASE_DEF=DIR/hold.def RELEASE_NETLIST=DIR/hold.v \
+     RELEASE_SPEF=DIR/hold.spef RELEASE_GDS=DIR/hold.gds
 
 The target runs its OpenROAD sessions four at a time on one thread each
 (``HANDOFF_JOBS``), and stops any session after 20 minutes
@@ -101,7 +120,7 @@ sign-off is reused when it was made on the same layout. Alone,
 ``make handoff-ir`` rewrites only ``build/handoff/ir``; to take another layout
 as it is, without running the flow, name it on the command line::
 
-   make handoff-ir IR_LAYOUT=DIR/7_eco IR_SYNTH=DIR/synth.v
+   make handoff-ir IR_LAYOUT=DIR/hold IR_SYNTH=DIR/synth.v
 
 A run that fails, or a rail over the limit, fails the target after every
 report is written, and then fails ``make handoff`` before its index.

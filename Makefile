@@ -371,8 +371,10 @@ signoff: hold-eco hold-synth bumps
 
 # Renew the record (runs/signoff.csv) on the release's layout with the checks whose figures a layout change moves; the
 # audit's figures (endpoints, exceptions) stay. A release run (SIGNOFF_FLAGS=--release) compares its figures with the
-# record and cannot write it, so a release is make record, a commit of runs/signoff.csv, then make signoff.
-RECORD_CHECKS = bench,design,size,placement,routing,power,ir,slack,goals
+# record and cannot write it, so a release is make record, a commit of runs/signoff.csv, then make signoff. The goals
+# of an ECO take their cell counts from frozen. A configuration with no rows yet needs the audit's figures too:
+# make record RECORD_CHECKS=$(RECORD_CHECKS),sdc,constrained,exceptions (about an hour).
+RECORD_CHECKS = bench,design,size,placement,frozen,routing,power,ir,slack,goals
 record: hold-eco hold-synth bumps
 	signoff run $(RELEASE_CONFIG) --record --only $(RECORD_CHECKS) --out build/signoff/record
 

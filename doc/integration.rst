@@ -21,8 +21,10 @@ places and the power grid are those of 1.0. The sign-off checks this on the
 1.0 database (``frozen``: ports, pins, pin order, outline and placement),
 and the pin section of the 1.1 DEF is byte for byte that of 1.0. The scan
 chains of group 1 are two cells longer each (:doc:`test`, section Changes in
-release 1.1). The hand-off views are made again from the 1.1 database; the
-figures below that name run 14 are those of release 1.0.
+release 1.1). The hand-off views are made again from the 1.1 database, and
+the figures below are those of its hand-off (run 16). The pin order file
+that ``make handoff`` writes from the 1.1 DEF equals the one written from the
+1.0 DEF line for line, but for the header line that names the DEF.
 
 Hand-off views
 --------------
@@ -148,8 +150,8 @@ The header also counts the register clock pins without a clock and the
 endpoints without a check, and the report ends with their list. Note that in
 capture the enable of each group clock gate is held at 1, and OpenSTA passes
 no rising edge through such a gate, so the registers of the four scan groups
-launch and capture nothing in the capture reports: 20,481 endpoints are
-unchecked there, and those reports cover the wrapper on ``test_clk`` alone.
+launch and capture nothing in the capture reports: 20,497 endpoints are
+unchecked there in release 1.1 (20,481 in 1.0), and those reports cover the wrapper on ``test_clk`` alone.
 The sign-off times these registers through the gates, so for capture take
 ``signoff_timing/capture_CORNER_*.rpt``.
 
@@ -258,17 +260,19 @@ the pin and is synchronized inside; the clocks must run during a reset.
 
 The insertion delays below are the propagated clock arrivals at the block's
 registers and macros in functional mode, from ``timing/func_CORNER.rpt`` of
-the hand-off of the final layout of run 14 (DEF SHA-256 ``bb6d4eaf...``;
-rising edge, earliest and latest register or macro clock pin, in ps). The
+the hand-off of the release 1.1 layout, the tenant-hold ECO of run 16 (DEF
+SHA-256 ``cfa8f131...``; rising edge, earliest and latest register or macro
+clock pin, in ps). They lie within 1.3 ps of release 1.0's, whose eight new
+scan flip-flops hang on existing leaf buffers. The
 latest ``core_clk`` arrival is at the victim macros' read clock; each SRAM
 macro has a clock buffer of its own at the depth of the register leaves.
 
 ==============  ==============  ==============  ==============
 Clock           SS              TT              FF
 ==============  ==============  ==============  ==============
-``core_clk``    343.0 to 468.8  246.5 to 333.1  191.1 to 262.6
-``fabric_clk``  136.5 to 162.4  98.8 to 118.0   77.3 to 92.8
-``test_clk``    376.7 to 439.8  267.3 to 319.6  204.4 to 250.0
+``core_clk``    343.6 to 469.5  246.9 to 333.6  191.4 to 262.6
+``fabric_clk``  136.6 to 162.5  98.9 to 118.1   77.3 to 92.9
+``test_clk``    378.0 to 440.6  268.1 to 320.1  205.0 to 250.4
 ==============  ==============  ==============  ==============
 
 The top must meet these port budgets, counted from the mean clock arrival
@@ -316,10 +320,10 @@ own drop, the two add, so the chip team must keep its own share within what
 the block leaves.
 
 The figures below come from the drop reports of ``make handoff`` on the
-final layout of run 14 (DEF SHA-256 ``bb6d4eaf...``), one sign-off run of
-power and drop for each workload; the all-miss run is the renewal of the
-record on that layout (``make record``). Every rail of every mode is within
-the 2.4% limit (16.8 mV at 0.7 V).
+release 1.1 layout of run 16 (DEF SHA-256 ``cfa8f131...``), one sign-off run
+of power and drop for each workload. Every rail of every mode is within the
+2.4% limit (16.8 mV at 0.7 V). At the precision shown they equal release
+1.0's (run 14); the all-miss power rose from 73.208 to 73.219 mW.
 
 ====================  ========  ==========  ===============  ===============
 Workload, mode        Window    Power       Drop, VDD        Drop, VSS

@@ -29,3 +29,33 @@ ainslie_l2,setup_slack_ns,0.056746
 ainslie_l2,synth_cells,50335
 ainslie_l2,timed_endpoints,75834
 ainslie_l2,wire_length_um,536365
+ainslie_l2_hold,bench_capture_window_end_ns,13799
+ainslie_l2_hold,bench_capture_window_start_ns,13731
+ainslie_l2_hold,bench_cycles,7300
+ainslie_l2_hold,bench_hit_latency_cycles,4
+ainslie_l2_hold,bench_hit_stream_cycles,256
+ainslie_l2_hold,bench_hit_stream_lookups,256
+ainslie_l2_hold,bench_mbist_cycles,2649
+ainslie_l2_hold,bench_mbist_window_end_ns,2350
+ainslie_l2_hold,bench_mbist_window_start_ns,1655
+ainslie_l2_hold,bench_miss_window_end_ns,7973
+ainslie_l2_hold,bench_miss_window_start_ns,1732
+ainslie_l2_hold,bench_shift_window_end_ns,13731
+ainslie_l2_hold,bench_shift_window_start_ns,10531
+ainslie_l2_hold,bench_tag_write_stream_cycles,195
+ainslie_l2_hold,bench_tag_write_stream_lookups,131
+ainslie_l2_hold,bench_tag_write_stream_tag_writes,64
+ainslie_l2_hold,cell_area_um2,8489.25
+ainslie_l2_hold,core_area_um2,27443.6
+ainslie_l2_hold,die_area_um2,28932.6
+ainslie_l2_hold,excepted_endpoints,2368
+ainslie_l2_hold,exceptions,36
+ainslie_l2_hold,hit_lookups_per_cycle,1
+ainslie_l2_hold,hold_slack_ns,0.007464
+ainslie_l2_hold,max_delays_ns,7.176
+ainslie_l2_hold,period_ns,1.176
+ainslie_l2_hold,power_mw,73.2191
+ainslie_l2_hold,setup_slack_ns,0.056754
+ainslie_l2_hold,synth_cells,50155
+ainslie_l2_hold,timed_endpoints,75890
+ainslie_l2_hold,wire_length_um,538282

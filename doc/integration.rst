@@ -322,14 +322,15 @@ the block leaves.
 The figures below come from the drop reports of ``make handoff`` on the
 release 1.1 layout of run 16 (DEF SHA-256 ``cfa8f131...``), one sign-off run
 of power and drop for each workload. Every rail of every mode is within the
-2.4% limit (16.8 mV at 0.7 V). At the precision shown they equal release
-1.0's (run 14); the all-miss power rose from 73.208 to 73.219 mW.
+2.4% limit (16.8 mV at 0.7 V). The drops equal release 1.0's (run 14) at
+the precision shown; the all-miss power rose from 73.208 to 73.219 mW, and
+the shift power from 9.09 to 9.10 mW.
 
 ====================  ========  ==========  ===============  ===============
 Workload, mode        Window    Power       Drop, VDD        Drop, VSS
 ====================  ========  ==========  ===============  ===============
 all misses, func      6,245 ns  73.2 mW     13.59 mV, 1.94%  12.83 mV, 1.83%
-shift                 3,200 ns  9.09 mW     1.93 mV, 0.28%   1.89 mV, 0.27%
+shift                 3,200 ns  9.10 mW     1.93 mV, 0.28%   1.89 mV, 0.27%
 MBIST, mbist          695 ns    72.2 mW     13.52 mV, 1.93%  12.69 mV, 1.81%
 capture               68 ns     9.93 mW     2.04 mV, 0.29%   2.00 mV, 0.29%
 ====================  ========  ==========  ===============  ===============

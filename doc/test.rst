@@ -532,7 +532,7 @@ a stuck bit in target bank 1, an inverted D input on
 ``u_registers.hits[5][13]`` and chain 4 cut after its first cell, and passes
 only when the script fails on all three.
 
-On the final netlist of release 1.1 (run 16) every case passed; its three
+On the final netlist of release 1.1 (run 16, and again in the release run 17) every case passed; its three
 simulations took 7 seconds each, side by side, and 18 seconds in all.
 
 .. list-table::

@@ -568,6 +568,11 @@ them: the phase counter, the four group clock gate enables and the macro
 enables. Their worst setup slack at the next edge was 1,437.7 ps and their
 worst hold slack 57.9 ps. The fast corner is not run.
 
+On the release 1.1 layout (the tenant-hold ECO, final DEF SHA-256
+``cfa8f131...``, run 17), all 9,721 scan enable pins passed: the fall at
+1,383.8 ps, the rise at 1,238.3 ps and hold at 59.2 ps, at the same three
+pins as in 1.0.
+
 Choices where the specification is open
 ---------------------------------------
 
@@ -727,9 +732,11 @@ only the extra bench catches, and 16, with 96, 97, 99, 107 and 109 in
 control.
 
 On the patched copy of release 1.1 (``signoff run
-signoff/ainslie_l2_hold.toml --only mutants``, the same draw of 30 mutants
-and 20 in control), the main bench alone caught 27 of 30 overall and 18 of
-20 in control, with the extra bench 29 of 30. The survivors are 11 and 13,
+signoff/ainslie_l2_hold.toml --only mutants``, run 16, the same draw of 30
+mutants and 20 in control), the main bench alone caught 27 of 30 overall and
+18 of 20 in control, with the extra bench 29 of 30. The release run of 1.1
+(run 17), which counts the main bench alone, gave the same 27 of 30 and 18
+of 20 with the same survivors. The survivors are 11 and 13,
 which only the extra bench catches, 16, and 96 and 109 in control. The hold
 steps of ``qos`` now catch 97 and 107 (a held miss in table entries 14 and
 32 while other lookups pass its victim), and 99 is caught since

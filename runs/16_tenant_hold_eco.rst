@@ -209,7 +209,9 @@ not yet written, so it ran again. It took 22 minutes and wrote 68 files::
 The index names the ECO database (DEF ``cfa8f131...``, netlist ``34eb836a...``, SPEF
 ``4494679a...``, GDS ``49576795...``). The drop reports: func 1.94% / 1.83% at 73.2 mW, shift 0.28%
 / 0.27% at 9.10 mW, mbist 1.93% / 1.81% at 72.2 mW, capture 0.29% / 0.29% at 9.93 mW (VDD / VSS),
-equal to release 1.0's at this precision. The insertion delays moved by at most 1.3 ps
+the drops equal to release 1.0's at this precision (shift power 9.09 mW in 1.0). ``make handoff-checks-bad`` then refused each bad input: the
+SDC with a ``source`` and the one with a ``proc``, the boundary register whose RTL order the netlist
+contradicts, and the hand-off without ``ir/mbist.txt``. The insertion delays moved by at most 1.3 ps
 (``core_clk`` at SS 343.6 to 469.5 ps against 343.0 to 468.8 ps).
 
 Pins and pin order against 1.0: the PINS sections of the two DEFs have the same SHA-256

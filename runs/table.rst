@@ -7,7 +7,10 @@ is the worst of both corners. Up to placement the clocks are ideal and the wires
 figures rest on extracted wires. Area is the synthesized Liberty area including the ten macros, whose
 views are typical only, so every figure that passes through a macro is an estimate; the layout's
 areas are in the run records. Overflow is global placement's final density overflow up to run 05
-and global routing's from run 08 on. DRC counts the router's markers.
+and global routing's from run 08 on. DRC counts the router's markers. Runs 16 and 17 are release
+1.1, the tenant-hold ECO on the routed 1.0 database: their area and cells are the 1.0 synthesis
+that the layout carries, to which the ECO adds 94 cells; the ECO routes only its own nets, so no
+overflow is reported.
 
 ====================================================  ==================  ========  ========  =========  ========  ===  ==========  ======
 Run                                                   Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells
@@ -27,4 +30,6 @@ Run                                                   Stage reached       WNS (p
 `13 <13_slew_pass_and_shift_audit.rst>`_              sign-off            +35.4     0         +11.2      0         0    13,998      50,345
 `14 <14_clock_buffers_and_release.rst>`_              release sign-off    +56.7     0         +18.5      0         0    13,998      50,345
 `15 <15_release_repeat_and_handoff.rst>`_             release sign-off    +56.7     0         +18.5      0         0    13,998      50,345
+`16 <16_tenant_hold_eco.rst>`_                        ECO and record      +56.8     0         +18.7      n/a       0    13,998      50,345
+`17 <17_release_1_1.rst>`_                            release sign-off    +56.8     0         +18.7      n/a       0    13,998      50,345
 ====================================================  ==================  ========  ========  =========  ========  ===  ==========  ======

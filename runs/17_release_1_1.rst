@@ -135,6 +135,8 @@ CI
 
 ``.ci/run`` on commit 3baf423 in a clean clone with an empty HOME, beside this run: 10 passed,
 0 failed, in 22 minutes 28 seconds (the lock, design and bench of both configurations among them).
+After the README and the run records of this run, on commit d26d8a9, alone on the machine: 10
+passed, 0 failed, in 23 minutes 41 seconds.
 
 What this run decides
 ---------------------

@@ -67,8 +67,9 @@ beside it). Run 16, on the same layout (the final DEFs of runs 16 and 17 are
 bit for bit the same), renewed the record and made the hand-off views, whose
 pins and pin order equal 1.0's. CI (`make ci` through `.ci/run`) passed on
 commit 3baf423 in a clean clone with an empty HOME: 10 passed, 0 failed, in
-22 minutes; the commits after it change only the README, the run records and
-the docs. Rows marked 1.0 are release 1.0's figures (run 14) where the ECO
+22 minutes beside run 17, and again on commit d26d8a9, alone: 10 passed, 0
+failed, in 24 minutes; the commits after 3baf423 change only the README, the
+run records and the docs. Rows marked 1.0 are release 1.0's figures (run 14) where the ECO
 does not move them. Each run is recorded in [runs/](runs/table.rst), these
 two in [runs/16_tenant_hold_eco.rst](runs/16_tenant_hold_eco.rst) and
 [runs/17_release_1_1.rst](runs/17_release_1_1.rst), and the record of figures

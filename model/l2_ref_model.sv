@@ -74,6 +74,7 @@ package l2_ref_model_pkg;
     int errors;
     int max_messages = 40;
     longint cycle;
+    realtime now;
     bit predict_enable = 1;
 
     // Outstanding requests and results
@@ -116,6 +117,17 @@ package l2_ref_model_pkg;
     int unsigned merges[TENANTS];
     int unsigned fill_check_errors;
 
+    // Tenant grant hold: the register, and whether the ports are judged against each bit yet
+    bit [TENANTS-1:0] tenant_hold;
+    bit hold_judged[TENANTS];
+    realtime hold_okay_time[TENANTS];
+    realtime hold_grace_end[TENANTS];
+    int hold_grace[TENANTS];
+    bit hold_grace_writeback[TENANTS];
+    realtime hold_pending_requests[TENANTS][$];
+    int hold_grace_used;
+    int held_requests_refused;
+
     // Statistics
     int count_accepted;
     int count_hits;
@@ -129,6 +141,8 @@ package l2_ref_model_pkg;
     int line_fill_requests[longint unsigned];
     int grants[TENANTS];
     longint grant_cycles[TENANTS][$];
+    longint unsigned grant_lines[TENANTS][$];
+    realtime grant_times[TENANTS][$];
 
     function new();
       core_reset();
@@ -167,6 +181,8 @@ package l2_ref_model_pkg;
       for (int t = 0; t < TENANTS; t++) begin
         grants[t] = 0;
         grant_cycles[t].delete();
+        grant_lines[t].delete();
+        grant_times[t].delete();
         fill_bucket[t] = 16'h10FF;
         wb_bucket[t] = 16'h10FF;
         way_quota[t] = 16;
@@ -175,6 +191,75 @@ package l2_ref_model_pkg;
         mem_class[t] = 0;
       end
       clear_counters();
+      clear_hold();
+    endfunction
+
+    // Either reset clears TENANT_HOLD
+    function void fabric_reset();
+      clear_hold();
+    endfunction
+
+    function void clear_hold();
+      tenant_hold = '0;
+      for (int t = 0; t < TENANTS; t++) begin
+        hold_judged[t] = 0;
+        hold_grace[t] = 0;
+        hold_grace_writeback[t] = 0;
+        hold_pending_requests[t].delete();
+      end
+    endfunction
+
+    // A TENANT_HOLD write completed with OKAY at okay_time
+    // The hold of a newly set bit applies from the write's acknowledge edge, which comes before the OKAY. The
+    // grant registered at that edge may still leave, so one grant is allowed within grace_ns after the OKAY.
+    function void hold_applied(realtime okay_time, realtime grace_ns);
+      for (int t = 0; t < TENANTS; t++) begin
+        if (tenant_hold[t] && !hold_judged[t]) begin
+          hold_judged[t] = 1;
+          hold_okay_time[t] = okay_time;
+          hold_grace_end[t] = okay_time + grace_ns;
+          hold_grace[t] = 1;
+          hold_grace_writeback[t] = 0;
+
+          // judge the requests that left between the OKAY and this call
+          foreach (hold_pending_requests[t][i]) begin
+            if (hold_pending_requests[t][i] > okay_time) begin
+              hold_grace[t]--;
+              hold_grace_used++;
+              if (hold_grace[t] < 0) begin
+                fail($sformatf("second grant of held tenant %0d after the OKAY of its TENANT_HOLD write", t));
+              end
+            end
+          end
+        end
+        hold_pending_requests[t].delete();
+      end
+    endfunction
+
+    // Judge a miss request of a tenant against its hold bit
+    function void hold_request(int tenant, bit writeback);
+      if (!tenant_hold[tenant]) begin
+        return;
+      end
+      if (!hold_judged[tenant]) begin
+        if (!writeback) begin
+          hold_pending_requests[tenant].push_back(now);
+        end
+        return;
+      end
+      if (hold_grace[tenant] > 0 && now <= hold_grace_end[tenant]) begin
+        if (writeback) begin
+          hold_grace_writeback[tenant] = 1;
+        end else begin
+          hold_grace[tenant]--;
+          hold_grace_writeback[tenant] = 0;
+          hold_grace_used++;
+        end
+        return;
+      end
+      held_requests_refused++;
+      fail($sformatf("%s request of tenant %0d while its TENANT_HOLD bit is set (OKAY at %0t)",
+                     writeback ? "writeback" : "fill", tenant, hold_okay_time[tenant]));
     endfunction
 
     function void clear_counters();
@@ -515,6 +600,7 @@ package l2_ref_model_pkg;
         fail($sformatf("miss request names entry %0d beyond the table", entry));
         return;
       end
+      hold_request(tenant, writeback);
       if (class_field != mem_class[tenant]) begin
         fail($sformatf("miss request of tenant %0d carries class %0d, register holds %0d", tenant,
                        class_field, mem_class[tenant]));
@@ -552,6 +638,8 @@ package l2_ref_model_pkg;
       count_fill_requests++;
       grants[tenant]++;
       grant_cycles[tenant].push_back(cycle);
+      grant_lines[tenant].push_back(line);
+      grant_times[tenant].push_back(now);
       if (writeback_open) begin
         if (entry != writeback_entry || sequence_number != writeback_sequence || tenant != writeback_tenant
             || way != writeback_way || set != line_set(writeback_line)) begin
@@ -755,7 +843,7 @@ package l2_ref_model_pkg;
 
     // Register map
     function bit register_mapped(int address);
-      if (address < 'h14) begin
+      if (address < 'h18) begin
         return 1;
       end
       return address >= 'h100 && address < 'h200;
@@ -775,6 +863,7 @@ package l2_ref_model_pkg;
           'h004: value = {8'd0, 8'(REPLAY_ENTRIES), 8'(TABLE_ENTRIES), 8'(MSHR_ENTRIES)};
           'h008: compare = 0;
           'h00C: value = fill_check_errors;
+          'h014: value = 32'(tenant_hold);
           default: value = 0;
         endcase
         return 0;
@@ -792,6 +881,20 @@ package l2_ref_model_pkg;
       return 0;
     endfunction
 
+    // A cleared bit may grant from the write on; a set bit is judged once the write's OKAY is seen
+    function void hold_write(bit [TENANTS-1:0] value);
+      for (int t = 0; t < TENANTS; t++) begin
+        if (!value[t]) begin
+          hold_judged[t] = 0;
+          hold_grace[t] = 0;
+          hold_pending_requests[t].delete();
+        end else if (!tenant_hold[t]) begin
+          hold_pending_requests[t].delete();
+        end
+      end
+      tenant_hold = value;
+    endfunction
+
     // Apply a write and return whether it must end with ERROR
     function bit register_write(int address, bit [31:0] data);
       int tenant = (address - 'h100) >> 5;
@@ -800,6 +903,10 @@ package l2_ref_model_pkg;
         return 1;
       end
       if (address < 'h100) begin
+        if (address == 'h014) begin
+          hold_write(data[TENANTS-1:0]);
+          return 0;
+        end
         if (address != 'h010) begin
           return 1;
         end

@@ -108,6 +108,7 @@ module ainslie_l2
   logic [39:0] way_quota;
   logic [47:0] mshr_reserve;
   logic [31:0] mem_class;
+  logic [7:0]  tenant_hold;
   logic        init_done;
   logic [5:0]  mshrs_in_use;
   logic [4:0]  queued_in_use;
@@ -327,6 +328,7 @@ module ainslie_l2
     .way_quota           (way_quota),
     .mshr_reserve        (mshr_reserve),
     .mem_class           (mem_class),
+    .tenant_hold         (tenant_hold),
     .init_done           (init_done),
     .mshrs_in_use        (mshrs_in_use),
     .queued_in_use       (queued_in_use),
@@ -378,6 +380,7 @@ module ainslie_l2
     .way_quota        (way_quota),
     .mshr_reserve     (mshr_reserve),
     .mem_class        (mem_class),
+    .tenant_hold      (tenant_hold),
     .init_done        (init_done),
     .mshrs_in_use     (mshrs_in_use),
     .queued_in_use    (queued_in_use),

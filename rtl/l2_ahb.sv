@@ -56,9 +56,10 @@ module l2_ahb (
   // data-phase cycle already carries the wait state or the first ERROR cycle
   assign transfer = hsel && htrans[1] && hready;
   assign accept = transfer && (state == IDLE || state == ERROR_SECOND);
-  assign global_map = (haddr[11:5] == 7'h00) && (haddr[4:2] <= 3'd4);
+  // global words 0 to 5 are mapped; CONTROL (4) and TENANT_HOLD (5) are writable
+  assign global_map = (haddr[11:5] == 7'h00) && (haddr[4:2] <= 3'd5);
   assign tenant_map = (haddr[11:8] == 4'h1);
-  assign read_only = global_map ? (haddr[4:2] != 3'd4) : (haddr[4:2] >= 3'd5);
+  assign read_only = global_map ? (haddr[4:2] < 3'd4) : (haddr[4:2] >= 3'd5);
   assign decode_error = (hsize != 3'd2)
                      || (haddr[1:0] != 2'd0)
                      || !(global_map || tenant_map)

@@ -29,6 +29,7 @@ module l2_core
   input  logic [39:0] way_quota,
   input  logic [47:0] mshr_reserve,
   input  logic [31:0] mem_class,
+  input  logic [7:0]  tenant_hold,
   // status and counter events
   output logic        init_done,
   output logic [5:0]  mshrs_in_use,
@@ -394,6 +395,7 @@ module l2_core
     .wb_burst      (wb_burst),
     .mshr_reserve  (mshr_reserve),
     .mem_class     (mem_class),
+    .tenant_hold   (tenant_hold),
     .mem_req_credit(mem_req_credit),
     .push_valid    (allocate),
     .push_tenant   (tenant_l3),

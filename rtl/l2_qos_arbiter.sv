@@ -12,6 +12,8 @@ module l2_qos_arbiter
   input  logic [63:0] wb_burst,
   input  logic [47:0] mshr_reserve,
   input  logic [31:0] mem_class,
+  // grant hold, one bit per tenant
+  input  logic [7:0]  tenant_hold,
   // memory request credits
   input  logic        mem_req_credit,
   // queued entries from L3
@@ -149,7 +151,8 @@ module l2_qos_arbiter
       tokens_ready = fill_tokens[t] != 8'd0 && (!head_dirty[t] || wb_tokens[t] != 8'd0);
       mshr_ready = tenant_use[t] < reserve[t] || borrow_allowed;
       credit_ready = head_dirty[t] ? credits >= 5'd2 && evict_room : credits != 5'd0;
-      eligible[t] = depth[t] != 2'd0 && tokens_ready && mshr_ready && credit_ready;
+      // A held tenant's queue counts as empty here only: its entries stay queued in order.
+      eligible[t] = (depth[t] != 2'd0 && !tenant_hold[t]) && tokens_ready && mshr_ready && credit_ready;
     end
     if (in_use >= 6'(MSHR_ENTRIES) || east_blocked) begin
       eligible = '0;

@@ -20,6 +20,7 @@ module l2_registers
   output logic [39:0] way_quota,
   output logic [47:0] mshr_reserve,
   output logic [31:0] mem_class,
+  output logic [7:0]  tenant_hold,
   input  logic        init_done,
   input  logic [5:0]  mshrs_in_use,
   input  logic [4:0]  queued_in_use,
@@ -41,6 +42,7 @@ module l2_registers
   localparam logic [2:0] WORD_STATUS = 3'd2;
   localparam logic [2:0] WORD_FILL_CHECK = 3'd3;
   localparam logic [2:0] WORD_CONTROL = 3'd4;
+  localparam logic [2:0] WORD_TENANT_HOLD = 3'd5;
 
   // tenant words
   localparam logic [2:0] WORD_FILL_BUCKET = 3'd0;
@@ -148,7 +150,7 @@ module l2_registers
     end
   end
 
-  assign global_select = (word[9:3] == 7'h00) && (word[2:0] <= WORD_CONTROL);
+  assign global_select = (word[9:3] == 7'h00) && (word[2:0] <= WORD_TENANT_HOLD);
   assign tenant_select = (word[9:6] == 4'h1);
   assign tenant = word[5:3];
   assign offset = word[2:0];
@@ -171,6 +173,7 @@ module l2_registers
         WORD_CONFIG: global_read <= CONFIG_VALUE;
         WORD_STATUS: global_read <= {4'd0, replay_in_use, 3'd0, queued_in_use, 2'd0, mshrs_in_use, 7'd0, tags_ready};
         WORD_FILL_CHECK: global_read <= fill_check_errors;
+        WORD_TENANT_HOLD: global_read <= {24'd0, tenant_hold};
         default: global_read <= 32'd0;
       endcase
       reserve_others <= reserve_total - SUM_BITS'(mshr_reserve_reg[tenant]);
@@ -192,7 +195,7 @@ module l2_registers
   endfunction
 
   // check the write against the access rules
-  assign read_only = global_select ? (offset != WORD_CONTROL) : (offset >= WORD_HITS);
+  assign read_only = global_select ? (offset < WORD_CONTROL) : (offset >= WORD_HITS);
   assign quota_bad = tenant_select
                   && (offset == WORD_WAY_QUOTA)
                   && ((wdata[4:0] == 5'd0) || (wdata[4:0] > 5'd16));
@@ -218,6 +221,16 @@ module l2_registers
   end
 
   assign clear_counters = commit && global_select && (offset == WORD_CONTROL) && wdata[0];
+
+  // Grant hold. Either reset clears it, so that a fabric reset alone leaves no hold that its
+  // writer no longer knows of. The write lands on the edge at which the acknowledge rises.
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      tenant_hold <= '0;
+    end else if (commit && global_select && (offset == WORD_TENANT_HOLD)) begin
+      tenant_hold <= wdata[7:0];
+    end
+  end
 
   // tenant configuration
   always_ff @(posedge clk) begin

@@ -35,6 +35,7 @@ module l2_ahb_master (
     bit abandoned;
     logic [31:0] rdata;
     int waits;
+    realtime done_time;
   } result_t;
 
   bit enable = 0;
@@ -42,6 +43,7 @@ module l2_ahb_master (
   int next_tag = 1;
   int max_waits = 0;
   int completed = 0;
+  realtime last_done_time = 0;
   transfer_t queue[$];
   result_t results[int];
 
@@ -101,6 +103,7 @@ module l2_ahb_master (
     end
     result = results[tag];
     results.delete(tag);
+    last_done_time = result.done_time;
   endtask
 
   task automatic wait_fields(int tag, output logic [31:0] rdata, output bit error, output bit abandoned);
@@ -196,6 +199,7 @@ module l2_ahb_master (
           result.abandoned = 0;
           result.rdata = ahb_hrdata;
           result.waits = data_cycles - 1;
+          result.done_time = $realtime;
           results[result.tag] = result;
           completed++;
           if (data_cycles - 1 > max_waits) begin

@@ -24,6 +24,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
+# Keep the five clock selects as instantiated: kit cells chosen for the clock tree
+set_dont_touch {u_core_clock_mux_0 u_core_clock_mux_1 u_core_clock_mux_2 u_core_clock_mux_3 u_fabric_clock_mux}
+
 # Take the estimate of OpenROAD's longer wires and deeper trees
 set_layout_estimate -figures {wires 1.5 wire_lag 0.7 latency_buffers 2.6 latency_growth 0.3}
 

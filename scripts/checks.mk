@@ -25,10 +25,11 @@ CASE_LEFS = $(foreach lef,$(FLOW_LEFS),$(if $(findstring _tech_,$(lef))$(findstr
   check-clock-skew check-clock-skew-bad check-xcheck check-xcheck-bad check-scan-shift check-scan-shift-small \
   check-scan-shift-bad test-description test-description-bad check-test-netlist check-test-netlist-bad check-scan-select check-scan-select-bad
 
-checks: check-scan-select check-slvt-share check-utilization check-clock-skew check-xcheck check-scan-shift check-test-netlist
+checks: check-scan-select check-slvt-share check-utilization check-clock-skew check-xcheck check-scan-shift check-test-netlist \
+  check-spare-cells
 
 checks-bad: check-scan-select-bad check-slvt-share-bad check-utilization-bad check-utilization-eco-bad check-scan-enable-bad check-clock-skew-bad check-xcheck-bad check-scan-shift-bad \
-  test-description-bad handoff-ir-bad
+  test-description-bad handoff-ir-bad check-spare-cells-bad
 
 # Pass only when the check fails on a bad input, with the expected message: 1 command, 2 log, 3 message
 define expect_failure
@@ -159,3 +160,26 @@ check-scan-enable-bad:
 	  || { echo "the tied scan enable pin was not refused"; exit 1; }
 	@grep -qF "FAIL scan_enable: u_chain0_1/SE misses its first shift edge by" $(SCAN_ENABLE_DIR)/bad/check.log \
 	  || { echo "the slow scan enable pin was not refused at its first shift edge"; exit 1; }
+
+# Spare cell clusters: whole clusters within reach of every cell, their share, and no spare pin in functional logic.
+# The bad case is written next to a good twin, which must pass first.
+SPARE_CASE_DIR = $(CHECKS_DIR)/spare_cells
+
+.PHONY: check-spare-cells check-spare-cells-bad
+
+check-spare-cells:
+	python3 scripts/spare_cells.py $(CHECK_DEF) --lefs $(FLOW_LEFS) --chains $(SCAN_CHAINS)
+
+check-spare-cells-bad:
+	@mkdir -p $(SPARE_CASE_DIR)
+	python3 tests/cases/spare_cells_case.py $(SPARE_CASE_DIR)
+	python3 scripts/spare_cells.py $(SPARE_CASE_DIR)/spare_cells_good.def --lefs $(CASE_LEFS) \
+	  --chains $(SPARE_CASE_DIR)/spare_cells_good.json > $(SPARE_CASE_DIR)/good.log 2>&1 \
+	  || { cat $(SPARE_CASE_DIR)/good.log; echo "the good spare cell layout was refused"; exit 1; }
+	$(call expect_failure,python3 scripts/spare_cells.py $(SPARE_CASE_DIR)/spare_cells_bad.def --lefs $(CASE_LEFS) --chains $(SPARE_CASE_DIR)/spare_cells_bad.json,$(SPARE_CASE_DIR)/bad.log,FAIL spare_cells: cluster 2 is not whole: no xor2)
+	@grep -qF "FAIL spare_cells: spare_0_nand2_0/B is on net n_100, driven by g_100/Y" $(SPARE_CASE_DIR)/bad.log \
+	  || { echo "the spare input on a functional net was not refused"; exit 1; }
+	@grep -qF "FAIL spare_cells: spare_0_inv_1/Y drives net eco_net_0, which reaches g_204/A" $(SPARE_CASE_DIR)/bad.log \
+	  || { echo "the spare output driving a functional gate was not refused"; exit 1; }
+	@grep -qF "FAIL spare_cells: largest distance from a standard cell to the centre of a whole cluster is 18.14 um" \
+	  $(SPARE_CASE_DIR)/bad.log || { echo "the hole of 18 um was not refused"; exit 1; }

@@ -20,6 +20,8 @@ MACROS = (("fakeram_256x128", "tag macro", 4), ("fakeregfile_128x64", "victim ma
 KINDS = {"capture-update": "captures its pin or core output and drives the other side from its update stage",
          "capture-only": "captures its pin; the core does not read this bit, so the cell has no update stage"}
 UNIT_PORTS = ("core_clk", "core_rst_n", "fabric_clk", "fabric_rst_n", "test_clk", "test_rst_n")
+# Spare flops of the metal-fix clusters have no RTL register; their D is tied low.
+SPARE_PREFIX = "spare_"
 
 
 class Problems(list):
@@ -148,6 +150,9 @@ def read_chains(path, problems, expected, groups, instances, ports):
             placed[name] = index
     if len(seen) != expected:
         problems.add(f"{len(seen)} chains described, the package gives {expected}")
+    for name, cell in sorted(instances.items()):
+        if name.startswith(SPARE_PREFIX) and cell.startswith("SDF") and name not in placed:
+            problems.add(f"spare flop {name} stands in no chain")
     return sorted((chain for chain in chains if isinstance(chain.get("cells"), list) and chain["cells"]
                    and isinstance(chain.get("index"), int)), key=lambda chain: chain["index"])
 
@@ -311,9 +316,14 @@ def main():
     # assemble the description
     per_group = chain_count // groups
     chain_rows = []
+    spare_groups = {}
     for chain in chains:
         cells_of_chain = chain["cells"]
         inverting = sum(cell["inverting"] for cell in cells_of_chain) % 2 == 1
+        spares = [{"name": cell["name"], "position": position} for position, cell in enumerate(cells_of_chain)
+                  if cell["name"].startswith(SPARE_PREFIX)]
+        if spares:
+            spare_groups.setdefault(chain["group"], []).append({"chain": chain["index"], "cells": spares})
         chain_rows.append({
             "chain": chain["index"],
             "group": chain["group"],
@@ -325,6 +335,8 @@ def main():
             "last_register": register_name(cells_of_chain[-1]["name"]),
             "first_cell": cells_of_chain[0]["name"],
             "last_cell": cells_of_chain[-1]["name"],
+            "spare_flops": len(spares),
+            "spare_flop_cells": " ".join(spare["name"] for spare in spares),
         })
     timing_rows = []
     for group in range(groups):
@@ -355,6 +367,13 @@ def main():
                      "capture_only_cells": sum(cell["kind"] == "capture-only" for cell in cells), "kinds": KINDS,
                      "cells": cells},
         "chains": chain_rows,
+        "spare_flops": {
+            "count": sum(row["spare_flops"] for row in chain_rows),
+            "d_input": "tied low by the tie-low cell of its cluster, so a spare flop captures 0; no RTL register "
+                       "corresponds to it",
+            "groups": [{"group": group, "count": sum(len(chain["cells"]) for chain in spare_groups[group]),
+                        "chains": spare_groups[group]} for group in sorted(spare_groups)],
+        },
         "shift_timing": {"test_clk_period_ns": test_period, "groups": timing_rows,
                          "capture": "every group clock passes each test_clk edge while test_se is low"},
     }
@@ -368,13 +387,22 @@ def main():
     write_csv(out / "boundary.csv", cells, ["position", "port_bit", "direction", "kind", "shift_register",
                                             "update_register"], source)
     write_csv(out / "chains.csv", chain_rows, ["chain", "group", "length", "scan_in", "scan_out", "inverting",
-                                               "first_register", "last_register", "first_cell", "last_cell"], source)
+                                               "first_register", "last_register", "first_cell", "last_cell",
+                                               "spare_flops", "spare_flop_cells"], source)
     write_csv(out / "shift_timing.csv", timing_rows, ["group", "chains", "test_phase", "first_shift_edge",
                                                       "edges_between_shifts", "shift_period_ns", "offset_ns"], source)
     print(f"test_description: WIR {wir_bits} bits, WBY {len(bypass)}, WBR {len(cells)} cells "
           f"({description['boundary']['capture_only_cells']} capture-only), MBIST register {len(mbist)}, "
           f"{len(chain_rows)} chains of {min(row['length'] for row in chain_rows)} to "
           f"{max(row['length'] for row in chain_rows)} cells")
+    spare_count = description["spare_flops"]["count"]
+    print(f"test_description: {spare_count} spare flops with D tied low, no RTL register: "
+          + (", ".join(f"group {entry['group']} {entry['count']}" for entry in description["spare_flops"]["groups"])
+             or "none"))
+    for entry in description["spare_flops"]["groups"]:
+        for chain in entry["chains"]:
+            print(f"test_description: group {entry['group']} chain {chain['chain']}: "
+                  + ", ".join(f"{cell['name']} at {cell['position']}" for cell in chain["cells"]))
     print(f"PASS test_description: wrote test_description.json, instructions.csv, boundary.csv, chains.csv and "
           f"shift_timing.csv into {out}")
     return 0

@@ -29,6 +29,8 @@ OUTPUT_CELLS = 150
 WBR_CELLS = INPUT_CELLS + OUTPUT_CELLS
 PATTERN_BITS = 64
 TB_PATH = "test_netlist_tb.dut"
+# Spare flops have no RTL register; their D is tied low, so they capture 0.
+SPARE_PREFIX = "spare_"
 
 # the bank whose model carries the fault in the MBIST fault run, and its bit in the MBIST register
 FAULT_MACRO_PATH = "u_core.u_targets.g_bank[2]"
@@ -115,6 +117,8 @@ def reference_state(chains, stored):
         index = chain["index"]
         readback.append(f'    text = "";')
         for position, cell in enumerate(chain["cells"]):
+            if cell["name"].startswith(SPARE_PREFIX):
+                continue
             expression, bit, enumeration = register_reference(cell["name"], modules, instances)
             value = f"({expression} & ~(1'b1 << {bit})) | (1'b{stored[index][position]} << {bit})"
             if enumeration:
@@ -356,6 +360,7 @@ def judge_capture(chains, run, reference, stored, unload_streams, unload_shifts)
     """Compare the unloaded capture with the RTL's capture from the same state, and each chain's flush."""
     shift_failures = []
     capture_failures = []
+    spares = []
     compared = 0
     open_bits = 0
     changed = 0
@@ -383,28 +388,37 @@ def judge_capture(chains, run, reference, stored, unload_streams, unload_shifts)
             flip = sum(inverting[position:]) % 2
             bit = stream[shift]
             observed[position] = str(int(bit) ^ flip) if bit in "01" else "x"
+        # set the spare flops apart, since the reference holds only the RTL registers
+        registers = [position for position in range(length)
+                     if not chain["cells"][position]["name"].startswith(SPARE_PREFIX)]
+        spares += [(index, chain["cells"][position]["name"], observed[position]) for position in range(length)
+                   if chain["cells"][position]["name"].startswith(SPARE_PREFIX)]
         expected = reference["captured"].get("captured", {}).get(index)
         loaded = reference["captured"].get("loaded", {}).get(index)
-        if expected is None or len(expected) != length or loaded is None or len(loaded) != length:
-            capture_failures.append(f"chain {index} has no reference state of {length} cells")
+        if expected is None or len(expected) != len(registers) or loaded is None or len(loaded) != len(registers):
+            capture_failures.append(f"chain {index} has no reference state of {len(registers)} registers")
             continue
 
         # The RTL must read back exactly what was deposited, or the name mapping is wrong.
-        if loaded != "".join(str(bit) for bit in stored[index]):
+        if loaded != "".join(str(stored[index][position]) for position in registers):
             capture_failures.append(f"chain {index}: the RTL's registers do not read back the deposited state")
             continue
-        changed += sum(expected[position] != loaded[position] for position in range(length))
-        wrong = [position for position in range(length) if expected[position] != "x"
-                 and observed[position] != expected[position]]
+        changed += sum(expected[slot] != loaded[slot] for slot in range(len(registers)))
+        wrong = [position for slot, position in enumerate(registers) if expected[slot] != "x"
+                 and observed[position] != expected[slot]]
         open_bits += expected.count("x")
-        compared += length - expected.count("x")
+        compared += len(registers) - expected.count("x")
         if wrong:
             names = ", ".join(chain["cells"][position]["name"].split("$")[0] for position in wrong[:3])
-            capture_failures.append(f"chain {index}: {len(wrong)} of {length} captured bits differ from the RTL, "
-                                    f"such as {names}")
+            capture_failures.append(f"chain {index}: {len(wrong)} of {len(registers)} captured bits differ from the "
+                                    f"RTL, such as {names}")
     if not changed and not capture_failures:
         capture_failures.append("no register changed at the capture edge, so the comparison shows nothing")
-    return shift_failures, capture_failures, compared, open_bits, changed
+    untied = [f"{name} {value}" for _, name, value in spares if value != "0"]
+    if untied:
+        capture_failures.append(f"{len(untied)} of {len(spares)} spare flops did not capture the 0 of their tied D, "
+                                f"such as {', '.join(untied[:3])}")
+    return shift_failures, capture_failures, compared, open_bits, changed, spares
 
 
 def main():
@@ -512,8 +526,12 @@ def main():
         print(f"PASS reference: the RTL run passed its {len(reference_results)} checks and read back {CHAINS} chains")
 
     # judge every case
-    shift_failures, capture_failures, compared, open_bits, changed = judge_capture(
+    shift_failures, capture_failures, compared, open_bits, changed, spares = judge_capture(
         chains, netlist_run, reference, stored, unload_streams, unload_shifts)
+    print(f"test_netlist: {len(spares)} spare flops, which have no RTL register, are left out of the comparison")
+    for index in sorted({index for index, _, _ in spares}):
+        names = [name for chain, name, _ in spares if chain == index]
+        print(f"test_netlist: chain {index}: {len(names)} spare flops: {', '.join(names)}")
     for case in MAIN_CASES:
         if case == "wp_intest_capture":
             if not netlist_run["unload"]:
@@ -526,6 +544,7 @@ def main():
                 passed = False
             else:
                 note = f", {open_bits} left open by the RTL" if open_bits else ""
+                note += f"; {len(spares)} spare flops captured the 0 of their tied D" if spares else ""
                 print(f"PASS wp_intest_capture: {compared} captured bits equal the RTL's capture from the same "
                       f"register state, {changed} of them changed at the capture edge{note}")
         else:

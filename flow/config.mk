@@ -54,6 +54,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_place.tcl
+
+# Spare clusters after global placement: a grid of about 20 um, every cell within 14 um of a cluster's site, so that
+# legalization leaves it within 15 um of the cluster; SPARE_CLUSTERS limits the count for trials
+export SPARE_PITCH_UM = 20
+export SPARE_REACH_UM = 14
+export SPARE_CLUSTERS ?= all
 export SKIP_REPORT_METRICS = 1
 
 # Timing repair margins at every stage

@@ -1,31 +1,26 @@
-# Ainslie-L2 pin sides
+# Ainslie-L2 pin places
 
-source [file join [file dirname [info script]] geometry.tcl]
+# Place every signal pin where release 1.1 has it and fix it, because chip integration holds that view; side regions
+# alone would let the pin placer reorder a side for a new netlist
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] pins_release_1_1.tcl]
 
-# Collect the ports of each side by prefix
-set south {}
-set north {}
-set east {}
-set west {}
+# Stop on a port that the release did not place
+set missing {}
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  switch -glob -- $name {
-    xbar_* { lappend south $name }
-    dp_* { lappend north $name }
-    mem_* { lappend east $name }
-    default { lappend west $name }
+  if {[llength [$bterm getBPins]] == 0 || [[lindex [$bterm getBPins] 0] getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+    lappend missing [$bterm getName]
   }
 }
-puts "pins: [llength $south] south, [llength $north] north, [llength $east] east, [llength $west] west"
-
-# Keep the data partition pins over the tag pairs and their compare channels
-set north_from [expr {round($tag_x(0))}]
-set north_to [expr {round($tag_x(3) + $tag_width)}]
-
-set_io_pin_constraint -pin_names $south -region bottom:*
-set_io_pin_constraint -pin_names $north -region top:$north_from-$north_to
-set_io_pin_constraint -pin_names $east -region right:*
-set_io_pin_constraint -pin_names $west -region left:*
+if {[llength $missing]} {
+  error "pins: [llength $missing] ports have no place from release 1.1: [lrange $missing 0 9]"
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus FIRM
+  }
+}
+puts "pins: every signal pin placed from release 1.1 and fixed"

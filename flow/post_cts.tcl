@@ -3,6 +3,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Keep the clock selects from the repairs that follow
+source [file join [file dirname [info script]] clock_selects.tcl]
+clock_selects_hold 1
+
 # List the leaf nets below a clock net, through buffers and inverters, that drive register clock pins,
 # each with its driver's place and whether the edge is inverted on the way
 proc clock_leaf_nets {root} {

@@ -8,5 +8,8 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Add the spare clusters where global placement put the logic, so that the stitcher takes their flops into the chains
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # Stitch the scan chains by the places that global placement found
 source [file join [file dirname [info script]] scan_stitch.tcl]

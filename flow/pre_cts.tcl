@@ -1,5 +1,9 @@
 # Ainslie-L2 before the clock tree
 
+# Keep the clock selects through the tree builder, which otherwise takes a faster flavor for them
+source [file join [file dirname [info script]] clock_selects.tcl]
+clock_selects_hold 1
+
 # Estimate clock wires on M5, where the tree is routed, in place of the platform's average layer
 set_wire_rc -clock -layer M5
 

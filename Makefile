@@ -22,12 +22,15 @@ include scripts/checks.mk
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+# Spare clusters: all, or a count for trials
+SPARE_CLUSTERS ?= all
+
 SYNTH_CONSTRAINTS = constraints/func.sdc constraints/shared.sdc constraints/mission_clocks.sdc constraints/mission_interfaces.sdc
-FLOOR_SCRIPTS = flow/config.mk flow/libraries.mk flow/geometry.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-  flow/dont_use.tcl flow/barred_cells.tcl flow/scan_groups.tcl flow/scan_swap.tcl flow/post_floorplan.tcl flow/post_pdn.tcl
-PLACE_SCRIPTS = flow/config.mk flow/post_global_place.tcl flow/scan_groups.tcl flow/scan_stitch.tcl flow/post_place.tcl \
+FLOOR_SCRIPTS = flow/config.mk flow/libraries.mk flow/geometry.tcl flow/macros.tcl flow/pins.tcl flow/pins_release_1_1.tcl flow/pdn.tcl \
+  flow/dont_use.tcl flow/clock_selects.tcl flow/barred_cells.tcl flow/scan_groups.tcl flow/scan_swap.tcl flow/post_floorplan.tcl flow/post_pdn.tcl
+PLACE_SCRIPTS = flow/config.mk flow/post_global_place.tcl flow/spare_cells.tcl flow/scan_groups.tcl flow/scan_stitch.tcl flow/post_place.tcl \
   flow/barred_cells.tcl
-CTS_SCRIPTS = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/barred_cells.tcl
+CTS_SCRIPTS = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_selects.tcl flow/barred_cells.tcl
 GRT_SCRIPTS = flow/config.mk flow/post_global_route.tcl flow/barred_cells.tcl
 ROUTE_SCRIPTS = flow/config.mk
 FINISH_SCRIPTS = flow/config.mk flow/pre_final_report.tcl flow/barred_cells.tcl
@@ -36,9 +39,9 @@ FINISH_SCRIPTS = flow/config.mk flow/pre_final_report.tcl flow/barred_cells.tcl
 FLOW_LOCK = flock $(FLOW_DIR)/.lock
 
 ORFS = $(FLOW_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
-  WORK_HOME=$(abspath $(FLOW_DIR)) PROJECT_ROOT=$(PROJECT_ROOT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=8
+  WORK_HOME=$(abspath $(FLOW_DIR)) PROJECT_ROOT=$(PROJECT_ROOT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=8 SPARE_CLUSTERS=$(SPARE_CLUSTERS)
 
-.PHONY: hold-sources hold-synth hold-eco signoff-design-hold all flow synth outline floorplan place cts grt route finish gds eco constraints-check equivalence early floorplan-check \
+.PHONY: release-1.0 release-1.1 pins-release-1.1 all flow synth outline floorplan place cts grt route finish gds eco constraints-check equivalence early floorplan-check \
   floorplan-check-bad floorplan-check-chains signoff-design bumps signoff record handoff handoff-sessions handoff-checks-bad ci \
   model picture picture-routed picture-units handoff-ir handoff-ir-bad FORCE
 
@@ -90,7 +93,7 @@ floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
 # Placement through detailed placement, with its checks
 $(STAMP_DIR)/place: $(RESULTS_DIR)/2_floorplan.odb FORCE
-	$(call content_stamp,$(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.sdc $(PLACE_SCRIPTS))
+	$(call content_stamp,$(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.sdc $(PLACE_SCRIPTS),spares $(SPARE_CLUSTERS))
 
 $(RESULTS_DIR)/3_place.odb: $(STAMP_DIR)/place
 	$(ORFS) do-place
@@ -193,112 +196,46 @@ eco: $(FINAL_GDS)
 
 flow: eco
 
-# Tenant-hold ECO of release 1.1: the frozen 1.0 RTL, bench and model with eco/tenant_hold.patch applied, in a copy.
-# The copy is synthesized for equivalence and simulation only; the layout change is the ECO stage on the 1.0 database.
-HOLD_DIR = build/hold
-HOLD_SRC = $(HOLD_DIR)/src
-HOLD_PATCH = eco/tenant_hold.patch
-HOLD_DESIGN = $(HOLD_SRC)/design.json
-HOLD_SYNTH_DIR = $(HOLD_DIR)/synth
-HOLD_SYNTH = $(HOLD_SYNTH_DIR)/synth.v
-HOLD_SOURCES := design.json $(RTL_FILES) $(wildcard tb/*.sv) model/l2_ref_model.sv
-HOLD_RTL_FILES := $(addprefix $(HOLD_SRC)/,$(RTL_FILES))
-HOLD_STAMP_DIR = $(HOLD_DIR)/stamps
+# Earlier releases, each rebuilt from its own commit in a folder of its own, its final DEF checked against the hash
+# of its release run. The configuration's [frozen] table keeps ports, pins, pin order and outline of 1.1's final DEF.
+# A build takes the commit's own make target in a clean export of that commit, with a build folder of its own.
+RELEASE_1_0_COMMIT = 373adf3
+RELEASE_1_0_TARGET = eco
+RELEASE_1_0_FINAL = build/flow/results/asap7/ainslie_l2/base/7_eco.def
+RELEASE_1_0_SHA256 = bb6d4eafa5e9ae49aa7bbf4528b0fddc447ed890fa1812c5c408a6393f0240af
+RELEASE_1_1_COMMIT = 3baf423
+RELEASE_1_1_TARGET = hold-eco
+RELEASE_1_1_FINAL = build/hold/layout/hold.def
+RELEASE_1_1_SHA256 = cfa8f13181699187e2c15dd83859d53c55599f7ef45fd379caea9b75f0b99fc3
+RELEASE_1_1_DEF = build/release-1.1/$(RELEASE_1_1_FINAL)
 
-$(HOLD_STAMP_DIR)/sources: FORCE
-	$(call content_stamp,$(HOLD_PATCH) $(HOLD_SOURCES) scripts/hold_design.py)
+# 1 release, e.g. 1.1; 2 its variable prefix
+define earlier_release
+	@mkdir -p build/release-$(1)
+	@if test -s build/release-$(1)/$($(2)_FINAL) && \
+	  test "$$(sha256sum < build/release-$(1)/$($(2)_FINAL) | cut -c1-64)" = $($(2)_SHA256); then \
+	  echo "release $(1): final DEF of $($(2)_COMMIT) present, sha256 $($(2)_SHA256)"; \
+	else \
+	  rm -rf build/release-$(1) && mkdir -p build/release-$(1) && \
+	  git archive $($(2)_COMMIT) | tar -x -C build/release-$(1) && \
+	  echo "release $(1): make $($(2)_TARGET) at $($(2)_COMMIT) (log build/release-$(1).log)" && \
+	  { $(MAKE) --no-print-directory -C build/release-$(1) $($(2)_TARGET) > build/release-$(1).log 2>&1 \
+	    || { tail -20 build/release-$(1).log; exit 1; }; } && \
+	  sha=$$(sha256sum < build/release-$(1)/$($(2)_FINAL) | cut -c1-64) && \
+	  if test $$sha = $($(2)_SHA256); then echo "release $(1): rebuilt from $($(2)_COMMIT), final DEF sha256 $$sha as released"; \
+	  else echo "release $(1): rebuilt from $($(2)_COMMIT), final DEF sha256 $$sha, released $($(2)_SHA256)"; exit 1; fi; \
+	fi
+endef
 
-$(HOLD_DESIGN): $(HOLD_STAMP_DIR)/sources
-	rm -rf $(HOLD_SRC)
-	@mkdir -p $(HOLD_SRC)
-	cp -r rtl tb model design.json $(HOLD_SRC)/
-	patch -p1 -s -d $(HOLD_SRC) < $(HOLD_PATCH)
-	python3 scripts/hold_design.py $@ --root $(HOLD_SRC)
+release-1.0:
+	$(call earlier_release,1.0,RELEASE_1_0)
 
-hold-sources: $(HOLD_DESIGN)
+release-1.1:
+	$(call earlier_release,1.1,RELEASE_1_1)
 
-$(HOLD_STAMP_DIR)/synth: $(HOLD_DESIGN) FORCE
-	$(call content_stamp,$(HOLD_RTL_FILES) $(SYNTH_CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/libraries.mk,$(FLOW_DONT_USE))
-
-$(HOLD_SYNTH): SYNTH_DIR = $(HOLD_SYNTH_DIR)
-$(HOLD_SYNTH): RTL_FILES = $(HOLD_RTL_FILES)
-$(HOLD_SYNTH): $(HOLD_STAMP_DIR)/synth
-	@mkdir -p $(HOLD_SYNTH_DIR)
-	@echo "synthesis of the tenant-hold copy"
-	$(synthesize)
-
-hold-synth: $(HOLD_SYNTH)
-
-# Tenant-hold ECO stage on the routed 1.0 database. The plan finds, by simulating both netlists, the nets of the 1.0
-# netlist that take the change, and where the hold bits join the scan chains; the edit adds and places the cells,
-# rewires and routes the touched nets. The 1.0 ECO's passes then repair setup, hold and slew on the result.
-HOLD_LAYOUT = $(HOLD_DIR)/layout
-HOLD_FINAL = $(HOLD_LAYOUT)/hold
-HOLD_PLAN = $(HOLD_LAYOUT)/plan
-HOLD_LOG_DIR = $(HOLD_LAYOUT)/logs
-
-$(HOLD_STAMP_DIR)/plan: $(FINAL_DEF) $(HOLD_SYNTH) FORCE
-	$(call content_stamp,$(FINAL_DEF) $(FINAL_NETLIST) $(RESULTS_DIR)/scan_chains.json $(HOLD_SYNTH) $(HOLD_SRC)/rtl/ainslie_l2.sv \
-	  scripts/eco_hold_plan.py scripts/netlist_sim.py flow/libraries.mk)
-
-$(HOLD_PLAN).tcl: $(HOLD_STAMP_DIR)/plan
-	@mkdir -p $(HOLD_LOG_DIR)
-	python3 scripts/eco_hold_plan.py --netlist $(FINAL_NETLIST) --reference $(HOLD_SYNTH) --def $(FINAL_DEF) \
-	  --chains $(RESULTS_DIR)/scan_chains.json --libs $(SLOW_STD_LIBS) --top-rtl $(HOLD_SRC)/rtl/ainslie_l2.sv \
-	  --out $(HOLD_PLAN).json --tcl-out $(HOLD_PLAN).tcl --chains-out $(HOLD_LAYOUT)/scan_chains.json \
-	  > $(HOLD_LOG_DIR)/plan.log 2>&1 || { tail -20 $(HOLD_LOG_DIR)/plan.log; exit 1; }
-	@grep "^eco plan:" $(HOLD_LOG_DIR)/plan.log | grep -v "nets searched\|goes into"
-
-$(HOLD_STAMP_DIR)/eco: $(HOLD_PLAN).tcl FORCE
-	$(call content_stamp,$(HOLD_PLAN).tcl $(RESULTS_DIR)/7_eco.odb flow/eco_hold.tcl flow/eco.tcl flow/eco_slew.tcl flow/eco_swap.tcl \
-	  flow/config.mk flow/libraries.mk $(CONSTRAINTS))
-
-$(HOLD_FINAL).def: $(HOLD_STAMP_DIR)/eco
-	@mkdir -p $(HOLD_LOG_DIR)
-	ECO_IN=$(RESULTS_DIR)/7_eco.odb ECO_OUT=$(HOLD_LAYOUT)/hold_edit ECO_SDC=constraints/func.sdc ECO_PLAN=$(HOLD_PLAN).tcl \
-	  FLOW_LEFS="$(FLOW_LEFS)" SLOW_LIBS="$(SLOW_STD_LIBS) $(MACRO_LIBS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
-	  SETRC_TCL=$(ASAP7_DIR)/setRC.tcl FILL_CELLS="$(FILL_CELL_NAMES)" \
-	  $(PNR) -threads 8 flow/eco_hold.tcl > $(HOLD_LOG_DIR)/edit.log 2>&1 || { tail -30 $(HOLD_LOG_DIR)/edit.log; exit 1; }
-	@grep "^eco hold:" $(HOLD_LOG_DIR)/edit.log | grep -v " um from its aim"
-	@input=$(HOLD_LAYOUT)/hold_edit.odb; for mode in $(ECO_MODES); do \
-	  guard=constraints/flow.sdc; if [ $$mode = flow ]; then guard=; fi; \
-	  ECO_IN=$$input ECO_OUT=$(HOLD_LAYOUT)/hold_$$mode ECO_SDC=constraints/$$mode.sdc ECO_GUARD_SDC=$$guard FLOW_LEFS="$(FLOW_LEFS)" \
-	    SLOW_LIBS="$(SLOW_STD_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_STD_LIBS) $(MACRO_LIBS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
-	    SETRC_TCL=$(ASAP7_DIR)/setRC.tcl FILL_CELLS="$(FILL_CELL_NAMES)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	    $(PNR) -threads 8 flow/eco.tcl > $(HOLD_LOG_DIR)/$$mode.log 2>&1 || { tail -30 $(HOLD_LOG_DIR)/$$mode.log; exit 1; }; \
-	  grep "^eco:" $(HOLD_LOG_DIR)/$$mode.log | sed "s/^eco:/eco $$mode:/"; \
-	  input=$(HOLD_LAYOUT)/hold_$$mode.odb; \
-	done
-	SLEW_DEF=$(HOLD_LAYOUT)/hold_flow.def SLEW_SPEF=$(HOLD_LAYOUT)/hold_slew.spef SLEW_SDC=constraints/func.sdc \
-	  SETRC_TCL=$(ASAP7_DIR)/setRC.tcl RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
-	  SLEW_LIMIT_PS=$(SLEW_LIMIT_PS) SLEW_MARGIN_PS=$(SLEW_MARGIN_PS) SLEW_SWAPS=$(HOLD_LAYOUT)/hold_slew.swaps \
-	  FLOW_LEFS="$(FLOW_LEFS)" SLOW_LIBS="$(SLOW_STD_LIBS) $(MACRO_LIBS)" \
-	  openroad -no_splash -no_init -threads 8 -exit flow/eco_slew.tcl > $(HOLD_LOG_DIR)/slew.log 2>&1 \
-	  || { grep -v "^\[" $(HOLD_LOG_DIR)/slew.log | tail -30; exit 1; }
-	@grep "^eco slew:" $(HOLD_LOG_DIR)/slew.log
-	ECO_IN=$(HOLD_LAYOUT)/hold_flow.odb ECO_OUT=$(HOLD_LAYOUT)/hold_swap SLEW_SWAPS=$(HOLD_LAYOUT)/hold_slew.swaps \
-	  FLOW_LEFS="$(FLOW_LEFS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
-	  $(PNR) -threads 8 flow/eco_swap.tcl > $(HOLD_LOG_DIR)/swap.log 2>&1 || { tail -30 $(HOLD_LOG_DIR)/swap.log; exit 1; }
-	@grep "^eco swap:" $(HOLD_LOG_DIR)/swap.log
-	for kind in odb def v spef; do cp $(HOLD_LAYOUT)/hold_swap.$$kind $(HOLD_FINAL).$$kind; done
-
-# Stream a copy of the DEF placed in the 1.0 results folder, because the technology file finds its LEFs relative to
-# the DEF; from another folder the stream loses the wires' vias with warnings only. Any warning but the stock DEF
-# units note and the empty macros fails the stream.
-HOLD_STREAM_DEF = $(RESULTS_DIR)/8_hold_stream.def
-$(HOLD_FINAL).gds: $(HOLD_FINAL).def
-	cp $(HOLD_FINAL).def $(HOLD_STREAM_DEF)
-	cd $(RESULTS_DIR) && GDS_ALLOW_EMPTY="fake.*" KLAYOUT_CMD=$$(command -v klayout) $(FLOW_HOME)/scripts/klayout.sh -zz \
-	  -rd design_name=$(DESIGN_TOP) -rd in_def=$(abspath $(HOLD_STREAM_DEF)) -rd in_files="$(CELL_GDS)" -rd seal_file="" \
-	  -rd out_file=$(abspath $(HOLD_FINAL).gds) -rd tech_file=$(abspath $(FLOW_DIR))/objects/asap7/$(DESIGN_TOP)/base/klayout.lyt \
-	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(abspath $(HOLD_LOG_DIR))/gds.log 2>&1 \
-	  || { rm -f $(HOLD_STREAM_DEF); tail -20 $(abspath $(HOLD_LOG_DIR))/gds.log; exit 1; }
-	rm -f $(HOLD_STREAM_DEF)
-	@if grep -i "warning" $(HOLD_LOG_DIR)/gds.log | grep -v "Matches GDS_ALLOW_EMPTY" \
-	  | grep -v "DEF UNITS does not match reader DBU"; then \
-	  rm -f $@; echo "the GDS stream warned beyond the DEF units and the empty macros"; exit 1; fi
-
-hold-eco: $(HOLD_FINAL).gds
+# Pin places of release 1.1 for the floorplan, written again from its rebuilt final DEF
+pins-release-1.1: release-1.1
+	python3 scripts/pins_from_def.py $(RELEASE_1_1_DEF) --release 1.1 --out flow/pins_release_1_1.tcl
 
 # Constraints of every mode on the placed design: warnings are errors
 MODES = func shift capture mbist
@@ -320,35 +257,59 @@ $(EQUIVALENCE_NETLIST): $(RESULTS_DIR)/3_place.odb flow/equivalence_netlist.tcl
 equivalence: $(EQUIVALENCE_NETLIST)
 	$(prove_equivalence)
 
+# Compare points that the sign-off's rtl check left on random cycles (release 1.1's list by default), each proved on a
+# final netlist by the equivalence checker; RTL_POINTS_RUN names a sign-off run's rtl folder for rtl-points-list
+RTL_POINTS_DIR = build/rtl_points
+RTL_POINTS_LIST ?= tests/cases/rtl_points_release_1_1.txt
+RTL_POINTS_NETLIST ?= $(RESULTS_DIR)/7_eco.v
+RTL_POINTS_RTL ?= $(RTL_FILES)
+RTL_POINTS_INCLUDE ?= rtl
+RTL_POINTS_STAGES ?= $(SYNTH_DIR)/stages
+RTL_POINTS_BAD = $(CHECKS_DIR)/rtl_points_bad.v
+RTL_POINTS_BAD_MESSAGE = FAIL rtl_points: u_registers.reserve_total[2] not proved (rtl_point_u_registers_reserve_total_2 differs
+
+.PHONY: rtl-points rtl-points-list rtl-points-list-bad rtl-points-bad
+
+rtl-points:
+	$(prove_rtl_points)
+
+rtl-points-list:
+	python3 scripts/rtl_points.py list $(RTL_POINTS_RUN) -o $(RTL_POINTS_LIST)
+
+rtl-points-list-bad:
+	$(call expect_failure,python3 scripts/rtl_points.py list tests/cases/rtl_points_unparsed/rtl,$(CHECKS_DIR)/rtl_points_list_bad.log,FAIL rtl_points: tests/cases/rtl_points_unparsed/rtl/points.txt:3: cannot parse 'undecided regis')
+
+# The bad netlist inverts the next state of one listed register
+rtl-points-bad:
+	@mkdir -p $(CHECKS_DIR)
+	python3 tests/cases/rtl_points_mutant.py $(RTL_POINTS_NETLIST) 'u_registers.reserve_total[2]' -o $(RTL_POINTS_BAD)
+	$(call expect_failure,$(MAKE) --no-print-directory rtl-points RTL_POINTS_DIR=build/rtl_points_bad RTL_POINTS_NETLIST=$(RTL_POINTS_BAD),$(CHECKS_DIR)/rtl_points_bad.log,$(RTL_POINTS_BAD_MESSAGE))
+
 # Early sign-off on the placed DEF
 early: $(RESULTS_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# The release that make signoff, record and handoff serve: 1.1, the layout of the tenant-hold ECO on the 1.0 database
-RELEASE_CONFIG = signoff/ainslie_l2_hold.toml
-RELEASE_LIMITS = signoff/ainslie_l2_hold.limits.toml
-RELEASE_NAME = ainslie_l2_hold
-RELEASE_DESIGN = $(HOLD_DESIGN)
-RELEASE_SYNTH = $(HOLD_SYNTH)
-RELEASE_DEF = $(HOLD_FINAL).def
-RELEASE_NETLIST = $(HOLD_FINAL).v
-RELEASE_SPEF = $(HOLD_FINAL).spef
-RELEASE_GDS = $(HOLD_FINAL).gds
+# The release that make signoff, record and handoff serve: 1.2, the flow's final layout after its ECO stage
+RELEASE_CONFIG = signoff/ainslie_l2.toml
+RELEASE_LIMITS = signoff/ainslie_l2.limits.toml
+RELEASE_NAME = ainslie_l2
+RELEASE_DESIGN = design.json
+RELEASE_SYNTH = $(SYNTH_NETLIST_FILES)
+RELEASE_DEF = $(FINAL_DEF)
+RELEASE_NETLIST = $(FINAL_NETLIST)
+RELEASE_SPEF = $(FINAL_SPEF)
+RELEASE_GDS = $(FINAL_GDS)
 
 signoff-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
-
-# The same checks of the patched copy under the release's configuration
-signoff-design-hold: $(HOLD_DESIGN)
-	signoff run $(RELEASE_CONFIG) --only lock,design,bench
 
 # Bump feeds for the drop analysis, from the final DEF's M9 straps
 bumps: $(FINAL_DEF)
 	python3 scripts/bumps.py $(FINAL_DEF) --out signoff/bumps.toml
 
-# Whole sign-off from a clean checkout: the 1.0 flow to GDS with its ECO, the tenant-hold ECO stage on that database,
-# every check of the release's configuration on the all-miss workload, power and drop on the shift workload, then the
-# project's own checks on the release's layout. The whole sign-off runs in the background, since the shift-power
+# Whole sign-off from a clean checkout: the flow to GDS with its ECO stage, release 1.1's final DEF rebuilt from its
+# commit for the frozen integration view, every check of the release's configuration on the all-miss workload, power
+# and drop on the shift workload, then the project's own checks on the release's layout. The whole sign-off runs in the background, since the shift-power
 # variant (its own output folder) and the own checks read only the flow's results; their output goes to
 # signoff_side.log, which is printed once the sign-off has ended. Each step runs on its own line, so that make -n only
 # prints the sign-off runs. SIGNOFF_FLAGS=--release runs the release bars (see record below).
@@ -358,24 +319,25 @@ SIGNOFF_FLAGS ?=
 SIDE_LOG = $(FLOW_DIR)/signoff_side.log
 RELEASE_CHECKS = CHECK_DEF=$(RELEASE_DEF) CHECK_NETLIST=$(RELEASE_NETLIST) ROUTED_DEF=$(RELEASE_DEF) ROUTED_SPEF=$(RELEASE_SPEF) \
   SCAN_CHAINS=$(RELEASE_CHAINS) TEST_NETLIST=$(RELEASE_NETLIST) TEST_DESIGN=$(RELEASE_DESIGN)
-signoff: hold-eco hold-synth bumps
+signoff: eco synth bumps release-1.1
 	@rm -f $(FLOW_DIR)/signoff.failed $(FLOW_DIR)/signoff.ended $(SIDE_LOG)
 	{ signoff run $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) || touch $(FLOW_DIR)/signoff.failed; touch $(FLOW_DIR)/signoff.ended; } &
 	signoff run $(RELEASE_CONFIG) $(SHIFT_POWER) --only power,ir >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
 	$(MAKE) --no-print-directory check-utilization >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
-	$(MAKE) --no-print-directory check-utilization-eco check-scan-select check-slvt-share check-clock-skew check-xcheck check-scan-shift \
-	  check-test-netlist check-scan-enable $(RELEASE_CHECKS) >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
+	$(MAKE) --no-print-directory check-scan-select check-slvt-share check-clock-skew check-xcheck check-scan-shift \
+	  check-test-netlist check-scan-enable check-spare-cells $(RELEASE_CHECKS) >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
 	@while [ ! -e $(FLOW_DIR)/signoff.ended ]; do sleep 20; done
-	@echo "== shift-power variant and own checks, run beside the sign-off ($(SIDE_LOG)) =="; cat $(SIDE_LOG)
+	$(MAKE) --no-print-directory handoff-spef >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
+	@echo "== shift-power variant, own checks and the hand-off SPEF, beside and after the sign-off ($(SIDE_LOG)) =="; cat $(SIDE_LOG)
 	@test ! -e $(FLOW_DIR)/signoff.failed
 
 # Renew the record (runs/signoff.csv) on the release's layout with the checks whose figures a layout change moves; the
 # audit's figures (endpoints, exceptions) stay. A release run (SIGNOFF_FLAGS=--release) compares its figures with the
-# record and cannot write it, so a release is make record, a commit of runs/signoff.csv, then make signoff. The goals
-# of an ECO take their cell counts from frozen. A configuration with no rows yet needs the audit's figures too:
+# record and cannot write it, so a release is make record, a commit of runs/signoff.csv, then make signoff. A
+# configuration with no rows yet needs the audit's figures too:
 # make record RECORD_CHECKS=$(RECORD_CHECKS),sdc,constrained,exceptions (about an hour).
 RECORD_CHECKS = bench,design,size,placement,frozen,routing,power,ir,slack,goals
-record: hold-eco hold-synth bumps
+record: eco synth bumps release-1.1
 	signoff run $(RELEASE_CONFIG) --record --only $(RECORD_CHECKS) --out build/signoff/record
 
 # Floorplan and scan targets on the placed design
@@ -417,7 +379,7 @@ picture-units: $(RELEASE_DEF)
 
 # Continuous integration: every step runs in turn, a step on the placed design counts as failed when the flow failed,
 # and the summary counts them
-CI_STEPS = signoff-design signoff-design-hold place constraints-check equivalence early floorplan-check floorplan-check-bad check-scan-select \
+CI_STEPS = signoff-design place constraints-check equivalence early floorplan-check floorplan-check-bad check-scan-select \
   check-scan-select-bad
 CI_AFTER_FLOW = constraints-check equivalence early floorplan-check
 ci:
@@ -434,161 +396,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Hand-off views for chip integration, from the release's layout. The final files are make variables: pointed at another
-# database (RELEASE_DEF, RELEASE_NETLIST, RELEASE_SPEF and RELEASE_GDS together), the target takes it as it is and runs no flow.
-HANDOFF_DIR = build/handoff
-HANDOFF_WORK = $(HANDOFF_DIR)_work
-HANDOFF_JOBS = 4
-HANDOFF_TIMEOUT = 20m
-HANDOFF_CORNERS = ss tt ff
-RELEASE_CHAINS = $(dir $(RELEASE_DEF))scan_chains.json
-HANDOFF_FLOW = $(if $(filter $(HOLD_LAYOUT)/%,$(RELEASE_DEF)),$(RELEASE_GDS))
-# The whole sign-off's own reports, which also time the core registers behind the group clock gates in capture
-SIGNOFF_TIMING = build/signoff/$(RELEASE_NAME)/timing
-
-# Sessions: the slow-corner timing of each mode first, since it writes that mode's SDC
-HANDOFF_REPORTS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(MODES),$(HANDOFF_DIR)/timing/$(mode)_$(corner).rpt))
-HANDOFF_VIEWS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ainslie_l2_%.lib)
-HANDOFF_CHECKS = $(MODES:%=$(HANDOFF_WORK)/%_sdc_check.log)
-handoff_libs = $(if $(filter ss,$(1)),$(SLOW_STD_LIBS),$(if $(filter ff,$(1)),$(FAST_STD_LIBS),$(TYPICAL_STD_LIBS))) $(MACRO_LIBS)
-
-# One OpenROAD session on one thread, bounded in time, with its own log: 1 name, 2 environment, 3 script
-define handoff_session
-	@echo "handoff: $(1) started"
-	@start=$$(date +%s); \
-	env $(2) FINAL_DEF=$(RELEASE_DEF) FINAL_SPEF=$(RELEASE_SPEF) HANDOFF_LEFS="$(FLOW_LEFS)" \
-	  timeout $(HANDOFF_TIMEOUT) openroad -exit -no_init -threads 1 $(3) > $(HANDOFF_WORK)/$(1).log 2>&1; \
-	status=$$?; took=$$(( $$(date +%s) - start )); echo "$(1) $$took s, exit $$status" >> $(HANDOFF_WORK)/times.txt; \
-	if [ $$status -ne 0 ]; then grep -v STA-1212 $(HANDOFF_WORK)/$(1).log | tail -20; \
-	  if [ $$status -eq 124 ]; then echo "handoff: $(1) ran out of its $(HANDOFF_TIMEOUT)"; fi; exit 1; fi; \
-	echo "handoff: $(1) done in $$took s"
-endef
-
-handoff: $(HANDOFF_FLOW)
-	@case "$(HANDOFF_DIR)" in build/?*) ;; *) echo "HANDOFF_DIR must lie under build/"; exit 1;; esac
-	@for file in $(RELEASE_DEF) $(RELEASE_NETLIST) $(RELEASE_SPEF) $(RELEASE_GDS) $(RELEASE_CHAINS); do \
-	  test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; done
-	@test $(words $(sort $(dir $(RELEASE_DEF) $(RELEASE_NETLIST) $(RELEASE_SPEF) $(RELEASE_GDS)))) -eq 1 \
-	  || { echo "handoff: the final DEF, netlist, SPEF and GDS lie in different folders"; exit 1; }
-	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
-	@mkdir -p $(HANDOFF_DIR)/timing $(HANDOFF_WORK)
-	@date +%s > $(HANDOFF_WORK)/start
-	cp $(RELEASE_GDS) $(HANDOFF_DIR)/ainslie_l2.gds
-	cp $(RELEASE_NETLIST) $(HANDOFF_DIR)/ainslie_l2.v
-	cp $(RELEASE_SPEF) $(HANDOFF_DIR)/ainslie_l2.spef
-	cp $(RELEASE_CHAINS) $(HANDOFF_DIR)/scan_chains.json
-	python3 scripts/pin_order.py $(RELEASE_DEF) --out $(HANDOFF_DIR)/ainslie_l2_pins.csv
-	python3 scripts/boundary_register.py $(RELEASE_NETLIST) --lefs $(FLOW_LEFS) --out $(HANDOFF_DIR)/ainslie_l2_boundary.csv
-	python3 scripts/test_description.py $(RELEASE_NETLIST) --design $(RELEASE_DESIGN) --chains $(RELEASE_CHAINS) --out $(HANDOFF_DIR)/test
-	@for mode in $(MODES); do for corner in SS TT FF; do for report in setup hold; do \
-	  source=$(SIGNOFF_TIMING)/$$mode/$$corner/$$report.rpt; \
-	  test -s $$source || { echo "handoff: $$source is missing: run make signoff first"; exit 1; }; \
-	  mkdir -p $(HANDOFF_DIR)/signoff_timing; cp $$source $(HANDOFF_DIR)/signoff_timing/$${mode}_$${corner}_$$report.rpt; \
-	done; done; done
-	@echo "copies, pin order and boundary register $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s" >> $(HANDOFF_WORK)/times.txt
-	@# The drop runs of handoff-ir go beside the timing sessions, their output into a log that is printed after them
-	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-sessions & sessions=$$!; \
-	$(MAKE) --no-print-directory handoff-ir IR_LAYOUT=$(RELEASE_DEF:.def=) > $(HANDOFF_WORK)/ir.log 2>&1 || touch $(HANDOFF_WORK)/ir.failed; \
-	wait $$sessions; status=$$?; echo "== drop reports ($(HANDOFF_WORK)/ir.log) =="; grep -E "^(PASS|FAIL|MISS)|ir_report: mode|SIGNOFF" $(HANDOFF_WORK)/ir.log; \
-	exit $$status
-	@test ! -e $(HANDOFF_WORK)/ir.failed || { tail -20 $(HANDOFF_WORK)/ir.log; echo "handoff: the drop reports failed"; exit 1; }
-	python3 scripts/handoff_index.py $(HANDOFF_DIR) --database $(RELEASE_DEF) $(RELEASE_NETLIST) $(RELEASE_SPEF) $(RELEASE_GDS) $(RELEASE_CHAINS)
-	@echo "handoff $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s" >> $(HANDOFF_WORK)/times.txt
-	@cat $(HANDOFF_WORK)/times.txt
-	@ls -R $(HANDOFF_DIR)
-
-handoff-sessions: $(HANDOFF_REPORTS) $(MODES:%=$(HANDOFF_DIR)/%.sdc) $(HANDOFF_VIEWS) $(HANDOFF_DIR)/ainslie_l2.lef $(HANDOFF_CHECKS)
-
-# Timing of one mode and corner; the slow-corner session also writes the mode's stand-alone SDC
-$(HANDOFF_DIR)/timing/%.rpt:
-	$(call handoff_session,timing_$*,HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
-	  HANDOFF_LIBS="$(call handoff_libs,$(lastword $(subst _, ,$*)))" HANDOFF_REPORT=$@ \
-	  HANDOFF_SDC=$(if $(filter ss,$(lastword $(subst _, ,$*))),$(HANDOFF_DIR)/$(firstword $(subst _, ,$*)).sdc),flow/handoff_timing.tcl)
-
-$(HANDOFF_DIR)/%.sdc: $(HANDOFF_DIR)/timing/%_ss.rpt
-	@test -s $@ || { echo "handoff: $@ was not written"; exit 1; }
-
-# Each SDC alone in a fresh session, timed against the session that wrote it
-$(HANDOFF_WORK)/%_sdc_check.log: $(HANDOFF_DIR)/%.sdc
-	$(call handoff_session,sdc_check_$*,CHECK_SDC=$< CHECK_REPORT=$(HANDOFF_DIR)/timing/$*_ss.rpt \
-	  HANDOFF_LIBS="$(SLOW_STD_LIBS) $(MACRO_LIBS)",flow/handoff_sdc_check.tcl)
-	@grep -h "^PASS handoff_sdc" $(HANDOFF_WORK)/sdc_check_$*.log > $@
-
-# Timing view of one corner, in a session of its own, from the functional SDC; the abstract comes with the slow one
-$(HANDOFF_DIR)/ainslie_l2_%.lib: $(HANDOFF_DIR)/func.sdc
-	$(call handoff_session,view_$*,HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_SDC=$< \
-	  HANDOFF_LIB_OUT=$@ HANDOFF_WORK=$(HANDOFF_WORK) $(if $(filter ss,$*),HANDOFF_LEF_OUT=$(HANDOFF_DIR)/ainslie_l2.lef),flow/handoff_views.tcl)
-
-$(HANDOFF_DIR)/ainslie_l2.lef: $(HANDOFF_DIR)/ainslie_l2_ss.lib
-	@test -s $@ || { echo "handoff: $@ was not written"; exit 1; }
-
-# Show the hand-off checks failing on bad inputs: an SDC that sources a file, one with a proc, a boundary register
-# whose RTL order the netlist contradicts, and, after make handoff, a copy of the hand-off without one drop report
-handoff-checks-bad:
-	$(call expect_failure,env CHECK_SDC=tests/cases/handoff_source.sdc openroad -exit -no_init -threads 1 flow/handoff_sdc_check.tcl,$(CHECKS_DIR)/handoff_source_bad.log,FAIL handoff_sdc: handoff_source.sdc: line 6: source is not an SDC command)
-	$(call expect_failure,env CHECK_SDC=tests/cases/handoff_proc.sdc openroad -exit -no_init -threads 1 flow/handoff_sdc_check.tcl,$(CHECKS_DIR)/handoff_proc_bad.log,FAIL handoff_sdc: handoff_proc.sdc: line 6: proc is not an SDC command)
-	$(call expect_failure,python3 scripts/boundary_register.py $(RELEASE_NETLIST) --top tests/cases/boundary_swapped.sv --lefs $(FLOW_LEFS),$(CHECKS_DIR)/boundary_swapped_bad.log,FAIL boundary_register: input cell 65 takes mem_req_credit in the RTL but dp_cmd_credit in the netlist)
-	@test -s $(HANDOFF_DIR)/README.rst || { echo "handoff-checks-bad: run make handoff first"; exit 1; }
-	rm -rf $(CHECKS_DIR)/handoff_index_bad
-	cp -r $(HANDOFF_DIR) $(CHECKS_DIR)/handoff_index_bad
-	rm $(CHECKS_DIR)/handoff_index_bad/ir/mbist.txt
-	$(call expect_failure,python3 scripts/handoff_index.py $(CHECKS_DIR)/handoff_index_bad --database $(RELEASE_DEF),$(CHECKS_DIR)/handoff_index_bad.log,FAIL handoff_index: ir/mbist.txt is missing or empty)
-
-# Static drop of every mode for the hand-off: power and drop of the shift, mbist and capture workloads, one sign-off
-# run each, and of the all-miss workload, whose run of the whole sign-off is reused when it was made on this layout.
-# Pointed at another layout (IR_LAYOUT without .def, with IR_SYNTH), the target takes it as it is and runs no flow.
-# make handoff runs it beside its timing sessions; alone, it rewrites only build/handoff/ir.
-IR_DIR = $(HANDOFF_DIR)/ir
-IR_RUNS = build/handoff_ir
-IR_LAYOUT = $(RELEASE_DEF:.def=)
-IR_SYNTH = $(RELEASE_SYNTH)
-IR_FUNC_RUN = build/signoff/$(RELEASE_NAME)
-IR_JOBS = 3
-IR_FLOW = $(if $(filter $(HOLD_LAYOUT)/%,$(IR_LAYOUT)),$(RELEASE_GDS))
-IR_SIGNOFF = signoff run $(RELEASE_CONFIG) -D layout=$(IR_LAYOUT) -D synth=$(IR_SYNTH) -j $(IR_JOBS) --only power,ir
-
-# The scan workloads leave the macros idle
-IR_SHIFT = -D variant=-shift-idle -D macro_power=idle -D power_mode=shift -D power_run=test=shift_power \
-  -D power_from=shift_window_start_ns -D power_to=shift_window_end_ns
-IR_MBIST = -D variant=-mbist -D power_mode=mbist -D power_run=test=mbist \
-  -D power_from=mbist_window_start_ns -D power_to=mbist_window_end_ns
-IR_CAPTURE = -D variant=-capture -D macro_power=idle -D power_mode=capture -D power_run=test=shift_power \
-  -D power_from=capture_window_start_ns -D power_to=capture_window_end_ns
-IR_REPORT = python3 scripts/ir_report.py --limits $(RELEASE_LIMITS) --bumps signoff/bumps.toml \
-  --design $(RELEASE_DESIGN)
-
-# A failed run, a drop over the limit among them, stops no other run; the target fails after the report step
-handoff-ir: $(IR_FLOW)
-	@case "$(IR_DIR)" in build/?*) ;; *) echo "IR_DIR must lie under build/"; exit 1;; esac
-	@for file in $(IR_LAYOUT).def $(IR_LAYOUT).gds $(IR_SYNTH); do \
-	  test -s $$file || { echo "handoff-ir: $$file is missing"; exit 1; }; done
-	rm -rf $(IR_DIR) $(IR_RUNS)
-	@mkdir -p $(IR_RUNS)
-	@layout=$$(sha256sum < $(IR_LAYOUT).def | cut -c1-64); \
-	if test -s $(IR_FUNC_RUN)/ir/VSS.voltage.csv && grep -qF "\"$$layout\"" $(IR_FUNC_RUN)/report.json; then \
-	  echo "handoff-ir: reusing the all-miss run $(IR_FUNC_RUN) of this layout"; echo $(IR_FUNC_RUN) > $(IR_RUNS)/func_run; \
-	else \
-	  echo "handoff-ir: no whole sign-off of this layout in $(IR_FUNC_RUN), so the all-miss workload runs too"; \
-	  echo $(IR_RUNS)/func > $(IR_RUNS)/func_run; \
-	fi
-	@# The runs go side by side, each with its own log, whose last lines are printed once all have ended
-	{ test $$(cat $(IR_RUNS)/func_run) != $(IR_RUNS)/func || $(IR_SIGNOFF) --out $(IR_RUNS)/func > $(IR_RUNS)/func.log 2>&1 || touch $(IR_RUNS)/failed; } & \
-	{ $(IR_SIGNOFF) $(IR_SHIFT) --out $(IR_RUNS)/shift > $(IR_RUNS)/shift.log 2>&1 || touch $(IR_RUNS)/failed; } & \
-	{ $(IR_SIGNOFF) $(IR_MBIST) --out $(IR_RUNS)/mbist > $(IR_RUNS)/mbist.log 2>&1 || touch $(IR_RUNS)/failed; } & \
-	{ $(IR_SIGNOFF) $(IR_CAPTURE) --out $(IR_RUNS)/capture > $(IR_RUNS)/capture.log 2>&1 || touch $(IR_RUNS)/failed; } & \
-	wait
-	@for run in func shift mbist capture; do test -e $(IR_RUNS)/$$run.log || continue; \
-	  echo "== $(IR_RUNS)/$$run.log"; tail -4 $(IR_RUNS)/$$run.log; done
-	$(IR_REPORT) --def $(IR_LAYOUT).def --out $(IR_DIR) func=$$(cat $(IR_RUNS)/func_run) shift=$(IR_RUNS)/shift \
-	  mbist=$(IR_RUNS)/mbist capture=$(IR_RUNS)/capture
-	@test ! -e $(IR_RUNS)/failed || { echo "handoff-ir: a sign-off run failed; its report above says which"; exit 1; }
-
-# Show the drop reports refusing an unparsable pin voltage and a missing run, and listing a rail over the limit
-handoff-ir-bad:
-	$(call expect_failure,$(IR_REPORT) --def tests/cases/ir_small.def --out $(CHECKS_DIR)/ir_report_bad capture=tests/cases/ir_bad_run,$(CHECKS_DIR)/ir_report_bad.log,FAIL ir_report: tests/cases/ir_bad_run/ir/VSS.voltage.csv line 4)
-	$(call expect_failure,$(IR_REPORT) --def tests/cases/ir_small.def --out $(CHECKS_DIR)/ir_report_missing capture=tests/cases/ir_missing_run,$(CHECKS_DIR)/ir_report_missing.log,FAIL ir_report: tests/cases/ir_missing_run/report.json is missing)
-	$(call expect_failure,$(IR_REPORT) --def tests/cases/ir_small.def --out $(CHECKS_DIR)/ir_report_over capture=tests/cases/ir_over_run,$(CHECKS_DIR)/ir_report_over.log,MISS ir_report: over the limit of 2.4%: capture VDD)
-	@test -s $(CHECKS_DIR)/ir_report_over/capture.txt || { echo "the rail over the limit left no report"; exit 1; }
+# Hand-off views for chip integration and drop reports of every mode
+include scripts/handoff.mk
 
 # Murphi models, outside CI
 model:

@@ -1,6 +1,6 @@
-# Ainslie-L2 sign-off configuration
+# Ainslie-L2 sign-off configuration (release 1.2)
 
-include = ["signoff/ainslie_l2.limits.toml", "signoff/bumps.toml", "signoff/macro_power_$macro_power.toml"]
+include = ["signoff/ainslie_l2.limits.toml", "signoff/bumps.toml", "signoff/macro_power_$macro_power.toml", "signoff/ainslie_l2_faults.toml"]
 design = "design.json"
 name = "ainslie_l2$variant"
 
@@ -22,11 +22,116 @@ power_run = "test=workload"
 power_from = "miss_window_start_ns"
 power_to = "miss_window_end_ns"
 macro_power = "accessed"
+release_1_1 = "build/release-1.1/build/hold/layout/hold"
 
 [files]
 synth = "$synth"
 def = "$layout.def"
 gds = "$layout.gds"
+
+# Release 1.2 is implemented again inside the core; chip integration holds 1.1's ports, pins, pin order and outline.
+# make release-1.1 rebuilds 1.1's final DEF from its commit and checks its hash.
+[frozen]
+start = "$release_1_1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "chip integration has placed release 1.1, whose integration view release 1.2 keeps"
+
+# Margin kept: the worst slack of every mode and corner at most 10 ps below release 1.1's (run 17)
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.046754
+
+[[goal]]
+figure = "setup_slack_func_TT_ns"
+min = 0.186576
+
+[[goal]]
+figure = "setup_slack_func_FF_ns"
+min = 0.248305
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.499285
+
+[[goal]]
+figure = "setup_slack_shift_TT_ns"
+min = 0.555809
+
+[[goal]]
+figure = "setup_slack_shift_FF_ns"
+min = 0.586476
+
+[[goal]]
+figure = "setup_slack_capture_SS_ns"
+min = 0.499285
+
+[[goal]]
+figure = "setup_slack_capture_TT_ns"
+min = 0.555809
+
+[[goal]]
+figure = "setup_slack_capture_FF_ns"
+min = 0.586476
+
+[[goal]]
+figure = "setup_slack_mbist_SS_ns"
+min = 0.046754
+
+[[goal]]
+figure = "setup_slack_mbist_TT_ns"
+min = 0.186576
+
+[[goal]]
+figure = "setup_slack_mbist_FF_ns"
+min = 0.248305
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.040317
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min = 0.022397
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.008673
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.023979
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min = 0.008900
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = -0.000805
+
+[[goal]]
+figure = "hold_slack_capture_SS_ns"
+min = 0.016435
+
+[[goal]]
+figure = "hold_slack_capture_TT_ns"
+min = 0.004784
+
+[[goal]]
+figure = "hold_slack_capture_FF_ns"
+min = -0.002536
+
+[[goal]]
+figure = "hold_slack_mbist_SS_ns"
+min = 0.040317
+
+[[goal]]
+figure = "hold_slack_mbist_TT_ns"
+min = 0.022397
+
+[[goal]]
+figure = "hold_slack_mbist_FF_ns"
+min = 0.008673
 
 # Modes
 [[mode]]

@@ -101,7 +101,8 @@ if {[llength [all_clocks]] == 0} {
 }
 puts "handoff_sdc: [file tail $sdc_file] reads alone, with [llength [all_clocks]] clocks"
 
-# Time it on the parasitics and compare with the session that wrote it
+# Read the parasitics when the SDC is to be timed against the session that wrote it
+set expected ""
 if {[info exists ::env(CHECK_REPORT)] && $::env(CHECK_REPORT) ne ""} {
   set handle [open $::env(CHECK_REPORT)]
   set written [read $handle]
@@ -109,17 +110,40 @@ if {[info exists ::env(CHECK_REPORT)] && $::env(CHECK_REPORT) ne ""} {
   if {![regexp -line {^summary: .* setup_ps (\S+) hold_ps (\S+)} $written -> setup_expected hold_expected]} {
     fail "no summary line in $::env(CHECK_REPORT)"
   }
+  set expected [file tail $::env(CHECK_REPORT)]
   read_spef $::env(FINAL_SPEF)
+}
+
+# Refuse a register clock pin without a clock and an endpoint without a check
+utl::redirectStringBegin
+check_setup -verbose -no_clock -unconstrained_endpoints
+set gaps [utl::redirectStringEnd]
+set unclocked 0
+set unconstrained 0
+set counted [expr {[regexp {There (?:is|are) (\d+) unclocked register} $gaps -> unclocked]
+  + [regexp {There (?:is|are) (\d+) unconstrained endpoint} $gaps -> unconstrained]}]
+if {!$counted && [string trim $gaps] ne ""} {
+  fail "check_setup printed what this check cannot count: [string range $gaps 0 300]"
+}
+if {$unclocked || $unconstrained} {
+  set names [lrange [regexp -all -inline -line {^\s+\S+$} $gaps] 0 2]
+  fail "endpoints without a check: $unconstrained, register clock pins without a clock: $unclocked\
+    (such as [join [lmap name $names { string trim $name }] {, }])"
+}
+puts "handoff_sdc: every endpoint checked and every register clock pin clocked"
+
+# Time it on the parasitics and compare with the session that wrote it
+if {$expected ne ""} {
   utl::redirectStringBegin
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
   set worst [utl::redirectStringEnd]
   if {![regexp {worst slack max (\S+)} $worst -> setup_slack] || ![regexp {worst slack min (\S+)} $worst -> hold_slack]} {
     fail "no worst slack found in: $worst"
   }
   if {abs($setup_slack - $setup_expected) > 0.15 || abs($hold_slack - $hold_expected) > 0.15} {
-    fail "setup $setup_slack and hold $hold_slack ps alone, against $setup_expected and $hold_expected ps in [file tail $::env(CHECK_REPORT)]"
+    fail "setup $setup_slack and hold $hold_slack ps alone, against $setup_expected and $hold_expected ps in $expected"
   }
-  puts "handoff_sdc: setup $setup_slack and hold $hold_slack ps, as in [file tail $::env(CHECK_REPORT)]"
+  puts "handoff_sdc: setup $setup_slack and hold $hold_slack ps, as in $expected"
 }
 puts "PASS handoff_sdc: [file tail $sdc_file]"

@@ -38,11 +38,67 @@ progress "read the layout"
 read_spef $spef_file
 progress "read the parasitics"
 
+# Hold the scan enable pins rather than test_se wherever holding test_se also holds a clock gate's enable.
+# OpenSTA passes no rising edge through the kit's ICG with ENA held at 1, so in capture the registers of the
+# four scan groups would launch and capture nothing. The swap is made where the constraints hold test_se,
+# ahead of their port delays, so these count from the mean arrival over every register, as in the sign-off.
+set gate_enables {}
+foreach pin [get_pins -quiet -hierarchical */ENA] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend gate_enables $pin
+  }
+}
+set scan_enables_held 0
+rename ::set_case_analysis ::handoff_case_analysis
+proc ::set_case_analysis {value objects} {
+  set port [get_ports -quiet test_se]
+  if {[llength $objects] != 1 || [lindex $objects 0] ne $port} {
+    return [::handoff_case_analysis $value $objects]
+  }
+  set free [lmap pin $::gate_enables { expr {[sta::pin_sim_logic_value $pin] ni {0 1}} }]
+  ::handoff_case_analysis $value $objects
+  set held [lmap pin $::gate_enables { expr {[sta::pin_sim_logic_value $pin] in {0 1}} }]
+  if {1 ni [lmap was $free now $held { expr {$was && $now} }]} {
+    return
+  }
+
+  # Collect the scan enable pins that test_se holds, then hold them alone
+  set values {}
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    set select [get_pins -quiet $name/SE]
+    if {[llength $select] && [llength [get_pins -quiet $name/SI]] && [sta::pin_sim_logic_value $select] in {0 1}} {
+      dict set values $select [sta::pin_sim_logic_value $select]
+    }
+  }
+  unset_case_analysis $objects
+  set pins {0 {} 1 {}}
+  dict for {pin level} $values {
+    if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+      dict lappend pins $level $pin
+    }
+  }
+  dict for {level list} $pins {
+    if {[llength $list]} {
+      ::handoff_case_analysis $level $list
+      incr ::scan_enables_held [llength $list]
+    }
+  }
+  foreach pin $::gate_enables {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      error "handoff timing: [get_full_name $pin] stays held with the scan enable pins held in place of test_se"
+    }
+  }
+  puts "handoff timing: test_se held on $::scan_enables_held scan enable pins, not at the port, so the clock gates pass test_clk"
+}
+
 # Read the mode's constraints on the built tree; any warning stops the run
 set ::clock_tree_built 1
 utl::redirectStringBegin
 set failed [catch {read_sdc constraints/$mode.sdc} message]
 set sdc_log [utl::redirectStringEnd]
+rename ::set_case_analysis {}
+rename ::handoff_case_analysis ::set_case_analysis
 puts $sdc_log
 if {$failed} {
   error "handoff timing: constraints/$mode.sdc stopped: $message"
@@ -51,6 +107,11 @@ if {[regexp -line {^.*(WARNING|Warning|ERROR|Error).*$} $sdc_log line]} {
   error "handoff timing: constraints/$mode.sdc warned: $line"
 }
 progress "read constraints/$mode.sdc"
+
+# Read the parasitics again, as the sign-off does, because the nets that the port budgets timed keep their
+# reduced models, which the constraints' output loads would otherwise not reach
+read_spef $spef_file
+progress "read the parasitics again"
 
 # Refuse an ideal clock
 foreach clock [all_clocks] {
@@ -79,8 +140,7 @@ if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
   error "handoff timing: some drivers are only partly annotated:\n$annotation"
 }
 
-# Count the register clock pins that get no clock and the endpoints without a check. A clock gate whose
-# enable is held at 1 passes no rising edge in OpenSTA, so the registers behind it go unchecked here.
+# Count the register clock pins that get no clock and the endpoints without a check
 utl::redirectStringBegin
 check_setup -verbose -no_clock -unconstrained_endpoints
 set gaps [utl::redirectStringEnd]
@@ -112,7 +172,13 @@ if {[info exists ::env(HANDOFF_SDC)] && $::env(HANDOFF_SDC) ne ""} {
   puts $handle "#"
   puts $handle "# Written by flow/handoff_timing.tcl (write_sdc) in the $mode session at corner $corner, from"
   puts $handle "# constraints/$mode.sdc on the final layout $def_file"
-  puts $handle "# with parasitics $spef_file and propagated clocks."
+  puts $handle "# with the sign-off's parasitics $spef_file and propagated clocks."
+  if {$scan_enables_held} {
+    puts $handle "# The constraints hold test_se, which would also hold the enables of the group clock gates. Here the"
+    puts $handle "# $scan_enables_held scan enable pins that test_se drives are held instead, and test_se is left free, because"
+    puts $handle "# OpenSTA passes no rising edge through the kit's ICG with its enable held, which would leave every"
+    puts $handle "# register of the four scan groups untimed."
+  }
   puts $handle "# Port delays count from the register named by -reference_pin, the one nearest the mean clock arrival"
   puts $handle "# at $corner. Times are in ps and capacitances in fF, the units of the kit's Liberty."
   puts -nonewline $handle $body
@@ -122,10 +188,10 @@ if {[info exists ::env(HANDOFF_SDC)] && $::env(HANDOFF_SDC) ne ""} {
 
 # Measure the worst slacks for the summary
 utl::redirectStringBegin
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -max -digits 1
-report_tns -min -digits 1
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
 set worst [utl::redirectStringEnd]
 if {![regexp {worst slack max (\S+)} $worst -> setup_slack] || ![regexp {worst slack min (\S+)} $worst -> hold_slack]
     || ![regexp {tns max (\S+)} $worst -> setup_tns] || ![regexp {tns min (\S+)} $worst -> hold_tns]} {
@@ -139,8 +205,9 @@ puts $handle "Ainslie-L2 timing, mode $mode, corner $corner"
 puts $handle ""
 puts $handle "Written by flow/handoff_timing.tcl in one session for this mode and corner."
 puts $handle "Layout: $def_file"
-puts $handle "Parasitics: $spef_file, the final layout's single extraction with the kit's one set of RC rules"
-puts $handle "  (rcx_patterns.rules), read unchanged at every corner."
+puts $handle "Parasitics: $spef_file, the sign-off's own extraction of the final layout with the kit's one set"
+puts $handle "  of RC rules (rcx_patterns.rules), which the sign-off reads at every corner. It is read before the"
+puts $handle "  constraints and again after them, as in the sign-off."
 puts $handle "Constraints: constraints/$mode.sdc, with port delays from the mean clock arrival at this corner and"
 puts $handle "  every clock propagated. Its derates, as the timer holds them:"
 foreach line $derates {
@@ -151,10 +218,14 @@ foreach lib $::env(HANDOFF_LIBS) {
   puts $handle "  [file tail $lib]"
 }
 puts $handle "Drivers without parasitics, each without a load: [llength $open_drivers]"
+if {$scan_enables_held} {
+  puts $handle "Scan enable pins held at their value in this mode in place of test_se: $scan_enables_held. Held at the"
+  puts $handle "  port, test_se would also hold the group clock gates' enables, and OpenSTA passes no rising edge"
+  puts $handle "  through the kit's ICG with its enable held. test_se is left free, so its paths to the gates' enables are timed."
+}
 puts $handle "Register clock pins without a clock: $unclocked. Endpoints without a check: $unconstrained."
 if {$unclocked || $unconstrained} {
-  puts $handle "  These are not timed here, and the list ends the report. One cause: a clock gate whose enable is"
-  puts $handle "  held at 1 passes no rising edge in OpenSTA, so the registers behind it launch and capture nothing."
+  puts $handle "  These are not timed here, and the list ends the report. The hand-off fails on any."
 }
 puts $handle "Times in ps, capacitances in fF."
 puts $handle ""
@@ -180,9 +251,23 @@ foreach side {max min} {
 }
 progress "reported the clock paths"
 
-# Report the worst port paths in one search for each side, because a search from the inputs is slow
+# Report the worst port paths in one search for each side, because a search from the inputs is slow. Inputs held by
+# case analysis launch nothing and are left out, because in capture a search from test_mode, which selects and gates
+# the test clock ahead of the reference pin of the port delays, never ends.
+set launching {}
+set held_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
+    lappend held_inputs [get_full_name $port]
+  } else {
+    lappend launching $port
+  }
+}
 heading "Worst setup and hold path from an input port, each path group"
-report_checks -path_delay min_max -from [all_inputs -no_clocks] -format full_clock_expanded -fields $fields -digits 1 >> $report
+set handle [open $report a]
+puts $handle "Inputs held by case analysis, which launch nothing: [expr {[llength $held_inputs] ? [join $held_inputs {, }] : {none}}]"
+close $handle
+report_checks -path_delay min_max -from $launching -format full_clock_expanded -fields $fields -digits 1 >> $report
 heading "Worst setup and hold path to an output port, each path group"
 report_checks -path_delay min_max -to [all_outputs] -format full_clock_expanded -fields $fields -digits 1 >> $report
 progress "reported the port paths"

@@ -110,7 +110,7 @@ prepend_header $lib_file "/*" "*/" [list \
   "Ainslie-L2 timing view, corner $corner" \
   "Written by flow/handoff_views.tcl (write_timing_model) in a session of this corner alone, from" \
   "the final layout $def_file" \
-  "with parasitics $spef_file and the functional constraints [file tail $sdc_file]," \
+  "with the sign-off's parasitics $spef_file and the functional constraints [file tail $sdc_file]," \
   "without a driving cell on the clock ports. The arcs hold the derates that those constraints set."]
 set handle [open $lib_file]
 set written [read $handle]

@@ -20,7 +20,8 @@ FILES = [
     ("ainslie_l2_tt.lib", "Timing view at TT, functional mode", "flow/handoff_views.tcl"),
     ("ainslie_l2_ff.lib", "Timing view at FF, functional mode", "flow/handoff_views.tcl"),
     ("ainslie_l2.v", "Final netlist, with the scan chains stitched", None),
-    ("ainslie_l2.spef", "Parasitics of the final layout, one extraction with the kit's RC rules", None),
+    ("ainslie_l2.spef", "Parasitics of the final layout: the sign-off's own extraction with the kit's one set of RC rules, "
+     "which the sign-off reads at every corner", None),
 ] + [
     ("%s.sdc" % mode, "Stand-alone constraints of mode %s" % mode, "flow/handoff_timing.tcl") for mode in MODES
 ] + [
@@ -30,6 +31,9 @@ FILES = [
 ] + [
     ("timing/%s_%s.rpt" % (mode, corner), "Timing of mode %s at %s" % (mode, corner.upper()), "flow/handoff_timing.tcl")
     for mode in MODES for corner in CORNERS
+] + [
+    ("timing/signoff_slack.csv", "Worst setup and hold slack of every mode and corner against the sign-off's",
+     "scripts/handoff_slack.py"),
 ] + [
     ("signoff_timing/%s_%s_%s.rpt" % (mode, corner.upper(), kind),
      "The whole sign-off's worst %s paths of mode %s at %s" % (kind, mode, corner.upper()), None)
@@ -88,7 +92,7 @@ def main():
             if relative not in listed:
                 fail("%s is in the folder but not in the index" % relative)
 
-    # Collect the worst slacks from each report's summary line
+    # Collect the worst slacks from each report's summary line, and the sign-off's from the comparison
     slacks = {}
     for mode in MODES:
         for corner in CORNERS:
@@ -97,8 +101,22 @@ def main():
                                   r"unclocked (\d+) unconstrained (\d+)$", handle.read(), re.M)
             if not match:
                 fail("timing/%s_%s.rpt has no summary line" % (mode, corner))
-            setup, hold, unclocked, unconstrained = match.groups()
-            slacks[mode, corner] = "%s / %s, %s, %s" % (setup, hold, unclocked, unconstrained)
+            slacks[mode, corner] = match.groups()
+    with open(os.path.join(args.folder, "timing", "signoff_slack.csv")) as handle:
+        rows = list(csv.reader(line for line in handle if not line.startswith("#")))
+    if not rows or rows[0][:2] != ["mode", "corner"]:
+        fail("timing/signoff_slack.csv has no header row")
+    signed = {}
+    for row in rows[1:]:
+        record = dict(zip(rows[0], row))
+        if len(row) != len(rows[0]) or record["result"] != "pass":
+            fail("timing/signoff_slack.csv: %s at %s is not a pass" % (record.get("mode"), record.get("corner")))
+        signed[record["mode"], record["corner"].lower()] = record
+    for key, (setup, hold, unclocked, unconstrained) in slacks.items():
+        if key not in signed:
+            fail("timing/signoff_slack.csv has no row of %s at %s" % (key[0], key[1].upper()))
+        if (float(signed[key]["setup_ps"]), float(signed[key]["hold_ps"])) != (float(setup), float(hold)):
+            fail("timing/signoff_slack.csv and timing/%s_%s.rpt give different slacks" % key)
 
     # Write the index
     lines = [
@@ -108,7 +126,7 @@ def main():
         ".. Written by scripts/handoff_index.py from the folder's own files and the final database below.",
         "",
         "These files describe the final layout of ``ainslie_l2`` for chip integration.",
-        "They were made from these files of the final database:",
+        "They were made from these files of the final database and of its whole sign-off:",
         "",
     ]
     for path in args.database:
@@ -118,16 +136,27 @@ def main():
     lines += ["", "Files", "-----", "", ".. list-table::", "   :header-rows: 1", "", "   * - File", "     - Contents",
               "     - Made by"]
     for name, text, made in FILES:
-        origin = "copied from the whole sign-off's report" if name.startswith("signoff_timing/") else "copied from the final database"
+        origin = "copied from the final database"
+        if name.startswith("signoff_timing/"):
+            origin = "copied from the whole sign-off's report"
+        elif name == "ainslie_l2.spef":
+            origin = "copied from the whole sign-off's extraction, beside the final DEF"
         lines += ["   * - ``%s``" % name, "     - %s" % text, "     - %s" % (made or origin)]
     lines += ["", "Worst slack", "-----------", "",
-              "Worst setup and hold slack in ps over all path groups, from ``timing/MODE_CORNER.rpt``, then the",
-              "register clock pins without a clock and the endpoints without a check, which that report lists.", "",
-              ".. list-table::", "   :header-rows: 1", "", "   * - Mode"]
-    lines += ["     - %s setup / hold, unclocked, unchecked" % CORNER_NAMES[corner] for corner in CORNERS]
+              "Worst setup and hold slack in ps over all path groups, from ``timing/MODE_CORNER.rpt``, beside the",
+              "sign-off's figures of the same mode and corner (``timing/signoff_slack.csv``), which the hand-off must",
+              "meet within 1 ps. Every report reads the sign-off's own extraction. The last column counts the register",
+              "clock pins without a clock and the endpoints without a check, which must be none.", "",
+              ".. list-table::", "   :header-rows: 1", "",
+              "   * - Mode", "     - Corner", "     - Setup", "     - Setup, sign-off", "     - Hold",
+              "     - Hold, sign-off", "     - Unclocked, unchecked"]
     for mode in MODES:
-        lines.append("   * - %s" % mode)
-        lines += ["     - %s" % slacks[mode, corner] for corner in CORNERS]
+        for corner in CORNERS:
+            setup, hold, unclocked, unconstrained = slacks[mode, corner]
+            record = signed[mode, corner]
+            lines += ["   * - %s" % mode, "     - %s" % CORNER_NAMES[corner], "     - %s" % setup,
+                      "     - %s" % record["signoff_setup_ps"], "     - %s" % hold, "     - %s" % record["signoff_hold_ps"],
+                      "     - %s, %s" % (unclocked, unconstrained)]
     # Static drop of every mode, from the drop reports' summary
     drops = {}
     with open(os.path.join(args.folder, "ir", "summary.csv")) as handle:

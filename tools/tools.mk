@@ -39,3 +39,34 @@ tool-versions:
 	@laypnr -version 2>&1 | tail -1
 	@poppy --version
 	@eqcheck --version
+
+# Named compare points on eqcheck: each listed register is brought out as an output of the RTL reference and of a
+# copy of the final netlist, and the whole netlist is proved against the RTL. Only exit 0 with every output compared
+# passes. The checker's report is read here into result.json, which scripts/rtl_points.py judges point by point.
+RTL_POINTS_JOB = tools/rtl_points.yaml
+define prove_rtl_points
+	rm -rf $(RTL_POINTS_DIR)
+	mkdir -p $(RTL_POINTS_DIR)/in $(RTL_POINTS_DIR)/work
+	gatesyn ref --top $(DESIGN_TOP) $(foreach lib,$(SLOW_STD_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port test_so \
+	  --findings $(RTL_POINTS_DIR)/work/ref.found -o $(RTL_POINTS_DIR)/work/ref.v -I $(RTL_POINTS_INCLUDE) $(RTL_POINTS_RTL) \
+	  > $(RTL_POINTS_DIR)/work/ref.log 2>&1 || { tail -20 $(RTL_POINTS_DIR)/work/ref.log; exit 1; }
+	python3 scripts/rtl_points.py probe --points $(RTL_POINTS_LIST) --top $(DESIGN_TOP) \
+	  --reference $(RTL_POINTS_DIR)/work/ref.v --netlist $(RTL_POINTS_NETLIST) --remove-output test_so \
+	  --reference-out $(RTL_POINTS_DIR)/in/ref.v --netlist-out $(RTL_POINTS_DIR)/in/net.v --ports $(RTL_POINTS_DIR)/ports.json
+	cp $(RTL_POINTS_DIR)/work/ref.v.boxes $(RTL_POINTS_DIR)/in/ref.v.boxes
+	cp -r $(RTL_POINTS_STAGES) $(RTL_POINTS_DIR)/in/stages
+	sed -e 's|@LIBS@|$(foreach lib,$(SLOW_STD_LIBS) $(MACRO_LIBS),$(lib),)|; s|,]|]|' $(RTL_POINTS_JOB) > $(RTL_POINTS_DIR)/job.yaml
+	cd $$(realpath $(RTL_POINTS_DIR)) && { eqcheck --config job.yaml 2>&1; echo $$? > exit; } | tee eqcheck.log | cut -c1-400
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); d = r.get("diagnosis") or {}; \
+	  json.dump({"exit": int(sys.argv[2]), "status": r["verdict"], "reason": r["why"], "assumes": r.get("assumes"), \
+	    "details": [x["code"] + ": " + x["detail"] for x in r["reasons"]], \
+	    "budget": r.get("budget"), "budgets": r.get("budgets"), "search": r.get("hints"), \
+	    "outputs_compared": (r.get("counted") or {}).get("outputs_compared"), \
+	    "differing": [x[side] for x in r["comparison"]["differences"] for side in ("golden", "candidate")], \
+	    "open": [str(o) for reason in r["reasons"] for o in reason["objects"]] + [str(o) for o in d.get("open", [])], \
+	    "undecided": d.get("undecided"), "notes": d.get("notes"), "suspects": [s["cell"] for s in d.get("suspects", [])][:8], \
+	    "wall_s": r["resources"]["wall_s"], "rss_mb": r["resources"]["peak_rss_mb"]}, sys.stdout, indent=1)' \
+	  $(RTL_POINTS_DIR)/report.json $$(cat $(RTL_POINTS_DIR)/exit) > $(RTL_POINTS_DIR)/result.json \
+	  || { echo "FAIL rtl_points: no report from eqcheck (exit $$(cat $(RTL_POINTS_DIR)/exit))"; exit 1; }
+	python3 scripts/rtl_points.py judge --ports $(RTL_POINTS_DIR)/ports.json --result $(RTL_POINTS_DIR)/result.json
+endef

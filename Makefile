@@ -152,8 +152,13 @@ ECO_MODES = capture shift flow
 # Its extraction read run 12's miss at 328.3 ps, as the sign-off did, so the margin is small.
 SLEW_LIMIT_PS = 320
 SLEW_MARGIN_PS = 3
+# Goal passes after the slew pass, each MODE:CORNER:REPAIR:MARGIN_PS in one mode and corner alone, which keep every
+# mode's and corner's worst slack within 10 ps of release 1.1's (signoff/ainslie_l2.toml) with 2.5 to 3.5 ps in hand
+# for the difference between this extraction and the sign-off's
+ECO_GOAL_PASSES = func:typical:setup:190 shift:slow:setup:503 shift:slow:hold:27 capture:slow:hold:19 \
+  mbist:slow:hold:43 mbist:typical:hold:25 mbist:fast:hold:11
 $(STAMP_DIR)/eco: $(RESULTS_DIR)/6_final.gds FORCE
-	$(call content_stamp,$(RESULTS_DIR)/6_final.def flow/eco.tcl flow/eco_slew.tcl flow/eco_swap.tcl flow/config.mk flow/libraries.mk $(CONSTRAINTS))
+	$(call content_stamp,$(RESULTS_DIR)/6_final.def flow/eco.tcl flow/eco_slew.tcl flow/eco_swap.tcl flow/config.mk flow/libraries.mk $(CONSTRAINTS),$(ECO_GOAL_PASSES))
 
 # Repair hold in the scan modes first, whose port and reset paths the layout constraints do not time, then the layout
 # constraints, and finish with the slew pass, whose flavor swaps keep every wire. The scan passes time the layout constraints
@@ -180,7 +185,19 @@ $(FINAL_DEF): $(STAMP_DIR)/eco
 	  FLOW_LEFS="$(FLOW_LEFS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  $(PNR) -threads 8 flow/eco_swap.tcl > $(LOG_DIR)/7_eco_swap.log 2>&1 || { tail -30 $(LOG_DIR)/7_eco_swap.log; exit 1; }
 	@grep "^eco swap:" $(LOG_DIR)/7_eco_swap.log
-	for kind in odb def v spef; do cp $(RESULTS_DIR)/7_eco_swap.$$kind $(RESULTS_DIR)/7_eco.$$kind; done
+	@input=$(RESULTS_DIR)/7_eco_swap; index=0; for pass in $(ECO_GOAL_PASSES); do \
+	  set -- $$(echo $$pass | tr : ' '); index=$$((index + 1)); output=$(RESULTS_DIR)/7_eco_goal_$$index; \
+	  setup=3.0; hold=5.0; if [ $$3 = setup ]; then setup=$$4; else hold=$$4; fi; \
+	  ECO_IN=$$input.odb ECO_OUT=$$output ECO_SDC=constraints/$$1.sdc ECO_CORNERS=$$2 ECO_REPAIR=$$3 \
+	    ECO_SETUP_MARGIN=$$setup ECO_HOLD_MARGIN=$$hold FLOW_LEFS="$(FLOW_LEFS)" \
+	    SLOW_LIBS="$(SLOW_STD_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_STD_LIBS) $(MACRO_LIBS)" \
+	    TYPICAL_LIBS="$(TYPICAL_STD_LIBS) $(MACRO_LIBS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	    SETRC_TCL=$(ASAP7_DIR)/setRC.tcl FILL_CELLS="$(FILL_CELL_NAMES)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	    $(PNR) -threads 8 flow/eco.tcl > $(LOG_DIR)/7_eco_goal_$$index.log 2>&1 || { tail -30 $(LOG_DIR)/7_eco_goal_$$index.log; exit 1; }; \
+	  grep "^eco" $(LOG_DIR)/7_eco_goal_$$index.log | grep -v "^eco: .* nets to route" | sed "s/^eco:/eco goal $$pass:/"; \
+	  input=$$output; \
+	done; \
+	for kind in odb def v spef; do cp $$input.$$kind $(RESULTS_DIR)/7_eco.$$kind; done
 
 # Stream from the results folder, where the technology file finds its LEFs
 $(FINAL_GDS): $(FINAL_DEF)

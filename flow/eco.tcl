@@ -1,11 +1,15 @@
 # Ainslie-L2 timing ECO on the routed database
 
-# Read both corners' libraries and the routed database
+# Read the pass's corners' libraries (slow and fast unless ECO_CORNERS names others) and the routed database
+set eco_corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : "slow fast"}]
+array set corner_libs [list slow SLOW_LIBS fast FAST_LIBS typical TYPICAL_LIBS]
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
-foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
-  read_liberty $lib
+foreach corner $eco_corners {
+  foreach lib $::env($corner_libs($corner)) {
+    read_liberty $lib
+  }
 }
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
@@ -31,9 +35,10 @@ proc extract_and_read {spef} {
   if {![info exists ::eco_scenes]} {
     set ::eco_scenes {}
     foreach mode $::eco_modes {
-      define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS) -spef routed
-      define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS) -spef routed
-      lappend ::eco_scenes ${mode}_slow ${mode}_fast
+      foreach corner $::eco_corners {
+        define_scene ${mode}_$corner -mode $mode -liberty $::env($::corner_libs($corner)) -spef routed
+        lappend ::eco_scenes ${mode}_$corner
+      }
     }
   }
 }
@@ -67,11 +72,15 @@ proc cell_places {block} {
 
 # Repair when setup or hold comes within its margin, or a limit is broken. Sign-off read the port paths into the
 # boundary cells 2.5 ps slower than this extraction, so setup keeps 3 ps in hand. More takes the hold slack that
-# the scan modes need on the same paths.
-set setup_margin 3.0
-set hold_margin 5.0
+# the scan modes need on the same paths. A goal pass (ECO_REPAIR setup or hold) repairs only that, to its own margin
+# at its own corner.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 3.0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5.0}]
+set repairs [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "design setup hold"}]
 lassign $before setup hold slew capacitance fanout
-if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $capacitance == 0} {
+set needed [expr {("setup" in $repairs && $setup < $setup_margin) || ("hold" in $repairs && $hold < $hold_margin)
+  || ("design" in $repairs && ($slew != 0 || $capacitance != 0))}]
+if {!$needed} {
   puts "eco: nothing to repair; the routed design is written out unchanged"
 } else {
   # Take the fillers out and open an incremental global route
@@ -82,9 +91,15 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $capacitan
   # Repair limits, then setup, then hold, on the extracted wires. Hold is repaired only where it misses, to a 5 ps
   # margin, because the flow has repaired hold with its own margin and any margin here otherwise pads thousands of
   # ends that already meet.
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin -verbose
-  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only -verbose
+  if {"design" in $repairs} {
+    repair_design
+  }
+  if {"setup" in $repairs} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
+  }
+  if {"hold" in $repairs} {
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only -verbose
+  }
 
   # Lock the cells that did not change, so legalization moves only new and resized ones
   set locked {}

@@ -3856,7 +3856,7 @@ module ainslie_l2_tb;
   endtask
 
   // Scan shift workload for power
-  localparam int LONGEST_CHAIN = 620;
+  localparam int LONGEST_CHAIN = 623;
   localparam int STEADY_GROUP_EDGES = 200;
   localparam int CAPTURE_GROUP_EDGES = 2;
 

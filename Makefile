@@ -43,7 +43,7 @@ ORFS = $(FLOW_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN
 
 .PHONY: release-1.0 release-1.1 pins-release-1.1 all flow synth outline floorplan place cts grt route finish gds eco constraints-check equivalence early floorplan-check \
   floorplan-check-bad floorplan-check-chains signoff-design bumps signoff record handoff handoff-sessions handoff-checks-bad ci \
-  model picture picture-routed picture-units handoff-ir handoff-ir-bad FORCE
+  model picture picture-routed picture-units picture-spares handoff-ir handoff-ir-bad FORCE
 
 all: flow
 
@@ -393,6 +393,11 @@ picture-routed: $(RELEASE_DEF)
 # Layout picture of the release's final design with the cells coloured by unit, for the README
 picture-units: $(RELEASE_DEF)
 	openroad -python -exit scripts/unit_picture.py -- --def $(RELEASE_DEF) --lefs $(FLOW_LEFS) --out runs/ainslie_l2_units.png
+
+# Layout picture of the release's final design with the spare clusters marked: spare gates green, spare flops
+# magenta, each cluster boxed in yellow with its 15 um reach in blue
+picture-spares: $(RELEASE_DEF)
+	python3 scripts/spare_picture.py $(RELEASE_DEF) --lefs $(FLOW_LEFS) --out runs/ainslie_l2_spares.png
 
 # Continuous integration: every step runs in turn, a step on the placed design counts as failed when the flow failed,
 # and the summary counts them

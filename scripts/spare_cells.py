@@ -642,10 +642,11 @@ def main():
     return 0
 
 
-try:
-    sys.exit(main())
-except SystemExit:
-    raise
-except Exception as error:
-    print(f"FAIL spare_cells: the check could not run: {type(error).__name__}: {error}")
-    sys.exit(1)
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except SystemExit:
+        raise
+    except Exception as error:
+        print(f"FAIL spare_cells: the check could not run: {type(error).__name__}: {error}")
+        sys.exit(1)

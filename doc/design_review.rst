@@ -6,7 +6,8 @@ Each finding below was worked as a concrete case through the plan, and the
 plan was changed as stated. A second set of cases came from reading the plan
 later; those are marked S1 to S6. The protocol models found P1 to P4, and
 the first whole sign-off found D1. The tenant-hold change of release 1.1
-was reviewed as a plan before the patch, and its findings are E1 to E5.
+was reviewed as a plan before the patch, and its findings are E1 to E5. The
+findings B1 to B6 on the plan of release 1.2 follow in their own section.
 The last column names the bench run,
 assertion or flow check that covers the case, as described in
 :doc:`verification`.
@@ -257,3 +258,103 @@ assertion or flow check that covers the case, as described in
      - ECO stage report, run 16: worst setup slack into the 489 arbiter
        registers 47.5 ps before and 46.9 ps after (extraction of the ECO
        stage); sign-off slack of the ECO layout
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan of release 1.2 (Ainslie-L2 release 1.2 plan) was reviewed against
+the requirements, the architecture and the flow, constraints and sign-off
+rules of release 1.1. Each finding was worked as a concrete case, and the
+plan was changed as stated (Ainslie-L2 design review, section Review of the
+release 1.2 plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Spare scan flip-flops on a group's clock but in no chain stop the
+       scan stitcher, which puts every scan cell of a group into a chain. A
+       later metal-only fix that uses a spare as a register would then leave
+       a core register outside every chain, or splice it into one and break
+       the one-cell balance of the group's chains.
+     - serious
+     - Spare flip-flops are members of their region's scan group: clocked
+       from its tree, SE on ``test_se``, stitched and balanced with the
+       rest, D tied low. The test-feature comparison names them apart and
+       requires their captured 0.
+     - ``make check-spare-cells`` on the final layout; scan shift through
+       all 16 chains and the 13 test-feature cases on the final netlist,
+       runs 18 and 19
+   * - B2
+     - The plan expected kept register names to let the sign-off's ``rtl``
+       check prove its 12 random-cycle points, but synthesis already keeps
+       every register's name, and the check still left them undecided in 1.0
+       and 1.1.
+     - serious
+     - The points that the ``rtl`` check leaves on random cycles are proved
+       on the final netlist with the equivalence checker, or each is listed
+       with the place where its proof stops. The ``rtl`` check must pass as
+       before.
+     - ``make rtl-points`` on the final netlist, run 18
+   * - B3
+     - Pointing only the hand-off's timing reports at the sign-off's
+       parasitics breaks the delivered SDC check, which times each SDC again
+       on the hand-off SPEF within 0.15 ps (the two extractions differed by
+       7.7 ps in 1.1). The delivered SPEF and timing views would still
+       disagree with the sign-off, and the sign-off empties its folder on
+       every run.
+     - serious
+     - One SPEF for the whole hand-off: the sign-off's own extraction,
+       copied beside the final DEF after the sign-off, with the layout's
+       hash checked against the sign-off report.
+     - the slack comparison of ``make handoff`` with the sign-off, each mode
+       and corner within 1 ps, run 18
+   * - B4
+     - The sign-off draws mutants from each site's own text, so the folded
+       RTL draws about what 1.1's patched copy drew, with none in the hold
+       logic. A search over other seeds until some land there has no bound,
+       at about 25 minutes a run.
+     - serious
+     - Six faults planted in the hold logic, each failing a named bench run
+       (:doc:`verification`, section Planted faults).
+     - the sign-off's faults check, run 19
+   * - B5
+     - The pin script sets only side regions, so a new netlist can reorder
+       the pins along a side, and the ``frozen`` pins and pin order fail
+       against 1.1.
+     - serious (suspected)
+     - Every signal pin is placed from 1.1's final DEF
+       (``flow/pins_release_1_1.tcl``, written by
+       ``scripts/pins_from_def.py``) and fixed before placement.
+     - the sign-off's ``frozen`` check, pins and pin_order against 1.1's
+       final DEF
+   * - B6
+     - The plan named four clock selects, but the fabric select is a fifth
+       instance of ``l2_clock_mux`` and would have stayed an SLVT gate.
+     - minor
+     - All five selects change with the ``l2_clock_mux`` wrapper
+       (``AO22x2_ASAP7_75t_R`` and ``INVx2_ASAP7_75t_R``).
+     - the select cells of the final netlist, named in the record of run 18
+
+When this section was written, the following had run. The spare-cell check
+passed on the layout of run 18: 61 of 61 clusters whole, at most 14.36 um
+from a standard cell to the centre of a whole cluster (limit 15 um), 1.77% of
+the instances, and none of 3,050 spare pins and tie nets tied into functional
+logic. The ``frozen`` check passed on a trial layout of release 1.2, with no
+change in ports, pins, pin order or outline. The faults check passed 6 of 6
+in a sign-off run of that check alone (1,896 s). ``make rtl-points`` had
+proved 12 of 12 points on the final netlist of 1.1 and on a trial netlist of
+1.2, and the list of the final netlist was still being proved. The results of
+B2 on that list, of B3 and of B6 belong to the record of run 18. The release
+run 19 had not run.
+
+The review also noted, without confirming it, that the sign-off times the
+registers of the scan groups in capture through the group clock gates, while
+the hand-off's timer does not. The hand-off of release 1.2 is to time every
+register of the scan groups in capture.

@@ -5,35 +5,50 @@ These notes are for the chip team that places 96 copies of ``ainslie_l2``
 beside their data partitions. The block is one flat hard macro with its own
 power grid up to M9, signal pins on M1 to M7, and no level below it.
 
-Changes in release 1.1
+Changes in release 1.2
 ----------------------
 
-Release 1.1 adds the register ``TENANT_HOLD`` at 0x014, a grant hold for each
-tenant (:doc:`interface`, section Registers). Software that used to see
-ERROR at 0x014 now reaches the register, and a write there holds the grants
-of the tenants whose bits it sets; 0x018 to 0x0FC stay unmapped. Either
-reset clears the register.
+Release 1.2 has the function of release 1.1, ``TENANT_HOLD`` at 0x014
+included (:doc:`interface`, section Registers), and nothing changes at its
+boundary. The ports, the pin shapes, their layers and order, the die and core
+outline, the ten macros and their places, and the power grid are those of
+release 1.1. Every signal pin is placed from the final DEF of 1.1 and fixed
+before placement, and the SPECIALNETS section of the 1.2 DEF is identical to
+1.1's. The sign-off's ``frozen`` check compares the ports, pins, pin order and
+outline with the final DEF of 1.1, which ``make release-1.1`` rebuilds from
+its commit.
 
-The change is an ECO on the routed 1.0 layout: 94 cells are added in free
-sites, 8 of them scan flip-flops, and no 1.0 cell moves. The ports, the pin
-shapes and their order, the die and core outline, the macros and their
-places and the power grid are those of 1.0. The sign-off checks this on the
-1.0 database (``frozen``: ports, pins, pin order, outline and placement),
-and the pin section of the 1.1 DEF is byte for byte that of 1.0. The scan
-chains of group 1 are two cells longer each (:doc:`test`, section Changes in
-release 1.1). The hand-off views are made again from the 1.1 database, and
-the figures below are those of its hand-off (run 16). The pin order file
-that ``make handoff`` writes from the 1.1 DEF equals the one written from the
-1.0 DEF line for line, but for the header line that names the DEF.
+Inside the core the block is implemented again from the RTL. Cell names,
+placement, routing, the clock trees and the scan chain order all differ from
+1.1 (:doc:`test`, section Changes in release 1.2), so replace every view of
+1.1 with the view of 1.2, the netlist and parasitics included.
+
+The layout holds 61 clusters of 17 spare cells for metal-only fixes, 1,037
+cells in all (1.77% of the 58,475 instances without fill, decap, tap and
+endcap cells). Each cell is named ``spare_<k>_<role>``, for example
+``spare_12_nand2_0``. Every gate input and each flip-flop's D input is on the
+cluster's tie-low cell, and the gate outputs and the tie-high cell are open.
+The two flip-flops of each cluster are scan cells of their region's group.
+No spare pin is tied into functional logic, so the spare cells change nothing
+at the functional ports.
+
+The five clock selects (``u_core_clock_mux_0`` to ``_3`` and
+``u_fabric_clock_mux``) are now kit cells of the regular flavor: an
+``AO22x2_ASAP7_75t_R`` with the functional clock and the test clock each on
+one input pin, and an ``INVx2_ASAP7_75t_R`` that inverts ``test_mode``.
+Synthesis, every repair and the clock tree builder keep them as written. In
+release 1.1 each select was an SLVT OA222 gate with a clock on two pins.
 
 Hand-off views
 --------------
 
 ``ainslie_l2`` is delivered as one flat hard macro. Every view in
-``build/handoff`` is made from the release's final database (for release 1.1
-the DEF, netlist, SPEF and GDS of the tenant-hold ECO in ``build/hold/layout``,
-and ``scan_chains.json`` beside them) by ``make handoff``, which also writes an index, ``README.rst``, with the
-SHA-256 of each database file and the worst slacks of every mode and corner.
+``build/handoff`` is made from the release's final database (for release 1.2
+``7_eco.def``, ``7_eco.v`` and ``7_eco.gds`` in
+``build/flow/results/asap7/ainslie_l2/base``, with ``scan_chains.json``
+beside them) by ``make handoff``, which also writes an index, ``README.rst``,
+with the SHA-256 of each database file and the worst slacks of every mode and
+corner.
 Each file that a script writes names that script and the database in its
 header.
 
@@ -70,7 +85,7 @@ header.
      - wrapper boundary register from ``test_wsi`` to ``test_wso``
      - ``scripts/boundary_register.py``
    * - ``scan_chains.json``
-     - the 16 scan chains in shift order, with their groups
+     - the 16 scan chains in shift order, with their groups and spare flops
      - copied
    * - ``timing/MODE_CORNER.rpt``
      - timing of each mode at SS, TT and FF
@@ -93,12 +108,12 @@ Making the views
 ~~~~~~~~~~~~~~~~
 
 ``make handoff`` runs the flow and the ECO stage first if their files are
-out of date. To make the views from another database, name its four files on
-the command line; the flow then does not run, and the scan chains are taken
-from ``scan_chains.json`` in the same folder::
+out of date. To make the views from another database, name its DEF, netlist
+and GDS on the command line. The flow then does not run, and the scan chains
+are taken from ``scan_chains.json`` in the same folder::
 
-   make handoff RELEASE_DEF=DIR/hold.def RELEASE_NETLIST=DIR/hold.v \
-     RELEASE_SPEF=DIR/hold.spef RELEASE_GDS=DIR/hold.gds
+   make handoff RELEASE_DEF=DIR/7_eco.def RELEASE_NETLIST=DIR/7_eco.v \
+     RELEASE_GDS=DIR/7_eco.gds
 
 The target runs its OpenROAD sessions four at a time on one thread each
 (``HANDOFF_JOBS``), and stops any session after 20 minutes
@@ -122,7 +137,7 @@ sign-off is reused when it was made on the same layout. Alone,
 ``make handoff-ir`` rewrites only ``build/handoff/ir``; to take another layout
 as it is, without running the flow, name it on the command line::
 
-   make handoff-ir IR_LAYOUT=DIR/hold IR_SYNTH=DIR/synth.v
+   make handoff-ir IR_LAYOUT=DIR/7_eco IR_SYNTH=DIR/synth.v
 
 A run that fails, or a rail over the limit, fails the target after every
 report is written, and then fails ``make handoff`` before its index.
@@ -260,12 +275,13 @@ the pin and is synchronized inside; the clocks must run during a reset.
 
 The insertion delays below are the propagated clock arrivals at the block's
 registers and macros in functional mode, from ``timing/func_CORNER.rpt`` of
-the hand-off of the release 1.1 layout, the tenant-hold ECO of run 16 (DEF
-SHA-256 ``cfa8f131...``; rising edge, earliest and latest register or macro
-clock pin, in ps). They lie within 1.3 ps of release 1.0's, whose eight new
-scan flip-flops hang on existing leaf buffers. The
-latest ``core_clk`` arrival is at the victim macros' read clock; each SRAM
-macro has a clock buffer of its own at the depth of the register leaves.
+the hand-off of the release 1.1 layout of run 16 (DEF SHA-256
+``cfa8f131...``; rising edge, earliest and latest register or macro clock pin,
+in ps). In that layout the latest ``core_clk`` arrival is at the victim
+macros' read clock, and each SRAM macro has a clock buffer of its own at the
+depth of the register leaves. Release 1.2 builds its clock trees anew, with
+the new clock selects, so take its insertion delays from
+``timing/func_CORNER.rpt`` and the timing views of its own hand-off.
 
 ==============  ==============  ==============  ==============
 Clock           SS              TT              FF
@@ -322,9 +338,9 @@ the block leaves.
 The figures below come from the drop reports of ``make handoff`` on the
 release 1.1 layout of run 16 (DEF SHA-256 ``cfa8f131...``), one sign-off run
 of power and drop for each workload. Every rail of every mode is within the
-2.4% limit (16.8 mV at 0.7 V). The drops equal release 1.0's (run 14) at
-the precision shown; the all-miss power rose from 73.208 to 73.219 mW, and
-the shift power from 9.09 to 9.10 mW.
+2.4% limit (16.8 mV at 0.7 V). Release 1.2 keeps 1.1's power grid and macro
+places, so its drop can be compared with these figures. Its own figures are
+in ``ir/`` and the index of its hand-off.
 
 ====================  ========  ==========  ===============  ===============
 Workload, mode        Window    Power       Drop, VDD        Drop, VSS
@@ -346,8 +362,8 @@ for a tag macro, 1.0 mW for a register file) to its typical Liberty power,
 which is 37.9 mW of the macros' 55.9 mW in func and 38.0 mW of 56.0 mW in
 mbist, so the macro share is about three times the plan's. In shift and
 capture each macro adds the idle 0.05 mW, and the Liberty power of the
-idle macros is another 4.0 mW (shift) and 4.5 mW (capture). The worst VDD
-pin in func and mbist is the clock buffer of target bank 3 at
+idle macros is another 4.0 mW (shift) and 4.5 mW (capture). In release 1.1
+the worst VDD pin in func and mbist is the clock buffer of target bank 3 at
 (184.1, 128.3) um, by the north edge, and the worst VSS pin a register
 leaf buffer at (198.4, 81.0) um; in shift and capture the worst pins of both
 rails are at (197.5, 45.1) um, east of the target macros.

@@ -5,73 +5,57 @@ Test guide
 WRCK and ``test_rst_n`` as WRSTN. The wrapper holds a three-bit instruction
 register (WIR), a one-bit bypass register (WBY), a boundary register (WBR) of
 286 cells on the functional ports and a 21-bit MBIST register. The core and
-fabric registers form 16 scan chains in four groups that shift on staggered
-``test_clk`` edges, and a March C- controller tests the ten SRAM macros on
-``core_clk``. The ports are listed in :doc:`interface`.
+fabric registers and the spare flip-flops form 16 scan chains in four groups
+that shift on staggered ``test_clk`` edges, and a March C- controller tests
+the ten SRAM macros on ``core_clk``. The ports are listed in :doc:`interface`.
 
-The figures of this guide come from the final netlist of release 1.1 (the
-tenant-hold ECO, run 16) and its ``scan_chains.json``, through the two
-scripts named below. Where a figure
-depends on the layout (chain lengths, first and last registers, capture-only
-cells), take it again from the description files of the netlist that you
-receive.
+The figures of this guide come from the final netlist of release 1.2 (run
+18) and its ``scan_chains.json``, through the two scripts named below. Where
+a figure depends on the layout (chain lengths, first and last registers, the
+places of the spare flip-flops, capture-only cells), take it again from the
+description files of the netlist that you receive.
 
-Changes in release 1.1
+Changes in release 1.2
 ----------------------
 
-Release 1.1 adds the register ``TENANT_HOLD`` (:doc:`interface`, section
-Registers) as an ECO on the routed 1.0 layout. For test this brings eight
-scan cells, the hold bits ``u_registers.tenant_hold[0]`` to ``[7]``, two in
-each chain of group 1, each clocked from the group 1 clock leaf of the chain
-cell before it. Chains 4 to 7 grow from 604, 604, 604 and 603 cells to 606,
-606, 606 and 605, so the group stays within one cell and every chain keeps
-its output polarity. The other chains, the wrapper, the boundary register,
-the shift timing and MBIST are unchanged. Take the chain order again from
-the 1.1 ``scan_chains.json``, because every cell after a hold bit in its
-chain has moved by one or two places.
+Release 1.2 is implemented again from the RTL, which now holds the
+``TENANT_HOLD`` register of release 1.1. The wrapper, its instructions, the
+boundary register, the MBIST register and the shift timing are those of
+release 1.1. The scan chains are stitched anew, so the order of every chain
+is new and no chain position of 1.1 holds. Take the chain order from the
+1.2 ``scan_chains.json`` or ``chains.csv``.
 
-.. list-table::
-   :header-rows: 1
+The 16 chains hold 611 to 623 cells (section Scan chains), and the chains of
+a group differ by one cell at most. The four groups hold 2,444, 2,449, 2,492
+and 2,458 cells, within 1.3% of their mean. Of the 9,843 scan cells, 9,721
+are the registers of the RTL and 122 are spare flip-flops.
 
-   * - Hold bit
-     - Chain
-     - Cell
-     - After
-   * - 1
-     - 4
-     - 558
-     - ``u_core.u_qos_arbiter.fill_tokens[1][5]``
-   * - 0
-     - 4
-     - 564
-     - ``u_registers.word[6]``
-   * - 2
-     - 5
-     - 191
-     - ``u_registers.fill_rate_reg[7][4]``
-   * - 3
-     - 5
-     - 197
-     - ``u_registers.fill_rate_reg[7][5]``
-   * - 4
-     - 6
-     - 59
-     - ``u_registers.wb_rate_reg[2][0]``
-   * - 5
-     - 6
-     - 61
-     - ``u_registers.wb_rate_reg[2][1]``
-   * - 7
-     - 7
-     - 75
-     - ``u_registers.merges[3][0]``
-   * - 6
-     - 7
-     - 82
-     - ``u_registers.merges[1][8]``
+The spare flip-flops belong to the 61 spare cell clusters that the flow
+inserts for metal-only fixes, two in each cluster (``spare_<k>_flop_0`` and
+``spare_<k>_flop_1``). Each is an ordinary member of the scan group of its
+region. It is clocked from that group's clock tree, its SE pin is on
+``test_se`` through the scan enable tree, and the stitcher has placed it in a
+chain and balanced the chains with it. Group 0 holds 34 of them, group 1 26,
+group 2 28 and group 3 34.
 
-Cells are counted from 0 at ``test_si``. In function, either reset clears
-the hold bits.
+The D input of every spare flop is tied to the tie-low cell of its cluster,
+so a spare flop captures 0 on the capture edge, whatever you loaded into it.
+The 0 reaches ``test_so`` with the inversions of section Scan chains, like any
+other captured bit. A spare flop has no RTL register, so the test-feature
+comparison sets it apart from the registers and requires its 0 instead
+(section Checks on the final netlist). The description files list the spare
+flops: ``test_description.json`` has a ``spare_flops`` section with each
+one's group, chain and position, and ``chains.csv`` gives the count and the
+names of each chain's spare flops (columns ``spare_flops`` and
+``spare_flop_cells``).
+
+A metal-only ECO that uses a spare flop as a new register changes only the
+nets on its D input and QN output. Its scan input, SE and clock stay, so the
+flop keeps its place, every chain keeps its length and the chains stay
+balanced. Only the captured value of that cell changes. Note that both
+scripts below know a spare flop by the ``spare_`` prefix of its name, so
+after such an ECO the test description still lists that cell as a spare flop
+and the comparison still expects 0 from it.
 
 Description files
 -----------------
@@ -92,7 +76,7 @@ not contain or when the netlist's boundary has another length than the RTL's.
      - Contents
    * - ``test_description.json``
      - everything below in one file, with the netlist and chain file it was
-       made from
+       made from, and the spare flops with their group, chain and position
    * - ``instructions.csv``
      - code, binary code, instruction, data register and port behaviour of
        every WIR code
@@ -101,7 +85,7 @@ not contain or when the netlist's boundary has another length than the RTL's.
        bit, direction, kind and netlist registers
    * - ``chains.csv``
      - group, length, scan ports, output polarity, first and last register of
-       each chain
+       each chain, and the count and names of its spare flops
    * - ``shift_timing.csv``
      - the ``test_clk`` edges on which each group shifts
 
@@ -237,8 +221,9 @@ Scan chains
 -----------
 
 Chain *c* runs from ``test_si[c]`` to ``test_so[c]`` and belongs to group
-c/4. The 16 chains hold 9,721 scan cells. Each chain is listed below from
-``chains.csv``, and its full cell order is in ``scan_chains.json``.
+c/4. The 16 chains hold 9,843 scan cells, 9,721 registers of the RTL and 122
+spare flip-flops. Each chain is listed below from ``chains.csv``, and its full
+cell order is in ``scan_chains.json``.
 
 .. list-table::
    :header-rows: 1
@@ -246,105 +231,122 @@ c/4. The 16 chains hold 9,721 scan cells. Each chain is listed below from
    * - Chain
      - Group
      - Cells
+     - Spare flops
      - Output inverted
      - First register
      - Last register
    * - 0
      - 0
-     - 603
+     - 611
+     - 4
      - yes
-     - ``u_core.u_ingress.skid_data[0][39]``
-     - ``u_core.u_lookup.u_replay.request[5][60]``
+     - ``u_core.u_ingress.input_data[16]``
+     - ``u_core.u_lookup.u_replay.older[5][0]``
    * - 1
      - 0
-     - 603
+     - 611
+     - 10
      - yes
-     - ``u_core.u_lookup.u_replay.request[7][41]``
-     - ``u_core.u_lookup.u_replay.in_flight[6]``
+     - ``u_core.u_lookup.u_replay.older[0][5]``
+     - ``u_core.u_lookup.operation_l3[23]``
    * - 2
      - 0
-     - 602
-     - no
-     - ``u_core.u_lookup.u_replay.older[2][0]``
-     - ``u_core.u_tag_array.update_row[0][21]``
+     - 611
+     - 10
+     - yes
+     - ``u_core.u_lookup.operation_l3[20]``
+     - ``u_core.u_tag_array.row_l3[2][19]``
    * - 3
      - 0
-     - 602
-     - no
-     - ``u_core.u_tag_array.row_l3[3][14]``
-     - ``u_core.u_tag_array.tag_l2[1][18]``
+     - 611
+     - 10
+     - yes
+     - ``u_core.u_tag_array.row_l3[3][53]``
+     - ``u_core.u_lookup.miss_event``
    * - 4
      - 1
-     - 606
-     - no
-     - ``u_core.u_egress.second_data[19]``
-     - ``u_registers.mem_class_reg[1][1]``
+     - 613
+     - 4
+     - yes
+     - ``spare_9_flop_0``
+     - ``u_core.u_egress.second_data[16]``
    * - 5
      - 1
-     - 606
+     - 612
+     - 6
      - no
-     - ``u_registers.mem_class_reg[1][0]``
-     - ``u_registers.wb_burst_reg[2][4]``
+     - ``u_core.u_egress.second_data[14]``
+     - ``u_registers.mem_class_reg[0][3]``
    * - 6
      - 1
-     - 606
+     - 612
+     - 8
      - no
-     - ``u_registers.wb_burst_reg[7][6]``
-     - ``u_registers.hits[6][11]``
+     - ``u_registers.mem_class_reg[0][0]``
+     - ``u_core.u_victim.owners_q[40]``
    * - 7
      - 1
-     - 605
-     - yes
-     - ``u_registers.hits[6][14]``
-     - ``u_registers.merges[2][28]``
+     - 612
+     - 8
+     - no
+     - ``u_core.u_victim.owners_q[45]``
+     - ``u_core.u_victim.g_macro[0].u_sram.bist_fail``
    * - 8
      - 2
-     - 616
-     - no
-     - ``u_core.u_mshr.g_copy[0].line_q[16]``
-     - ``u_core.u_mshr.g_entry[19].u_entry.victim_tag[12]``
+     - 623
+     - 0
+     - yes
+     - ``u_core.u_mshr.g_copy[1].line_q[26]``
+     - ``u_core.u_mshr.g_entry[18].u_entry.line[32]``
    * - 9
      - 2
-     - 616
-     - no
-     - ``u_core.u_mshr.g_entry[20].u_entry.line[18]``
-     - ``u_core.u_mshr.g_entry[10].u_entry.line[30]``
+     - 623
+     - 12
+     - yes
+     - ``u_core.u_mshr.g_entry[16].u_entry.victim_tag[22]``
+     - ``u_core.u_mshr.g_entry[19].u_entry.victim_tag[5]``
    * - 10
      - 2
-     - 616
-     - no
-     - ``u_core.u_mshr.recent_entry[1][4]``
-     - ``u_core.u_mshr.g_entry[20].u_entry.victim_tag[21]``
+     - 623
+     - 6
+     - yes
+     - ``u_core.u_mshr.g_entry[20].u_entry.victim_tag[5]``
+     - ``u_core.u_mshr.g_entry[22].u_entry.line[13]``
    * - 11
      - 2
-     - 616
-     - no
-     - ``u_core.u_mshr.g_entry[16].u_entry.victim_tag[21]``
-     - ``u_core.u_mshr.line_l2[36]``
+     - 623
+     - 10
+     - yes
+     - ``u_core.u_mshr.held_ways[9]``
+     - ``u_mbist.u_victim_march.write_bit``
    * - 12
      - 3
-     - 606
-     - no
-     - ``u_core.u_mshr.g_entry[30].u_entry.victim_tag[7]``
-     - ``u_core.u_mshr.g_entry[23].u_entry.victim_tag[10]``
+     - 615
+     - 4
+     - yes
+     - ``u_core.u_mshr.g_entry[48].u_entry.count[1]``
+     - ``u_core.u_mshr.g_entry[34].u_entry.line[35]``
    * - 13
      - 3
-     - 606
-     - no
-     - ``u_core.u_mshr.g_entry[23].u_entry.line[20]``
-     - ``u_core.u_mshr.g_entry[31].u_entry.victim_tag[21]``
+     - 615
+     - 8
+     - yes
+     - ``u_core.u_mshr.g_entry[36].u_entry.line[35]``
+     - ``u_core.u_mshr.g_entry[39].u_entry.victim_tag[1]``
    * - 14
      - 3
-     - 606
+     - 614
+     - 10
      - no
-     - ``u_core.u_mshr.g_entry[30].u_entry.victim_tag[21]``
-     - ``u_core.u_mshr.g_entry[28].u_entry.line[0]``
+     - ``u_core.u_mshr.g_entry[38].u_entry.victim_tag[1]``
+     - ``u_core.u_mshr.g_entry[27].u_entry.way[2]``
    * - 15
      - 3
-     - 606
+     - 614
+     - 12
      - no
-     - ``u_core.u_mshr.g_entry[24].u_entry.line[7]``
-     - ``u_core.u_mshr.g_copy[6].line_q[36]``
+     - ``u_core.u_mshr.g_entry[27].u_entry.way[3]``
+     - ``u_core.u_mshr.g_entry[48].u_entry.line[19]``
 
 Every scan cell of this netlist passes its state to the next cell inverted
 (the inverting flag in ``scan_chains.json``). A bit therefore arrives in cell
@@ -353,7 +355,7 @@ k of a chain (cell 0 next to ``test_si``) inverted k times, and leaves
 k, shift in v inverted k times. A chain with an odd number of cells returns
 the complement of the stream you shift in, which the "Output inverted" column
 shows. The register that a cell holds has the polarity of the RTL register of
-the same name.
+the same name, and a spare flop holds 0 after the capture edge.
 
 Shift timing
 ------------
@@ -395,8 +397,8 @@ counter holds 0, so the first edge after ``test_se`` rises shifts group 0.
 Each group shifts once in four ``test_clk`` cycles, that is every 16 ns at the
 4 ns test clock. Change ``test_si[4g+k]`` and sample ``test_so[4g+k]`` only
 between two shift edges of group g. The outputs of the other groups do not
-move on that group's edges. A full load of the longest chain (616 cells) takes
-2,464 ``test_clk`` cycles, and the unload of one pattern overlaps the load of
+move on that group's edges. A full load of the longest chain (623 cells) takes
+2,492 ``test_clk`` cycles, and the unload of one pattern overlaps the load of
 the next.
 
 Capture procedure
@@ -413,7 +415,7 @@ simulation drives.
    and the output pins show the output cells.
 #. Stop ``test_clk`` low, raise ``test_mode`` and ``test_se``, and restart
    ``test_clk``.
-#. Shift 616 edges for every group, 2,464 ``test_clk`` edges in all.
+#. Shift 623 edges for every group, 2,492 ``test_clk`` edges in all.
 #. After the falling edge that follows the last shift edge, lower
    ``test_se``. The next rising edge of ``test_clk`` is the capture edge, and
    it reaches every group at once.
@@ -525,22 +527,27 @@ The RTL run drives the same port sequence, but instead of shifting the chains
 it writes the loaded state into the RTL registers that ``scan_chains.json``
 names, applies the same capture edge and reads the registers back. The netlist's
 port observations and its unloaded capture are compared bit by bit with the
-RTL's. Each case prints PASS or FAIL, and the script exits non-zero on any
-failure or on a case it could not run.
+RTL's. The spare flops are left out of that comparison, and each of them must
+unload the 0 of its tied D input. Each case prints PASS or FAIL, and the
+script exits non-zero on any failure or on a case it could not run.
 ``make check-test-netlist-bad`` runs it with ``tests/cases/test_netlist_faults.json``,
 a stuck bit in target bank 1, an inverted D input on
-``u_registers.hits[5][13]`` and chain 4 cut after its first cell, and passes
-only when the script fails on all three.
+``u_registers.hits[5][13]`` and chain 4 cut at the scan input of
+``u_core.u_egress.second_data[18]``, and passes only when the script fails on
+all three.
 
-On the final netlist of release 1.1 (run 16, and again in the release run 17) every case passed; its three
-simulations took 7 seconds each, side by side, and 18 seconds in all.
+The results below are those of the final netlist of release 1.1 (run 16, and
+again in the release run 17), on which every case passed. The script's three
+simulations took 7 seconds each, side by side, and 18 seconds in all. For
+release 1.2 the same cases run on the final netlist in run 18 and in the
+release run, and the run records give their results.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Driven and checked
-     - Result
+     - Result in release 1.1
    * - ``reset``
      - ``xbar_req_ready`` rises 256 to 266 core cycles after ``core_rst_n``
      - 258
@@ -574,7 +581,8 @@ simulations took 7 seconds each, side by side, and 18 seconds in all.
        length from the unload stream
      - 16 chains as described
    * - ``wp_intest_capture``
-     - one random pattern loaded, captured and unloaded, compared with the RTL
+     - one random pattern loaded, captured and unloaded, compared with the
+       RTL, and since release 1.2 the 0 of every spare flop
      - 9,721 of 9,721 bits equal, 1,035 changed at capture
    * - ``after_scan``
      - every domain reset after scan, ``ID`` read through the AHB pins

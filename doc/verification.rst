@@ -587,8 +587,9 @@ Choices where the specification is open
   1 to 12 cycles after it executes the command, and the memory side hands
   the fill data to the partition with the fill return.
 * The shift run assumes chains of at most 620 cells. It does not read the
-  scan description of the final netlist, so a longer chain would shorten
-  the steady window.
+  scan description of the final netlist, so a longer chain shortens the
+  steady window. The chains of group 2 in release 1.2 hold 623 cells, so the
+  first three of that group's 200 window edges still fill them.
 * The first grant after a reset may carry any sequence value. Only the
   step of one per grant is checked.
 * The pseudo-LRU bits are taken to change on hits and allocations only,
@@ -731,18 +732,16 @@ At the release bars, which count the main bench alone, run 14 caught 27 of
 only the extra bench catches, and 16, with 96, 97, 99, 107 and 109 in
 control.
 
-On the patched copy of release 1.1 (``signoff run
-signoff/ainslie_l2_hold.toml --only mutants``, run 16, the same draw of 30
-mutants and 20 in control), the main bench alone caught 27 of 30 overall and
+On the patched copy of release 1.1 (the mutant check of its own sign-off
+configuration, ``--only mutants``, run 16, the same draw of 30 mutants and 20
+in control), the main bench alone caught 27 of 30 overall and
 18 of 20 in control, with the extra bench 29 of 30. The release run of 1.1
 (run 17), which counts the main bench alone, gave the same 27 of 30 and 18
 of 20 with the same survivors. The survivors are 11 and 13,
 which only the extra bench catches, 16, and 96 and 109 in control. The hold
 steps of ``qos`` now catch 97 and 107 (a held miss in table entries 14 and
 32 while other lookups pass its victim), and 99 is caught since
-``TENANT_HOLD`` is a second global register that a write can commit. None of
-the drawn mutants lies in the hold logic, so these figures say nothing of
-how well the bench checks that logic; no other draw was run.
+``TENANT_HOLD`` is a second global register that a write can commit.
 
 The earlier survivors are now caught as follows.
 
@@ -819,3 +818,68 @@ These mutants survive.
      - Victim row result register of L3 loaded in every cycle
      - The register is loaded with each L2 read, so a load in idle cycles
        changes nothing that a lookup uses.
+
+None of the drawn mutants lies in the tenant-hold logic, so the mutant
+figures above say nothing of how well the bench checks that logic. The
+sign-off draws each site from its own text, and the RTL of release 1.2, into
+which the hold logic is folded, draws about what the patched copy drew. No
+other draw was run, because a search over seeds until mutants land in the
+hold logic has no bound. The faults of section Planted faults are placed
+there by hand instead.
+
+Planted faults
+--------------
+
+The sign-off configuration includes six faults planted in the tenant-hold
+logic (``signoff/ainslie_l2_faults.toml``), one patch each in
+``tests/faults``. The sign-off's faults check applies each patch in turn and
+runs the bench run that the configuration names for it, which must end with
+``BENCH FAIL``. You can run the check alone with ``signoff run
+signoff/ainslie_l2.toml --only faults --out build/NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 10 42
+
+   * - Fault
+     - Patch
+     - Run
+     - First failure
+   * - ``TENANT_HOLD`` bit 5 stuck at 0
+     - ``hold_bit_stuck_0``
+     - ``qos``
+     - model: fill request of tenant 5 while its ``TENANT_HOLD`` bit is set
+       (cycle 24,810)
+   * - ``TENANT_HOLD`` bit 2 stuck at 1
+     - ``hold_bit_stuck_1``
+     - ``ahb``
+     - read of 0x014 gave 0x00000004, expected 0x00000000 (cycle 370)
+   * - tenant 3's hold term inverted in the arbiter's eligibility
+     - ``hold_term_inverted``
+     - ``qos``
+     - no command for 8000 cycles with 4 requests outstanding (cycle 9,013)
+   * - ``TENANT_HOLD`` decoded at 0x018 instead of 0x014
+     - ``hold_decode_moved``
+     - ``ahb``
+     - read of 0x014 gave 0x00000000, expected 0x0000005a (cycle 2,258)
+   * - bit 6 dropped from the read mux of ``TENANT_HOLD``
+     - ``hold_read_bit_dropped``
+     - ``ahb``
+     - read of 0x014 gave 0x0000001a, expected 0x0000005a (cycle 2,258)
+   * - the fabric reset no longer clears ``TENANT_HOLD``
+     - ``hold_fabric_reset_lost``
+     - ``resets``
+     - read of 0x014 gave 0x00000081, expected 0x00000000 (cycle 5,591)
+
+The first failures are those of a sign-off run of the faults check alone,
+which passed 6 of 6 in 1,896 s on the RTL of release 1.2.
+
+Two of the faults hold a tenant for good, and the runs catch them before any
+hold step judges them. The inverted term holds tenant 3 from reset on, while
+its bit is clear, so ``qos`` stops on the progress watchdog at cycle 9,013,
+long before the hold steps that caught bit 5 stuck at 0 at cycle 24,810. Bit 2
+stuck at 1 holds tenant 2 from reset on, and ``ahb`` catches it in its first
+read of ``TENANT_HOLD``, which expects the reset value 0. A run with traffic
+from tenant 2 would stop on its first unanswered request. Neither fault
+therefore shows that the hold steps of ``qos`` judge a hold correctly, since
+one is caught by the watchdog and the other by the register's reset value.

@@ -402,7 +402,7 @@ picture-spares: $(RELEASE_DEF)
 # Continuous integration: every step runs in turn, a step on the placed design counts as failed when the flow failed,
 # and the summary counts them
 CI_STEPS = signoff-design place constraints-check equivalence early floorplan-check floorplan-check-bad check-scan-select \
-  check-scan-select-bad
+  check-scan-select-bad check-spare-cells-bad rtl-points-list-bad
 CI_AFTER_FLOW = constraints-check equivalence early floorplan-check
 ci:
 	@passed=0; failed=0; missed=""; flow_failed=0; \

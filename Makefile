@@ -152,11 +152,12 @@ ECO_MODES = capture shift flow
 # Its extraction read run 12's miss at 328.3 ps, as the sign-off did, so the margin is small.
 SLEW_LIMIT_PS = 320
 SLEW_MARGIN_PS = 3
-# Goal passes after the slew pass, each MODE:CORNER:REPAIR:MARGIN_PS in one mode and corner alone, which keep every
+# Goal passes after the slew pass, each MODE:CORNER:REPAIR:MARGIN_PS[:SETUP_GUARD_PS] in one mode and corner alone, the
+# guard being the setup slack that a hold pass keeps (3 ps unless given), which keep every
 # mode's and corner's worst slack within 10 ps of release 1.1's (signoff/ainslie_l2.toml) with 2.5 to 3.5 ps in hand
 # for the difference between this extraction and the sign-off's
-ECO_GOAL_PASSES = func:typical:setup:190 shift:slow:setup:503 shift:slow:hold:27 capture:slow:hold:19 \
-  mbist:slow:hold:43 mbist:typical:hold:25 mbist:fast:hold:11
+ECO_GOAL_PASSES = func:slow:setup:55 func:typical:setup:190 shift:slow:setup:503 shift:slow:hold:27:503 \
+  capture:slow:hold:19 mbist:slow:hold:43:55 mbist:typical:hold:25:190 mbist:fast:hold:11
 $(STAMP_DIR)/eco: $(RESULTS_DIR)/6_final.gds FORCE
 	$(call content_stamp,$(RESULTS_DIR)/6_final.def flow/eco.tcl flow/eco_slew.tcl flow/eco_swap.tcl flow/config.mk flow/libraries.mk $(CONSTRAINTS),$(ECO_GOAL_PASSES))
 
@@ -187,7 +188,7 @@ $(FINAL_DEF): $(STAMP_DIR)/eco
 	@grep "^eco swap:" $(LOG_DIR)/7_eco_swap.log
 	@input=$(RESULTS_DIR)/7_eco_swap; index=0; for pass in $(ECO_GOAL_PASSES); do \
 	  set -- $$(echo $$pass | tr : ' '); index=$$((index + 1)); output=$(RESULTS_DIR)/7_eco_goal_$$index; \
-	  setup=3.0; hold=5.0; if [ $$3 = setup ]; then setup=$$4; else hold=$$4; fi; \
+	  setup=$${5:-3.0}; hold=5.0; if [ $$3 = setup ]; then setup=$$4; else hold=$$4; fi; \
 	  ECO_IN=$$input.odb ECO_OUT=$$output ECO_SDC=constraints/$$1.sdc ECO_CORNERS=$$2 ECO_REPAIR=$$3 \
 	    ECO_SETUP_MARGIN=$$setup ECO_HOLD_MARGIN=$$hold FLOW_LEFS="$(FLOW_LEFS)" \
 	    SLOW_LIBS="$(SLOW_STD_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_STD_LIBS) $(MACRO_LIBS)" \

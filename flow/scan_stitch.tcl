@@ -52,15 +52,58 @@ proc serpentine {cells} {
   lmap entry [lsort -index 0 -integer [lsort -index 1 -real $keyed]] { lindex $entry 2 }
 }
 
-# Keep a synchronizer's first stage off the end of a chain, because its output would then reach a port
-proc end_off_synchronizers {order} {
+# Find whether a register's output reaches a synchronizer's first stage through combinational logic
+proc feeds_synchronizer {block name} {
+  set output [[$block findInst $name] findITerm QN]
+  set frontier [list [$output getNet]]
+  set seen [dict create]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+          if {[string match *sync_stage1* [$inst getName]] && [[$iterm getMTerm] getName] eq "D"} {
+            return 1
+          }
+          continue
+        }
+        if {[$master isBlock]} {
+          continue
+        }
+        foreach term [$inst getITerms] {
+          if {[$term isOutputSignal]} {
+            lappend next [$term getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
+# Keep a synchronizer's first stage, and a register that feeds one, off the end of a chain, because its output would
+# then reach a port
+proc end_off_synchronizers {block order} {
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {![string match *sync_stage1* [lindex $order $index]]} {
-      set last [lindex $order $index]
-      return [concat [lreplace $order $index $index] [list $last]]
+    set name [lindex $order $index]
+    if {![string match *sync_stage1* $name] && ![feeds_synchronizer $block $name]} {
+      if {$index != [llength $order] - 1} {
+        puts "scan stitch: [lindex $order end] feeds a synchronizer or is one; $name ends the chain instead"
+      }
+      return [concat [lreplace $order $index $index] [list $name]]
     }
   }
-  error "scan stitch: a chain holds only synchronizer first stages"
+  error "scan stitch: a chain holds only synchronizers and the registers that feed them"
 }
 
 set chains {}
@@ -71,7 +114,7 @@ foreach group {0 1 2 3} {
   for {set part 0} {$part < $chains_per_group} {incr part} {
     set length [expr {$count / $chains_per_group + ($part < $count % $chains_per_group ? 1 : 0)}]
     set chain [lrange $order $start [expr {$start + $length - 1}]]
-    lappend chains [list [expr {$chains_per_group * $group + $part}] $group [end_off_synchronizers $chain]]
+    lappend chains [list [expr {$chains_per_group * $group + $part}] $group [end_off_synchronizers $block $chain]]
     incr start $length
   }
 }

@@ -30,6 +30,8 @@ CLUSTER = {
 }
 TIE_LOW = "tielo"
 FLOP = re.compile(r"^flop_\d+$")
+# A spare flop that repair has given another drive is still a scan flop of the design's register type
+FLOP_DRIVES = re.compile(r"^SDFHx[1-4]_ASAP7_75t_R$")
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
 
 REACH_UM = 15.0
@@ -373,11 +375,14 @@ def check_clusters(components, sizes):
     for name, (cluster, role) in spares.items():
         members.setdefault(cluster, {})[role] = name
     whole = {}
+    resized = []
     for cluster in sorted(members):
         problems = [f"no {role}" for role in CLUSTER if role not in members[cluster]]
         for role, name in sorted(members[cluster].items()):
             component = components[name]
-            if component["master"] != CLUSTER[role]:
+            if FLOP.match(role) and component["master"] != CLUSTER[role] and FLOP_DRIVES.match(component["master"]):
+                resized.append(f"{name} {component['master']}")
+            elif component["master"] != CLUSTER[role]:
                 problems.append(f"{name} is {component['master']}, not {CLUSTER[role]}")
             if component["origin"] is None:
                 problems.append(f"{name} is not placed")
@@ -391,6 +396,9 @@ def check_clusters(components, sizes):
         top = max(box[3] for box in boxes)
         whole[cluster] = {"centre": ((left + right) / 2.0, (bottom + top) / 2.0),
                           "span": max(right - left, top - bottom)}
+    if resized:
+        print(f"spare_cells: {len(resized)} spare flops resized by the flow's repair, still scan flops of the register "
+              f"type: {', '.join(resized)}")
     indices = sorted(members)
     gaps = sorted(set(range(indices[0], indices[-1] + 1)) - set(indices))
     print(f"spare_cells: whole clusters: {ranges(whole) or 'none'}")

@@ -28,7 +28,9 @@ cells in all (1.77% of the 58,475 instances without fill, decap, tap and
 endcap cells). Each cell is named ``spare_<k>_<role>``, for example
 ``spare_12_nand2_0``. Every gate input and each flip-flop's D input is on the
 cluster's tie-low cell, and the gate outputs and the tie-high cell are open.
-The two flip-flops of each cluster are scan cells of their region's group.
+The two flip-flops of each cluster are scan cells of their region's group,
+``SDFHx1_ASAP7_75t_R`` as inserted; the flow's timing repair gave one of them
+(``spare_56_flop_1``) the x2 drive, which does not change its use.
 No spare pin is tied into functional logic, so the spare cells change nothing
 at the functional ports.
 
@@ -73,8 +75,9 @@ header.
      - final netlist, with the scan chains stitched
      - copied
    * - ``ainslie_l2.spef``
-     - parasitics of the final layout, extracted once with the kit's RC rules
-     - copied
+     - parasitics of the final layout, the sign-off's own extraction with the
+       kit's RC rules
+     - copied by ``make handoff-spef`` after the whole sign-off
    * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``
      - stand-alone constraints of each mode
      - ``write_sdc`` in the mode's SS timing session
@@ -145,8 +148,17 @@ report is written, and then fails ``make handoff`` before its index.
 Timing reports
 ~~~~~~~~~~~~~~
 
+One SPEF serves the whole hand-off: the sign-off's own extraction of the
+final layout. After the whole sign-off, ``make handoff-spef`` checks that the
+SHA-256 of the final DEF equals the one in the sign-off's report and copies
+the extraction beside the DEF (``7_eco.signoff.spef``). The timing sessions,
+the SDC checks, the timing views and the delivered ``ainslie_l2.spef`` all
+read that file, so the hand-off's worst slacks equal the sign-off's.
+``make handoff`` compares them for every mode and corner and fails beyond
+1 ps (``timing/signoff_slack.csv``, shown in the index).
+
 Each report comes from an OpenROAD session of its own that reads the final
-DEF, the Liberty of one corner, the final SPEF and the mode's committed
+DEF, the Liberty of one corner, the SPEF and the mode's committed
 constraints, in that order, so that the port delays count from the mean clock
 arrival of the extracted tree at that corner. The constraints set the 5%
 derate on cells and nets, 10% on the SRAM macros, and propagate every clock;
@@ -162,13 +174,15 @@ Each path lists the slew, capacitance and fanout of every stage. Times are in
 ps and capacitances in fF.
 
 The header also counts the register clock pins without a clock and the
-endpoints without a check, and the report ends with their list. Note that in
-capture the enable of each group clock gate is held at 1, and OpenSTA passes
-no rising edge through such a gate, so the registers of the four scan groups
-launch and capture nothing in the capture reports: 20,497 endpoints are
-unchecked there in release 1.1 (20,481 in 1.0), and those reports cover the wrapper on ``test_clk`` alone.
-The sign-off times these registers through the gates, so for capture take
-``signoff_timing/capture_CORNER_*.rpt``.
+endpoints without a check, and ``make handoff`` fails unless both are 0. In
+capture the committed constraints hold ``test_se`` at 0, which holds the
+enable of each group clock gate at 1, and OpenSTA passes no rising edge
+through a kit clock gate whose enable is held. The capture session therefore
+holds the scan enable pins that ``test_se`` drives, rather than the port, and
+leaves ``test_se`` free, so every register of the four scan groups is timed
+through the gates as in the sign-off. The delivered ``capture.sdc`` holds the
+same pins, and its header says why. In release 1.1 the capture reports left
+20,497 endpoints unchecked.
 
 Constraints
 ~~~~~~~~~~~

@@ -290,7 +290,7 @@ cell order is in ``scan_chains.json``.
      - 8
      - no
      - ``u_core.u_victim.owners_q[45]``
-     - ``u_core.u_victim.g_macro[0].u_sram.bist_fail``
+     - ``u_core.u_victim.set_l3[5]``
    * - 8
      - 2
      - 623

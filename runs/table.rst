@@ -10,7 +10,10 @@ areas are in the run records. Overflow is global placement's final density overf
 and global routing's from run 08 on. DRC counts the router's markers. Runs 16 and 17 are release
 1.1, the tenant-hold ECO on the routed 1.0 database: their area and cells are the 1.0 synthesis
 that the layout carries, to which the ECO adds 94 cells; the ECO routes only its own nets, so no
-overflow is reported.
+overflow is reported. Runs 18 to 20 are release 1.2, implemented again from the folded RTL with 61
+spare clusters: their timing is the sign-off's worst setup and hold of every mode and corner (the
+record run for 18, the release runs for 19 and 20), and run 18's overflow is the 38 tracks that global
+routing's final congestion report left, which detailed routing cleared; run 19's was not read before its build was lost.
 
 ====================================================  ==================  ========  ========  =========  ========  ===  ==========  ======
 Run                                                   Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells
@@ -32,4 +35,6 @@ Run                                                   Stage reached       WNS (p
 `15 <15_release_repeat_and_handoff.rst>`_             release sign-off    +56.7     0         +18.5      0         0    13,998      50,345
 `16 <16_tenant_hold_eco.rst>`_                        ECO and record      +56.8     0         +18.7      n/a       0    13,998      50,345
 `17 <17_release_1_1.rst>`_                            release sign-off    +56.8     0         +18.7      n/a       0    13,998      50,345
+`18 <18_release_1_2_implementation.rst>`_             record sign-off     +54.2     0         +9.3       38        0    13,990      50,230
+`19 <19_release_1_2.rst>`_                            release sign-off    +63.2     0         +3.5       not read  0    13,990      50,230
 ====================================================  ==================  ========  ========  =========  ========  ===  ==========  ======

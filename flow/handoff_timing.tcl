@@ -38,7 +38,8 @@ progress "read the layout"
 read_spef $spef_file
 progress "read the parasitics"
 
-# Hold the scan enable pins rather than test_se wherever holding test_se also holds a clock gate's enable.
+# Hold the register inputs that test_se holds, rather than test_se, wherever holding test_se also holds a clock
+# gate's enable.
 # OpenSTA passes no rising edge through the kit's ICG with ENA held at 1, so in capture the registers of the
 # four scan groups would launch and capture nothing. The swap is made where the constraints hold test_se,
 # ahead of their port delays, so these count from the mean arrival over every register, as in the sign-off.
@@ -62,13 +63,20 @@ proc ::set_case_analysis {value objects} {
     return
   }
 
-  # Collect the scan enable pins that test_se holds, then hold them alone
+  # Collect the register inputs that test_se holds (the scan enable pins, and the data pins of registers that
+  # test_se clears, such as the shift phase counter), then hold them alone: the registers then see the same
+  # constants as in the sign-off, which holds the port, while the clock gates' enables stay free
   set values {}
   foreach cell [all_registers -cells] {
     set name [get_full_name $cell]
-    set select [get_pins -quiet $name/SE]
-    if {[llength $select] && [llength [get_pins -quiet $name/SI]] && [sta::pin_sim_logic_value $select] in {0 1}} {
-      dict set values $select [sta::pin_sim_logic_value $select]
+    foreach input {SE D} {
+      set pin [get_pins -quiet $name/$input]
+      if {$input eq "SE" && ![llength [get_pins -quiet $name/SI]]} {
+        continue
+      }
+      if {[llength $pin] && [sta::pin_sim_logic_value $pin] in {0 1}} {
+        dict set values $pin [sta::pin_sim_logic_value $pin]
+      }
     }
   }
   unset_case_analysis $objects
@@ -86,10 +94,10 @@ proc ::set_case_analysis {value objects} {
   }
   foreach pin $::gate_enables {
     if {[sta::pin_sim_logic_value $pin] in {0 1}} {
-      error "handoff timing: [get_full_name $pin] stays held with the scan enable pins held in place of test_se"
+      error "handoff timing: [get_full_name $pin] stays held with the register inputs held in place of test_se"
     }
   }
-  puts "handoff timing: test_se held on $::scan_enables_held scan enable pins, not at the port, so the clock gates pass test_clk"
+  puts "handoff timing: test_se held on $::scan_enables_held register inputs (scan enable and data pins), not at the port, so the clock gates pass test_clk"
 }
 
 # Read the mode's constraints on the built tree; any warning stops the run
@@ -175,7 +183,8 @@ if {[info exists ::env(HANDOFF_SDC)] && $::env(HANDOFF_SDC) ne ""} {
   puts $handle "# with the sign-off's parasitics $spef_file and propagated clocks."
   if {$scan_enables_held} {
     puts $handle "# The constraints hold test_se, which would also hold the enables of the group clock gates. Here the"
-    puts $handle "# $scan_enables_held scan enable pins that test_se drives are held instead, and test_se is left free, because"
+    puts $handle "# $scan_enables_held register inputs that test_se holds (scan enable pins, and the data pins of the shift phase"
+    puts $handle "# counter, which test_se clears) are held instead, and test_se is left free, because"
     puts $handle "# OpenSTA passes no rising edge through the kit's ICG with its enable held, which would leave every"
     puts $handle "# register of the four scan groups untimed."
   }
@@ -219,7 +228,7 @@ foreach lib $::env(HANDOFF_LIBS) {
 }
 puts $handle "Drivers without parasitics, each without a load: [llength $open_drivers]"
 if {$scan_enables_held} {
-  puts $handle "Scan enable pins held at their value in this mode in place of test_se: $scan_enables_held. Held at the"
+  puts $handle "Register inputs (scan enable and data pins) held at their value in this mode in place of test_se: $scan_enables_held. Held at the"
   puts $handle "  port, test_se would also hold the group clock gates' enables, and OpenSTA passes no rising edge"
   puts $handle "  through the kit's ICG with its enable held. test_se is left free, so its paths to the gates' enables are timed."
 }

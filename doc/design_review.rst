@@ -301,7 +301,7 @@ release 1.2 plan).
        on the final netlist with the equivalence checker, or each is listed
        with the place where its proof stops. The ``rtl`` check must pass as
        before.
-     - ``make rtl-points`` on the final netlist, run 18
+     - ``make rtl-points`` on the final netlist, runs 18 and 20
    * - B3
      - Pointing only the hand-off's timing reports at the sign-off's
        parasitics breaks the delivered SDC check, which times each SDC again
@@ -314,7 +314,7 @@ release 1.2 plan).
        copied beside the final DEF after the sign-off, with the layout's
        hash checked against the sign-off report.
      - the slack comparison of ``make handoff`` with the sign-off, each mode
-       and corner within 1 ps, run 18
+       and corner within 1 ps, run 20
    * - B4
      - The sign-off draws mutants from each site's own text, so the folded
        RTL draws about what 1.1's patched copy drew, with none in the hold
@@ -323,7 +323,7 @@ release 1.2 plan).
      - serious
      - Six faults planted in the hold logic, each failing a named bench run
        (:doc:`verification`, section Planted faults).
-     - the sign-off's faults check, run 19
+     - the sign-off's faults check, runs 19 and 20
    * - B5
      - The pin script sets only side regions, so a new netlist can reorder
        the pins along a side, and the ``frozen`` pins and pin order fail
@@ -333,7 +333,7 @@ release 1.2 plan).
        (``flow/pins_release_1_1.tcl``, written by
        ``scripts/pins_from_def.py``) and fixed before placement.
      - the sign-off's ``frozen`` check, pins and pin_order against 1.1's
-       final DEF
+       final DEF, runs 19 and 20
    * - B6
      - The plan named four clock selects, but the fabric select is a fifth
        instance of ``l2_clock_mux`` and would have stayed an SLVT gate.
@@ -342,19 +342,26 @@ release 1.2 plan).
        (``AO22x2_ASAP7_75t_R`` and ``INVx2_ASAP7_75t_R``).
      - the select cells of the final netlist, named in the record of run 18
 
-When this section was written, the following had run. The spare-cell check
-passed on the layout of run 18: 61 of 61 clusters whole, at most 14.36 um
-from a standard cell to the centre of a whole cluster (limit 15 um), 1.77% of
-the instances, and none of 3,050 spare pins and tie nets tied into functional
-logic. The ``frozen`` check passed on a trial layout of release 1.2, with no
-change in ports, pins, pin order or outline. The faults check passed 6 of 6
-in a sign-off run of that check alone (1,896 s). ``make rtl-points`` had
-proved 12 of 12 points on the final netlist of 1.1 and on a trial netlist of
-1.2, and the list of the final netlist was still being proved. The results of
-B2 on that list, of B3 and of B6 belong to the record of run 18. The release
-run 19 had not run.
+Results. The spare-cell check passed on the final layout of release 1.2 in
+runs 19 and 20: 61 of 61 clusters whole, at most 14.36 um from a standard
+cell to the centre of a whole cluster (limit 15 um), 1.77% of the instances,
+and none of 3,050 spare pins and tie nets tied into functional logic; one
+spare flip-flop carries the x2 drive that the flow's repair gave it, and the
+check counts drives x1 to x4 since run 19 saw that case. Scan shift through
+all 16 chains and the 13 test-feature cases passed on the final netlist, the
+122 spare flip-flops capturing the 0 of their tied D (B1). ``make
+rtl-points`` proved on the final netlist the 7 points that run 20's ``rtl``
+check left, 7 of 7, and 1.1's list of 12, 12 of 12 (B2). ``make handoff`` found the worst
+setup and hold slack of every mode and corner equal to the sign-off's within
+1 ps, the largest difference 0.000 ps, with 0 endpoints unchecked in every
+capture report (run 20, B3). The sign-off's ``faults`` check passed 6 of 6 in
+the release runs 19 and 20 (B4), and ``frozen`` passed ports, pins, pin order
+and outline against 1.1's final database in both (B5). The ten select cells
+and their place between the trees are named in the record of run 18 (B6).
 
 The review also noted, without confirming it, that the sign-off times the
 registers of the scan groups in capture through the group clock gates, while
-the hand-off's timer does not. The hand-off of release 1.2 is to time every
-register of the scan groups in capture.
+the hand-off's timer does not. In release 1.2 the hand-off's capture
+sessions and the delivered ``capture.sdc`` hold the register inputs that
+``test_se`` drives instead of the port, and the capture reports count
+0 unchecked endpoints (run 20).

@@ -68,7 +68,7 @@ faults                          6 of 6 planted faults fail their named bench run
 crossings                       18 of 18
 goals                           27 of 27, every slack goal met, the least by 4.7 ps
 record                          32 of 32 figures within the record's bands
-mutants                         26 of 30 overall (11, 13 and 16 survive), 18 of 20 in control
+mutants                         26 of 30 overall (11, 13, 16 and 18 survive), 18 of 20 in control
                                 (96 and 109 survive)
 coverage                        98.87% of lines, 97.9% of branches
 gatesim                         24 of 24

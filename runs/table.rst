@@ -13,7 +13,7 @@ that the layout carries, to which the ECO adds 94 cells; the ECO routes only its
 overflow is reported. Runs 18 to 20 are release 1.2, implemented again from the folded RTL with 61
 spare clusters: their timing is the sign-off's worst setup and hold of every mode and corner (the
 record run for 18, the release runs for 19 and 20), and run 18's overflow is the 38 tracks that global
-routing's final congestion report left, which detailed routing cleared; run 19's was not read before its build was lost.
+routing's final congestion report left, which detailed routing cleared; runs 19 and 20 did not read it.
 
 ====================================================  ==================  ========  ========  =========  ========  ===  ==========  ======
 Run                                                   Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells
@@ -37,4 +37,5 @@ Run                                                   Stage reached       WNS (p
 `17 <17_release_1_1.rst>`_                            release sign-off    +56.8     0         +18.7      n/a       0    13,998      50,345
 `18 <18_release_1_2_implementation.rst>`_             record sign-off     +54.2     0         +9.3       38        0    13,990      50,230
 `19 <19_release_1_2.rst>`_                            release sign-off    +63.2     0         +3.5       not read  0    13,990      50,230
+`20 <20_release_repeat_and_handoff.rst>`_            release sign-off    +63.2     0         +3.5       not read  0    13,990      50,230
 ====================================================  ==================  ========  ========  =========  ========  ===  ==========  ======

@@ -103,9 +103,15 @@ def read_run(mode, folder, def_path, layout_digest, limit_pct, macro_names):
 
     # Same layout in every run. A report records the digest of a DEF inside the project only, so a run on another
     # DEF is matched by the path that its layout export read, and that DEF must be older than the export.
+    # A whole sign-off also names the earlier release's DEF that its frozen check reads; the layout is the DEF input
+    # of the same file name as the final layout
     layouts = [digest_value for name, digest_value in report.get("inputs", {}).items() if name.endswith(".def")]
     if len(layouts) > 1:
-        fail("%s names %d DEF inputs, expected one" % (path, len(layouts)))
+        layouts = [digest_value for name, digest_value in report.get("inputs", {}).items()
+                   if name.endswith(".def") and os.path.basename(name) == os.path.basename(def_path)]
+        if len(layouts) != 1:
+            fail("%s names several DEF inputs, and %d of them are named %s, expected one"
+                 % (path, len(layouts), os.path.basename(def_path)))
     if layouts and layouts[0] != layout_digest:
         fail("%s was run on another layout (DEF sha256 %s)" % (path, layouts[0]))
     if not layouts:

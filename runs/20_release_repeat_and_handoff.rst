@@ -131,6 +131,12 @@ four drop runs::
   PASS ir_report: every rail of func, shift, mbist, capture within 2.4%
   PASS handoff_index: 69 files listed in build/handoff/README.rst
 
-The whole ``make handoff`` has not run again since the drop-report change, and ``make
-handoff-checks-bad`` was not run in this run. Scan groups of the final netlist: 2,444 / 2,449 / 2,492
+The new rule of the drop-report step was seen to fail once by hand on a copy of the sign-off's report
+whose final DEF input was renamed::
+
+  FAIL ir_report: /tmp/irbad/report.json names several DEF inputs, and 0 of them are named 7_eco.def, expected one
+
+That bad input is not among the committed cases. ``make handoff-checks-bad handoff-ir-bad`` at commit
+d6af97b on this build refused each of its bad inputs (27 s). The whole ``make handoff`` had not run
+again since the drop-report change when this record was written. Scan groups of the final netlist: 2,444 / 2,449 / 2,492
 / 2,458 cells, chains 611 to 623, those of a group within one cell.

@@ -137,6 +137,13 @@ whose final DEF input was renamed::
   FAIL ir_report: /tmp/irbad/report.json names several DEF inputs, and 0 of them are named 7_eco.def, expected one
 
 That bad input is not among the committed cases. ``make handoff-checks-bad handoff-ir-bad`` at commit
-d6af97b on this build refused each of its bad inputs (27 s). The whole ``make handoff`` had not run
-again since the drop-report change when this record was written. Scan groups of the final netlist: 2,444 / 2,449 / 2,492
+d6af97b on this build refused each of its bad inputs (27 s). The whole ``make handoff HANDOFF_JOBS=8``
+then ran again at commit d6af97b from 17:14:53 to 17:30:48 and passed::
+
+  PASS ir_report: every rail of func, shift, mbist, capture within 2.4%
+  PASS handoff_slack: 12 modes and corners within 1 ps of the sign-off (largest difference 0.000 ps), every endpoint checked
+  PASS handoff_index: 69 files listed in build/handoff/README.rst
+
+CI on commit 0f642f7 in a clean clone with an empty HOME, beside that hand-off: 11 passed, 0 failed,
+24 minutes. Scan groups of the final netlist: 2,444 / 2,449 / 2,492
 / 2,458 cells, chains 611 to 623, those of a group within one cell.

@@ -80,7 +80,7 @@ Unless a row says otherwise, every figure comes from run 19 (commit 860ce1c,
 rebuild of 1.1's final DEF, then the sign-off with the shift-power variant
 and the own checks beside it). Run 20 repeated it and made the hand-off
 (14:10 to 15:25, 1 hour 15 minutes, SIGNOFF PASS for `ainslie_l2` with the same 31 checks passed and the same final DEF, SHA-256 5123647c...). CI (`make ci` through `.ci/run`) passed in a clean clone
-with an empty HOME on commit 1ab31e6 (the release commit 860ce1c and a change to two docs): 11 passed, 0 failed, in 21 minutes. Each run is recorded in
+with an empty HOME on commit 1ab31e6 (the release commit 860ce1c and a change to two docs): 11 passed, 0 failed, in 21 minutes; and on commit 0f642f7 (with the hand-off changes): 11 passed, 0 failed, in 24 minutes. Each run is recorded in
 [runs/](runs/table.rst), these in
 [runs/19_release_1_2.rst](runs/19_release_1_2.rst) and
 [runs/20_release_repeat_and_handoff.rst](runs/20_release_repeat_and_handoff.rst),
@@ -186,9 +186,9 @@ records:
   data pins were added (commit 821e7f6) and the hand-off made again.
 * In run 20 `make handoff` stopped at its drop-report step, whose script
   took the earlier release's DEF, which the sign-off's `frozen` check reads,
-  for a second layout; the script now picks the final layout's DEF by name,
-  and its report step and the index were run again by hand on the same
-  runs. The whole `make handoff` has not run again since that change.
+  for a second layout; the script now picks the final layout's DEF by name.
+  The whole `make handoff` then ran again at commit d6af97b and passed
+  (17:15 to 17:31 in run 20): drop reports, slack comparison and index.
 * Insertion delays in [doc/integration.rst](doc/integration.rst) are still
   1.1's; take 1.2's from `timing/func_CORNER.rpt` and the timing views of the
   hand-off.

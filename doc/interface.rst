@@ -387,14 +387,16 @@ and changes nothing.
    * - 0x004
      - ``CONFIG``
      - RO
-     - 0x00083222
-     - 7:0 ``MSHR_ENTRIES``, 15:8 table entries, 23:16 replay entries
+     - 0x10083222
+     - 7:0 ``MSHR_ENTRIES``, 15:8 table entries, 23:16 replay entries,
+       31:28 metal revision (since release 1.3)
    * - 0x008
      - ``STATUS``
      - RO
      - 0
-     - 0 tag invalidation done, 13:8 MSHRs in use, 20:16 queued entries in
-       use, 27:24 replay entries in use
+     - 0 tag invalidation done, 1 ``HOLD_STALL`` (since release 1.3), 13:8
+       MSHRs in use, 20:16 queued entries in use, 27:24 replay entries in
+       use
    * - 0x00C
      - ``FILL_CHECK_ERRORS``
      - RO
@@ -404,7 +406,8 @@ and changes nothing.
      - ``CONTROL``
      - WO
      - 
-     - 0: write 1 to clear every counter; reads as 0
+     - 0: write 1 to clear every counter; 1: write 1 to clear
+       ``HOLD_STALL`` (since release 1.3); reads as 0
    * - 0x014
      - ``TENANT_HOLD``
      - RW
@@ -412,8 +415,11 @@ and changes nothing.
      - 7:0 grant hold, one bit per tenant (bit t for tenant t); 31:8 read
        as 0 and are ignored on writes. Since release 1.1.
 
-``CONFIG`` reset value is for ``MSHR_ENTRIES`` = 34. The global addresses
-0x018 to 0x0FC are unmapped. Before release 1.1, 0x014 was unmapped too.
+``CONFIG`` reset value is for ``MSHR_ENTRIES`` = 34 and metal revision 1.
+The metal revision is 0 in releases 1.0 to 1.2 (``CONFIG`` then reads
+0x00083222) and 1 in release 1.3. The global addresses 0x018 to 0x0FC are
+unmapped. Before release 1.1, 0x014 was unmapped too. Before release 1.3,
+``STATUS`` bit 1 read as 0 and ``CONTROL`` bit 1 was ignored.
 
 .. list-table:: Tenant registers, at 0x100 + 0x20 x tenant
    :header-rows: 1
@@ -529,6 +535,61 @@ completes. When the bit is cleared, the slice recovers, and every accepted
 request is answered exactly once. The hold is therefore meant for the short
 rewrite of one tenant's figures, not for stopping a tenant for long.
 
+Hold stall flag
+~~~~~~~~~~~~~~~
+
+From release 1.3, ``STATUS`` bit 1 (``HOLD_STALL``) tells software that
+admission refused a waiting request while a hold was in force, so that the
+hold may have stalled every tenant. Software reads it after a hold is
+cleared, and clears it with a ``CONTROL`` write of bit 1.
+
+The flag is set at the rising ``core_clk`` edge that ends a core cycle in
+which all of the following hold:
+
+- a new crossbar request waits at the lookup's admission (the head of the
+  ingress buffer is valid);
+- the admission rule refuses it, because the replay queue has no more free
+  entries than the new requests in the pipeline's first three stages;
+- at least one ``TENANT_HOLD`` bit is 1.
+
+The refusal counts whether or not the lookup would have taken the request in
+that cycle (a fill, evict or woken replay has priority at L1). Once set, the
+flag stays 1 until it is cleared.
+
+The flag cannot tell a stall that the hold caused from ordinary backpressure
+during a hold. A tenant that sends nothing can be held while the other
+tenants' misses fill the replay queue up to the admission limit, as they can
+under a heavy all-miss load without any hold, and the flag then sets
+although the hold stopped nothing. Telling the two apart needs state that
+the spare cells of a metal revision cannot build.
+
+.. list-table:: Events that meet at one edge
+   :header-rows: 1
+
+   * - In the same core cycle
+     - ``HOLD_STALL`` after the edge
+   * - a set condition, and a committed ``CONTROL`` write with bit 1 set
+     - 1: the set wins, so no stall is lost
+   * - a committed ``CONTROL`` write with bit 1 set, no set condition
+     - 0
+   * - a committed ``CONTROL`` write with bit 0 set and bit 1 clear
+     - unchanged (the counters are cleared)
+   * - a ``STATUS`` read taken at the edge
+     - the read returns the value held before the edge; a set or clear at
+       that edge shows in the next read
+   * - a ``TENANT_HOLD`` write that sets the first hold bit
+     - the new bit counts from the next cycle, as for the grant hold
+   * - ``core_rst_n`` asserted (any other event)
+     - 0, at the first rising ``core_clk`` edge after the pin falls
+   * - ``fabric_rst_n`` asserted alone
+     - unchanged; the set condition still applies, and ``TENANT_HOLD`` is
+       cleared by that reset
+
+A ``CONTROL`` write commits at the rising ``core_clk`` edge at which the
+register half raises its acknowledge, as a ``TENANT_HOLD`` write does. A
+``CONTROL`` write with both bits set clears the counters and the flag.
+Writes to ``STATUS`` are refused with ERROR and change nothing.
+
 The AHB slave carries each access into the core domain over a
 request/acknowledge handshake. It holds ``ahb_hreadyout`` low in the first
 data-phase cycle and until the acknowledgement returns, then gives OKAY (read
@@ -558,8 +619,8 @@ A reset of one domain alone clears only that domain.
      - Seen at the ports
    * - ``core_rst_n``
      - the pipeline, pending-line table, replay queue, credits, token
-       buckets, registers and counters; after release the tag and victim
-       rows are invalidated for 256 cycles
+       buckets, registers, ``HOLD_STALL`` and counters; after release the
+       tag and victim rows are invalidated for 256 cycles
      - ``xbar_req_ready``, ``dp_cmd_valid``, ``mem_req_valid`` and
        ``mem_fill_credit`` low during the reset and the invalidation. An AHB
        access that is in progress when the core reset is asserted, or that

@@ -323,3 +323,20 @@ stream with every tenant saturated (mode ``func``) and shift toggling half
 the scan cells on each group edge (mode ``shift``). Macro power is 3.0 mW
 for each tag macro and 1.0 mW for each register file when accessed every
 cycle, and 0.05 mW when idle.
+
+Revisions
+---------
+
+Release 1.1 added the tenant grant hold (``TENANT_HOLD``). Release 1.2 is a
+new base-layer implementation of 1.1 with 61 spare-cell clusters and no
+change of function. Release 1.3 is a metal-only revision of 1.2. It adds the
+sticky ``STATUS`` bit 1 ``HOLD_STALL``, which is set when admission refuses
+a waiting request while any ``TENANT_HOLD`` bit is 1, the ``CONTROL`` bit 1
+that clears it, and the metal revision in ``CONFIG`` bits 31:28, which reads
+1. :doc:`interface` defines them, with the outcome of every event that can
+meet the flag in one cycle. The flag cannot tell a stall that the hold caused
+from ordinary backpressure during a hold. The new logic is built from 1.2's
+spare cells: the flag is a spare scan flip-flop of the register unit's
+region, and the revision field is an AND-OR gate for each bit with a tie
+cell on one input, so that a later metal revision changes tie connections
+only. Every 1.2 cell keeps its master and place.

@@ -15,6 +15,9 @@ TEST_NETLIST ?= $(RESULTS_DIR)/7_eco.v
 TEST_CHAINS ?= $(SCAN_CHAINS)
 TEST_DESIGN ?= design.json
 TEST_DESCRIPTION_DIR ?= build/handoff/test
+# Used spare cells of the release under check (eco/spares_release_*.txt); left empty, no map is read
+SPARE_MAP ?=
+SPARE_MAP_OPTION = $(if $(SPARE_MAP),--spare-map $(SPARE_MAP))
 SKEW_MODES = func shift capture mbist
 SKEW_CORNER_LIBS ?= $(SLOW_STD_LIBS) $(MACRO_LIBS)
 CASE_LIBS = $(foreach lib,$(SLOW_STD_LIBS),$(if $(findstring _RVT_,$(lib)),$(lib)))
@@ -23,13 +26,15 @@ CASE_LEFS = $(foreach lef,$(FLOW_LEFS),$(if $(findstring _tech_,$(lef))$(findstr
 .PHONY: checks checks-bad check-slvt-share check-slvt-share-bad check-utilization check-utilization-bad check-utilization-eco \
   check-utilization-eco-bad \
   check-clock-skew check-clock-skew-bad check-xcheck check-xcheck-bad check-scan-shift check-scan-shift-small \
-  check-scan-shift-bad test-description test-description-bad check-test-netlist check-test-netlist-bad check-scan-select check-scan-select-bad
+  check-scan-shift-bad test-description test-description-bad check-test-netlist check-test-netlist-bad check-scan-select check-scan-select-bad \
+  test-description-map-bad check-test-netlist-map-bad
 
 checks: check-scan-select check-slvt-share check-utilization check-clock-skew check-xcheck check-scan-shift check-test-netlist \
   check-spare-cells
 
 checks-bad: check-scan-select-bad check-slvt-share-bad check-utilization-bad check-utilization-eco-bad check-scan-enable-bad check-clock-skew-bad check-xcheck-bad check-scan-shift-bad \
-  test-description-bad handoff-ir-bad check-spare-cells-bad
+  test-description-bad handoff-ir-bad check-spare-cells-bad check-spare-cells-map-bad test-description-map-bad \
+  check-test-netlist-map-bad
 
 # Pass only when the check fails on a bad input, with the expected message: 1 command, 2 log, 3 message
 define expect_failure
@@ -37,6 +42,12 @@ define expect_failure
 	@if $(1) > $(2) 2>&1; then cat $(2); echo "the check passed a bad input"; exit 1; fi
 	@grep -qF "$(3)" $(2) || { cat $(2); echo "the check failed, but not with: $(3)"; exit 1; }
 	@echo "refused as expected: $(3)"
+endef
+
+# Pass only when a log holds every message: 1 log, 2 messages, each in single quotes
+comma := ,
+define expect_messages
+	@for message in $(2); do grep -qF "$$message" $(1) || { cat $(1); echo "not refused: $$message"; exit 1; }; done
 endef
 
 # Scan cells store SI with SE at 1, which the shift constraints rely on
@@ -112,7 +123,7 @@ check-scan-shift-bad:
 
 # Test description for the test team: wrapper, boundary, chains and shift timing
 test-description:
-	python3 scripts/test_description.py $(TEST_NETLIST) --design $(TEST_DESIGN) --chains $(TEST_CHAINS) --out $(TEST_DESCRIPTION_DIR)
+	python3 scripts/test_description.py $(TEST_NETLIST) --design $(TEST_DESIGN) --chains $(TEST_CHAINS) --out $(TEST_DESCRIPTION_DIR) $(SPARE_MAP_OPTION)
 
 test-description-bad:
 	$(call expect_failure,python3 scripts/test_description.py tests/cases/description_short.v --chains tests/cases/description_short.json --out $(CHECKS_DIR)/test_description_bad,$(CHECKS_DIR)/test_description_bad.log,inconsistencies between the netlist)
@@ -121,10 +132,20 @@ test-description-bad:
 	@grep -qF "register u_chain.cell_5\$$_DFF_P_ is not in the netlist" $(CHECKS_DIR)/test_description_bad.log \
 	  || { echo "the missing chain register was not refused"; exit 1; }
 
+# A bad spare map on the final netlist: every entry of tests/cases/spare_map_bad.txt is wrong
+test-description-map-bad:
+	$(call expect_failure,python3 scripts/test_description.py $(TEST_NETLIST) --design $(TEST_DESIGN) --chains $(TEST_CHAINS) --out $(CHECKS_DIR)/test_description_map_bad --spare-map tests/cases/spare_map_bad.txt,$(CHECKS_DIR)/test_description_map_bad.log,FAIL test_description: spare map tests/cases/spare_map_bad.txt line 14: spare_0_flop_1 is a spare flop)
+	$(call expect_messages,$(CHECKS_DIR)/test_description_map_bad.log,'line 8: expected INSTANCE' \
+	  'of spare_0_inv_1 is neither register nor gate' 'line 12: u_registers.hits[5][13]$$_SDFFE_PP0P_ is not a spare cell' \
+	  'line 16: spare_0_nand2_0 is a nand2_0' 'line 18: spare_99_xor2 is not in the netlist' \
+	  'line 20: spare_1_flop_0/D is still on the tie net' 'line 20: u_registers.hold_stall is no register of the RTL' \
+	  'line 22: u_registers.hits[5][13] is scan cell' 'line 24: spare_1_flop_1 is mapped again' \
+	  'line 26: u_registers.hits[5][13] is implemented by spare_1_flop_1 already')
+
 # Wrapper instructions, scan through the wrapper and MBIST on the final netlist, from the ports.
 # The bad case needs that netlist too: it injects a macro fault, one inverted capture and one cut chain.
 check-test-netlist:
-	python3 scripts/test_netlist.py $(TEST_NETLIST) --design $(TEST_DESIGN) --chains $(TEST_CHAINS) --work $(CHECKS_DIR)/test_netlist
+	python3 scripts/test_netlist.py $(TEST_NETLIST) --design $(TEST_DESIGN) --chains $(TEST_CHAINS) --work $(CHECKS_DIR)/test_netlist $(SPARE_MAP_OPTION)
 
 check-test-netlist-bad:
 	$(call expect_failure,python3 scripts/test_netlist.py $(TEST_NETLIST) --design $(TEST_DESIGN) --chains $(TEST_CHAINS) --faults tests/cases/test_netlist_faults.json --work $(CHECKS_DIR)/test_netlist_bad,$(CHECKS_DIR)/test_netlist_bad.log,FAIL ws_mbist: fail 0010000000)
@@ -132,6 +153,17 @@ check-test-netlist-bad:
 	  || { echo "the cut chain 4 was not refused"; exit 1; }
 	@grep -qF "captured bits differ from the RTL, such as u_registers.hits[5][13]" $(CHECKS_DIR)/test_netlist_bad.log \
 	  || { echo "the inverted capture of u_registers.hits[5][13] was not refused"; exit 1; }
+
+# Bad spare maps on the final netlist: one refused before simulation, and one whose register only the comparison
+# can refuse, because the spare flop captures the 0 of its tied D where the RTL register captures 1
+check-test-netlist-map-bad:
+	$(call expect_failure,python3 scripts/test_netlist.py $(TEST_NETLIST) --design $(TEST_DESIGN) --chains $(TEST_CHAINS) --work $(CHECKS_DIR)/test_netlist_map_bad --spare-map tests/cases/spare_map_bad.txt,$(CHECKS_DIR)/test_netlist_map_bad.log,FAIL test_netlist: 10 problems in the spare map tests/cases/spare_map_bad.txt)
+	$(call expect_messages,$(CHECKS_DIR)/test_netlist_map_bad.log,'line 14: spare_0_flop_1 is a spare flop' \
+	  'line 16: spare_0_nand2_0 is a nand2_0' 'line 18: spare_99_xor2 is not in the netlist' \
+	  'line 20: u_registers.hold_stall is no register of the reference RTL' 'line 22: u_registers.hits[5][13] is scan cell')
+	$(call expect_failure,python3 scripts/test_netlist.py $(TEST_NETLIST) --design $(TEST_DESIGN) --chains $(TEST_CHAINS) --work $(CHECKS_DIR)/test_netlist_map_wrong --spare-map tests/cases/spare_map_wrong_register.txt,$(CHECKS_DIR)/test_netlist_map_wrong.log,such as spare_0_flop_0 (u_core_reset_sync.reset_stage1))
+	$(call expect_messages,$(CHECKS_DIR)/test_netlist_map_wrong.log,'PASS reference:' \
+	  'spare_0_flop_0 in chain 0 at position 239 is u_core_reset_sync.reset_stage1')
 
 # Scan enable from test_se to every scan cell against the tester's window, at the slow corner
 SCAN_ENABLE_DIR = $(CHECKS_DIR)/scan_enable
@@ -165,10 +197,10 @@ check-scan-enable-bad:
 # The bad case is written next to a good twin, which must pass first.
 SPARE_CASE_DIR = $(CHECKS_DIR)/spare_cells
 
-.PHONY: check-spare-cells check-spare-cells-bad
+.PHONY: check-spare-cells check-spare-cells-bad check-spare-cells-map-bad
 
 check-spare-cells:
-	python3 scripts/spare_cells.py $(CHECK_DEF) --lefs $(FLOW_LEFS) --chains $(SCAN_CHAINS)
+	python3 scripts/spare_cells.py $(CHECK_DEF) --lefs $(FLOW_LEFS) --chains $(SCAN_CHAINS) $(SPARE_MAP_OPTION)
 
 check-spare-cells-bad:
 	@mkdir -p $(SPARE_CASE_DIR)
@@ -183,3 +215,23 @@ check-spare-cells-bad:
 	  || { echo "the spare output driving a functional gate was not refused"; exit 1; }
 	@grep -qF "FAIL spare_cells: largest distance from a standard cell to the centre of a whole cluster is 18.14 um" \
 	  $(SPARE_CASE_DIR)/bad.log || { echo "the hole of 18 um was not refused"; exit 1; }
+
+# Spare maps on the test layouts. The used twin takes cluster 0 into functional logic: with its map it must pass,
+# judging reach on cluster 1 alone (31.4 um in this small core), and without the map the spare rules refuse it.
+# The good layout must refuse every entry of the bad map.
+check-spare-cells-map-bad:
+	@mkdir -p $(SPARE_CASE_DIR)
+	python3 tests/cases/spare_cells_case.py $(SPARE_CASE_DIR)
+	python3 tests/cases/spare_used_case.py $(SPARE_CASE_DIR)
+	python3 scripts/spare_cells.py $(SPARE_CASE_DIR)/spare_cells_used.def --lefs $(CASE_LEFS) \
+	  --chains $(SPARE_CASE_DIR)/spare_cells_good.json --spare-map tests/cases/spare_map_used.txt \
+	  > $(SPARE_CASE_DIR)/used.log 2>&1 || { cat $(SPARE_CASE_DIR)/used.log; echo "the used spare cell layout was refused"; exit 1; }
+	$(call expect_messages,$(SPARE_CASE_DIR)/used.log,'PASS spare_cells: 1 of 2 clusters are whole$(comma) 1 partly used' \
+	  'clusters no longer whole$(comma) partly used: 0 (flop_0$(comma) nand2_0$(comma) nor2_0$(comma) tiehi)' \
+	  'clusters no longer whole: 0; largest distance from a standard cell to the centre of a whole cluster is')
+	$(call expect_failure,python3 scripts/spare_cells.py $(SPARE_CASE_DIR)/spare_cells_used.def --lefs $(CASE_LEFS) --chains $(SPARE_CASE_DIR)/spare_cells_good.json,$(SPARE_CASE_DIR)/used_unmapped.log,FAIL spare_cells: spare_0_nand2_0/Y drives net eco_nand_0)
+	$(call expect_failure,python3 scripts/spare_cells.py $(SPARE_CASE_DIR)/spare_cells_good.def --lefs $(CASE_LEFS) --chains $(SPARE_CASE_DIR)/spare_cells_good.json --spare-map tests/cases/spare_map_bad.txt,$(SPARE_CASE_DIR)/map_bad.log,FAIL spare_cells: spare map tests/cases/spare_map_bad.txt line 14: spare_0_flop_1 is a spare flop)
+	$(call expect_messages,$(SPARE_CASE_DIR)/map_bad.log,'line 8: expected INSTANCE' \
+	  'line 12: u_registers.hits[5][13]$$_SDFFE_PP0P_ is not a spare cell' 'line 16: spare_0_nand2_0 is a nand2_0' \
+	  'line 18: spare_99_xor2 is not in the DEF' 'spare_1_flop_0/D is still on the tie net spare_1_low' \
+	  'line 24: spare_1_flop_1 is mapped again' 'spare_1_inv_0/Y drives nothing')

@@ -33,6 +33,8 @@ FLOP = re.compile(r"^flop_\d+$")
 # A spare flop that repair has given another drive is still a scan flop of the design's register type
 FLOP_DRIVES = re.compile(r"^SDFHx[1-4]_ASAP7_75t_R$")
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
+MAP_KINDS = ("register", "gate")
+REGISTER_NAME = re.compile(r"^[A-Za-z_]\w*(\[\d+\])*(\.[A-Za-z_]\w*(\[\d+\])*)*(\$\w+)?$")
 
 REACH_UM = 15.0
 SHARE_MIN_PCT = 1.0
@@ -68,6 +70,58 @@ def report(ok, text):
 
 def fail(text):
     report(False, text)
+
+
+def read_spare_map(path):
+    """Used spare cells of a map file by instance, and the lines that are wrong."""
+    entries = {}
+    problems = []
+    registers = {}
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        where = f"line {number}"
+        if len(fields) != 3 or not all(fields):
+            problems.append(f"{where}: expected INSTANCE, KIND and IMPLEMENTS separated by tabs, not {line.strip()!r}")
+            continue
+        instance, kind, implements = fields
+        match = SPARE.match(instance)
+        role = match.group(2) if match else None
+        if kind not in MAP_KINDS:
+            problems.append(f"{where}: kind {kind!r} of {instance} is neither register nor gate")
+        elif role not in CLUSTER:
+            problems.append(f"{where}: {instance} is not a spare cell (spare_<cluster>_<role>)")
+        elif instance in entries:
+            problems.append(f"{where}: {instance} is mapped again, first on line {entries[instance]['line']}")
+        elif kind == "register" and not FLOP.match(role):
+            problems.append(f"{where}: {instance} is a {role}, so it can implement no register")
+        elif kind == "gate" and FLOP.match(role):
+            problems.append(f"{where}: {instance} is a spare flop, so it can only implement a register")
+        elif kind == "register" and not REGISTER_NAME.match(implements):
+            problems.append(f"{where}: {implements!r} is not a register name")
+        elif kind == "register" and implements.split("$")[0] in registers:
+            first = registers[implements.split("$")[0]]
+            problems.append(f"{where}: {implements} is implemented by {first['instance']} already (line {first['line']})")
+        else:
+            entries[instance] = {"line": number, "instance": instance, "kind": kind, "implements": implements,
+                                 "cluster": int(match.group(1)), "role": role}
+            if kind == "register":
+                registers[implements.split("$")[0]] = entries[instance]
+    return entries, problems
+
+
+def map_cell_problems(entries, masters, source):
+    """Map entries whose instance is missing or whose master is not that of its role."""
+    problems = []
+    for instance, entry in sorted(entries.items(), key=lambda item: item[1]["line"]):
+        master = masters.get(instance)
+        if master is None:
+            problems.append((entry, f"line {entry['line']}: {instance} is not in the {source}"))
+        elif not (master == CLUSTER[entry["role"]] or FLOP.match(entry["role"]) and FLOP_DRIVES.match(master)):
+            problems.append((entry, f"line {entry['line']}: {instance} is a {master}, not the "
+                                    f"{CLUSTER[entry['role']]} of role {entry['role']}"))
+    return problems
 
 
 def natural(name):
@@ -351,8 +405,29 @@ def check_masters(pins):
            + (f", except {', '.join(missing)}" if missing else ""))
 
 
-def check_clusters(components, sizes):
-    """Spare cells by master and role, and the whole clusters with their centres."""
+def check_map(path, components):
+    """Cells of the map that the layout has with the master of their role; every other entry fails."""
+    entries, problems = read_spare_map(path)
+    for problem in problems:
+        fail(f"spare map {path} {problem}")
+    masters = {name: components[name]["master"] for name in entries if name in components}
+    wrong = map_cell_problems(entries, masters, "DEF")
+    for _, problem in wrong:
+        fail(f"spare map {path} {problem}")
+    used = {name: entry for name, entry in entries.items() if name not in {entry["instance"] for entry, _ in wrong}}
+    if not used:
+        print(f"spare_cells: spare map {path}: no spare cell is used")
+        return used
+    flops = sum(entry["kind"] == "register" for entry in used.values())
+    print(f"spare_cells: spare map {path}: {len(used)} spare cells used, {flops} flops and {len(used) - flops} gates, "
+          f"in clusters {ranges({entry['cluster'] for entry in used.values()})}")
+    for name, entry in sorted(used.items(), key=lambda item: natural(item[0])):
+        print(f"spare_cells: used: {name} ({components[name]['master']}) {entry['kind']}: {entry['implements']}")
+    return used
+
+
+def check_clusters(components, sizes, used):
+    """Spare cells by master and role, the whole clusters with their centres, and the partly used ones."""
     spares = {}
     for name, component in components.items():
         if name.startswith("spare_"):
@@ -375,6 +450,7 @@ def check_clusters(components, sizes):
     for name, (cluster, role) in spares.items():
         members.setdefault(cluster, {})[role] = name
     whole = {}
+    partly = {}
     resized = []
     for cluster in sorted(members):
         problems = [f"no {role}" for role in CLUSTER if role not in members[cluster]]
@@ -389,20 +465,28 @@ def check_clusters(components, sizes):
         if problems:
             fail(f"cluster {cluster} is not whole: {'; '.join(problems)}")
             continue
+        roles = [role for role, name in members[cluster].items() if name in used]
         boxes = [footprint(components[name], sizes) for name in members[cluster].values()]
         left = min(box[0] for box in boxes)
         bottom = min(box[1] for box in boxes)
         right = max(box[2] for box in boxes)
         top = max(box[3] for box in boxes)
-        whole[cluster] = {"centre": ((left + right) / 2.0, (bottom + top) / 2.0),
-                          "span": max(right - left, top - bottom)}
+        data = {"centre": ((left + right) / 2.0, (bottom + top) / 2.0), "span": max(right - left, top - bottom)}
+        if roles:
+            partly[cluster] = dict(data, roles=roles)
+        else:
+            whole[cluster] = data
     if resized:
         print(f"spare_cells: {len(resized)} spare flops resized by the flow's repair, still scan flops of the register "
               f"type: {', '.join(resized)}")
     indices = sorted(members)
     gaps = sorted(set(range(indices[0], indices[-1] + 1)) - set(indices))
     print(f"spare_cells: whole clusters: {ranges(whole) or 'none'}")
-    report(len(whole) == len(members), f"{len(whole)} of {len(members)} clusters are whole"
+    if partly:
+        print("spare_cells: clusters no longer whole, partly used: "
+              + "; ".join(f"{cluster} ({', '.join(data['roles'])})" for cluster, data in sorted(partly.items())))
+    report(len(whole) + len(partly) == len(members), f"{len(whole)} of {len(members)} clusters are whole"
+           + (f", {len(partly)} partly used" if partly else "")
            + (f"; cluster numbers {ranges(gaps)} are not used" if gaps else ""))
     if whole:
         spans = [cluster["span"] for cluster in whole.values()]
@@ -414,10 +498,10 @@ def check_clusters(components, sizes):
         print(f"spare_cells: whole clusters span {min(spans):.1f} to {max(spans):.1f} um"
               + (f"; their nearest neighbours stand {min(spacing):.1f} to {max(spacing):.1f} um apart, "
                  f"median {sorted(spacing)[len(spacing) // 2]:.1f} um" if spacing else ""))
-    return spares, whole
+    return spares, whole, partly
 
 
-def check_reach(components, classes, sizes, spares, whole, reach):
+def check_reach(components, classes, sizes, spares, whole, partly, reach):
     """The standard cell farthest from the centre of a whole cluster."""
     counts = Counter()
     cells = []
@@ -448,15 +532,29 @@ def check_reach(components, classes, sizes, spares, whole, reach):
     if not cells:
         fail("no placed standard cell to measure")
         return
-    centres = [(cluster, data["centre"]) for cluster, data in sorted(whole.items())]
-    worst = (-1.0, None, None, None)
-    for name, (x, y) in cells:
-        distance, cluster = min((math.hypot(x - cx, y - cy), index) for index, (cx, cy) in centres)
-        if distance > worst[0]:
-            worst = (distance, name, (x, y), cluster)
-    distance, name, (x, y), cluster = worst
-    report(distance <= reach, f"largest distance from a standard cell to the centre of a whole cluster is "
-           f"{distance:.2f} um, at {name} ({x:.2f}, {y:.2f}) from cluster {cluster}, against at most {reach:.1f} um")
+    # After a metal-only change the used clusters are no longer whole: their distance is named, and the rule is
+    # judged on the clusters that still hold spare cells, whole or partly used
+    def farthest(clusters):
+        centres = [(cluster, data["centre"]) for cluster, data in sorted(clusters.items())]
+        worst = (-1.0, None, None, None)
+        for name, (x, y) in cells:
+            distance, cluster = min((math.hypot(x - cx, y - cy), index) for index, (cx, cy) in centres)
+            if distance > worst[0]:
+                worst = (distance, name, (x, y), cluster)
+        return worst
+
+    distance, name, (x, y), cluster = farthest(whole)
+    if not partly:
+        report(distance <= reach, f"largest distance from a standard cell to the centre of a whole cluster is "
+               f"{distance:.2f} um, at {name} ({x:.2f}, {y:.2f}) from cluster {cluster}, against at most {reach:.1f} um")
+        return
+    print(f"spare_cells: clusters no longer whole: {ranges(partly)}; largest distance from a standard cell to the "
+          f"centre of a whole cluster is {distance:.2f} um, at {name} ({x:.2f}, {y:.2f}) from cluster {cluster}")
+    remaining = dict(whole)
+    remaining.update(partly)
+    distance, name, (x, y), cluster = farthest(remaining)
+    report(distance <= reach, f"largest distance from a standard cell to the centre of a whole or partly used cluster "
+           f"is {distance:.2f} um, at {name} ({x:.2f}, {y:.2f}) from cluster {cluster}, against at most {reach:.1f} um")
 
 
 def check_share(components, classes, spares):
@@ -472,8 +570,9 @@ def check_share(components, classes, spares):
            f"left out), against {SHARE_MIN_PCT:.0f}% to {SHARE_MAX_PCT:.0f}%")
 
 
-def check_ties(netlist, spares):
-    """Gate inputs and flop D on the cluster's tie-low net, outputs open, the tie net within the cluster."""
+def check_ties(netlist, spares, used):
+    """Gate inputs and flop D on the cluster's tie-low net, outputs open, the tie net within the cluster.
+    A used cell may keep inputs on its own tie net, and its outputs must drive something."""
     tie_nets = {}
     for name, (cluster, role) in spares.items():
         if role == TIE_LOW:
@@ -488,6 +587,9 @@ def check_ties(netlist, spares):
     checked = 0
     for name, (cluster, role) in sorted(spares.items(), key=lambda item: natural(item[0])):
         flop = FLOP.match(role)
+        if name in used:
+            checked += check_used(netlist, name, cluster, role, used[name], tie_nets.get(cluster), tied)
+            continue
         if role != TIE_LOW and not flop:
             for pin in netlist.outputs(name):
                 checked += 1
@@ -510,10 +612,12 @@ def check_ties(netlist, spares):
             else:
                 tied.add((name, pin))
 
-    # the tie net reaches only the tied inputs of its own cluster
+    # the tie net reaches only the tied inputs of its own cluster, unless the map uses the tie cell itself
     for cluster, net in sorted(tie_nets.items()):
         strays = [(owner, pin) for owner, pin in netlist.nets[net]
                   if (owner, pin) not in tied and not (spares.get(owner) == (cluster, TIE_LOW))]
+        if f"spare_{cluster}_{TIE_LOW}" in used:
+            strays = [(owner, pin) for owner, pin in strays if owner == "PIN" or owner in spares]
         for owner, pin in strays:
             if owner == "PIN":
                 where = "a port"
@@ -527,7 +631,32 @@ def check_ties(netlist, spares):
     return checked
 
 
-def check_flops(netlist, spares, gates, places):
+def check_used(netlist, name, cluster, role, entry, tie, tied):
+    """A used cell: inputs off the tie net or on its own, a flop's D off it, and an output that drives something."""
+    checked = 0
+    for pin in netlist.inputs(name):
+        if FLOP.match(role) and pin != "D":
+            continue
+        checked += 1
+        net = netlist.net_of.get((name, pin))
+        if net is None:
+            fail(f"{name}/{pin} is open, but the map uses {name} for {entry['implements']}")
+        elif net == tie and FLOP.match(role):
+            tied.add((name, pin))
+            fail(f"{name}/D is still on the tie net {tie}, but the map has {name} implement {entry['implements']}")
+        elif net == tie:
+            tied.add((name, pin))
+    if FLOP.match(role) or role == TIE_LOW:
+        return checked
+    for pin in netlist.outputs(name):
+        checked += 1
+        net = netlist.net_of.get((name, pin))
+        if net is None or not [terminal for terminal in netlist.nets[net] if terminal != (name, pin)]:
+            fail(f"{name}/{pin} drives nothing, but the map uses {name} for {entry['implements']}")
+    return checked
+
+
+def check_flops(netlist, spares, gates, places, used):
     """Flop SE on the scan enable tree, CLK on a group clock tree, SI and QN in a chain."""
     checked = 0
     flops = sorted((name for name, (_, role) in spares.items() if FLOP.match(role)), key=natural)
@@ -581,7 +710,7 @@ def check_flops(netlist, spares, gates, places):
         links = [end for end in ends if end[1] == "SI" and end[0] != "PIN" and SCAN_FLOP.match(netlist.master(end[0]))]
         outputs = [end for end in ends if end[0] == "PIN" and end[1].startswith("test_so")]
         strays = [end for end in ends if end not in links and end not in outputs]
-        if strays:
+        if strays and name not in used:
             fail(f"{name}/QN drives net {net}, which reaches {listing(strays)}, outside the scan chain")
         if place:
             expected = ("PIN", place["scan_out"]) if place["after"] is None else (place["after"], "SI")
@@ -604,6 +733,7 @@ def main():
     parser.add_argument("--chains", help="scan chain description (JSON) of the same layout")
     parser.add_argument("--reach-um", type=float, default=REACH_UM,
                         help="largest distance from a standard cell to the centre of a whole cluster")
+    parser.add_argument("--spare-map", help="used spare cells: INSTANCE, KIND and IMPLEMENTS a line, tab separated")
     try:
         args = parser.parse_args()
     except SystemExit as error:
@@ -626,10 +756,15 @@ def main():
         chains, places = read_chains(args.chains)
         print(f"spare_cells: {len(chains)} chains of {len(places)} cells in {args.chains}")
 
+    used = {}
+    if args.spare_map:
+        print("spare_cells: -- spare map")
+        used = check_map(args.spare_map, components)
+
     print("spare_cells: -- clusters")
-    spares, whole = check_clusters(components, sizes)
+    spares, whole, partly = check_clusters(components, sizes, used)
     print("spare_cells: -- reach")
-    check_reach(components, classes, sizes, spares, whole, args.reach_um)
+    check_reach(components, classes, sizes, spares, whole, partly, args.reach_um)
     print("spare_cells: -- share")
     check_share(components, classes, spares)
 
@@ -638,8 +773,8 @@ def main():
     gates = sorted((name for name in components if GROUP_GATE.match(name)), key=natural)
     print(f"spare_cells: {len(gates)} scan group clock gates: {', '.join(gates)}")
     before = len(failures)
-    checked = check_ties(netlist, spares)
-    checked += check_flops(netlist, spares, gates, places)
+    checked = check_ties(netlist, spares, used)
+    checked += check_flops(netlist, spares, gates, places, used)
     report(len(failures) == before, f"{checked} spare pins and tie nets checked, {len(failures) - before} tied into "
            "functional logic or off their tie net, scan enable, group clock or chain")
 

@@ -20,7 +20,8 @@ MACROS = (("fakeram_256x128", "tag macro", 4), ("fakeregfile_128x64", "victim ma
 KINDS = {"capture-update": "captures its pin or core output and drives the other side from its update stage",
          "capture-only": "captures its pin; the core does not read this bit, so the cell has no update stage"}
 UNIT_PORTS = ("core_clk", "core_rst_n", "fabric_clk", "fabric_rst_n", "test_clk", "test_rst_n")
-# Spare flops of the metal-fix clusters have no RTL register; their D is tied low.
+# Spare flops of the metal-fix clusters have no RTL register; their D is tied low. A spare flop that the spare
+# map uses implements the RTL register the map names instead.
 SPARE_PREFIX = "spare_"
 
 
@@ -245,6 +246,54 @@ def instruction_rows(codes, decode, wir_bits, problems):
     return rows
 
 
+def connection(text, instance, pin):
+    """Net on one pin of an instance of the netlist text, or None."""
+    block = re.search(rf"^\s*\w+\s+\\?{re.escape(instance)}\s*\((.*?)\);", text, flags=re.M | re.S)
+    found = re.search(rf"\.{pin}\(\s*([^()]*?)\s*\)", block.group(1)) if block else None
+    return found.group(1).lstrip("\\") if found and found.group(1) else None
+
+
+def read_used_spares(path, netlist, problems, instances, chains):
+    """Spare flops that the map uses, with their register and place, after the map's own checks."""
+    from spare_cells import map_cell_problems, read_spare_map
+    from test_netlist import rtl_register_problem
+
+    entries, map_problems = read_spare_map(path)
+    wrong = map_cell_problems(entries, instances, "netlist")
+    map_problems += [problem for _, problem in wrong]
+    entries = {name: entry for name, entry in entries.items() if name not in {entry["instance"] for entry, _ in wrong}}
+    places = {cell["name"]: chain for chain in chains for cell in chain["cells"]}
+    registers = {register_name(name): name for name in places if not name.startswith(SPARE_PREFIX)}
+    used = {}
+    text = Path(netlist).read_text()
+    for name, entry in sorted(entries.items(), key=lambda item: item[1]["line"]):
+        if entry["kind"] != "register":
+            continue
+        where = f"line {entry['line']}"
+        register = register_name(entry["implements"])
+        data = connection(text, name, "D")
+        tie = connection(text, f"spare_{entry['cluster']}_tielo", "L")
+        tied = data is None or data == tie
+        if tied:
+            map_problems.append(f"{where}: {name}/D is " + ("open" if data is None else f"still on the tie net {tie}")
+                                + f", so it implements no {register}")
+        if name not in places:
+            map_problems.append(f"{where}: {name} stands in no scan chain")
+        elif register in registers:
+            map_problems.append(f"{where}: {register} is scan cell {registers[register]} already, in chain "
+                                f"{places[registers[register]]['index']}")
+        elif reason := rtl_register_problem(entry["implements"], DESIGN):
+            map_problems.append(f"{where}: {entry['implements']} is no register of the RTL: {reason}")
+        elif not tied:
+            used[name] = register
+    for problem in map_problems:
+        print(f"FAIL test_description: spare map {path} {problem}")
+        problems.append(f"spare map {path} {problem}")
+    gates = [name for name, entry in entries.items() if entry["kind"] == "gate"]
+    print(f"test_description: spare map {path}: {len(used)} used spare flops, {len(gates)} used spare gates")
+    return used
+
+
 def write_csv(path, rows, fields, source):
     with open(path, "w", newline="") as output:
         output.write(f"# Written by scripts/test_description.py from {source}\n")
@@ -260,6 +309,7 @@ def main():
     parser.add_argument("--design", default=str(DESIGN), help="design description whose RTL the netlist implements")
     parser.add_argument("--chains", required=True, help="chain description (JSON)")
     parser.add_argument("--out", required=True, help="folder for the description")
+    parser.add_argument("--spare-map", help="used spare cells: INSTANCE, KIND and IMPLEMENTS a line, tab separated")
     args = parser.parse_args()
     DESIGN = Path(args.design)
 
@@ -308,6 +358,7 @@ def main():
     instructions = instruction_rows(codes, decode, wir_bits, problems)
     cells = boundary_cells(problems, ports, instances, input_names, output_names, input_cells, output_cells)
     chains = read_chains(args.chains, problems, chain_count, groups, instances, ports)
+    used = read_used_spares(args.spare_map, args.netlist, problems, instances, chains) if args.spare_map else {}
 
     if problems:
         print(f"FAIL test_description: {len(problems)} inconsistencies between the netlist, the chains and the RTL")
@@ -317,13 +368,20 @@ def main():
     per_group = chain_count // groups
     chain_rows = []
     spare_groups = {}
+    used_flops = []
     for chain in chains:
         cells_of_chain = chain["cells"]
         inverting = sum(cell["inverting"] for cell in cells_of_chain) % 2 == 1
         spares = [{"name": cell["name"], "position": position} for position, cell in enumerate(cells_of_chain)
-                  if cell["name"].startswith(SPARE_PREFIX)]
+                  if cell["name"].startswith(SPARE_PREFIX) and cell["name"] not in used]
         if spares:
             spare_groups.setdefault(chain["group"], []).append({"chain": chain["index"], "cells": spares})
+        used_here = [{"name": cell["name"], "chain": chain["index"], "group": chain["group"], "position": position,
+                      "implements": used[cell["name"]],
+                      "d_input": f"the next state of {used[cell['name']]}, no longer tied low; the flop captures "
+                                 "and shifts as that register"}
+                     for position, cell in enumerate(cells_of_chain) if cell["name"] in used]
+        used_flops += used_here
         chain_rows.append({
             "chain": chain["index"],
             "group": chain["group"],
@@ -331,13 +389,15 @@ def main():
             "scan_in": chain["scan_in"],
             "scan_out": chain["scan_out"],
             "inverting": "yes" if inverting else "no",
-            "first_register": register_name(cells_of_chain[0]["name"]),
-            "last_register": register_name(cells_of_chain[-1]["name"]),
+            "first_register": used.get(cells_of_chain[0]["name"], register_name(cells_of_chain[0]["name"])),
+            "last_register": used.get(cells_of_chain[-1]["name"], register_name(cells_of_chain[-1]["name"])),
             "first_cell": cells_of_chain[0]["name"],
             "last_cell": cells_of_chain[-1]["name"],
             "spare_flops": len(spares),
             "spare_flop_cells": " ".join(spare["name"] for spare in spares),
         })
+        if args.spare_map:
+            chain_rows[-1]["used_spare_flops"] = " ".join(f"{flop['name']}={flop['implements']}" for flop in used_here)
     timing_rows = []
     for group in range(groups):
         timing_rows.append({
@@ -374,6 +434,7 @@ def main():
             "groups": [{"group": group, "count": sum(len(chain["cells"]) for chain in spare_groups[group]),
                         "chains": spare_groups[group]} for group in sorted(spare_groups)],
         },
+        **({"used_spare_flops": used_flops} if args.spare_map else {}),
         "shift_timing": {"test_clk_period_ns": test_period, "groups": timing_rows,
                          "capture": "every group clock passes each test_clk edge while test_se is low"},
     }
@@ -386,9 +447,11 @@ def main():
     write_csv(out / "instructions.csv", instructions, ["code", "binary", "name", "data_register", "ports"], source)
     write_csv(out / "boundary.csv", cells, ["position", "port_bit", "direction", "kind", "shift_register",
                                             "update_register"], source)
-    write_csv(out / "chains.csv", chain_rows, ["chain", "group", "length", "scan_in", "scan_out", "inverting",
-                                               "first_register", "last_register", "first_cell", "last_cell",
-                                               "spare_flops", "spare_flop_cells"], source)
+    chain_fields = ["chain", "group", "length", "scan_in", "scan_out", "inverting", "first_register", "last_register",
+                    "first_cell", "last_cell", "spare_flops", "spare_flop_cells"]
+    if args.spare_map:
+        chain_fields.append("used_spare_flops")
+    write_csv(out / "chains.csv", chain_rows, chain_fields, source)
     write_csv(out / "shift_timing.csv", timing_rows, ["group", "chains", "test_phase", "first_shift_edge",
                                                       "edges_between_shifts", "shift_period_ns", "offset_ns"], source)
     print(f"test_description: WIR {wir_bits} bits, WBY {len(bypass)}, WBR {len(cells)} cells "
@@ -403,6 +466,10 @@ def main():
         for chain in entry["chains"]:
             print(f"test_description: group {entry['group']} chain {chain['chain']}: "
                   + ", ".join(f"{cell['name']} at {cell['position']}" for cell in chain["cells"]))
+    if args.spare_map:
+        print(f"test_description: {len(used_flops)} used spare flops, D no longer tied low"
+              + "".join(f"; {flop['name']} in chain {flop['chain']} at {flop['position']} implements "
+                        f"{flop['implements']}" for flop in used_flops))
     print(f"PASS test_description: wrote test_description.json, instructions.csv, boundary.csv, chains.csv and "
           f"shift_timing.csv into {out}")
     return 0

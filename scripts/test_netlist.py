@@ -13,7 +13,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_shift import kit_models, netlist_instances, read_chains  # noqa: E402
-from test_description import read_boundary_order  # noqa: E402
+from spare_cells import map_cell_problems, read_spare_map  # noqa: E402
+from test_description import read_boundary_order, read_netlist  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 SIMULATE = ROOT / "tools" / "simulate.sh"
@@ -29,7 +30,8 @@ OUTPUT_CELLS = 150
 WBR_CELLS = INPUT_CELLS + OUTPUT_CELLS
 PATTERN_BITS = 64
 TB_PATH = "test_netlist_tb.dut"
-# Spare flops have no RTL register; their D is tied low, so they capture 0.
+# Spare flops have no RTL register; their D is tied low, so they capture 0. A spare flop that the spare map
+# uses is loaded and compared as the RTL register it implements.
 SPARE_PREFIX = "spare_"
 
 # the bank whose model carries the fault in the MBIST fault run, and its bit in the MBIST register
@@ -52,14 +54,18 @@ def instruction_codes():
     return codes, int(bits.group(1))
 
 
-def rtl_files():
-    return [ROOT / name for name in json.loads(DESIGN.read_text())["files"]]
+def rtl_files(design=None):
+    """RTL files of a design description, named from its own folder or else from the project's root."""
+    design = Path(design or DESIGN).resolve()
+    names = json.loads(design.read_text())["files"]
+    base = design.parent if any((design.parent / name).is_file() for name in names) else ROOT
+    return [base / name for name in names]
 
 
-def rtl_modules():
+def rtl_modules(design=None):
     """Text of every RTL module, without comments."""
     modules = {}
-    for path in rtl_files():
+    for path in rtl_files(design):
         text = re.sub(r"//[^\n]*", "", path.read_text())
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
         for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, flags=re.S):
@@ -83,6 +89,8 @@ def declaration(text, variable):
     for match in re.finditer(pattern + rf"\b{re.escape(variable)}\b\s*((?:\[[^\]]*\]\s*)*)[;,)=]", text,
                              flags=re.M):
         found.add((len(re.findall(r"\[", match.group(2))), match.group(1).endswith("_t")))
+    if not found:
+        raise RuntimeError(f"{variable} is not declared")
     if len(found) != 1:
         raise RuntimeError(f"{variable}: {len(found)} different declarations")
     return found.pop()
@@ -107,7 +115,50 @@ def register_reference(name, modules, instances):
     return expression, indices[unpacked] if len(indices) > unpacked else 0, enumeration
 
 
-def reference_state(chains, stored):
+def rtl_register_problem(name, design=None):
+    """Why a name is no register of the RTL: it must be declared and take a nonblocking assignment."""
+    modules = rtl_modules(design)
+    instances = module_instances(modules)
+    module = "ainslie_l2"
+    for segment in name.split("$", 1)[0].split(".")[:-1]:
+        module = instances[module].get(re.sub(r"\[\d+\]$", "", segment), module)
+    try:
+        expression, _, _ = register_reference(name, modules, instances)
+    except RuntimeError as error:
+        return f"{module}: {error}"
+    variable = expression.split(".")[-1].split("[")[0]
+    if not re.search(rf"(?:^|[;\s]){re.escape(variable)}\s*(?:\[[^\]]*\]\s*)*<=", modules[module], flags=re.M):
+        return f"{variable} of {module} takes no nonblocking assignment, so it is no register"
+    return None
+
+
+def check_spare_map(path, places, netlist_cells, design=None):
+    """Spare flops of the map by instance with the register each implements, and the map's problems."""
+    entries, problems = read_spare_map(path)
+    wrong = map_cell_problems(entries, netlist_cells, "netlist")
+    problems += [problem for _, problem in wrong]
+    entries = {name: entry for name, entry in entries.items() if name not in {entry["instance"] for entry, _ in wrong}}
+    registers = {name.split("$", 1)[0]: name for name in places if not name.startswith(SPARE_PREFIX)}
+    mapped = {}
+    for name, entry in sorted(entries.items(), key=lambda item: item[1]["line"]):
+        if entry["kind"] != "register":
+            continue
+        where = f"line {entry['line']}"
+        register = entry["implements"].split("$", 1)[0]
+        if name not in places:
+            problems.append(f"{where}: {name} stands in no scan chain")
+        elif register in registers:
+            chain, position = places[registers[register]]
+            problems.append(f"{where}: {register} is scan cell {registers[register]} already, in chain {chain} at "
+                            f"position {position}")
+        elif reason := rtl_register_problem(entry["implements"], design):
+            problems.append(f"{where}: {entry['implements']} is no register of the reference RTL: {reason}")
+        else:
+            mapped[name] = entry["implements"]
+    return entries, mapped, problems
+
+
+def reference_state(chains, stored, mapped):
     """The reference run's state module: deposit the loaded chains, read them back after capture, time MBIST."""
     modules = rtl_modules()
     instances = module_instances(modules)
@@ -117,9 +168,10 @@ def reference_state(chains, stored):
         index = chain["index"]
         readback.append(f'    text = "";')
         for position, cell in enumerate(chain["cells"]):
-            if cell["name"].startswith(SPARE_PREFIX):
+            if cell["name"].startswith(SPARE_PREFIX) and cell["name"] not in mapped:
                 continue
-            expression, bit, enumeration = register_reference(cell["name"], modules, instances)
+            expression, bit, enumeration = register_reference(mapped.get(cell["name"], cell["name"]), modules,
+                                                              instances)
             value = f"({expression} & ~(1'b1 << {bit})) | (1'b{stored[index][position]} << {bit})"
             if enumeration:
                 value = f"type({expression})'({value})"
@@ -356,7 +408,11 @@ def judge(case, run, reference, extra=None):
     return True
 
 
-def judge_capture(chains, run, reference, stored, unload_streams, unload_shifts):
+def cell_label(name, mapped):
+    return f"{name} ({mapped[name]})" if name in mapped else name.split("$")[0]
+
+
+def judge_capture(chains, run, reference, stored, unload_streams, unload_shifts, mapped):
     """Compare the unloaded capture with the RTL's capture from the same state, and each chain's flush."""
     shift_failures = []
     capture_failures = []
@@ -388,11 +444,12 @@ def judge_capture(chains, run, reference, stored, unload_streams, unload_shifts)
             flip = sum(inverting[position:]) % 2
             bit = stream[shift]
             observed[position] = str(int(bit) ^ flip) if bit in "01" else "x"
-        # set the spare flops apart, since the reference holds only the RTL registers
-        registers = [position for position in range(length)
-                     if not chain["cells"][position]["name"].startswith(SPARE_PREFIX)]
+        # set the unused spare flops apart, since the reference holds only the RTL registers
+        unused = [chain["cells"][position]["name"].startswith(SPARE_PREFIX)
+                  and chain["cells"][position]["name"] not in mapped for position in range(length)]
+        registers = [position for position in range(length) if not unused[position]]
         spares += [(index, chain["cells"][position]["name"], observed[position]) for position in range(length)
-                   if chain["cells"][position]["name"].startswith(SPARE_PREFIX)]
+                   if unused[position]]
         expected = reference["captured"].get("captured", {}).get(index)
         loaded = reference["captured"].get("loaded", {}).get(index)
         if expected is None or len(expected) != len(registers) or loaded is None or len(loaded) != len(registers):
@@ -409,7 +466,7 @@ def judge_capture(chains, run, reference, stored, unload_streams, unload_shifts)
         open_bits += expected.count("x")
         compared += len(registers) - expected.count("x")
         if wrong:
-            names = ", ".join(chain["cells"][position]["name"].split("$")[0] for position in wrong[:3])
+            names = ", ".join(cell_label(chain["cells"][position]["name"], mapped) for position in wrong[:3])
             capture_failures.append(f"chain {index}: {len(wrong)} of {len(registers)} captured bits differ from the "
                                     f"RTL, such as {names}")
     if not changed and not capture_failures:
@@ -431,6 +488,7 @@ def main():
     parser.add_argument("--faults", help="fault file: a macro fault and netlist edits for the main run")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for the simulations")
+    parser.add_argument("--spare-map", help="used spare cells: INSTANCE, KIND and IMPLEMENTS a line, tab separated")
     args = parser.parse_args()
     DESIGN = Path(args.design)
     began = time.time()
@@ -440,6 +498,7 @@ def main():
     netlist = Path(args.netlist).resolve()
     print(f"test_netlist: netlist {netlist}")
     print(f"test_netlist: chains {args.chains}")
+    print(f"test_netlist: reference RTL {DESIGN}, {len(rtl_files())} files in {os.path.commonpath(rtl_files())}")
     chains = read_chains(args.chains, CHAINS)
     codes, wir_bits = instruction_codes()
     faults = json.loads(Path(args.faults).read_text()) if args.faults else {}
@@ -452,6 +511,24 @@ def main():
         print(f"FAIL test_netlist: {len(missing)} described cells are not in the netlist, such as {missing[:3]}")
         return 1
     print(f"test_netlist: {len(chains)} chains, {sum(len(chain['cells']) for chain in chains)} cells")
+
+    # read the used spare cells: a used spare flop stands for its RTL register
+    mapped = {}
+    if args.spare_map:
+        _, _, netlist_cells = read_netlist(netlist)
+        places = {cell["name"]: (chain["index"], position) for chain in chains
+                  for position, cell in enumerate(chain["cells"])}
+        entries, mapped, problems = check_spare_map(args.spare_map, places, netlist_cells)
+        for problem in problems:
+            print(f"FAIL test_netlist: spare map {args.spare_map} {problem}")
+        if problems:
+            print(f"FAIL test_netlist: {len(problems)} problems in the spare map {args.spare_map}")
+            return 1
+        gates = len(entries) - len(mapped)
+        print(f"test_netlist: spare map {args.spare_map}: {len(mapped)} spare flops compared as RTL registers, "
+              f"{gates} spare gates")
+        for name, register in sorted(mapped.items()):
+            print(f"test_netlist: {name} in chain {places[name][0]} at position {places[name][1]} is {register}")
 
     # map LVT and SLVT cells onto the RVT models, which are the only ones the kit ships and have the same function
     text = re.sub(r"\b(\w+_ASAP7_75t_)(SL|L)\b", r"\1R", text)
@@ -478,7 +555,7 @@ def main():
         for position, cell in enumerate(chain["cells"]):
             stored[chain["index"]].append(load_streams[chain["index"]][load_shifts - 1 - position] ^ flip)
             flip ^= int(cell["inverting"])
-    (work / "reference_state.sv").write_text(reference_state(chains, stored))
+    (work / "reference_state.sv").write_text(reference_state(chains, stored, mapped))
     (work / "netlist_state.sv").write_text(netlist_state())
 
     # file lists
@@ -527,7 +604,7 @@ def main():
 
     # judge every case
     shift_failures, capture_failures, compared, open_bits, changed, spares = judge_capture(
-        chains, netlist_run, reference, stored, unload_streams, unload_shifts)
+        chains, netlist_run, reference, stored, unload_streams, unload_shifts, mapped)
     print(f"test_netlist: {len(spares)} spare flops, which have no RTL register, are left out of the comparison")
     for index in sorted({index for index, _, _ in spares}):
         names = [name for chain, name, _ in spares if chain == index]
@@ -544,6 +621,7 @@ def main():
                 passed = False
             else:
                 note = f", {open_bits} left open by the RTL" if open_bits else ""
+                note += f", including {len(mapped)} used spare flops" if mapped else ""
                 note += f"; {len(spares)} spare flops captured the 0 of their tied D" if spares else ""
                 print(f"PASS wp_intest_capture: {compared} captured bits equal the RTL's capture from the same "
                       f"register state, {changed} of them changed at the capture edge{note}")

@@ -255,6 +255,69 @@ release-1.1:
 pins-release-1.1: release-1.1
 	python3 scripts/pins_from_def.py $(RELEASE_1_1_DEF) --release 1.1 --out flow/pins_release_1_1.tcl
 
+# Release 1.3, the hold-stall ECO: release 1.2's RTL, bench and model with eco/hold_stall.patch applied, in a copy.
+# The copy is synthesized for the equivalence reference only; the layout change is the metal-only ECO stage on
+# release 1.2's final database, which the targets above still build.
+STALL_DIR = build/stall
+STALL_SRC = $(STALL_DIR)/src
+STALL_PATCH = eco/hold_stall.patch
+STALL_DESIGN = $(STALL_SRC)/design.json
+STALL_SYNTH_DIR = $(STALL_DIR)/synth
+STALL_SYNTH = $(STALL_SYNTH_DIR)/synth.v
+STALL_SOURCES := design.json $(RTL_FILES) $(wildcard rtl/sim/*.sv) $(wildcard tb/*.sv) model/l2_ref_model.sv
+STALL_RTL_FILES := $(addprefix $(STALL_SRC)/,$(RTL_FILES))
+STALL_STAMP_DIR = $(STALL_DIR)/stamps
+
+.PHONY: stall-sources stall-synth
+
+$(STALL_STAMP_DIR)/sources: FORCE
+	$(call content_stamp,$(STALL_PATCH) $(STALL_SOURCES) scripts/eco_design.py)
+
+$(STALL_DESIGN): $(STALL_STAMP_DIR)/sources
+	rm -rf $(STALL_SRC)
+	@mkdir -p $(STALL_SRC)
+	cp -r rtl tb model design.json $(STALL_SRC)/
+	patch -p1 -s -d $(STALL_SRC) < $(STALL_PATCH)
+	python3 scripts/eco_design.py $@ --root $(STALL_SRC)
+
+stall-sources: $(STALL_DESIGN)
+
+$(STALL_STAMP_DIR)/synth: $(STALL_DESIGN) FORCE
+	$(call content_stamp,$(STALL_RTL_FILES) $(SYNTH_CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/libraries.mk,$(FLOW_DONT_USE))
+
+$(STALL_SYNTH): SYNTH_DIR = $(STALL_SYNTH_DIR)
+$(STALL_SYNTH): RTL_FILES = $(STALL_RTL_FILES)
+$(STALL_SYNTH): $(STALL_STAMP_DIR)/synth
+	@mkdir -p $(STALL_SYNTH_DIR)
+	@echo "synthesis of the hold-stall copy"
+	$(synthesize)
+
+stall-synth: $(STALL_SYNTH)
+
+# Change list of the metal-only ECO, from the difference between release 1.2's final netlist and the patched
+# synthesis, with the map of the spare cells that it uses. Both are committed; stall-plan writes them again, and
+# stall-plan-check shows that the committed files are what the script gives.
+STALL_CHANGES = eco/hold_stall_changes.tsv
+STALL_SPARE_MAP = eco/hold_stall_spares.txt
+STALL_PLAN_DIR = $(STALL_DIR)/plan
+STALL_PLAN = python3 scripts/eco_stall_plan.py --netlist $(FINAL_NETLIST) --reference $(STALL_SYNTH) --def $(FINAL_DEF) \
+  --chains $(RESULTS_DIR)/scan_chains.json --libs $(SLOW_STD_LIBS)
+
+.PHONY: stall-plan stall-plan-check
+
+stall-plan: $(FINAL_DEF) $(STALL_SYNTH)
+	@mkdir -p $(STALL_PLAN_DIR)
+	$(STALL_PLAN) --changes $(STALL_CHANGES) --spare-map $(STALL_SPARE_MAP) --report $(STALL_PLAN_DIR)/plan.json
+
+stall-plan-check: $(FINAL_DEF) $(STALL_SYNTH)
+	@mkdir -p $(STALL_PLAN_DIR)
+	$(STALL_PLAN) --changes $(STALL_PLAN_DIR)/changes.tsv --spare-map $(STALL_PLAN_DIR)/spares.txt --report $(STALL_PLAN_DIR)/plan.json \
+	  > $(STALL_PLAN_DIR)/plan.log 2>&1 || { tail -20 $(STALL_PLAN_DIR)/plan.log; exit 1; }
+	@grep "^eco plan: \(tap\|cells\|the patched\)" $(STALL_PLAN_DIR)/plan.log
+	@cmp -s $(STALL_PLAN_DIR)/changes.tsv $(STALL_CHANGES) || { echo "FAIL stall-plan-check: $(STALL_CHANGES) is not what the plan gives"; exit 1; }
+	@cmp -s $(STALL_PLAN_DIR)/spares.txt $(STALL_SPARE_MAP) || { echo "FAIL stall-plan-check: $(STALL_SPARE_MAP) is not what the plan gives"; exit 1; }
+	@echo "stall-plan-check: the committed change list and spare map are the plan's"
+
 # Constraints of every mode on the placed design: warnings are errors
 MODES = func shift capture mbist
 constraints-check: $(RESULTS_DIR)/3_place.odb

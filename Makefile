@@ -318,6 +318,112 @@ stall-plan-check: $(FINAL_DEF) $(STALL_SYNTH)
 	@cmp -s $(STALL_PLAN_DIR)/spares.txt $(STALL_SPARE_MAP) || { echo "FAIL stall-plan-check: $(STALL_SPARE_MAP) is not what the plan gives"; exit 1; }
 	@echo "stall-plan-check: the committed change list and spare map are the plan's"
 
+# Release 1.3 layout: the metal-only ECO on release 1.2's final database. Its inputs are the change list, 1.2's final
+# files and the stage's scripts, stamped by content, so the stage never starts 1.2's flow and is redone only when one
+# of them changes. Every cell keeps its master and place; only the changed nets are routed again, on M2 to M5, while
+# every other net is held as special wiring in a scratch design and its wires stay as in 1.2.
+STALL_LAYOUT_DIR = $(STALL_DIR)/layout
+METAL_BASE = $(RESULTS_DIR)/7_eco
+METAL_BOTTOM_LAYER = M2
+METAL_TOP_LAYER = M5
+METAL_LYT = $(FLOW_DIR)/objects/asap7/$(DESIGN_TOP)/base/klayout.lyt
+METAL_SCRIPTS = flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_write.tcl tools/eco_metal_checks.tcl \
+  scripts/metal_def.py scripts/def_wiring.py flow/libraries.mk
+METAL_TECH_LEF = $(firstword $(FLOW_LEFS))
+STALL_LAYOUT = $(STALL_LAYOUT_DIR)/$(DESIGN_TOP)
+STALL_DEF = $(STALL_LAYOUT).def
+STALL_GDS = $(STALL_LAYOUT).gds
+STALL_MASK_REPORT = $(STALL_LAYOUT_DIR)/mask_diff.rpt
+METAL_ENV = FLOW_LEFS="$(FLOW_LEFS)" METAL_CHECKS_TCL=tools/eco_metal_checks.tcl
+
+.PHONY: stall-layout stall-mask-diff stall-mask-diff-bad stall-changes-bad
+
+$(STALL_STAMP_DIR)/layout: $(FINAL_GDS) FORCE
+	$(call content_stamp,$(STALL_CHANGES) $(METAL_BASE).odb $(METAL_BASE).def $(METAL_BASE).gds $(METAL_LYT) $(METAL_SCRIPTS),$(METAL_BOTTOM_LAYER) $(METAL_TOP_LAYER))
+
+# Apply the change list, hold the other nets, route the changed ones, splice their wires into the patched DEF and draw
+# them into the patched database. The database's own DEF must equal the spliced one byte for byte.
+$(STALL_DEF): $(STALL_STAMP_DIR)/layout
+	@mkdir -p $(STALL_LAYOUT_DIR)/work
+	rm -f $(STALL_LAYOUT).* $(STALL_LAYOUT_DIR)/work/*
+	$(METAL_ENV) METAL_IN=$(METAL_BASE).odb METAL_CHANGES=$(STALL_CHANGES) METAL_OUT=$(STALL_LAYOUT_DIR)/work/patched \
+	  $(PNR) -threads 4 flow/eco_metal.tcl > $(STALL_LAYOUT_DIR)/work/patched.log 2>&1 \
+	  || { grep -v "^read \|ODB-0227\|ODB-0394" $(STALL_LAYOUT_DIR)/work/patched.log | tail -20; exit 1; }
+	@grep "^eco metal:" $(STALL_LAYOUT_DIR)/work/patched.log | grep -v " -> "
+	python3 scripts/metal_def.py hold $(STALL_LAYOUT_DIR)/work/patched.def --nets $(STALL_LAYOUT_DIR)/work/patched.nets \
+	  --tech-lef $(METAL_TECH_LEF) --out $(STALL_LAYOUT_DIR)/work/scratch.def
+	$(METAL_ENV) METAL_SCRATCH=$(STALL_LAYOUT_DIR)/work/scratch.def METAL_OUT=$(STALL_LAYOUT_DIR)/work/routed \
+	  METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) METAL_TOP_LAYER=$(METAL_TOP_LAYER) \
+	  $(PNR) -threads 4 flow/eco_metal_route.tcl > $(STALL_LAYOUT_DIR)/work/routed.log 2>&1 \
+	  || { grep -v "^read " $(STALL_LAYOUT_DIR)/work/routed.log | tail -20; exit 1; }
+	@grep "^eco metal route:\|Number of violations\|DRT-9903\|DRT-9905" $(STALL_LAYOUT_DIR)/work/routed.log | tail -5
+	python3 scripts/metal_def.py splice $(STALL_LAYOUT_DIR)/work/patched.def $(STALL_LAYOUT_DIR)/work/routed.def \
+	  --nets $(STALL_LAYOUT_DIR)/work/patched.nets --tech-lef $(METAL_TECH_LEF) --out $(STALL_LAYOUT_DIR)/work/spliced.def
+	python3 scripts/metal_def.py wires $(STALL_LAYOUT_DIR)/work/spliced.def --nets $(STALL_LAYOUT_DIR)/work/patched.nets \
+	  --tech-lef $(METAL_TECH_LEF) --out $(STALL_LAYOUT_DIR)/work/wires.txt
+	$(METAL_ENV) METAL_PATCHED=$(STALL_LAYOUT_DIR)/work/patched.odb METAL_WIRES=$(STALL_LAYOUT_DIR)/work/wires.txt \
+	  METAL_OUT=$(STALL_LAYOUT) RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  $(PNR) -threads 4 flow/eco_metal_write.tcl > $(STALL_LAYOUT_DIR)/work/write.log 2>&1 \
+	  || { grep -v "^read " $(STALL_LAYOUT_DIR)/work/write.log | tail -20; exit 1; }
+	@grep "^eco metal write:" $(STALL_LAYOUT_DIR)/work/write.log
+	@cmp -s $(STALL_DEF) $(STALL_LAYOUT_DIR)/work/spliced.def \
+	  || { echo "the database's DEF differs from the spliced DEF"; rm -f $(STALL_DEF); exit 1; }
+	@echo "the database's DEF equals the spliced DEF"
+	cp $(RESULTS_DIR)/scan_chains.json $(STALL_LAYOUT_DIR)/scan_chains.json
+
+# Stream with a run-time copy of the technology file whose LEF paths are absolute: its own paths count from 1.2's
+# results folder, and from any other folder the vias are lost with mixed-case warnings only.
+$(STALL_GDS): $(STALL_DEF)
+	sed 's|<lef-files>|<lef-files>$(abspath $(RESULTS_DIR))/|g' $(METAL_LYT) > $(STALL_LAYOUT_DIR)/work/klayout.lyt
+	GDS_ALLOW_EMPTY="fake.*" KLAYOUT_CMD=$$(command -v klayout) $(FLOW_HOME)/scripts/klayout.sh -zz \
+	  -rd design_name=$(DESIGN_TOP) -rd in_def=$(abspath $(STALL_DEF)) -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$(abspath $(STALL_GDS)) -rd tech_file=$(abspath $(STALL_LAYOUT_DIR))/work/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(STALL_LAYOUT_DIR)/work/gds.log 2>&1 \
+	  || { tail -20 $(STALL_LAYOUT_DIR)/work/gds.log; rm -f $(STALL_GDS); exit 1; }
+	@if grep -i "warning" $(STALL_LAYOUT_DIR)/work/gds.log | grep -v "Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU"; then \
+	  echo "the GDS stream warned beyond the empty macros"; rm -f $(STALL_GDS); exit 1; fi
+
+stall-layout: $(STALL_GDS)
+
+# Changed masks against release 1.2: DEF shapes by layer and net, GDS layers by XOR
+$(STALL_MASK_REPORT): $(STALL_GDS) scripts/mask_diff.py
+	python3 scripts/mask_diff.py $(METAL_BASE).def $(STALL_DEF) --tech-lef $(METAL_TECH_LEF) --top-layer $(METAL_TOP_LAYER) \
+	  --nets $(STALL_LAYOUT_DIR)/work/patched.nets --gds $(METAL_BASE).gds $(STALL_GDS) --lyt $(STALL_LAYOUT_DIR)/work/klayout.lyt \
+	  --report $@.new > $(STALL_LAYOUT_DIR)/work/mask_diff.log 2>&1; status=$$?; grep -v "^mask diff: GDS " $@.new; \
+	  test $$status -eq 0 && mv $@.new $@
+
+stall-mask-diff: $(STALL_MASK_REPORT)
+
+# The mask report must refuse a hand-edited layout with a moved spare cell and a net through M6
+MASK_DIFF_BAD_FAULTS = "cells differ in master, place or orientation" "layer M6 above M5 changed, needed by link" \
+  "layer V5 above M5 changed, needed by link"
+stall-mask-diff-bad:
+	@mkdir -p $(STALL_LAYOUT_DIR)
+	@if python3 scripts/mask_diff.py tests/cases/mask_diff_base.def tests/cases/mask_diff_bad.def \
+	  --tech-lef $(METAL_TECH_LEF) --top-layer M5 > $(STALL_LAYOUT_DIR)/mask_diff_bad.log 2>&1; then \
+	  echo "the mask report passed a bad layout"; exit 1; fi
+	@for fault in $(MASK_DIFF_BAD_FAULTS); do \
+	  grep -qF "$$fault" $(STALL_LAYOUT_DIR)/mask_diff_bad.log || { echo "the mask report missed: $$fault"; exit 1; }; \
+	done
+	@grep "FAIL" $(STALL_LAYOUT_DIR)/mask_diff_bad.log
+	@echo "the mask report refused tests/cases/mask_diff_bad.def for each planted fault"
+
+# The stage must refuse each bad change list with its own message, before any edit
+METAL_CHANGES_BAD = old_net:"is on spare_34_low in the database, not on spare_35_low" instance:"no instance spare_99_inv_0" \
+  pin:"has no pin B" new_net:"no net stall_flag, and a new net's name must start with eco_" two_drivers:"net _009224_ has 2 drivers"
+stall-changes-bad:
+	@mkdir -p $(STALL_LAYOUT_DIR)/bad
+	@for case in $(METAL_CHANGES_BAD); do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if $(METAL_ENV) METAL_IN=$(METAL_BASE).odb METAL_CHANGES=tests/cases/metal_changes_bad/$$name.txt \
+	    METAL_OUT=$(STALL_LAYOUT_DIR)/bad/$$name $(PNR) -threads 4 flow/eco_metal.tcl > $(STALL_LAYOUT_DIR)/bad/$$name.log 2>&1; then \
+	    echo "the stage took tests/cases/metal_changes_bad/$$name.txt"; exit 1; fi; \
+	  grep -F "eco metal: FAIL" $(STALL_LAYOUT_DIR)/bad/$$name.log | grep -qF "$$message" \
+	    || { echo "the stage refused $$name.txt without: $$message"; tail -3 $(STALL_LAYOUT_DIR)/bad/$$name.log; exit 1; }; \
+	  grep -F "eco metal: FAIL" $(STALL_LAYOUT_DIR)/bad/$$name.log; \
+	done
+	@echo "the stage refused every bad change list in tests/cases/metal_changes_bad/"
+
 # Constraints of every mode on the placed design: warnings are errors
 MODES = func shift capture mbist
 constraints-check: $(RESULTS_DIR)/3_place.odb

@@ -59,6 +59,17 @@ place = {}
 for match in re.finditer(r"-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components):
     place[match.group(1).replace("\\", "")] = (int(match.group(2)) / 1000.0, int(match.group(3)) / 1000.0)
 
+# Routing layers of every net, so that a tap keeps the masks above M5: a net whose wires reach M6 would be routed
+# again in full by the ECO stage
+TOP_LAYER = 5
+nets_text = text[text.index("\nNETS "):text.index("\nEND NETS")]
+net_top = {}
+for block in re.split(r"\n\s*- ", nets_text)[1:]:
+    name = block.split(None, 1)[0].replace("\\", "")
+    layers = [int(layer) for layer in re.findall(r"(?:ROUTED|NEW)\s+M(\d+)", block)]
+    net_top[name] = max(layers, default=0)
+
+
 # The spare cells that the change uses, each with its role. The flag is a group 1 spare flop beside the hold bits,
 # the set term sits beside the admission logic of the replay queue, and the read terms beside the read registers.
 SPARES = {
@@ -216,8 +227,27 @@ def admit(run):
     return packed((8 - in_use) > fresh)
 
 
-def register_output(key):
-    return design.instances[registers[key]][1]["QN"]
+def register_output(key, reader):
+    """The inverted output of a register, or a net equal to it whose wires stay on M5 or below"""
+    net = design.instances[registers[key]][1]["QN"]
+    if net_top.get(net, 0) <= TOP_LAYER:
+        return net
+    log(f"{net}, the output of {key}, has wires on M{net_top[net]}")
+    try:
+        return tap(f"{key} inverted", lambda run: ~run.q(key), reader, quiet=True)
+    except LookupError:
+        pass
+    # take the register's true output through a spare inverter of the reader's cluster
+    true_net = tap(key, lambda run: run.q(key), reader)
+    cluster = re.match(r"(spare_\d+)_", reader).group(1)
+    free = [f"{cluster}_inv_{index}" for index in range(3) if f"{cluster}_inv_{index}" not in SPARES.values()]
+    if not free:
+        fail(f"no free inverter in {cluster} for {key}")
+    role = f"{key.split('.')[-1].replace('[', '_').replace(']', '')}_n"
+    SPARES[role] = free[0]
+    DESCRIPTIONS[role] = f"{key} inverted, in place of its output net, whose wires reach M6"
+    EXTRA_GATES.append((role, {"A": true_net}, "Y"))
+    return out(role)
 
 
 def distance(net, point):
@@ -232,7 +262,14 @@ def cluster_place(instance):
     return place[instance]
 
 
-def tap(name, target, reader, mask=None):
+EXTRA_GATES = []
+
+
+def out(role):
+    return f"eco_stall_{role}"
+
+
+def tap(name, target, reader, mask=None, quiet=False):
     """The 1.2 net nearest the reader that equals the target in every scenario that defines it (within the mask)"""
     candidates = None
     for run in runs:
@@ -247,8 +284,13 @@ def tap(name, target, reader, mask=None):
                      if isinstance(signal, np.ndarray) and not np.any((signal ^ value) & where)}
         candidates = found if candidates is None else candidates & found
     candidates = sorted(net for net in candidates or () if net in design.driver and net not in netlist_sim.CONSTANTS)
+    high = [net for net in candidates if net_top.get(net, 0) > TOP_LAYER]
+    candidates = [net for net in candidates if net_top.get(net, 0) <= TOP_LAYER]
+    if not candidates and quiet:
+        raise LookupError(name)
     if not candidates:
-        fail(f"no net of the 1.2 netlist equals {name}")
+        fail(f"no net of the 1.2 netlist equals {name} with wires on M{TOP_LAYER} or below"
+             + (f" ({', '.join(high)} reach higher)" if high else ""))
     point = cluster_place(reader)
     chosen = min(candidates, key=lambda net: (distance(net, point), net))
     driver = design.driver[chosen]
@@ -264,10 +306,11 @@ def waiting_request(run):
 
 taps = {}
 for tenant in range(TENANTS):
-    taps[f"hold_{tenant}_n"] = register_output(f"u_registers.tenant_hold[{tenant}]")
-taps["word_2_n"] = register_output("u_registers.word[2]")
-taps["word_0_n"] = register_output("u_registers.word[0]")
-taps["write_data_1_n"] = register_output("u_registers.wdata[1]")
+    taps[f"hold_{tenant}_n"] = register_output(f"u_registers.tenant_hold[{tenant}]",
+                                               SPARES[f"hold_{tenant - tenant % 2}{tenant - tenant % 2 + 1}"])
+taps["word_2_n"] = register_output("u_registers.word[2]", SPARES["clear_word"])
+taps["word_0_n"] = register_output("u_registers.word[0]", SPARES["clear_commit"])
+taps["write_data_1_n"] = register_output("u_registers.wdata[1]", SPARES["clear_word"])
 taps["no_request"] = tap("no request waits", waiting_request, SPARES["no_set"])
 no_request_net = taps["no_request"]
 taps["not_admit"] = tap("admission refuses, where a request waits", lambda run: ~admit(run), SPARES["refused_held"],
@@ -287,11 +330,7 @@ old_d = {bit: design.instances[registers[f"u_registers.global_read[{bit}]"]][1][
 flag_qn = design.instances[SPARES["flag"]][1]["QN"]
 
 
-def out(role):
-    return f"eco_stall_{role}"
-
-
-GATES = [
+GATES = EXTRA_GATES + [
     ("hold_01", {"A": taps["hold_0_n"], "B": taps["hold_1_n"]}, "Y"),
     ("hold_23", {"A": taps["hold_2_n"], "B": taps["hold_3_n"]}, "Y"),
     ("none_03", {"A": out("hold_01"), "B": out("hold_23")}, "Y"),

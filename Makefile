@@ -41,7 +41,7 @@ FLOW_LOCK = flock $(FLOW_DIR)/.lock
 ORFS = $(FLOW_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
   WORK_HOME=$(abspath $(FLOW_DIR)) PROJECT_ROOT=$(PROJECT_ROOT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=8 SPARE_CLUSTERS=$(SPARE_CLUSTERS)
 
-.PHONY: release-1.0 release-1.1 pins-release-1.1 all flow synth outline floorplan place cts grt route finish gds eco constraints-check equivalence early floorplan-check \
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.2-head pins-release-1.1 all flow synth outline floorplan place cts grt route finish gds eco constraints-check equivalence early floorplan-check \
   floorplan-check-bad floorplan-check-chains signoff-design bumps signoff record handoff handoff-sessions handoff-checks-bad ci \
   model picture picture-routed picture-units picture-spares handoff-ir handoff-ir-bad FORCE
 
@@ -226,6 +226,10 @@ RELEASE_1_1_TARGET = hold-eco
 RELEASE_1_1_FINAL = build/hold/layout/hold.def
 RELEASE_1_1_SHA256 = cfa8f13181699187e2c15dd83859d53c55599f7ef45fd379caea9b75f0b99fc3
 RELEASE_1_1_DEF = build/release-1.1/$(RELEASE_1_1_FINAL)
+RELEASE_1_2_COMMIT = 860ce1c
+RELEASE_1_2_TARGET = eco
+RELEASE_1_2_FINAL = build/flow/results/asap7/ainslie_l2/base/7_eco.def
+RELEASE_1_2_SHA256 = 5123647c59b2a876914879fbf76015b8b60e2f330578403e7a7255152ab51d71
 
 # 1 release, e.g. 1.1; 2 its variable prefix
 define earlier_release
@@ -250,6 +254,15 @@ release-1.0:
 
 release-1.1:
 	$(call earlier_release,1.1,RELEASE_1_1)
+
+release-1.2:
+	$(call earlier_release,1.2,RELEASE_1_2)
+
+# Release 1.2's final database, which the head still builds from 1.2's unchanged files, against its released hash
+release-1.2-head: $(FINAL_DEF)
+	@sha=$$(sha256sum < $(FINAL_DEF) | cut -c1-64); \
+	if test $$sha = $(RELEASE_1_2_SHA256); then echo "release 1.2 at the head: final DEF sha256 $$sha as released"; \
+	else echo "release 1.2 at the head: final DEF sha256 $$sha, released $(RELEASE_1_2_SHA256)"; exit 1; fi
 
 # Pin places of release 1.1 for the floorplan, written again from its rebuilt final DEF
 pins-release-1.1: release-1.1
@@ -476,16 +489,21 @@ rtl-points-bad:
 early: $(RESULTS_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# The release that make signoff, record and handoff serve: 1.2, the flow's final layout after its ECO stage
-RELEASE_CONFIG = signoff/ainslie_l2.toml
+# The release that make signoff, record and handoff serve: 1.3, the metal-only hold-stall ECO on release 1.2's final
+# database. Release 1.2's configuration, signoff/ainslie_l2.toml, stays as released.
+RELEASE_CONFIG = signoff/ainslie_l2_stall.toml
 RELEASE_LIMITS = signoff/ainslie_l2.limits.toml
-RELEASE_NAME = ainslie_l2
-RELEASE_DESIGN = design.json
-RELEASE_SYNTH = $(SYNTH_NETLIST_FILES)
-RELEASE_DEF = $(FINAL_DEF)
-RELEASE_NETLIST = $(FINAL_NETLIST)
-RELEASE_SPEF = $(FINAL_SPEF)
-RELEASE_GDS = $(FINAL_GDS)
+RELEASE_NAME = ainslie_l2_stall
+RELEASE_DESIGN = $(STALL_DESIGN)
+RELEASE_SYNTH = $(STALL_SYNTH)
+RELEASE_DEF = $(STALL_DEF)
+RELEASE_NETLIST = $(STALL_LAYOUT).v
+RELEASE_SPEF = $(STALL_LAYOUT).spef
+RELEASE_GDS = $(STALL_GDS)
+RELEASE_SPARE_MAP = $(STALL_SPARE_MAP)
+# Paths through the ECO's new nets, reported in each hand-off timing session: LABEL:NET_PATTERN
+HANDOFF_NEW_PATHS = set:eco_stall_no_set clear:eco_stall_clear flag:eco_stall_set_or_keep status:eco_stall_status_read \
+  config:eco_stall_config_select
 
 signoff-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
@@ -494,9 +512,10 @@ signoff-design:
 bumps: $(FINAL_DEF)
 	python3 scripts/bumps.py $(FINAL_DEF) --out signoff/bumps.toml
 
-# Whole sign-off from a clean checkout: the flow to GDS with its ECO stage, release 1.1's final DEF rebuilt from its
-# commit for the frozen integration view, every check of the release's configuration on the all-miss workload, power
-# and drop on the shift workload, then the project's own checks on the release's layout. The whole sign-off runs in the background, since the shift-power
+# Whole sign-off from a clean checkout: release 1.2's flow to GDS with its ECO stage, its final DEF checked against its
+# released hash, the patched copy and its synthesis, the metal-only ECO stage and its changed-mask report, every
+# check of the release's configuration on the all-miss workload, power and drop on the shift workload, then the
+# project's own checks on the release's layout. The whole sign-off runs in the background, since the shift-power
 # variant (its own output folder) and the own checks read only the flow's results; their output goes to
 # signoff_side.log, which is printed once the sign-off has ended. Each step runs on its own line, so that make -n only
 # prints the sign-off runs. SIGNOFF_FLAGS=--release runs the release bars (see record below).
@@ -505,8 +524,8 @@ SHIFT_POWER = -D variant=-shift -D power_mode=shift -D power_run=test=shift_powe
 SIGNOFF_FLAGS ?=
 SIDE_LOG = $(FLOW_DIR)/signoff_side.log
 RELEASE_CHECKS = CHECK_DEF=$(RELEASE_DEF) CHECK_NETLIST=$(RELEASE_NETLIST) ROUTED_DEF=$(RELEASE_DEF) ROUTED_SPEF=$(RELEASE_SPEF) \
-  SCAN_CHAINS=$(RELEASE_CHAINS) TEST_NETLIST=$(RELEASE_NETLIST) TEST_DESIGN=$(RELEASE_DESIGN)
-signoff: eco synth bumps release-1.1
+  SCAN_CHAINS=$(RELEASE_CHAINS) TEST_NETLIST=$(RELEASE_NETLIST) TEST_DESIGN=$(RELEASE_DESIGN) SPARE_MAP=$(RELEASE_SPARE_MAP)
+signoff: eco synth bumps release-1.2-head stall-synth stall-mask-diff
 	@rm -f $(FLOW_DIR)/signoff.failed $(FLOW_DIR)/signoff.ended $(SIDE_LOG)
 	{ signoff run $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) || touch $(FLOW_DIR)/signoff.failed; touch $(FLOW_DIR)/signoff.ended; } &
 	signoff run $(RELEASE_CONFIG) $(SHIFT_POWER) --only power,ir >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
@@ -524,7 +543,7 @@ signoff: eco synth bumps release-1.1
 # configuration with no rows yet needs the audit's figures too:
 # make record RECORD_CHECKS=$(RECORD_CHECKS),sdc,constrained,exceptions (about an hour).
 RECORD_CHECKS = bench,design,size,placement,frozen,routing,power,ir,slack,goals
-record: eco synth bumps release-1.1
+record: eco synth bumps release-1.2-head stall-synth stall-layout
 	signoff run $(RELEASE_CONFIG) --record --only $(RECORD_CHECKS) --out build/signoff/record
 
 # Floorplan and scan targets on the placed design

@@ -15,6 +15,27 @@ a figure depends on the layout (chain lengths, first and last registers, the
 places of the spare flip-flops, capture-only cells), take it again from the
 description files of the netlist that you receive.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a metal-only revision of 1.2. The wrapper, its instructions,
+the boundary register, the MBIST register, the shift timing and every scan
+chain with its length and order are those of 1.2. One spare flip-flop,
+``spare_30_flop_0`` (group 1, chain 5, position 139), now holds the RTL
+register ``u_registers.hold_stall`` (``STATUS`` bit 1). Its scan input, SE
+pin, clock and place are 1.2's; only its D input and QN output are new. It
+therefore captures the flag's next state on the capture edge instead of 0,
+and the test-feature comparison loads and compares it as that register, with
+the 9,721 registers of 1.2. The other 121 spare flip-flops are unchanged and
+still capture 0.
+
+The checks know which spare cells an ECO has used from a committed map,
+``eco/hold_stall_spares.txt``, which names each used spare instance with the
+RTL register or the term that it implements (``SPARE_MAP`` on the make
+command line; 1.2 has none). The description files list the used spare flop
+under ``used_spare_flops`` with its register, and count it no longer among
+the spare flops.
+
 Changes in release 1.2
 ----------------------
 
@@ -52,10 +73,9 @@ names of each chain's spare flops (columns ``spare_flops`` and
 A metal-only ECO that uses a spare flop as a new register changes only the
 nets on its D input and QN output. Its scan input, SE and clock stay, so the
 flop keeps its place, every chain keeps its length and the chains stay
-balanced. Only the captured value of that cell changes. Note that both
-scripts below know a spare flop by the ``spare_`` prefix of its name, so
-after such an ECO the test description still lists that cell as a spare flop
-and the comparison still expects 0 from it.
+balanced. Only the captured value of that cell changes, and the map of used
+spare cells (section Changes in release 1.3) tells the scripts below which
+register the flop now holds.
 
 Description files
 -----------------

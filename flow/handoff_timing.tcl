@@ -241,6 +241,42 @@ puts $handle ""
 puts $handle "summary: mode $mode corner $corner setup_ps $setup_slack hold_ps $hold_slack setup_tns_ps $setup_tns hold_tns_ps $hold_tns unclocked $unclocked unconstrained $unconstrained"
 close $handle
 
+# Report the worst setup and hold slack of the paths through the nets of a metal-only ECO, each group
+# named LABEL:PATTERN in HANDOFF_NEW_PATHS
+if {[info exists ::env(HANDOFF_NEW_PATHS)] && $::env(HANDOFF_NEW_PATHS) ne ""} {
+  set handle [open $report a]
+  puts $handle "== Worst slack of the paths through the ECO's new nets"
+  foreach group $::env(HANDOFF_NEW_PATHS) {
+    lassign [split $group :] label pattern
+    set nets [get_nets -quiet $pattern]
+    if {![llength $nets]} {
+      error "handoff timing: no net matches $pattern for the new paths $label"
+    }
+    set worst {}
+    foreach side {max min} {
+      set slack {}
+      foreach path [find_timing_paths -through $nets -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        set value [get_property $path slack]
+        if {$slack eq "" || $value < $slack} {
+          set slack $value
+          set path_end [get_full_name [get_property $path endpoint]]
+          set path_start [get_full_name [get_property $path startpoint]]
+        }
+      }
+      if {$slack eq ""} {
+        error "handoff timing: no timed path through $pattern ($label), $side"
+      }
+      lappend worst [format %.1f $slack] "$path_start -> $path_end"
+    }
+    lassign $worst setup setup_path hold hold_path
+    puts $handle "new paths: mode $mode corner $corner $label setup_ps $setup hold_ps $hold"
+    puts $handle "  setup: $setup_path"
+    puts $handle "  hold: $hold_path"
+  }
+  close $handle
+  progress "timed the new paths"
+}
+
 # Report the worst slack of each group
 heading "Worst slack of each path group, setup"
 report_checks -path_delay max -format slack_only -digits 1 >> $report

@@ -54,7 +54,8 @@ handoff: $(HANDOFF_FLOW)
 	cp $(RELEASE_CHAINS) $(HANDOFF_DIR)/scan_chains.json
 	python3 scripts/pin_order.py $(RELEASE_DEF) --out $(HANDOFF_DIR)/ainslie_l2_pins.csv
 	python3 scripts/boundary_register.py $(RELEASE_NETLIST) --lefs $(FLOW_LEFS) --out $(HANDOFF_DIR)/ainslie_l2_boundary.csv
-	python3 scripts/test_description.py $(RELEASE_NETLIST) --design $(RELEASE_DESIGN) --chains $(RELEASE_CHAINS) --out $(HANDOFF_DIR)/test
+	python3 scripts/test_description.py $(RELEASE_NETLIST) --design $(RELEASE_DESIGN) --chains $(RELEASE_CHAINS) --out $(HANDOFF_DIR)/test \
+	  $(if $(RELEASE_SPARE_MAP),--spare-map $(RELEASE_SPARE_MAP))
 	@for mode in $(MODES); do for corner in SS TT FF; do for report in setup hold; do \
 	  source=$(SIGNOFF_TIMING)/$$mode/$$corner/$$report.rpt; \
 	  test -s $$source || { echo "handoff: $$source is missing: run make signoff first"; exit 1; }; \
@@ -86,7 +87,7 @@ handoff-sessions: $(HANDOFF_REPORTS) $(MODES:%=$(HANDOFF_DIR)/%.sdc) $(HANDOFF_V
 # Timing of one mode and corner; the slow-corner session also writes the mode's stand-alone SDC
 $(HANDOFF_DIR)/timing/%.rpt:
 	$(call handoff_session,timing_$*,HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
-	  HANDOFF_LIBS="$(call handoff_libs,$(lastword $(subst _, ,$*)))" HANDOFF_REPORT=$@ \
+	  HANDOFF_LIBS="$(call handoff_libs,$(lastword $(subst _, ,$*)))" HANDOFF_REPORT=$@ HANDOFF_NEW_PATHS="$(HANDOFF_NEW_PATHS)" \
 	  HANDOFF_SDC=$(if $(filter ss,$(lastword $(subst _, ,$*))),$(HANDOFF_DIR)/$(firstword $(subst _, ,$*)).sdc),flow/handoff_timing.tcl)
 
 $(HANDOFF_DIR)/%.sdc: $(HANDOFF_DIR)/timing/%_ss.rpt

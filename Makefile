@@ -41,7 +41,7 @@ FLOW_LOCK = flock $(FLOW_DIR)/.lock
 ORFS = $(FLOW_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
   WORK_HOME=$(abspath $(FLOW_DIR)) PROJECT_ROOT=$(PROJECT_ROOT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=8 SPARE_CLUSTERS=$(SPARE_CLUSTERS)
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.2-head pins-release-1.1 all flow synth outline floorplan place cts grt route finish gds eco constraints-check equivalence early floorplan-check \
+.PHONY: signoff-design-stall release-1.0 release-1.1 release-1.2 release-1.2-head pins-release-1.1 all flow synth outline floorplan place cts grt route finish gds eco constraints-check equivalence early floorplan-check \
   floorplan-check-bad floorplan-check-chains signoff-design bumps signoff record handoff handoff-sessions handoff-checks-bad ci \
   model picture picture-routed picture-units picture-spares handoff-ir handoff-ir-bad FORCE
 
@@ -501,12 +501,20 @@ RELEASE_NETLIST = $(STALL_LAYOUT).v
 RELEASE_SPEF = $(STALL_LAYOUT).spef
 RELEASE_GDS = $(STALL_GDS)
 RELEASE_SPARE_MAP = $(STALL_SPARE_MAP)
+# The base release of the metal-only revision and the files that go with the hand-off
+HANDOFF_BASE = 1.2
+HANDOFF_BASE_DEF = $(FINAL_DEF)
+HANDOFF_ECO_FILES = $(STALL_MASK_REPORT) $(STALL_CHANGES) $(STALL_SPARE_MAP)
 # Paths through the ECO's new nets, reported in each hand-off timing session: LABEL:NET_PATTERN
 HANDOFF_NEW_PATHS = set:eco_stall_no_set clear:eco_stall_clear flag:eco_stall_set_or_keep status:eco_stall_status_read \
   config:eco_stall_config_select
 
 signoff-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+# The patched copy of release 1.3: lock, design and every bench run
+signoff-design-stall: $(STALL_DESIGN)
+	signoff run $(RELEASE_CONFIG) --only lock,design,bench --out build/signoff/design_stall
 
 # Bump feeds for the drop analysis, from the final DEF's M9 straps
 bumps: $(FINAL_DEF)
@@ -591,7 +599,8 @@ picture-spares: $(RELEASE_DEF)
 # Continuous integration: every step runs in turn, a step on the placed design counts as failed when the flow failed,
 # and the summary counts them
 CI_STEPS = signoff-design place constraints-check equivalence early floorplan-check floorplan-check-bad check-scan-select \
-  check-scan-select-bad check-spare-cells-bad rtl-points-list-bad
+  check-scan-select-bad check-spare-cells-bad rtl-points-list-bad signoff-design-stall check-spare-cells-map-bad \
+  stall-mask-diff-bad
 CI_AFTER_FLOW = constraints-check equivalence early floorplan-check
 ci:
 	@passed=0; failed=0; missed=""; flow_failed=0; \

@@ -69,11 +69,27 @@ handoff: $(HANDOFF_FLOW)
 	exit $$status
 	python3 scripts/handoff_slack.py $(HANDOFF_DIR) --report $(SIGNOFF_REPORT) --out $(HANDOFF_DIR)/timing/signoff_slack.csv
 	@test ! -e $(HANDOFF_WORK)/ir.failed || { tail -20 $(HANDOFF_WORK)/ir.log; echo "handoff: the drop reports failed"; exit 1; }
+	$(if $(HANDOFF_BASE_DEF),$(handoff_eco))
 	python3 scripts/handoff_index.py $(HANDOFF_DIR) --database $(RELEASE_DEF) $(RELEASE_NETLIST) $(HANDOFF_SPEF) $(RELEASE_GDS) \
 	  $(RELEASE_CHAINS) $(SIGNOFF_REPORT)
 	@echo "handoff $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s" >> $(HANDOFF_WORK)/times.txt
 	@cat $(HANDOFF_WORK)/times.txt
 	@ls -R $(HANDOFF_DIR)
+
+# A metal-only revision against its base release: the abstract view and pin file of the base's final DEF, written
+# the same way, compared with the delivered ones; the changed masks, the change list and the used spare cells; the
+# spare clusters by scan group region
+define handoff_eco
+	@mkdir -p $(HANDOFF_DIR)/eco
+	ABSTRACT_LEFS="$(FLOW_LEFS)" ABSTRACT_DEF=$(HANDOFF_BASE_DEF) ABSTRACT_LEF_OUT=$(HANDOFF_WORK)/base.lef \
+	  openroad -exit -no_init -threads 1 flow/abstract_view.tcl > $(HANDOFF_WORK)/base_abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/base_abstract.log; exit 1; }
+	python3 scripts/pin_order.py $(HANDOFF_BASE_DEF) --out $(HANDOFF_WORK)/base_pins.csv
+	cp $(HANDOFF_ECO_FILES) $(HANDOFF_DIR)/eco/
+	python3 scripts/handoff_eco.py --lef $(HANDOFF_DIR)/ainslie_l2.lef --base-lef $(HANDOFF_WORK)/base.lef \
+	  --pins $(HANDOFF_DIR)/ainslie_l2_pins.csv --base-pins $(HANDOFF_WORK)/base_pins.csv --def $(RELEASE_DEF) \
+	  --chains $(RELEASE_CHAINS) --spare-map $(RELEASE_SPARE_MAP) --base $(HANDOFF_BASE) --out $(HANDOFF_DIR)/eco
+endef
 
 # Copy the sign-off's own extraction of the final layout beside the final DEF, once the whole sign-off has ended. The
 # copy is refused unless the sign-off report's hash of the DEF is that of the DEF beside which it goes, and make handoff

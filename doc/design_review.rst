@@ -7,7 +7,8 @@ plan was changed as stated. A second set of cases came from reading the plan
 later; those are marked S1 to S6. The protocol models found P1 to P4, and
 the first whole sign-off found D1. The tenant-hold change of release 1.1
 was reviewed as a plan before the patch, and its findings are E1 to E5. The
-findings B1 to B6 on the plan of release 1.2 follow in their own section.
+findings B1 to B6 on the plan of release 1.2 and C1 to C3 on the plan of
+release 1.3 follow in sections of their own.
 The last column names the bench run,
 assertion or flow check that covers the case, as described in
 :doc:`verification`.
@@ -365,3 +366,58 @@ the hand-off's timer does not. In release 1.2 the hand-off's capture
 sessions and the delivered ``capture.sdc`` hold the register inputs that
 ``test_se`` drives instead of the port, and the capture reports count
 0 unchecked endpoints (run 20).
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan of release 1.3 (Ainslie-L2 release 1.3 plan) was reviewed against
+the requirements and the RTL, flow, own checks and sign-off rules of release
+1.2. Each finding was worked as a concrete case, and the plan was changed as
+stated (Ainslie-L2 design review, section Review of the release 1.3 plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Tenant 5 sends nothing and is held while tenants 0 to 4 run the
+       all-miss workload. Their misses fill the replay queue up to the
+       admission limit, as in ordinary traffic, and ``HOLD_STALL`` sets
+       although the hold stopped nothing, so the flag cannot show a stall
+       that the hold caused.
+     - serious
+     - The flag is defined as "admission refused a waiting request while
+       some hold bit was 1", and :doc:`interface` (section Hold stall flag)
+       says that it cannot tell a hold-caused stall from backpressure during
+       a hold.
+     - bench run ``hold_stall``, the case of a silent tenant held under
+       other tenants' misses, which expects the flag set
+   * - C2
+     - The set term starts in scan group 0 and the clear and read terms run
+       in group 1, so the new paths join two group trees. A spare flop of the
+       west strip can follow ``u_fabric_clock_mux``, and with the clock tree
+       frozen such a flop would put the flag in the fabric domain.
+     - moderate
+     - The flag is ``spare_30_flop_0``, a group 1 spare flop whose clock
+       pin traces to ``u_core_clock_mux_1``. The worst setup and hold of the
+       new paths is reported in every mode and corner, and the buffers of
+       the flag's cluster stay free for a hold fix.
+     - ``equiv``, ``rtl`` and ``crossings`` on the ECO layout, and the path
+       table of the ECO's run record
+   * - C3
+     - The test-feature comparison, the test description and the spare-cell
+       check know a spare flop by its ``spare_`` prefix, so after a correct
+       ECO the comparison expects the flag's flop to capture 0 and the
+       spare-cell check refuses a spare output that drives logic.
+     - moderate
+     - The three checks read a committed map of the used spare cells
+       (``eco/hold_stall_spares.txt``; none for 1.2), and each refuses a bad
+       map. Only checking scripts change.
+     - ``make check-test-netlist``, ``test-description`` and
+       ``check-spare-cells`` with ``SPARE_MAP`` on the ECO layout, and
+       their ``-map-bad`` targets

@@ -124,8 +124,10 @@ command. It checks the following in every run.
   stale way left at the end of a run fails.
 * Register reads and ERROR responses match the register map, the
   ``WAY_QUOTA`` and ``MSHR_RESERVE`` rules and the counters. ``CONFIG`` is
-  built from the sizes in ``l2_pkg`` (0x00083222 for ``MSHR_ENTRIES`` =
-  34). ``HITS`` counts the commands with merged 0, ``MISSES`` the target-0
+  built from the sizes in ``l2_pkg`` and the metal revision (0x10083222
+  for ``MSHR_ENTRIES`` = 34 in the bench of release 1.3, 0x00083222 in
+  1.2's). The model does not predict ``STATUS`` bit 1, which the
+  hold-stall steps check instead. ``HITS`` counts the commands with merged 0, ``MISSES`` the target-0
   commands and ``MERGES`` the other merged commands. ``FILL_CHECK_ERRORS``
   counts the returns with a wrong check field or an entry that waits for no
   fill. Counters are compared when the slice is idle.
@@ -883,3 +885,112 @@ read of ``TENANT_HOLD``, which expects the reset value 0. A run with traffic
 from tenant 2 would stop on its first unanswered request. Neither fault
 therefore shows that the hold steps of ``qos`` judge a hold correctly, since
 one is caught by the watchdog and the other by the register's reset value.
+
+Release 1.3
+-----------
+
+The bench of release 1.3 is release 1.2's with the changes of
+``eco/hold_stall.patch``, which ``make stall-sources`` applies to a copy in
+``build/stall/src``. The sign-off allows twelve runs and the list already
+holds twelve, so each new step runs at the end of an existing run and also
+has a ``+test=`` name of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Step
+     - Run
+     - What it does and checks
+   * - Hold stall
+     - ``ahb`` (``+test=hold_stall`` alone)
+     - A held tenant's own misses fill its queue and then the replay queue
+       until admission refuses, and ``HOLD_STALL`` reads 1. A silent tenant
+       is held while other tenants' misses fill the replay queue, and the
+       flag reads 1 as well (``COVER_C1``, review finding C1). A stall
+       without any hold, and a hold with light traffic, leave it 0. A
+       ``CONTROL`` write of bit 1 clears it, a write of bit 0 alone leaves
+       it and clears the counters, and a write of both clears both. A core
+       reset clears it and a fabric reset alone does not. ``CONFIG`` reads
+       0x10083222. The set-and-clear case uses two sweeps of register writes
+       started at a fixed phase of the two clocks against the last cycle of
+       an admission refusal: the sweep of ``CONTROL`` bit 1 writes must keep
+       the flag set from exactly one step earlier than the sweep of hold
+       writes, which a design where the clear wins fails.
+   * - STATUS checks
+     - every run
+     - ``STATUS`` bit 1 may be 1 only after a hold has been in force since
+       the flag was last cleared, and the idle value is 0x00000001, or
+       0x00000003 after such a hold.
+   * - March lengths
+     - ``mbist`` (``+test=mbist_lengths`` alone)
+     - From the update that writes start as 1, ``core_clk`` is stepped and
+       the MBIST register read after each step. Every macro's done bit must
+       rise on core edge 10N + 8 for N rows: two edges of the start
+       synchronizer, the launch, ten operations for each address and five
+       cycles. No fail bit may be set.
+   * - Scan group edges
+     - ``wrapper`` (``+test=group_edges`` alone)
+     - One read miss is served from the pins on ``core_clk``, then again on
+       ``test_clk`` with ``test_mode`` high, ``test_se`` low and the WIR at
+       WS_BYPASS. The pins change a quarter period after each rising edge,
+       so a group that captures on the falling edge sees them half a period
+       early. The edge counts from the accept to the fill request, the FILL
+       and READ commands and the fill credit must be equal on both clocks.
+
+Under the 1.3 RTL the unchanged 1.2 bench fails ``qos``, because its idle
+``STATUS`` checks after the hold steps expect 0x00000001 where the flag is
+now set. The changed check above is the fix, and every one of the twelve
+runs of the 1.3 bench passes on the patched copy.
+
+The seven planted faults in the flag logic
+(``signoff/ainslie_l2_stall_faults.toml``, patches in
+``tests/faults/stall_*``) each make ``ahb`` fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Fault
+     - Patch
+     - First failure in ``ahb``
+   * - flag never set
+     - ``stall_never_set``
+     - HOLD_STALL reads 0, expected 1
+   * - flag set without a hold
+     - ``stall_set_without_hold``
+     - stall without a hold: reads 1, expected 0
+   * - not cleared by ``CONTROL`` bit 1
+     - ``stall_clear_bit_moved``
+     - after CONTROL bit 1: reads 1, expected 0
+   * - cleared by ``CONTROL`` bit 0
+     - ``stall_cleared_by_bit_0``
+     - after CONTROL bit 0: reads 0, expected 1
+   * - core reset does not clear it
+     - ``stall_core_reset_lost``
+     - after a core reset: reads 1, expected 0
+   * - clear wins over a set at the same edge
+     - ``stall_clear_wins``
+     - a refusal at the commit edge of a CONTROL bit-1 write was lost
+   * - metal revision left at 0
+     - ``stall_revision_wrong``
+     - read of 0x004 gave 0x00083222, expected 0x10083222
+
+Not checked by the bench: a ``STATUS`` read taken at the edge at which the
+flag changes, a fabric reset at the edge of a refusal or of a ``CONTROL``
+write, and a refused ``STATUS`` write on a set flag. The sweeps of the
+set-and-clear case were placed after one diagnostic run on the patched RTL,
+and they rely on the 1.176 ns and 2.0 ns clocks returning to the same phase
+every 294 ns; a netlist that moves the refusal outside the sweep's window
+fails the step rather than passing it.
+
+Mutant 11 (``bist_fail`` of the target banks held in reset) still survives
+the main bench. A fault-free target bank mismatches in a March only if
+``test_se`` is high on a group 2 edge during the run, and in every other
+port sequence the unmutated flags stay 0, as the mutant's do. A step that
+raised ``test_se`` for four core edges during a March caught the mutant on
+the RTL, but on the final netlist those edges shift the scan chains through
+the March's state and the fail flags, so the sign-off's gate-level check
+failed that step, and the specification defines MBIST only with
+``test_mode`` and ``test_se`` low. The step is not in the bench. The extra
+bench, which plants stuck cells inside the macro model, catches 11.

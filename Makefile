@@ -594,7 +594,8 @@ picture-units: $(RELEASE_DEF)
 # Layout picture of the release's final design with the spare clusters marked: spare gates green, spare flops
 # magenta, each cluster boxed in yellow with its 15 um reach in blue
 picture-spares: $(RELEASE_DEF)
-	python3 scripts/spare_picture.py $(RELEASE_DEF) --lefs $(FLOW_LEFS) --out runs/ainslie_l2_spares.png
+	python3 scripts/spare_picture.py $(RELEASE_DEF) --lefs $(FLOW_LEFS) --out runs/ainslie_l2_spares.png \
+	  $(if $(RELEASE_SPARE_MAP),--spare-map $(RELEASE_SPARE_MAP))
 
 # Continuous integration: every step runs in turn, a step on the placed design counts as failed when the flow failed,
 # and the summary counts them

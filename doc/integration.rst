@@ -5,6 +5,30 @@ These notes are for the chip team that places 96 copies of ``ainslie_l2``
 beside their data partitions. The block is one flat hard macro with its own
 power grid up to M9, signal pins on M1 to M7, and no level below it.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a metal-only revision of release 1.2. It adds the sticky
+``STATUS`` bit 1 ``HOLD_STALL``, the ``CONTROL`` bit 1 that clears it, and
+the metal revision in ``CONFIG`` bits 31:28, which reads 1 (``CONFIG``
+0x10083222); :doc:`interface` defines them. Nothing changes at the
+boundary: the ports, the pin shapes, their layers and order, the outline,
+the macros, the power grid and every cell of 1.2 with its master and place
+are kept, and the abstract view and the pin file of the hand-off equal
+1.2's (``eco/compare_release_1_2.txt`` in the hand-off). Only wires and vias
+on M1 to M5 and V1 to V4 change, so the masks of M6 to M9 and V5 to V8 are
+1.2's (``eco/mask_diff.rpt``).
+
+The new logic uses 25 spare cells of seven clusters near the register unit
+and the lookup's admission logic (``eco/hold_stall_spares.txt``, and the
+clusters by scan group in ``eco/spare_clusters.csv``); the other 54
+clusters stay whole. The flag is ``spare_30_flop_0``, a scan cell of
+group 1 that keeps its chain and position, so the scan chains and their
+lengths are 1.2's and only that cell's captured value changes
+(:doc:`test`, section Changes in release 1.3). Replace the netlist,
+parasitics, timing views and GDS of 1.2 with those of 1.3. The clock trees
+are 1.2's, and the insertion delays below are those of the 1.3 hand-off.
+
 Changes in release 1.2
 ----------------------
 

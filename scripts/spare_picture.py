@@ -19,6 +19,7 @@ SPARE = (90, 240, 90)
 FLOP = (250, 90, 200)
 CLUSTER = (250, 220, 60)
 REACH = (60, 110, 170)
+USED = (255, 40, 40)
 
 
 def write_png(path, width, height, pixels):
@@ -41,7 +42,12 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per micron")
     parser.add_argument("--reach-um", type=float, default=15.0, help="radius drawn round each cluster")
+    parser.add_argument("--spare-map", help="used spare cells, drawn in red, their clusters boxed in red")
     args = parser.parse_args()
+    used = set()
+    if args.spare_map:
+        with open(args.spare_map) as handle:
+            used = {line.split("\t")[0] for line in handle if line.strip() and not line.startswith("#")}
 
     # Read the layout
     print(f"spare picture: reading {len(args.lefs)} LEFs and {args.def_file}")
@@ -92,22 +98,26 @@ def main():
             continue
         match = re.match(r"spare_(\d+)_(\w+)$", name)
         if match:
-            clusters.setdefault(int(match.group(1)), []).append((match.group(2), box))
+            clusters.setdefault(int(match.group(1)), []).append((match.group(2), box, name in used))
         else:
             fill(box, CELL)
     for cluster, members in sorted(clusters.items()):
-        left = min(box[0] for _, box in members)
-        bottom = min(box[1] for _, box in members)
-        right = max(box[2] for _, box in members)
-        top = max(box[3] for _, box in members)
+        left = min(box[0] for _, box, _ in members)
+        bottom = min(box[1] for _, box, _ in members)
+        right = max(box[2] for _, box, _ in members)
+        top = max(box[3] for _, box, _ in members)
+        partly_used = any(taken for _, _, taken in members)
         centre_x, centre_y = (left + right) / 2, (bottom + top) / 2
         for angle in range(720):
             put(centre_x + args.reach_um * math.cos(math.pi * angle / 360),
                 centre_y + args.reach_um * math.sin(math.pi * angle / 360), REACH)
-        for role, box in members:
-            fill(box, FLOP if role.startswith("flop") else SPARE)
-        outline((left - 1.0, bottom - 1.0, right + 1.0, top + 1.0), CLUSTER)
+        for role, box, taken in members:
+            fill(box, USED if taken else FLOP if role.startswith("flop") else SPARE)
+        outline((left - 1.0, bottom - 1.0, right + 1.0, top + 1.0), USED if partly_used else CLUSTER)
     write_png(args.out, width, height, pixels)
+    if used:
+        print(f"spare picture: {len(used)} used spare cells in red, "
+              f"{sum(any(taken for _, _, taken in members) for members in clusters.values())} clusters boxed in red")
     print(f"spare picture: {len(clusters)} clusters of {sum(len(members) for members in clusters.values())} cells "
           f"marked, {width} x {height} pixels, written to {args.out}")
 

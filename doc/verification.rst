@@ -994,3 +994,20 @@ the March's state and the fail flags, so the sign-off's gate-level check
 failed that step, and the specification defines MBIST only with
 ``test_mode`` and ``test_se`` low. The step is not in the bench. The extra
 bench, which plants stuck cells inside the macro model, catches 11.
+
+A sequential equivalence check (``make -C formal mutant11``, k-induction
+with SymbiYosys and Yices, about 10 s) proves that the ``bist_fail`` flags
+of the mutated and the unmutated ``l2_sram_target`` with the fault-free
+macro model are always equal, with ``test_se`` low in every cycle, the BIST
+inputs driven by ``l2_mbist`` (its select and start free, so aborted and
+restarted runs are included), the functional ports free, the write mask
+tied high as ``l2_targets`` ties it, and a reset in the first cycle. The
+mutant copy clears the flag in every bank, a superset of the draw's bank 2.
+``make -C formal mutant11-counterexamples`` prints a difference for each
+weaker assumption: BIST inputs not from the controller, ``test_se`` high
+during a March, and no reset. ``make -C formal mutant11-bad`` shows the
+proof failing on a copy whose expected bit is inverted. The proof is on
+the RTL and covers neither faulty macros, the netlist's scan chains, nor
+the state before the first reset, and it does not show that a whole March
+is reachable under its assumptions. Since the rest of the design is the
+same, no port can see the mutant under those conditions, as for mutant 16.

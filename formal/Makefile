@@ -139,3 +139,54 @@ mutant16-reach: $(MUTANT16)/mutant16.sv $(MUTANT16_SOURCES)
 	else echo "mutant16 reach: FAIL, see $(MUTANT16)/reach.log"; exit 1; fi
 
 .PHONY: mutant16 mutant16-counterexamples mutant16-bad mutant16-reach
+
+# Mutant 11 of the sign-off draw, the fail flag of a target bank cleared on every edge,
+# against the RTL. The draw mutates bank 2 alone. The check takes one l2_sram_target with
+# free functional ports, which stands for every bank.
+MUTANT11 := ../build/formal/mutant11
+MUTANT11_RENAME := -e 's/^module l2_sram_target ($$/module l2_sram_target_mutant (/'
+MUTANT11_EDIT := -e "75s/if (!rst_n || bist_clear)/if (!1'b0 || bist_clear)/"
+MUTANT11_BAD_EDIT := -e '72s/{64{bist_ebit}}/{64{!bist_ebit}}/'
+MUTANT11_SOURCES := mutant11/mutant11.sby mutant11/miter.sv mutant11/sources.f ../rtl/l2_sram_target.sv
+
+# write a mutated copy, which must differ from the RTL in its name and one line
+$(MUTANT11)/mutant11.sv $(MUTANT11)/bad.sv: $(MUTANT11)/%.sv: ../rtl/l2_sram_target.sv Makefile
+	mkdir -p $(MUTANT11)
+	sed $(MUTANT11_RENAME) $(if $(filter bad,$*),$(MUTANT11_BAD_EDIT),$(MUTANT11_EDIT)) $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" -eq 2 || { echo "mutant11: the edit of $* did not apply"; rm -f $@; exit 1; }
+
+# run one task of mutant11.sby and print its result line
+define mutant11_run
+	@echo "mutant11 $(1): running"
+	@cd mutant11 && timeout 900 sby -f -d ../$(MUTANT11)/$(1) mutant11.sby $(1) > ../$(MUTANT11)/$(1).log 2>&1; true
+	@grep -E 'summary: (successful|engine_0|  failed|Elapsed clock)|DONE' $(MUTANT11)/$(1).log | sed 's/^SBY [0-9:]* \[[^]]*\] /  /'
+endef
+
+# the flags must agree under the conditions of MBIST
+mutant11: $(MUTANT11)/mutant11.sv $(MUTANT11_SOURCES)
+	$(call mutant11_run,flags)
+	@if [ "$$(cut -d' ' -f1 $(MUTANT11)/flags/status 2>/dev/null)" = PASS ] \
+	  && grep -q 'successful proof by k-induction' $(MUTANT11)/flags.log; then \
+	  echo "mutant11: PASS, proved by k-induction"; \
+	else echo "mutant11: FAIL, see $(MUTANT11)/flags.log"; exit 1; fi
+
+# Each must end in a flag difference, which the mutant shows with free BIST inputs, with
+# test_se high during a March, or with no reset before the first edge.
+mutant11-counterexamples: $(MUTANT11)/mutant11.sv $(MUTANT11_SOURCES)
+	@for task in free scan_enable power_up; do \
+	  $(MAKE) --no-print-directory mutant11-expect-$$task || exit 1; done
+
+# a visible change, the expected bit inverted, must show at the flag in the same set-up
+mutant11-bad: $(MUTANT11)/bad.sv $(MUTANT11_SOURCES)
+	@$(MAKE) --no-print-directory mutant11-expect-bad
+
+mutant11-expect-%:
+	$(call mutant11_run,$*)
+	@line=$$(grep -n 'assert (original_bist_fail == mutant_bist_fail)' mutant11/miter.sv | cut -d: -f1); \
+	if [ "$$(cut -d' ' -f1 $(MUTANT11)/$*/status 2>/dev/null)" = FAIL ] \
+	  && grep -qE "failed assertion .* at miter.sv:$$line\." $(MUTANT11)/$*.log; then \
+	  tclsh mutant11/trace.tcl $(MUTANT11)/$*/engine_0/trace.vcd; \
+	  echo "mutant11 $*: PASS, the flags differ"; \
+	else echo "mutant11 $*: FAIL, no flag difference reported, see $(MUTANT11)/$*.log"; exit 1; fi
+
+.PHONY: mutant11 mutant11-counterexamples mutant11-bad

@@ -67,19 +67,19 @@ With ``global_select``, offset 4 is ``word[2] && !word[0]``, so the clear term i
 clusters: the flag ``spare_30_flop_0`` (group 1, its clock pin on a leaf of
 ``u_core_clock_mux_1``), 6 NAND2, 4 NOR2, 4 AND2, 2 OR2, 1 OAI21, 5 AO22, 1 INV and 1 TIEHI.
 
-=========  ==========  ========================================================================
-Cluster    Scan group  Cells used
-=========  ==========  ========================================================================
-20         1           any hold of bits 0 to 3 (2 NAND2, NOR2), the clear term (NOR2, AND2, AO22)
-21         0           set term beside the admission logic: any hold (NAND2), refused and held
-                       (NAND2), no set (OR2)
-30         1           the flag, bit 5's inverter, any hold of bits 4 to 7 (2 NAND2, NOR2),
-                       next state (OAI21: set, or flag and no clear; AND2 with the reset)
-38         1           STATUS read term (NOR2, AND2, OR2 into ``global_read[1]``), CONFIG bit 28
-                       (AO22 with the cluster's TIEHI)
-39, 46, 47 1           CONFIG read select (AND2) and bits 29 to 31 (AO22, revision input left on
-                       the tie-low net)
-=========  ==========  ========================================================================
+===========  ==========  ========================================================================
+Cluster      Scan group  Cells used
+===========  ==========  ========================================================================
+20           1           any hold of bits 0 to 3 (2 NAND2, NOR2), the clear term (NOR2, AND2, AO22)
+21           0           set term beside the admission logic: any hold (NAND2), refused and held
+                         (NAND2), no set (OR2)
+30           1           the flag, bit 5's inverter, any hold of bits 4 to 7 (2 NAND2, NOR2),
+                         next state (OAI21: set, or flag and no clear; AND2 with the reset)
+38           1           STATUS read term (NOR2, AND2, OR2 into ``global_read[1]``), CONFIG bit 28
+                         (AO22 with the cluster's TIEHI)
+39, 46, 47   1           CONFIG read select (AND2) and bits 29 to 31 (AO22, revision input left on
+                         the tie-low net)
+===========  ==========  ========================================================================
 
 The buffers of clusters 30 and 38, beside the flag, stay free for a hold fix; none was needed.
 With the change list applied, the patched 1.2 netlist equals the patched synthesis in every
@@ -149,20 +149,20 @@ capture        +515.5 (0.0)     +567.9 (0.0)     +596.3 (0.0)     +27.9 (+0.6)  
 The new paths, from ``flow/handoff_timing.tcl`` sessions (one mode and corner each) on the ECO DEF
 with the sign-off's extraction, worst setup and hold through each group of new nets (ps):
 
-==============================  =======  =======  =======  =======  =======  =======
-Paths through                   func SS  func TT  func FF  capt SS  capt TT  capt FF
-==============================  =======  =======  =======  =======  =======  =======
-set term (``eco_stall_no_set``)  530.1    716.5    816.1    3268.5   3455.4   3555.2
-  hold                          173.1    116.9    83.6     166.4    112.2    80.0
-clear term                      590.3    772.4    871.1    3329.6   3511.7   3610.4
-  hold                          188.7    118.5    79.2     188.7    118.5    79.2
-flag to flag                    530.1    716.5    816.1    3268.5   3455.4   3555.2
-  hold                          142.9    89.3     58.6     142.9    89.3     58.6
-STATUS read                     584.3    776.5    877.7    3323.6   3515.8   3617.0
-  hold                          149.9    95.0     62.8     149.9    95.0     62.8
-CONFIG read                     511.3    724.8    839.6    3250.6   3464.1   3578.9
-  hold                          329.1    216.5    152.1    329.1    216.5    152.1
-==============================  =======  =======  =======  =======  =======  =======
+================================  =======  =======  =======  =======  =======  =======
+Paths through                     func SS  func TT  func FF  capt SS  capt TT  capt FF
+================================  =======  =======  =======  =======  =======  =======
+set term (``eco_stall_no_set``)   530.1    716.5    816.1    3268.5   3455.4   3555.2
+  hold                            173.1    116.9    83.6     166.4    112.2    80.0
+clear term                        590.3    772.4    871.1    3329.6   3511.7   3610.4
+  hold                            188.7    118.5    79.2     188.7    118.5    79.2
+flag to flag                      530.1    716.5    816.1    3268.5   3455.4   3555.2
+  hold                            142.9    89.3     58.6     142.9    89.3     58.6
+STATUS read                       584.3    776.5    877.7    3323.6   3515.8   3617.0
+  hold                            149.9    95.0     62.8     149.9    95.0     62.8
+CONFIG read                       511.3    724.8    839.6    3250.6   3464.1   3578.9
+  hold                            329.1    216.5    152.1    329.1    216.5    152.1
+================================  =======  =======  =======  =======  =======  =======
 
 The set path's worst setup runs from ``u_core.u_lookup.u_replay.valid[0]`` through the admission
 term and cluster 21 to the flag, across the group 0 and group 1 trees; its worst hold starts at the

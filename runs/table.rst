@@ -14,6 +14,9 @@ overflow is reported. Runs 18 to 20 are release 1.2, implemented again from the 
 spare clusters: their timing is the sign-off's worst setup and hold of every mode and corner (the
 record run for 18, the release runs for 19 and 20), and run 18's overflow is the 38 tracks that global
 routing's final congestion report left, which detailed routing cleared; runs 19 and 20 did not read it.
+Run 21 on is release 1.3, the metal-only hold-stall ECO on 1.2's routed database: every 1.2 cell stays, so
+area and cells are 1.2's synthesis, and the ECO routes only its own 56 nets with no global-route overflow
+report; timing is the sign-off's worst setup and hold of every mode and corner on the ECO layout.
 
 ====================================================  ==================  ========  ========  =========  ========  ===  ==========  ======
 Run                                                   Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells
@@ -37,5 +40,6 @@ Run                                                   Stage reached       WNS (p
 `17 <17_release_1_1.rst>`_                            release sign-off    +56.8     0         +18.7      n/a       0    13,998      50,345
 `18 <18_release_1_2_implementation.rst>`_             record sign-off     +54.2     0         +9.3       38        0    13,990      50,230
 `19 <19_release_1_2.rst>`_                            release sign-off    +63.2     0         +3.5       not read  0    13,990      50,230
-`20 <20_release_repeat_and_handoff.rst>`_            release sign-off    +63.2     0         +3.5       not read  0    13,990      50,230
+`20 <20_release_repeat_and_handoff.rst>`_             release sign-off    +63.2     0         +3.5       not read  0    13,990      50,230
+`21 <21_hold_stall_eco.rst>`_                         ECO and checks      +63.2     0         +3.5       n/a       0    13,990      50,230
 ====================================================  ==================  ========  ========  =========  ========  ===  ==========  ======

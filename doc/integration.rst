@@ -69,10 +69,12 @@ Hand-off views
 --------------
 
 ``ainslie_l2`` is delivered as one flat hard macro. Every view in
-``build/handoff`` is made from the release's final database (for release 1.2
-``7_eco.def``, ``7_eco.v`` and ``7_eco.gds`` in
-``build/flow/results/asap7/ainslie_l2/base``, with ``scan_chains.json``
-beside them) by ``make handoff``, which also writes an index, ``README.rst``,
+``build/handoff`` is made from the release's final database (for release 1.3
+``ainslie_l2.def``, ``ainslie_l2.v`` and ``ainslie_l2.gds`` in
+``build/stall/layout``, the output of the metal-only ECO stage, with
+``scan_chains.json`` beside them; for release 1.2 ``7_eco.def`` and its
+neighbours in ``build/flow/results/asap7/ainslie_l2/base``) by ``make
+handoff``, which also writes an index, ``README.rst``,
 with the SHA-256 of each database file and the worst slacks of every mode and
 corner.
 Each file that a script writes names that script and the database in its
@@ -130,6 +132,13 @@ header.
        capture workloads
      - ``scripts/ir_report.py``, from one sign-off run of power and drop for
        each workload
+   * - ``eco/``
+     - for a metal-only revision: the comparison of the abstract view and pin
+       file with the base release's (``compare_release_1_2.txt``), the
+       changed masks (``mask_diff.rpt``), the change list, the map of the
+       used spare cells, and the spare clusters by scan group with the cells
+       used (``spare_clusters.csv``)
+     - ``scripts/handoff_eco.py`` and copies; ``scripts/mask_diff.py``
 
 Making the views
 ~~~~~~~~~~~~~~~~

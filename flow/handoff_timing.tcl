@@ -243,7 +243,13 @@ close $handle
 
 # Report the worst setup and hold slack of the paths through the nets of a metal-only ECO, each group
 # named LABEL:PATTERN in HANDOFF_NEW_PATHS
-if {[info exists ::env(HANDOFF_NEW_PATHS)] && $::env(HANDOFF_NEW_PATHS) ne ""} {
+# In shift the scan enable disables every functional path, so the new paths are timed in the other modes only
+if {[info exists ::env(HANDOFF_NEW_PATHS)] && $::env(HANDOFF_NEW_PATHS) ne "" && $mode eq "shift"} {
+  set handle [open $report a]
+  puts $handle "== Worst slack of the paths through the ECO's new nets"
+  puts $handle "new paths: mode $mode not reported, since test_se at 1 disables every functional path through them"
+  close $handle
+} elseif {[info exists ::env(HANDOFF_NEW_PATHS)] && $::env(HANDOFF_NEW_PATHS) ne ""} {
   set handle [open $report a]
   puts $handle "== Worst slack of the paths through the ECO's new nets"
   foreach group $::env(HANDOFF_NEW_PATHS) {

@@ -43,4 +43,5 @@ Run                                                   Stage reached       WNS (p
 `20 <20_release_repeat_and_handoff.rst>`_             release sign-off    +63.2     0         +3.5       not read  0    13,990      50,230
 `21 <21_hold_stall_eco.rst>`_                         ECO and checks      +63.2     0         +3.5       n/a       0    13,990      50,230
 `22 <22_record_1_3.rst>`_                             record              +63.2     0         +3.5       n/a       0    13,990      50,230
+`23 <23_release_1_3.rst>`_                            release sign-off    +63.2     0         +3.5       n/a       0    13,990      50,230
 ====================================================  ==================  ========  ========  =========  ========  ===  ==========  ======

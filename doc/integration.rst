@@ -322,20 +322,19 @@ the pin and is synchronized inside; the clocks must run during a reset.
 
 The insertion delays below are the propagated clock arrivals at the block's
 registers and macros in functional mode, from ``timing/func_CORNER.rpt`` of
-the hand-off of the release 1.1 layout of run 16 (DEF SHA-256
-``cfa8f131...``; rising edge, earliest and latest register or macro clock pin,
-in ps). In that layout the latest ``core_clk`` arrival is at the victim
-macros' read clock, and each SRAM macro has a clock buffer of its own at the
-depth of the register leaves. Release 1.2 builds its clock trees anew, with
-the new clock selects, so take its insertion delays from
-``timing/func_CORNER.rpt`` and the timing views of its own hand-off.
+the hand-off of release 1.3 (run 23; final DEF SHA-256 ``3bcb2aac...``;
+rising edge, earliest and latest register or macro clock pin, in ps). The
+clock trees are those of release 1.2, which the metal-only ECO keeps, so
+they hold for 1.2 as well. The latest ``core_clk`` arrival is at a tag
+macro's clock. Release 1.1's figures, which these notes gave until release
+1.2, no longer apply.
 
 ==============  ==============  ==============  ==============
 Clock           SS              TT              FF
 ==============  ==============  ==============  ==============
-``core_clk``    343.6 to 469.5  246.9 to 333.6  191.4 to 262.6
-``fabric_clk``  136.6 to 162.5  98.9 to 118.1   77.3 to 92.9
-``test_clk``    378.0 to 440.6  268.1 to 320.1  205.0 to 250.4
+``core_clk``    317.2 to 426.6  222.8 to 312.3  169.7 to 246.3
+``fabric_clk``  146.6 to 170.6  102.4 to 119.3  77.2 to 90.3
+``test_clk``    360.0 to 423.9  262.2 to 310.6  205.4 to 244.6
 ==============  ==============  ==============  ==============
 
 The top must meet these port budgets, counted from the mean clock arrival

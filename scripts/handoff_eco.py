@@ -97,8 +97,8 @@ for cluster in sorted(places):
                  "state": "partly used" if cluster_used else "whole",
                  "used_cells": " ".join(f"{name} ({used[name]})" for name in cluster_used)})
 with open(f"{args.out}/spare_clusters.csv", "w", newline="") as handle:
-    handle.write(f"# Spare clusters of the final layout by scan group region, written by scripts/handoff_eco.py "
-                 f"from {args.def_file} and {args.spare_map}\n")
+    handle.write(f"# Spare clusters of the final layout by scan group region\n"
+                 f"# Written by scripts/handoff_eco.py from {args.def_file} and {args.spare_map}\n")
     writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
     writer.writeheader()
     writer.writerows(rows)
@@ -108,7 +108,7 @@ for group in sorted(by_group):
     whole, part = by_group[group]
     summary.append(f"  scan group {group}: {whole} whole, {part} partly used")
 with open(f"{args.out}/compare_release_{args.base.replace('.', '_')}.txt", "w") as handle:
-    handle.write(f"Release against release {args.base}, written by scripts/handoff_eco.py\n\n")
+    handle.write(f"Release against release {args.base}\n\nWritten by scripts/handoff_eco.py from {args.def_file}\n\n")
     handle.write("\n".join(summary) + "\n")
 for line in summary:
     print(f"handoff_eco: {line}")

@@ -55,6 +55,17 @@ FILES = [
     for mode in MODES for rail in ("VDD", "VSS")
 ]
 
+# Files of a metal-only revision, in eco/ when the hand-off has that folder
+ECO_FILES = [
+    ("eco/compare_release_1_2.txt", "Abstract view and pin file against release 1.2's, and the spare clusters used",
+     "scripts/handoff_eco.py"),
+    ("eco/spare_clusters.csv", "Spare clusters by scan group region, whole or partly used, with the cells used",
+     "scripts/handoff_eco.py"),
+    ("eco/mask_diff.rpt", "Changed masks against release 1.2: shapes added and removed per layer, and the nets", None),
+    ("eco/hold_stall_changes.tsv", "Change list of the metal-only ECO: instance, pin, net in 1.2, net in 1.3", None),
+    ("eco/hold_stall_spares.txt", "Spare cells used by the ECO, with the RTL register or term of each", None),
+]
+
 
 def fail(text):
     print("FAIL handoff_index: " + text)
@@ -76,8 +87,9 @@ def main():
     args = parser.parse_args()
 
     # Refuse a missing or empty file, a written file without its header, and a file that is not listed
-    listed = {name for name, _, _ in FILES} | {"README.rst"}
-    for name, _, made in FILES:
+    files = FILES + (ECO_FILES if os.path.isdir(os.path.join(args.folder, "eco")) else [])
+    listed = {name for name, _, _ in files} | {"README.rst"}
+    for name, _, made in files:
         path = os.path.join(args.folder, name)
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             fail("%s is missing or empty" % name)
@@ -135,10 +147,14 @@ def main():
         lines.append("* ``%s`` (sha256 ``%s``)" % (path, digest(path)))
     lines += ["", "Files", "-----", "", ".. list-table::", "   :header-rows: 1", "", "   * - File", "     - Contents",
               "     - Made by"]
-    for name, text, made in FILES:
+    for name, text, made in files:
         origin = "copied from the final database"
         if name.startswith("signoff_timing/"):
             origin = "copied from the whole sign-off's report"
+        elif name == "eco/mask_diff.rpt":
+            origin = "copied from the ECO stage's mask report (``scripts/mask_diff.py``)"
+        elif name.startswith("eco/"):
+            origin = "copied from ``eco/`` of the repository (``scripts/eco_stall_plan.py``)"
         elif name == "ainslie_l2.spef":
             origin = "copied from the whole sign-off's extraction, beside the final DEF"
         lines += ["   * - ``%s``" % name, "     - %s" % text, "     - %s" % (made or origin)]
@@ -184,7 +200,7 @@ def main():
                   "     - %s" % vss["worst_drop_pct"], "     - %s" % vdd["limit_pct"], "     - %s" % result]
     with open(os.path.join(args.folder, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("PASS handoff_index: %d files listed in %s" % (len(FILES), os.path.join(args.folder, "README.rst")))
+    print("PASS handoff_index: %d files listed in %s" % (len(files), os.path.join(args.folder, "README.rst")))
     return 0
 
 

@@ -85,3 +85,28 @@ and ``make release-1.0`` rebuilt 1.0 from 373adf3, each to its released final DE
 Not done in this run: ``make rtl-points`` on the 1.3 netlist with 1.2's list of 7 points ended
 without a proof (``budget-exhausted: 1 compare points are not decided``, 0 of 7 proved, INCONCLUSIVE)
 while the release run loaded the machine, and was not repeated.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_JOBS=8`` in the same clone, after the run. The first attempt stopped in the
+shift sessions, which the new-path report of ``flow/handoff_timing.tcl`` asked for paths through the
+ECO's nets that ``test_se`` disables in shift ("no timed path through eco_stall_no_set (set), max");
+the script now says so in the shift reports (commit ce84117). The second attempt ran every session,
+view and SDC check, the slack comparison and the drop reports, and stopped on a ``failed`` marker
+that a drop run of the stopped first attempt left at 00:35:49, after the second attempt had emptied
+the folder; its own three drop runs and the report passed. The steps after the drop reports (the
+comparison with 1.2 and the index) then ran by hand with the recipe's commands on the same hand-off
+folder, after the index learned the ``eco/`` files (commit fbe0048)::
+
+  PASS handoff_slack: 12 modes and corners within 1 ps of the sign-off (largest difference 0.000 ps), every endpoint checked
+  PASS ir_report: every rail of func, shift, mbist, capture within 2.4%
+  handoff_eco: abstract view: equal to release 1.2's (2801 lines, comments aside)
+  handoff_eco: pin file: equal to release 1.2's (335 lines, comments aside)
+  handoff_eco: spare clusters: 54 whole and 7 partly used, 25 cells used
+  PASS handoff_index: 74 files listed in build/handoff/README.rst
+
+Every report counts 0 endpoints without a check and 0 unclocked register pins. The new paths in
+the hand-off's func, capture and mbist reports equal run 21's table. Drop reports: shift 0.27% (VDD,
+9.12 mW, idle macro figures), mbist 1.95% / 1.81% at 72.31 mW, capture 0.29% at 9.93 mW. The
+insertion delays of the func reports are in the integration notes (section Clocks and resets).

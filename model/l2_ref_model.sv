@@ -860,7 +860,7 @@ package l2_ref_model_pkg;
       if (address < 'h100) begin
         case (address)
           'h000: value = 32'h41324C32;
-          'h004: value = {8'd0, 8'(REPLAY_ENTRIES), 8'(TABLE_ENTRIES), 8'(MSHR_ENTRIES)};
+          'h004: value = {4'd1, 4'd0, 8'(REPLAY_ENTRIES), 8'(TABLE_ENTRIES), 8'(MSHR_ENTRIES)};
           'h008: compare = 0;
           'h00C: value = fill_check_errors;
           'h014: value = 32'(tenant_hold);

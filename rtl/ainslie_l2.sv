@@ -113,6 +113,7 @@ module ainslie_l2
   logic [5:0]  mshrs_in_use;
   logic [4:0]  queued_in_use;
   logic [3:0]  replay_in_use;
+  logic        admission_refused;
   logic        hit_event;
   logic        miss_event;
   logic        merge_event;
@@ -333,6 +334,7 @@ module ainslie_l2
     .mshrs_in_use        (mshrs_in_use),
     .queued_in_use       (queued_in_use),
     .replay_in_use       (replay_in_use),
+    .admission_refused   (admission_refused),
     .hit_event           (hit_event),
     .miss_event          (miss_event),
     .merge_event         (merge_event),
@@ -385,6 +387,7 @@ module ainslie_l2
     .mshrs_in_use     (mshrs_in_use),
     .queued_in_use    (queued_in_use),
     .replay_in_use    (replay_in_use),
+    .admission_refused(admission_refused),
     .hit_event        (hit_event),
     .miss_event       (miss_event),
     .merge_event      (merge_event),

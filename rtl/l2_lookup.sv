@@ -88,6 +88,8 @@ module l2_lookup
   input  logic [2:0]  queue_event_tenant,
   // status and counter events
   output logic [3:0]  replay_in_use,
+  // a new request waits and the admission rule refuses it (release 1.3)
+  output logic        admission_refused,
   output logic        hit_event,
   output logic        miss_event,
   output logic        merge_event,
@@ -190,6 +192,8 @@ module l2_lookup
     end
     admit = replay_free > {2'b00, fresh_in_flight};
   end
+
+  assign admission_refused = request_valid && !admit;
 
   // pick one operation at L1
   always_comb begin

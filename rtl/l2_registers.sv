@@ -25,6 +25,7 @@ module l2_registers
   input  logic [5:0]  mshrs_in_use,
   input  logic [4:0]  queued_in_use,
   input  logic [3:0]  replay_in_use,
+  input  logic        admission_refused,
   input  logic        hit_event,
   input  logic        miss_event,
   input  logic        merge_event,
@@ -33,7 +34,9 @@ module l2_registers
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4132_4C32;
-  localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'(REPLAY_ENTRIES), 8'(TABLE_ENTRIES), 8'(MSHR_ENTRIES)};
+  // metal revision: 0 in release 1.2 and earlier, 1 in release 1.3
+  localparam logic [3:0] METAL_REVISION = 4'd1;
+  localparam logic [31:0] CONFIG_VALUE = {METAL_REVISION, 4'd0, 8'(REPLAY_ENTRIES), 8'(TABLE_ENTRIES), 8'(MSHR_ENTRIES)};
   localparam int SUM_BITS = 9;
 
   // global words
@@ -99,6 +102,9 @@ module l2_registers
   logic                access_error;
   logic                commit;
   logic                clear_counters;
+  logic                hold_stall;
+  logic                stall_set;
+  logic                stall_clear;
 
   // Either reset clears this half, each synchronized into the core clock.
   assign handshake_rst_n = rst_n && fabric_rst_n;
@@ -171,7 +177,7 @@ module l2_registers
       case (offset)
         WORD_ID: global_read <= ID_VALUE;
         WORD_CONFIG: global_read <= CONFIG_VALUE;
-        WORD_STATUS: global_read <= {4'd0, replay_in_use, 3'd0, queued_in_use, 2'd0, mshrs_in_use, 7'd0, tags_ready};
+        WORD_STATUS: global_read <= {4'd0, replay_in_use, 3'd0, queued_in_use, 2'd0, mshrs_in_use, 6'd0, hold_stall, tags_ready};
         WORD_FILL_CHECK: global_read <= fill_check_errors;
         WORD_TENANT_HOLD: global_read <= {24'd0, tenant_hold};
         default: global_read <= 32'd0;
@@ -221,6 +227,22 @@ module l2_registers
   end
 
   assign clear_counters = commit && global_select && (offset == WORD_CONTROL) && wdata[0];
+
+  // Hold stall (release 1.3): sticky, set when admission refuses a waiting request while any hold bit is 1,
+  // cleared by a CONTROL write with bit 1 set. A set in the cycle of the clear wins, so no stall is lost. Only
+  // the core reset clears it.
+  assign stall_set = admission_refused && (|tenant_hold);
+  assign stall_clear = commit && global_select && (offset == WORD_CONTROL) && wdata[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_stall <= 1'b0;
+    end else if (stall_set) begin
+      hold_stall <= 1'b1;
+    end else if (stall_clear) begin
+      hold_stall <= 1'b0;
+    end
+  end
 
   // Grant hold. Either reset clears it, so that a fabric reset alone leaves no hold that its
   // writer no longer knows of. The write lands on the edge at which the acknowledge rises.

@@ -46,9 +46,17 @@ set_output_delay {*}$test_edge -min 0 $test_outputs
 set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_edge 0 [get_ports fabric_rst_n]
 
-# Core and fabric resets assert asynchronously and release through synchronizers: bound the pin-to-synchronizer delay by the core period and leave hold to the synchronizer
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+# Core and fabric resets assert asynchronously and release through their own domain's reset synchronizers: bound the pin-to-synchronizer delay by the core period and leave hold to the synchronizer
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] -to [get_cells {u_core_reset_sync.reset_stage* u_fabric_reset_sync.reset_stage*}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}] -to [get_cells {u_core_reset_sync.reset_stage* u_fabric_reset_sync.reset_stage*}]
+
+# Each reset also reaches the other half of the register handshake as data, through a two-stage synchronizer on that half's
+# clock, so that its assertion is sampled there like any crossing: bound the pin to the first stage by the core period, the
+# faster clock, and leave hold to the synchronizer
+set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells u_core_reset_fabric_sync.sync_stage1*]
+set_max_delay 1176 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_cells u_fabric_reset_core_sync.sync_stage1*]
+set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_core_reset_fabric_sync.sync_stage1*]
+set_false_path -hold -from [get_ports fabric_rst_n] -to [get_cells u_fabric_reset_core_sync.sync_stage1*]
 
 # Core and fabric clocks are asynchronous: bound each crossing by the core period, the faster clock, and leave hold to the synchronizers
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]

@@ -211,17 +211,18 @@ module ainslie_l2
     .rst_n       (test_reset_n)
   );
 
-  // synchronize each reset into the other half of the register handshake
-  l2_reset_sync u_core_reset_fabric_sync (
-    .clk         (fabric_clk_group),
-    .rst_async_n (core_rst_n),
-    .rst_n       (core_reset_fabric_n)
+  // The other half of the register handshake takes each reset as data, so the assertion is
+  // synchronized there as well as the release.
+  l2_sync u_core_reset_fabric_sync (
+    .clk      (fabric_clk_group),
+    .data_in  (core_rst_n),
+    .data_out (core_reset_fabric_n)
   );
 
-  l2_reset_sync u_fabric_reset_core_sync (
-    .clk         (core_clk_group[GROUP_REGISTERS]),
-    .rst_async_n (fabric_rst_n),
-    .rst_n       (fabric_reset_core_n)
+  l2_sync u_fabric_reset_core_sync (
+    .clk      (core_clk_group[GROUP_REGISTERS]),
+    .data_in  (fabric_rst_n),
+    .data_out (fabric_reset_core_n)
   );
 
   // order the boundary cells from test_wsi: inputs, then outputs

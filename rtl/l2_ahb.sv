@@ -138,9 +138,10 @@ module l2_ahb (
     end
   end
 
-  // hold the address phase
+  // Hold the address phase, and keep it through a fabric reset, which the core half sees two core
+  // edges late and during which it may still capture an access.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (accept && rst_n) begin
       bus_word <= haddr[11:2];
       bus_write <= hwrite;
     end

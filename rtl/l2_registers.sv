@@ -106,7 +106,7 @@ module l2_registers
   logic                stall_set;
   logic                stall_clear;
 
-  // Either reset clears this half, each synchronized into the core clock.
+  // Either reset clears this half. The fabric reset arrives through a synchronizer into the core clock.
   assign handshake_rst_n = rst_n && fabric_rst_n;
 
   // bring the request into the core clock
@@ -211,18 +211,20 @@ module l2_registers
   assign access_error = !(global_select || tenant_select)
                      || (write && (read_only || quota_bad || reserve_bad));
 
-  // register the response, held until the next access
+  // Register the response, held until the next access. No reset clears it: the fabric half sees a core
+  // reset two fabric edges late and may still take an acknowledge raised before it.
   always_ff @(posedge clk) begin
-    if (!handshake_rst_n) begin
-      bus_rdata <= '0;
-      bus_error <= 1'b0;
-      commit <= 1'b0;
-    end else if (decode_valid) begin
+    if (decode_valid) begin
       bus_rdata <= (write || access_error) ? 32'd0 : (tenant_select ? tenant_read : global_read);
       bus_error <= access_error;
-      commit <= write && !access_error;
-    end else begin
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
       commit <= 1'b0;
+    end else begin
+      commit <= decode_valid && write && !access_error;
     end
   end
 

@@ -30,11 +30,11 @@ CASE_LEFS = $(foreach lef,$(FLOW_LEFS),$(if $(findstring _tech_,$(lef))$(findstr
   test-description-map-bad check-test-netlist-map-bad
 
 checks: check-scan-select check-slvt-share check-utilization check-clock-skew check-xcheck check-scan-shift check-test-netlist \
-  check-spare-cells
+  check-spare-cells check-reset-crossing
 
 checks-bad: check-scan-select-bad check-slvt-share-bad check-utilization-bad check-utilization-eco-bad check-scan-enable-bad check-clock-skew-bad check-xcheck-bad check-scan-shift-bad \
   test-description-bad handoff-ir-bad check-spare-cells-bad check-spare-cells-map-bad test-description-map-bad \
-  check-test-netlist-map-bad
+  check-test-netlist-map-bad check-reset-crossing-bad
 
 # Pass only when the check fails on a bad input, with the expected message: 1 command, 2 log, 3 message
 define expect_failure
@@ -235,3 +235,22 @@ check-spare-cells-map-bad:
 	  'line 12: u_registers.hits[5][13]$$_SDFFE_PP0P_ is not a spare cell' 'line 16: spare_0_nand2_0 is a nand2_0' \
 	  'line 18: spare_99_xor2 is not in the DEF' 'spare_1_flop_0/D is still on the tie net spare_1_low' \
 	  'line 24: spare_1_flop_1 is mapped again' 'spare_1_inv_0/Y drives nothing')
+
+# Reset assertions crossing into the other half of the register handshake, four-state with x handed on as gates do.
+# The bad case puts back the reset synchronizers of release 1.3, which assert at once.
+RESET_CROSSING_DIR = $(CHECKS_DIR)/reset_crossing
+RESET_CROSSING_LIBS = $(SLOW_STD_LIBS) $(MACRO_LIBS)
+
+.PHONY: check-reset-crossing check-reset-crossing-bad
+
+check-reset-crossing:
+	python3 scripts/reset_crossing.py --libs $(RESET_CROSSING_LIBS) --work $(RESET_CROSSING_DIR)/main
+
+check-reset-crossing-bad:
+	@rm -rf $(RESET_CROSSING_DIR)/bad
+	@mkdir -p $(RESET_CROSSING_DIR)/bad
+	cp -r rtl $(RESET_CROSSING_DIR)/bad/rtl
+	patch -s -p1 -d $(RESET_CROSSING_DIR)/bad < tests/cases/reset_crossing_raw.patch
+	$(call expect_failure,python3 scripts/reset_crossing.py --rtl $(RESET_CROSSING_DIR)/bad/rtl --libs $(RESET_CROSSING_LIBS) --work $(RESET_CROSSING_DIR)/bad/work,$(RESET_CROSSING_DIR)/bad/check.log,FAIL reset_crossing: core reset$(comma) read 0x000$(comma) fall at accept edge -10 ps: u_ahb state is unknown)
+	$(call expect_messages,$(RESET_CROSSING_DIR)/bad/check.log,'fall at accept edge +490 ps: u_ahb state is unknown' \
+	  'TENANT_HOLD is unknown')

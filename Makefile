@@ -41,7 +41,7 @@ FLOW_LOCK = flock $(FLOW_DIR)/.lock
 ORFS = $(FLOW_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
   WORK_HOME=$(abspath $(FLOW_DIR)) PROJECT_ROOT=$(PROJECT_ROOT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=8 SPARE_CLUSTERS=$(SPARE_CLUSTERS)
 
-.PHONY: signoff-design-stall release-1.0 release-1.1 release-1.2 release-1.2-head pins-release-1.1 all flow synth outline floorplan place cts grt route finish gds eco constraints-check equivalence early floorplan-check \
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 pins-release-1.1 all flow synth outline floorplan place cts grt route finish gds eco constraints-check equivalence early floorplan-check \
   floorplan-check-bad floorplan-check-chains signoff-design bumps signoff record handoff handoff-sessions handoff-checks-bad ci \
   model picture picture-routed picture-units picture-spares handoff-ir handoff-ir-bad FORCE
 
@@ -147,7 +147,7 @@ FINAL_DEF = $(RESULTS_DIR)/7_eco.def
 FINAL_NETLIST = $(RESULTS_DIR)/7_eco.v
 FINAL_SPEF = $(RESULTS_DIR)/7_eco.spef
 FINAL_GDS = $(RESULTS_DIR)/7_eco.gds
-ECO_MODES = capture shift flow
+ECO_MODES = capture_scan_enable shift flow
 # Slew pass on the open timer: drivers of pins within the margin of the slow Liberty's 320 ps limit take a faster flavor.
 # Its extraction read run 12's miss at 328.3 ps, as the sign-off did, so the margin is small.
 SLEW_LIMIT_PS = 320
@@ -162,8 +162,9 @@ $(STAMP_DIR)/eco: $(RESULTS_DIR)/6_final.gds FORCE
 	$(call content_stamp,$(RESULTS_DIR)/6_final.def flow/eco.tcl flow/eco_slew.tcl flow/eco_swap.tcl flow/config.mk flow/libraries.mk $(CONSTRAINTS),$(ECO_GOAL_PASSES))
 
 # Repair hold in the scan modes first, whose port and reset paths the layout constraints do not time, then the layout
-# constraints, and finish with the slew pass, whose flavor swaps keep every wire. The scan passes time the layout constraints
-# beside their own, so that their hold buffers spend no functional setup.
+# constraints, and finish with the slew pass, whose flavor swaps keep every wire. The capture pass times test_se into the
+# shift phase counter and the group clock gates, which the sign-off's modes hold. The scan passes time the layout
+# constraints beside their own, so that their hold buffers spend no functional setup.
 $(FINAL_DEF): $(STAMP_DIR)/eco
 	@mkdir -p $(LOG_DIR)
 	@input=$(RESULTS_DIR)/6_final.odb; for mode in $(ECO_MODES); do \
@@ -230,6 +231,10 @@ RELEASE_1_2_COMMIT = 860ce1c
 RELEASE_1_2_TARGET = eco
 RELEASE_1_2_FINAL = build/flow/results/asap7/ainslie_l2/base/7_eco.def
 RELEASE_1_2_SHA256 = 5123647c59b2a876914879fbf76015b8b60e2f330578403e7a7255152ab51d71
+RELEASE_1_3_COMMIT = 63b27c4
+RELEASE_1_3_TARGET = stall-layout
+RELEASE_1_3_FINAL = build/stall/layout/ainslie_l2.def
+RELEASE_1_3_SHA256 = 3bcb2aaca99f05810fd059c7dc10748e5e8f6485aca356b31008237b7c4114eb
 
 # 1 release, e.g. 1.1; 2 its variable prefix
 define earlier_release
@@ -258,184 +263,12 @@ release-1.1:
 release-1.2:
 	$(call earlier_release,1.2,RELEASE_1_2)
 
-# Release 1.2's final database, which the head still builds from 1.2's unchanged files, against its released hash
-release-1.2-head: $(FINAL_DEF)
-	@sha=$$(sha256sum < $(FINAL_DEF) | cut -c1-64); \
-	if test $$sha = $(RELEASE_1_2_SHA256); then echo "release 1.2 at the head: final DEF sha256 $$sha as released"; \
-	else echo "release 1.2 at the head: final DEF sha256 $$sha, released $(RELEASE_1_2_SHA256)"; exit 1; fi
+release-1.3:
+	$(call earlier_release,1.3,RELEASE_1_3)
 
 # Pin places of release 1.1 for the floorplan, written again from its rebuilt final DEF
 pins-release-1.1: release-1.1
 	python3 scripts/pins_from_def.py $(RELEASE_1_1_DEF) --release 1.1 --out flow/pins_release_1_1.tcl
-
-# Release 1.3, the hold-stall ECO: release 1.2's RTL, bench and model with eco/hold_stall.patch applied, in a copy.
-# The copy is synthesized for the equivalence reference only; the layout change is the metal-only ECO stage on
-# release 1.2's final database, which the targets above still build.
-STALL_DIR = build/stall
-STALL_SRC = $(STALL_DIR)/src
-STALL_PATCH = eco/hold_stall.patch
-STALL_DESIGN = $(STALL_SRC)/design.json
-STALL_SYNTH_DIR = $(STALL_DIR)/synth
-STALL_SYNTH = $(STALL_SYNTH_DIR)/synth.v
-STALL_SOURCES := design.json $(RTL_FILES) $(wildcard rtl/sim/*.sv) $(wildcard tb/*.sv) model/l2_ref_model.sv
-STALL_RTL_FILES := $(addprefix $(STALL_SRC)/,$(RTL_FILES))
-STALL_STAMP_DIR = $(STALL_DIR)/stamps
-
-.PHONY: stall-sources stall-synth
-
-$(STALL_STAMP_DIR)/sources: FORCE
-	$(call content_stamp,$(STALL_PATCH) $(STALL_SOURCES) scripts/eco_design.py)
-
-$(STALL_DESIGN): $(STALL_STAMP_DIR)/sources
-	rm -rf $(STALL_SRC)
-	@mkdir -p $(STALL_SRC)
-	cp -r rtl tb model design.json $(STALL_SRC)/
-	patch -p1 -s -d $(STALL_SRC) < $(STALL_PATCH)
-	python3 scripts/eco_design.py $@ --root $(STALL_SRC)
-
-stall-sources: $(STALL_DESIGN)
-
-$(STALL_STAMP_DIR)/synth: $(STALL_DESIGN) FORCE
-	$(call content_stamp,$(STALL_RTL_FILES) $(SYNTH_CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/libraries.mk,$(FLOW_DONT_USE))
-
-$(STALL_SYNTH): SYNTH_DIR = $(STALL_SYNTH_DIR)
-$(STALL_SYNTH): RTL_FILES = $(STALL_RTL_FILES)
-$(STALL_SYNTH): $(STALL_STAMP_DIR)/synth
-	@mkdir -p $(STALL_SYNTH_DIR)
-	@echo "synthesis of the hold-stall copy"
-	$(synthesize)
-
-stall-synth: $(STALL_SYNTH)
-
-# Change list of the metal-only ECO, from the difference between release 1.2's final netlist and the patched
-# synthesis, with the map of the spare cells that it uses. Both are committed; stall-plan writes them again, and
-# stall-plan-check shows that the committed files are what the script gives.
-STALL_CHANGES = eco/hold_stall_changes.tsv
-STALL_SPARE_MAP = eco/hold_stall_spares.txt
-STALL_PLAN_DIR = $(STALL_DIR)/plan
-STALL_PLAN = python3 scripts/eco_stall_plan.py --netlist $(FINAL_NETLIST) --reference $(STALL_SYNTH) --def $(FINAL_DEF) \
-  --chains $(RESULTS_DIR)/scan_chains.json --libs $(SLOW_STD_LIBS)
-
-.PHONY: stall-plan stall-plan-check
-
-stall-plan: $(FINAL_DEF) $(STALL_SYNTH)
-	@mkdir -p $(STALL_PLAN_DIR)
-	$(STALL_PLAN) --changes $(STALL_CHANGES) --spare-map $(STALL_SPARE_MAP) --report $(STALL_PLAN_DIR)/plan.json
-
-stall-plan-check: $(FINAL_DEF) $(STALL_SYNTH)
-	@mkdir -p $(STALL_PLAN_DIR)
-	$(STALL_PLAN) --changes $(STALL_PLAN_DIR)/changes.tsv --spare-map $(STALL_PLAN_DIR)/spares.txt --report $(STALL_PLAN_DIR)/plan.json \
-	  > $(STALL_PLAN_DIR)/plan.log 2>&1 || { tail -20 $(STALL_PLAN_DIR)/plan.log; exit 1; }
-	@grep "^eco plan: \(tap\|cells\|the patched\)" $(STALL_PLAN_DIR)/plan.log
-	@cmp -s $(STALL_PLAN_DIR)/changes.tsv $(STALL_CHANGES) || { echo "FAIL stall-plan-check: $(STALL_CHANGES) is not what the plan gives"; exit 1; }
-	@cmp -s $(STALL_PLAN_DIR)/spares.txt $(STALL_SPARE_MAP) || { echo "FAIL stall-plan-check: $(STALL_SPARE_MAP) is not what the plan gives"; exit 1; }
-	@echo "stall-plan-check: the committed change list and spare map are the plan's"
-
-# Release 1.3 layout: the metal-only ECO on release 1.2's final database. Its inputs are the change list, 1.2's final
-# files and the stage's scripts, stamped by content, so the stage never starts 1.2's flow and is redone only when one
-# of them changes. Every cell keeps its master and place; only the changed nets are routed again, on M2 to M5, while
-# every other net is held as special wiring in a scratch design and its wires stay as in 1.2.
-STALL_LAYOUT_DIR = $(STALL_DIR)/layout
-METAL_BASE = $(RESULTS_DIR)/7_eco
-METAL_BOTTOM_LAYER = M2
-METAL_TOP_LAYER = M5
-METAL_LYT = $(FLOW_DIR)/objects/asap7/$(DESIGN_TOP)/base/klayout.lyt
-METAL_SCRIPTS = flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_write.tcl tools/eco_metal_checks.tcl \
-  scripts/metal_def.py scripts/def_wiring.py flow/libraries.mk
-METAL_TECH_LEF = $(firstword $(FLOW_LEFS))
-STALL_LAYOUT = $(STALL_LAYOUT_DIR)/$(DESIGN_TOP)
-STALL_DEF = $(STALL_LAYOUT).def
-STALL_GDS = $(STALL_LAYOUT).gds
-STALL_MASK_REPORT = $(STALL_LAYOUT_DIR)/mask_diff.rpt
-METAL_ENV = FLOW_LEFS="$(FLOW_LEFS)" METAL_CHECKS_TCL=tools/eco_metal_checks.tcl
-
-.PHONY: stall-layout stall-mask-diff stall-mask-diff-bad stall-changes-bad
-
-$(STALL_STAMP_DIR)/layout: $(FINAL_GDS) FORCE
-	$(call content_stamp,$(STALL_CHANGES) $(METAL_BASE).odb $(METAL_BASE).def $(METAL_BASE).gds $(METAL_LYT) $(METAL_SCRIPTS),$(METAL_BOTTOM_LAYER) $(METAL_TOP_LAYER))
-
-# Apply the change list, hold the other nets, route the changed ones, splice their wires into the patched DEF and draw
-# them into the patched database. The database's own DEF must equal the spliced one byte for byte.
-$(STALL_DEF): $(STALL_STAMP_DIR)/layout
-	@mkdir -p $(STALL_LAYOUT_DIR)/work
-	rm -f $(STALL_LAYOUT).* $(STALL_LAYOUT_DIR)/work/*
-	$(METAL_ENV) METAL_IN=$(METAL_BASE).odb METAL_CHANGES=$(STALL_CHANGES) METAL_OUT=$(STALL_LAYOUT_DIR)/work/patched \
-	  $(PNR) -threads 4 flow/eco_metal.tcl > $(STALL_LAYOUT_DIR)/work/patched.log 2>&1 \
-	  || { grep -v "^read \|ODB-0227\|ODB-0394" $(STALL_LAYOUT_DIR)/work/patched.log | tail -20; exit 1; }
-	@grep "^eco metal:" $(STALL_LAYOUT_DIR)/work/patched.log | grep -v " -> "
-	python3 scripts/metal_def.py hold $(STALL_LAYOUT_DIR)/work/patched.def --nets $(STALL_LAYOUT_DIR)/work/patched.nets \
-	  --tech-lef $(METAL_TECH_LEF) --out $(STALL_LAYOUT_DIR)/work/scratch.def
-	$(METAL_ENV) METAL_SCRATCH=$(STALL_LAYOUT_DIR)/work/scratch.def METAL_OUT=$(STALL_LAYOUT_DIR)/work/routed \
-	  METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) METAL_TOP_LAYER=$(METAL_TOP_LAYER) \
-	  $(PNR) -threads 4 flow/eco_metal_route.tcl > $(STALL_LAYOUT_DIR)/work/routed.log 2>&1 \
-	  || { grep -v "^read " $(STALL_LAYOUT_DIR)/work/routed.log | tail -20; exit 1; }
-	@grep "^eco metal route:\|Number of violations\|DRT-9903\|DRT-9905" $(STALL_LAYOUT_DIR)/work/routed.log | tail -5
-	python3 scripts/metal_def.py splice $(STALL_LAYOUT_DIR)/work/patched.def $(STALL_LAYOUT_DIR)/work/routed.def \
-	  --nets $(STALL_LAYOUT_DIR)/work/patched.nets --tech-lef $(METAL_TECH_LEF) --out $(STALL_LAYOUT_DIR)/work/spliced.def
-	python3 scripts/metal_def.py wires $(STALL_LAYOUT_DIR)/work/spliced.def --nets $(STALL_LAYOUT_DIR)/work/patched.nets \
-	  --tech-lef $(METAL_TECH_LEF) --out $(STALL_LAYOUT_DIR)/work/wires.txt
-	$(METAL_ENV) METAL_PATCHED=$(STALL_LAYOUT_DIR)/work/patched.odb METAL_WIRES=$(STALL_LAYOUT_DIR)/work/wires.txt \
-	  METAL_OUT=$(STALL_LAYOUT) RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
-	  $(PNR) -threads 4 flow/eco_metal_write.tcl > $(STALL_LAYOUT_DIR)/work/write.log 2>&1 \
-	  || { grep -v "^read " $(STALL_LAYOUT_DIR)/work/write.log | tail -20; exit 1; }
-	@grep "^eco metal write:" $(STALL_LAYOUT_DIR)/work/write.log
-	@cmp -s $(STALL_DEF) $(STALL_LAYOUT_DIR)/work/spliced.def \
-	  || { echo "the database's DEF differs from the spliced DEF"; rm -f $(STALL_DEF); exit 1; }
-	@echo "the database's DEF equals the spliced DEF"
-	cp $(RESULTS_DIR)/scan_chains.json $(STALL_LAYOUT_DIR)/scan_chains.json
-
-# Stream with a run-time copy of the technology file whose LEF paths are absolute: its own paths count from 1.2's
-# results folder, and from any other folder the vias are lost with mixed-case warnings only.
-$(STALL_GDS): $(STALL_DEF)
-	sed 's|<lef-files>|<lef-files>$(abspath $(RESULTS_DIR))/|g' $(METAL_LYT) > $(STALL_LAYOUT_DIR)/work/klayout.lyt
-	GDS_ALLOW_EMPTY="fake.*" KLAYOUT_CMD=$$(command -v klayout) $(FLOW_HOME)/scripts/klayout.sh -zz \
-	  -rd design_name=$(DESIGN_TOP) -rd in_def=$(abspath $(STALL_DEF)) -rd in_files="$(CELL_GDS)" -rd seal_file="" \
-	  -rd out_file=$(abspath $(STALL_GDS)) -rd tech_file=$(abspath $(STALL_LAYOUT_DIR))/work/klayout.lyt \
-	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(STALL_LAYOUT_DIR)/work/gds.log 2>&1 \
-	  || { tail -20 $(STALL_LAYOUT_DIR)/work/gds.log; rm -f $(STALL_GDS); exit 1; }
-	@if grep -i "warning" $(STALL_LAYOUT_DIR)/work/gds.log | grep -v "Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU"; then \
-	  echo "the GDS stream warned beyond the empty macros"; rm -f $(STALL_GDS); exit 1; fi
-
-stall-layout: $(STALL_GDS)
-
-# Changed masks against release 1.2: DEF shapes by layer and net, GDS layers by XOR
-$(STALL_MASK_REPORT): $(STALL_GDS) scripts/mask_diff.py
-	python3 scripts/mask_diff.py $(METAL_BASE).def $(STALL_DEF) --tech-lef $(METAL_TECH_LEF) --top-layer $(METAL_TOP_LAYER) \
-	  --nets $(STALL_LAYOUT_DIR)/work/patched.nets --gds $(METAL_BASE).gds $(STALL_GDS) --lyt $(STALL_LAYOUT_DIR)/work/klayout.lyt \
-	  --report $@.new > $(STALL_LAYOUT_DIR)/work/mask_diff.log 2>&1; status=$$?; grep -v "^mask diff: GDS " $@.new; \
-	  test $$status -eq 0 && mv $@.new $@
-
-stall-mask-diff: $(STALL_MASK_REPORT)
-
-# The mask report must refuse a hand-edited layout with a moved spare cell and a net through M6
-MASK_DIFF_BAD_FAULTS = "cells differ in master, place or orientation" "layer M6 above M5 changed, needed by link" \
-  "layer V5 above M5 changed, needed by link"
-stall-mask-diff-bad:
-	@mkdir -p $(STALL_LAYOUT_DIR)
-	@if python3 scripts/mask_diff.py tests/cases/mask_diff_base.def tests/cases/mask_diff_bad.def \
-	  --tech-lef $(METAL_TECH_LEF) --top-layer M5 > $(STALL_LAYOUT_DIR)/mask_diff_bad.log 2>&1; then \
-	  echo "the mask report passed a bad layout"; exit 1; fi
-	@for fault in $(MASK_DIFF_BAD_FAULTS); do \
-	  grep -qF "$$fault" $(STALL_LAYOUT_DIR)/mask_diff_bad.log || { echo "the mask report missed: $$fault"; exit 1; }; \
-	done
-	@grep "FAIL" $(STALL_LAYOUT_DIR)/mask_diff_bad.log
-	@echo "the mask report refused tests/cases/mask_diff_bad.def for each planted fault"
-
-# The stage must refuse each bad change list with its own message, before any edit
-METAL_CHANGES_BAD = old_net:"is on spare_34_low in the database, not on spare_35_low" instance:"no instance spare_99_inv_0" \
-  pin:"has no pin B" new_net:"no net stall_flag, and a new net's name must start with eco_" two_drivers:"net _009224_ has 2 drivers"
-stall-changes-bad:
-	@mkdir -p $(STALL_LAYOUT_DIR)/bad
-	@for case in $(METAL_CHANGES_BAD); do \
-	  name=$${case%%:*}; message=$${case#*:}; \
-	  if $(METAL_ENV) METAL_IN=$(METAL_BASE).odb METAL_CHANGES=tests/cases/metal_changes_bad/$$name.txt \
-	    METAL_OUT=$(STALL_LAYOUT_DIR)/bad/$$name $(PNR) -threads 4 flow/eco_metal.tcl > $(STALL_LAYOUT_DIR)/bad/$$name.log 2>&1; then \
-	    echo "the stage took tests/cases/metal_changes_bad/$$name.txt"; exit 1; fi; \
-	  grep -F "eco metal: FAIL" $(STALL_LAYOUT_DIR)/bad/$$name.log | grep -qF "$$message" \
-	    || { echo "the stage refused $$name.txt without: $$message"; tail -3 $(STALL_LAYOUT_DIR)/bad/$$name.log; exit 1; }; \
-	  grep -F "eco metal: FAIL" $(STALL_LAYOUT_DIR)/bad/$$name.log; \
-	done
-	@echo "the stage refused every bad change list in tests/cases/metal_changes_bad/"
 
 # Constraints of every mode on the placed design: warnings are errors
 MODES = func shift capture mbist
@@ -489,57 +322,43 @@ rtl-points-bad:
 early: $(RESULTS_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# The release that make signoff, record and handoff serve: 1.3, the metal-only hold-stall ECO on release 1.2's final
-# database. Release 1.2's configuration, signoff/ainslie_l2.toml, stays as released.
-RELEASE_CONFIG = signoff/ainslie_l2_stall.toml
+# The release that make signoff, record and handoff serve: the head's flow and its final layout
+RELEASE_CONFIG = $(SIGNOFF_CONFIG)
 RELEASE_LIMITS = signoff/ainslie_l2.limits.toml
-RELEASE_NAME = ainslie_l2_stall
-RELEASE_DESIGN = $(STALL_DESIGN)
-RELEASE_SYNTH = $(STALL_SYNTH)
-RELEASE_DEF = $(STALL_DEF)
-RELEASE_NETLIST = $(STALL_LAYOUT).v
-RELEASE_SPEF = $(STALL_LAYOUT).spef
-RELEASE_GDS = $(STALL_GDS)
-RELEASE_SPARE_MAP = $(STALL_SPARE_MAP)
-# The base release of the metal-only revision and the files that go with the hand-off
-HANDOFF_BASE = 1.2
-HANDOFF_BASE_DEF = $(FINAL_DEF)
-HANDOFF_ECO_FILES = $(STALL_MASK_REPORT) $(STALL_CHANGES) $(STALL_SPARE_MAP)
-# Paths through the ECO's new nets, reported in each hand-off timing session: LABEL:NET_PATTERN
-HANDOFF_NEW_PATHS = set:eco_stall_no_set clear:eco_stall_clear flag:eco_stall_set_or_keep status:eco_stall_status_read \
-  config:eco_stall_config_select
+RELEASE_NAME = ainslie_l2
+RELEASE_DESIGN = design.json
+RELEASE_SYNTH = $(SYNTH_NETLIST_FILES)
+RELEASE_DEF = $(FINAL_DEF)
+RELEASE_NETLIST = $(FINAL_NETLIST)
+RELEASE_SPEF = $(FINAL_SPEF)
+RELEASE_GDS = $(FINAL_GDS)
 
 signoff-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
-
-# The patched copy of release 1.3: lock, design and every bench run
-signoff-design-stall: $(STALL_DESIGN)
-	signoff run $(RELEASE_CONFIG) --only lock,design,bench --out build/signoff/design_stall
 
 # Bump feeds for the drop analysis, from the final DEF's M9 straps
 bumps: $(FINAL_DEF)
 	python3 scripts/bumps.py $(FINAL_DEF) --out signoff/bumps.toml
 
-# Whole sign-off from a clean checkout: release 1.2's flow to GDS with its ECO stage, its final DEF checked against its
-# released hash, the patched copy and its synthesis, the metal-only ECO stage and its changed-mask report, every
-# check of the release's configuration on the all-miss workload, power and drop on the shift workload, then the
-# project's own checks on the release's layout. The whole sign-off runs in the background, since the shift-power
-# variant (its own output folder) and the own checks read only the flow's results; their output goes to
-# signoff_side.log, which is printed once the sign-off has ended. Each step runs on its own line, so that make -n only
-# prints the sign-off runs. SIGNOFF_FLAGS=--release runs the release bars (see record below).
+# Whole sign-off from a clean checkout: the flow to GDS with its ECO stage, release 1.1's final DEF rebuilt from its
+# commit for the frozen integration view, every check of the release's configuration on the all-miss workload, power
+# and drop on the shift workload, then the project's own checks on the release's layout. The whole sign-off runs in the
+# background, since the shift-power variant (its own output folder) and the own checks read only the flow's results;
+# their output goes to signoff_side.log, which is printed once the sign-off has ended. Each step runs on its own line,
+# so that make -n only prints the sign-off runs. SIGNOFF_FLAGS=--release runs the release bars (see record below).
 SHIFT_POWER = -D variant=-shift -D power_mode=shift -D power_run=test=shift_power \
   -D power_from=shift_window_start_ns -D power_to=shift_window_end_ns
 SIGNOFF_FLAGS ?=
 SIDE_LOG = $(FLOW_DIR)/signoff_side.log
 RELEASE_CHECKS = CHECK_DEF=$(RELEASE_DEF) CHECK_NETLIST=$(RELEASE_NETLIST) ROUTED_DEF=$(RELEASE_DEF) ROUTED_SPEF=$(RELEASE_SPEF) \
-  SCAN_CHAINS=$(RELEASE_CHAINS) TEST_NETLIST=$(RELEASE_NETLIST) TEST_DESIGN=$(RELEASE_DESIGN) SPARE_MAP=$(RELEASE_SPARE_MAP)
-signoff: eco synth bumps release-1.2-head stall-synth stall-mask-diff
+  SCAN_CHAINS=$(RELEASE_CHAINS) TEST_NETLIST=$(RELEASE_NETLIST) TEST_DESIGN=$(RELEASE_DESIGN)
+signoff: eco synth bumps release-1.1
 	@rm -f $(FLOW_DIR)/signoff.failed $(FLOW_DIR)/signoff.ended $(SIDE_LOG)
 	{ signoff run $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) || touch $(FLOW_DIR)/signoff.failed; touch $(FLOW_DIR)/signoff.ended; } &
 	signoff run $(RELEASE_CONFIG) $(SHIFT_POWER) --only power,ir >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
 	$(MAKE) --no-print-directory check-utilization >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
 	$(MAKE) --no-print-directory check-scan-select check-slvt-share check-clock-skew check-xcheck check-scan-shift \
-	  check-test-netlist check-scan-enable check-spare-cells $(RELEASE_CHECKS) >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
+	  check-test-netlist check-scan-enable check-spare-cells check-reset-crossing $(RELEASE_CHECKS) >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
 	@while [ ! -e $(FLOW_DIR)/signoff.ended ]; do sleep 20; done
 	$(MAKE) --no-print-directory handoff-spef >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
 	@echo "== shift-power variant, own checks and the hand-off SPEF, beside and after the sign-off ($(SIDE_LOG)) =="; cat $(SIDE_LOG)
@@ -551,7 +370,7 @@ signoff: eco synth bumps release-1.2-head stall-synth stall-mask-diff
 # configuration with no rows yet needs the audit's figures too:
 # make record RECORD_CHECKS=$(RECORD_CHECKS),sdc,constrained,exceptions (about an hour).
 RECORD_CHECKS = bench,design,size,placement,frozen,routing,power,ir,slack,goals
-record: eco synth bumps release-1.2-head stall-synth stall-layout
+record: eco synth bumps release-1.1
 	signoff run $(RELEASE_CONFIG) --record --only $(RECORD_CHECKS) --out build/signoff/record
 
 # Floorplan and scan targets on the placed design
@@ -594,14 +413,12 @@ picture-units: $(RELEASE_DEF)
 # Layout picture of the release's final design with the spare clusters marked: spare gates green, spare flops
 # magenta, each cluster boxed in yellow with its 15 um reach in blue
 picture-spares: $(RELEASE_DEF)
-	python3 scripts/spare_picture.py $(RELEASE_DEF) --lefs $(FLOW_LEFS) --out runs/ainslie_l2_spares.png \
-	  $(if $(RELEASE_SPARE_MAP),--spare-map $(RELEASE_SPARE_MAP))
+	python3 scripts/spare_picture.py $(RELEASE_DEF) --lefs $(FLOW_LEFS) --out runs/ainslie_l2_spares.png
 
 # Continuous integration: every step runs in turn, a step on the placed design counts as failed when the flow failed,
 # and the summary counts them
 CI_STEPS = signoff-design place constraints-check equivalence early floorplan-check floorplan-check-bad check-scan-select \
-  check-scan-select-bad check-spare-cells-bad rtl-points-list-bad signoff-design-stall check-spare-cells-map-bad \
-  stall-mask-diff-bad
+  check-scan-select-bad check-spare-cells-bad rtl-points-list-bad check-reset-crossing check-reset-crossing-bad
 CI_AFTER_FLOW = constraints-check equivalence early floorplan-check
 ci:
 	@passed=0; failed=0; missed=""; flow_failed=0; \

@@ -1,4 +1,4 @@
-# Ainslie-L2 sign-off configuration (release 1.2)
+# Ainslie-L2 sign-off configuration
 
 include = ["signoff/ainslie_l2.limits.toml", "signoff/bumps.toml", "signoff/macro_power_$macro_power.toml", "signoff/ainslie_l2_faults.toml"]
 design = "design.json"
@@ -29,12 +29,12 @@ synth = "$synth"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# Release 1.2 is implemented again inside the core; chip integration holds 1.1's ports, pins, pin order and outline.
-# make release-1.1 rebuilds 1.1's final DEF from its commit and checks its hash.
+# The block is implemented again inside the core; chip integration holds release 1.1's ports, pins, pin order and
+# outline, which releases 1.2 and 1.3 kept. make release-1.1 rebuilds 1.1's final DEF from its commit and checks its hash.
 [frozen]
 start = "$release_1_1.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "chip integration has placed release 1.1, whose integration view release 1.2 keeps"
+reason = "chip integration has placed release 1.1, whose integration view every later release keeps"
 
 # Margin kept: the worst slack of every mode and corner at most 10 ps below release 1.1's (run 17)
 [[goal]]

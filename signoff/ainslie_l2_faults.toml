@@ -1,4 +1,4 @@
-# Ainslie-L2 planted faults in the tenant-hold logic, included by signoff/ainslie_l2.toml
+# Ainslie-L2 planted faults in the tenant-hold and hold-stall logic, included by signoff/ainslie_l2.toml
 
 # TENANT_HOLD register
 [[fault]]
@@ -27,3 +27,32 @@ fails = "bench:run/test=ahb"
 [[fault]]
 patch = "tests/faults/hold_fabric_reset_lost.patch"
 fails = "bench:run/test=resets"
+
+# HOLD_STALL flag; its steps run at the end of the ahb run
+[[fault]]
+patch = "tests/faults/flag_never_set.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+patch = "tests/faults/flag_set_without_hold.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+patch = "tests/faults/flag_clear_bit_moved.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+patch = "tests/faults/flag_cleared_by_bit_0.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+patch = "tests/faults/flag_core_reset_lost.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+patch = "tests/faults/flag_clear_wins.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+patch = "tests/faults/flag_revision_wrong.patch"
+fails = "bench:run/test=ahb"

@@ -66,9 +66,11 @@ assertion or flow check that covers the case, as described in
        as ERROR.
      - serious
      - The crossbar, data partition and memory side reset with
-       ``core_rst_n``; each handshake half is reset by either reset; a cut
-       access ends with ERROR.
-     - bench run ``resets`` (each reset alone in mid-traffic, an access in the first cycle after, an AHB access across a core reset)
+       ``core_rst_n``; each handshake half is reset by either reset, the
+       other domain's through a two-flop synchronizer; a cut access ends
+       with ERROR unless the slave registered its response before it saw
+       the reset.
+     - bench run ``resets`` (each reset alone in mid-traffic, an access in the first cycle after, an AHB access across a core reset); ``make check-reset-crossing`` (each reset's fall unknown at the nearest edge of the other domain)
    * - R7
      - The kit's tag macro model ORs writes into old data, so March tests
        fail and a fill keeps stale bits.
@@ -99,9 +101,10 @@ assertion or flow check that covers the case, as described in
      - A way quota of 0 leaves a tenant no legal victim and fills the replay
        queue.
      - moderate
-     - Quotas are 1 to 16 and reserves may not exceed ``MSHR_ENTRIES``;
-       other writes get ERROR.
-     - bench run ``ahb`` (quota 0 and 17, reserve sum over ``MSHR_ENTRIES``)
+     - Quotas are 1 to 16; reserves may not exceed ``MSHR_ENTRIES``, nor
+       reach it while a tenant has none; bucket rates and bursts may not be
+       0; other writes get ERROR.
+     - bench run ``ahb`` (quota 0 and 17, reserve sum over ``MSHR_ENTRIES``); bench run ``settings`` (the refused reserve and bucket writes, and the traffic after them)
    * - R12
      - A cell ceiling of 100,000 with the 1.5 ratio lets synthesis reach
        150,000.

@@ -318,7 +318,9 @@ Clocks and resets
 counts its port budgets from the mean arrival of each clock at its port
 registers, so the top must balance its clock to the block's clock pin with
 the insertion delay given in the timing views. Each reset is asynchronous at
-the pin and is synchronized inside; the clocks must run during a reset.
+the pin and is synchronized inside. The clocks must run during a reset, and
+each reset must stay low for the time that :doc:`interface` gives in its
+section Resets.
 
 The insertion delays below are the propagated clock arrivals at the block's
 registers and macros in functional mode, from ``timing/func_CORNER.rpt`` of
@@ -353,11 +355,12 @@ Ports                                    Clock     Budget (ps)      Edge
 ``test_*``                               test_clk  1,600            west
 =======================================  ========  ===============  ==================
 
-After ``core_rst_n`` rises the data partition returns its command credits
-(8 to 31) and the memory side its request credits (2 to 31), by pulsing
-``dp_cmd_credit`` and ``mem_req_credit``. The memory side starts with 4
-fill credits. ``xbar_req_ready`` rises 256 core cycles after the reset ends,
-once the tags are invalidated.
+In the cycles after the core reset has ended, from the third rising
+``core_clk`` edge after ``core_rst_n`` rises, the data partition returns its
+command credits (8 to 31) and the memory side its request credits (2 to 31),
+by pulsing ``dp_cmd_credit`` and ``mem_req_credit``. The memory side starts
+with 4 fill credits. ``xbar_req_ready`` rises 256 core cycles after the reset
+ends, once the tags are invalidated.
 
 Test access
 -----------

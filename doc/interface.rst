@@ -223,7 +223,8 @@ sends a command only while it holds a command credit, and spends one per
 command. The data partition returns a credit in each cycle where
 ``dp_cmd_credit`` is high. After a core reset the slice holds no credits,
 and the data partition returns its initial credits, at least 8 and at most
-31, in the cycles after ``core_rst_n`` rises. The slice never holds more than
+31, in the cycles after the core reset has ended, from the third rising
+``core_clk`` edge after ``core_rst_n`` rises. The slice never holds more than
 31.
 
 .. list-table:: ``dp_cmd_data``
@@ -276,7 +277,8 @@ The slice sends one miss request in each cycle where ``mem_req_valid`` is
 high, only while it holds a request credit, and spends one per request. The
 memory side returns a credit in each cycle where ``mem_req_credit`` is high.
 After a core reset the slice holds no request credits, and the memory side
-returns at least 2 and at most 31.
+returns at least 2 and at most 31 in the cycles after the core reset has
+ended, from the third rising ``core_clk`` edge after ``core_rst_n`` rises.
 
 .. list-table:: ``mem_req_data``
    :header-rows: 1
@@ -304,7 +306,8 @@ returns at least 2 and at most 31.
      - the tenant's memory class
    * - 63:56
      - sequence
-     - grant count, modulo 256; both requests of one grant carry the same
+     - grant count since the core reset, modulo 256; the first grant carries
+       0, and both requests of one grant carry the same
 
 A grant with a dirty victim sends the writeback request first and the fill
 request in a later cycle. The memory side must complete requests for one line
@@ -360,7 +363,8 @@ set, and no request is lost or answered twice.
 When the data partition credits run out, commands wait in the pipeline's
 order. A command and a credit return in the same cycle both count. An event
 on one tenant's counters in the same cycle as an AHB read of that counter is
-seen by the read or not: the order is free.
+seen by the read or not: the order is free. An event at the edge at which a
+``CONTROL`` write clears the counters is not counted.
 
 Registers
 ---------
@@ -458,7 +462,7 @@ unmapped. Before release 1.1, 0x014 was unmapped too. Before release 1.3,
      - ``HITS``
      - RO
      - 0
-     - lookups that hit
+     - lookups and woken replays that hit
    * - 0x18
      - ``MISSES``
      - RO
@@ -468,13 +472,28 @@ unmapped. Before release 1.1, 0x014 was unmapped too. Before release 1.3,
      - ``MERGES``
      - RO
      - 0
-     - lookups merged into a pending entry
+     - lookups and woken replays merged into a pending entry
 
-Unused bits read as 0 and are ignored on writes. A ``WAY_QUOTA`` write of 0
-or above 16, or an ``MSHR_RESERVE`` write that makes the reserves of all
-tenants add up to more than ``MSHR_ENTRIES``, completes with ERROR and
-changes nothing (review finding R11). Counters are 32 bits and wrap. Token
-counts start full (at the reset burst of 16) after a core reset and are
+Unused bits read as 0 and are ignored on writes. The following writes
+complete with ERROR and change nothing:
+
+- a ``WAY_QUOTA`` write of 0 or above 16 (review finding R11)
+- a ``FILL_BUCKET`` or ``WB_BUCKET`` write whose rate (bits 7:0) or burst
+  (bits 15:8) is 0
+- an ``MSHR_RESERVE`` write that makes the reserves of all tenants add up to
+  more than ``MSHR_ENTRIES``, or to exactly ``MSHR_ENTRIES`` while the
+  reserve of any tenant, the written one included, is 0
+
+The ``WAY_QUOTA`` and ``MSHR_RESERVE`` checks read bits 4:0 and 5:0 alone,
+so a ``WAY_QUOTA`` write of 0x25 sets 5 and one of 0x20 gets ERROR. A bucket
+with a burst of 0 holds no token, one with a rate of 0 gains none once its
+tokens are spent, and a tenant without a reserve can borrow only while the
+reserves leave an MSHR unreserved. With these checks a register write that
+completes OKAY never leaves a queued miss waiting forever.
+
+Each accepted request is counted once, in ``HITS``, ``MISSES`` or
+``MERGES``, by the operation that decides it. Counters are 32 bits and wrap.
+Token counts start full (at the reset burst of 16) after a core reset and are
 capped at the new burst when it is written. A lower quota evicts nothing: the
 tenant can then only replace its own ways of a set until it is below the
 quota. A new reserve applies from the next grant.
@@ -508,13 +527,15 @@ registered at the next edge after the write. A read returns the value that
 the register holds at the core edge at which the read is taken.
 
 Resets. Either reset clears ``TENANT_HOLD``: ``core_rst_n``, and also
-``fabric_rst_n`` alone, which reaches the register half through its
+``fabric_rst_n`` alone, which reaches the register half through a two-stage
 synchronizer into the core clock. The register clears at the first rising
-``core_clk`` edge after either reset pin falls, so a fabric reset never
-leaves a hold set that its writer no longer knows of, and a
-``TENANT_HOLD`` write that a fabric reset cuts leaves it 0. An access to
-``TENANT_HOLD`` in the first cycle after a reset has ended (as the section
-on resets below defines it) is served like any other access.
+``core_clk`` edge after ``core_rst_n`` falls, and at the third after
+``fabric_rst_n`` falls (the fourth where the fall meets the setup or hold
+window of the first edge). A fabric reset therefore never leaves a hold set
+that its writer no longer knows of, and a ``TENANT_HOLD`` write that a
+fabric reset cuts leaves it 0. An access to ``TENANT_HOLD`` in the first
+cycle after a reset has ended (as the section on resets below defines it) is
+treated like any other access.
 
 Other tenants can stall for the length of a hold. A held tenant's queued
 entries keep their lines pending and their dirty victims unwritten, so:
@@ -534,6 +555,10 @@ not pass through admission, so a write that clears the hold always
 completes. When the bit is cleared, the slice recovers, and every accepted
 request is answered exactly once. The hold is therefore meant for the short
 rewrite of one tenant's figures, not for stopping a tenant for long.
+
+Any tenant whose oldest queued miss waits, for tokens, an MSHR or a hold,
+can in the same way fill the replay queue and stop the admission of every
+tenant until it is granted.
 
 Hold stall flag
 ~~~~~~~~~~~~~~~
@@ -604,12 +629,17 @@ Each domain has its own reset, asserted asynchronously and released through
 a two-stage synchronizer in that domain. The registers behind the
 synchronizer reset synchronously, so a reset takes effect at the first rising
 edge of the domain's clock after the reset pin falls, and the ports show the
-reset values from that edge on. The clocks must run during a reset. The WIR
-update stage and the MBIST start bit are the exception: they clear at once.
-The synchronizers are not bypassed in test mode. The reset pin clears them
-at once and they release at the second edge of the group's clock, so the
-tester controls reset with a fixed latency of two edges.
-A reset of one domain alone clears only that domain.
+reset values from that edge on. The two halves of the register handshake
+also use the other domain's reset, and each takes it through a two-stage
+synchronizer of its own clock, in assertion as well as release. Each of
+``core_rst_n`` and ``fabric_rst_n`` must therefore stay low for at least two
+cycles of both ``core_clk`` and ``fabric_clk``. The clocks must run during a
+reset. The WIR update stage and the MBIST start bit are the exception: they
+clear at once. The synchronizers are not bypassed in test mode. The reset
+pin clears a domain's own synchronizer at once and it releases at the second
+edge of the group's clock, so the tester controls reset with a fixed latency
+of two edges. Apart from the register handshake, a reset of one domain alone
+clears only that domain.
 
 .. list-table::
    :header-rows: 1
@@ -621,10 +651,11 @@ A reset of one domain alone clears only that domain.
      - the pipeline, pending-line table, replay queue, credits, token
        buckets, registers, ``HOLD_STALL`` and counters; after release the
        tag and victim rows are invalidated for 256 cycles
-     - ``xbar_req_ready``, ``dp_cmd_valid``, ``mem_req_valid`` and
-       ``mem_fill_credit`` low during the reset and the invalidation. An AHB
-       access that is in progress when the core reset is asserted, or that
-       starts while the core is in reset, completes with ERROR.
+     - ``xbar_req_ready``, ``dp_cmd_valid`` and ``mem_req_valid`` low
+       during the reset and the invalidation, and ``mem_fill_credit`` low
+       during the reset. During the invalidation ``mem_fill_credit`` only
+       returns the credit of a fill return that is dropped. AHB accesses at
+       the start of the reset complete as given below the table.
    * - ``fabric_rst_n``
      - the AHB slave, both halves of the register handshake and
        ``TENANT_HOLD``
@@ -638,6 +669,18 @@ A reset of one domain alone clears only that domain.
      - the functional ports are back in functional mode at once, without a
        ``test_clk`` edge
 
+The AHB slave sees ``core_rst_n`` fall at the third rising ``fabric_clk``
+edge after the pin falls, or at the fourth where the fall meets the setup or
+hold window of the first edge. An access whose response (OKAY or ERROR) the
+slave registers at the first or second fabric edge after the fall completes
+as it would without the reset, because the core half of the handshake keeps
+its read data and error flag. A write that so completes OKAY has taken
+effect before the reset, which then clears the register that it wrote.
+Every access still in progress at the edge at which the slave sees the
+reset, including one whose address phase the slave took at the first or
+second edge, and every access whose address phase comes while the slave
+sees the core in reset, completes with the two-cycle ERROR response.
+
 The crossbar, data partition and memory side are reset with ``core_rst_n``,
 so the credit counts on both sides restart together.
 
@@ -647,10 +690,11 @@ invalidates the tags for 256 cycles, and ``xbar_req_ready`` rises in the
 first cycle in which a request can be taken. The AHB slave accepts an
 address phase from the first fabric edge after its reset has ended, which
 is the third rising ``fabric_clk`` edge after ``fabric_rst_n`` rises; the
-master must not start a transfer earlier. Likewise an access gets ERROR for
-being in core reset until the second fabric edge after the core's reset has
-ended. The registers can be read and written during the invalidation that
-follows a core reset.
+master must not start a transfer earlier. An access whose address phase
+comes before the core's reset has ended gets ERROR. At the first fabric edge
+after it, the access may get ERROR or be served, and from the second fabric
+edge it is served. The registers can be read and written during the
+invalidation that follows a core reset.
 
 The WIR's update stage and the MBIST start bit are cleared directly by
 ``test_rst_n``, without ``test_clk``, so a slice whose tester is absent and

@@ -160,7 +160,8 @@ root: at each node the walk goes the way the node's bit points if that side
 holds a legal victim, and the other way if not. The tree has 15 bits; bit 0
 is the root, node *i* has children 2\ *i*\ +1 and 2\ *i*\ +2, a bit of 0 points
 to the lower half, and an access sets each node on the way's path to point
-away from it.
+away from it. Only a hit (rule 5) and an allocation (rule 8) move the
+pseudo-LRU bits. A merge, a FILL command and a target command leave them.
 
 Events that wake parked operations
 ----------------------------------

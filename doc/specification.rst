@@ -162,11 +162,12 @@ Clocks
      - 480 / 8 ps
      - scan group g in shift mode
 
-The three port clocks are asynchronous to each other. Every crossing goes
-through a two-stage synchronizer, or carries data held stable by a
-synchronized handshake, and is bounded in timing by the faster clock's
-period with ``set_max_delay -ignore_clock_latency`` and ``set_false_path
--hold``.
+Each clock may run at any frequency up to the one in this table, in any
+phase to the others. The three port clocks are asynchronous to each other.
+Every crossing goes through a two-stage synchronizer, or carries data held
+stable by a synchronized handshake, and is bounded in timing by the faster
+clock's period with ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``.
 
 Every core and fabric register is clocked through its scan group's clock
 mux, which selects the functional clock when ``test_mode`` is low and the

@@ -525,55 +525,62 @@ Scan enable timing
 
 The shift and capture constraints hold ``test_se`` by case analysis, so
 sign-off times no path from it. ``make check-scan-enable`` runs
-``scripts/scan_enable_timing.tcl`` on the routed layout and its parasitics
-at the slow corner. It reads the capture constraints, frees ``test_se``, and
-times it to the SE pin of every scan cell. Set ``CHECK_DEF`` and
-``ROUTED_SPEF`` to the same layout, and ``SCAN_CHAINS`` to its chain
-description.
+``scripts/scan_enable_timing.tcl`` on the routed layout and its parasitics,
+in one session at the slow corner and one at the fast corner. It reads the
+capture constraints with ``test_se`` free and times it to every endpoint that
+it reaches: the SE pin of every scan cell, the data pins of the shift phase
+counter, the enables of the four group clock gates and the macros' enables.
+Set ``CHECK_DEF`` and ``ROUTED_SPEF`` to the same layout, and
+``SCAN_CHAINS`` to its chain description.
 
 The latest change of ``test_se`` is taken as the later of two times: the
 falling ``test_clk`` edge, after which the test guide has the tester change
 it, and the constraints' 1.6 ns after the rising edge. A fall must reach
-every pin before the capture edge with 120 ps of uncertainty. A rise must
-reach each pin of group g before that group's first shift edge, the
-(g+1)th rising edge, with the 480 ps of the shift clocks. Hold is judged at
-the edge ahead of the change, with ``test_se`` changing as early as the
-constraints allow. Adding the 1.6 ns to the falling edge would leave the
-block 0.4 ns of the 2,280 ps that the specification gives its test ports,
-so that reading is not used. A pin without a timed path, a chain cell
-without a scan enable pin, or parasitics of another layout fail the check.
-``make check-scan-enable-bad`` passes only when the check refuses
-``tests/cases/scan_enable_slow.v``, in which one scan enable pin lies
-behind 24 buffers and another is tied low.
+every endpoint before the capture edge with 120 ps of uncertainty. A rise
+must reach each SE pin of group g before that group's first shift edge, the
+(g+1)th rising edge, and every other endpoint before the first edge, with the
+480 ps of the shift clocks. Hold is judged at the edge ahead of the change,
+with ``test_se`` changing as early as the constraints allow (0 ps). Adding
+the 1.6 ns to the falling edge would leave the block 0.4 ns of the 2,280 ps
+that the specification gives its test ports, so that reading is not used.
+The check fails when it finds other than 2 phase counter data pins and 4
+gate enables, on an endpoint without a timed path, a chain cell without a
+scan enable pin, or parasitics of another layout. ``make
+check-scan-enable-bad`` passes only when the check refuses
+``tests/cases/scan_enable_slow.v``, in which one scan enable pin lies behind
+24 buffers, another is tied low, and a phase counter bit's clock lies behind
+hold buffers, so that its data pin misses hold.
 
-On the 1.0 layout (final DEF SHA-256 ``bb6d4eaf...``), all 9,713 scan
-enable pins passed in 3 min 56 s. The other 637 registers have no SE pin.
+On the release 1.3 layout (final DEF SHA-256 ``3bcb2aac...``, the flow's
+extraction) the check fails at the fast corner: the phase counter's data
+pins miss hold by 12.4 and 10.6 ps, so ``test_se`` rising as early as the
+test ports allow after the capture edge would make the first shift edge shift
+group 1. On the release 1.4 layout (run 24, the flow's extraction) every
+endpoint passes:
 
 .. list-table::
    :header-rows: 1
 
-   * - Change
-     - Worst slack
-     - Pin
-   * - ``test_se`` falls, capture edge
-     - 1,384.2 ps
-     - ``u_core.u_mshr.g_entry[15].u_entry.line[36]`` (group 2)
-   * - ``test_se`` rises, first shift edge
-     - 1,240.7 ps
-     - ``u_core.u_tag_array.update_row[1][98]`` (group 0)
-   * - hold at the edge before a change
-     - 58.9 ps
-     - ``u_core.u_qos_arbiter.fill_tokens[2][3]`` (group 1)
-
-The check also lists the 22 other endpoints of ``test_se`` without judging
-them: the phase counter, the four group clock gate enables and the macro
-enables. Their worst setup slack at the next edge was 1,437.7 ps and their
-worst hold slack 57.9 ps. The fast corner is not run.
-
-On the release 1.1 layout (the tenant-hold ECO, final DEF SHA-256
-``cfa8f131...``, run 17), all 9,721 scan enable pins passed: the fall at
-1,383.8 ps, the rise at 1,238.3 ps and hold at 59.2 ps, at the same three
-pins as in 1.0.
+   * - Endpoints
+     - Setup, worst of both changes (SS)
+     - Hold at SS
+     - Hold at FF
+   * - 9,861 scan enable pins
+     - 1,388.8 ps
+     - 88.6 ps
+     - 43.9 ps
+   * - 2 phase counter data pins
+     - 2,013.3 ps
+     - 50.2 ps
+     - 14.0 ps
+   * - 4 group clock gate enables
+     - 1,339.5 ps
+     - 717.3 ps
+     - 375.7 ps
+   * - 16 macro enables
+     - 1,615.6 ps
+     - 147.1 ps
+     - 53.9 ps
 
 Choices where the specification is open
 ---------------------------------------

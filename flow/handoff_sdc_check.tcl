@@ -145,5 +145,41 @@ if {$expected ne ""} {
     fail "setup $setup_slack and hold $hold_slack ps alone, against $setup_expected and $hold_expected ps in $expected"
   }
   puts "handoff_sdc: setup $setup_slack and hold $hold_slack ps, as in $expected"
+
+  # Time test_se as the session did: into every pin that it reaches where the mode frees it, and into none where the
+  # mode holds it
+  set enable [get_ports test_se]
+  if {[regexp -line {^test_se_paths: .* setup_ps (\S+) hold_ps (\S+) endpoints (\d+)$} $written -> \
+      setup_expected hold_expected count_expected]} {
+    set ends {}
+    foreach side {max min} {
+      set test_se_worst($side) ""
+      foreach path [find_timing_paths -from $enable -path_delay $side -group_path_count 10000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        lappend ends [get_full_name [get_property $path endpoint]]
+        if {$test_se_worst($side) eq "" || $slack < $test_se_worst($side)} {
+          set test_se_worst($side) $slack
+        }
+      }
+      if {$test_se_worst($side) eq ""} {
+        fail "times no [dict get {max setup min hold} $side] path from test_se, which $expected times"
+      }
+    }
+    set count [llength [lsort -unique $ends]]
+    if {abs($test_se_worst(max) - $setup_expected) > 0.15 || abs($test_se_worst(min) - $hold_expected) > 0.15
+        || $count != $count_expected} {
+      fail [format "test_se: setup %.3f and hold %.3f ps into %d endpoints alone, against %s and %s ps into %d in %s" \
+        $test_se_worst(max) $test_se_worst(min) $count $setup_expected $hold_expected $count_expected $expected]
+    }
+    puts [format "handoff_sdc: test_se setup %.3f and hold %.3f ps into %d endpoints, as in %s" $test_se_worst(max) \
+      $test_se_worst(min) $count $expected]
+  } elseif {[regexp -line {^test_se_paths: .* none, test_se is held at the port$} $written]} {
+    if {[llength [find_timing_paths -from $enable -path_delay min_max]]} {
+      fail "times a path from test_se, which $expected holds at the port"
+    }
+    puts "handoff_sdc: test_se held at the port, as in $expected"
+  } else {
+    fail "no test_se_paths line in $::env(CHECK_REPORT)"
+  }
 }
 puts "PASS handoff_sdc: [file tail $sdc_file]"

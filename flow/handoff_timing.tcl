@@ -38,8 +38,7 @@ progress "read the layout"
 read_spef $spef_file
 progress "read the parasitics"
 
-# Hold the register inputs that test_se holds, rather than test_se, wherever holding test_se also holds a clock
-# gate's enable.
+# Hold the scan cells' enable pins in place of test_se, wherever holding test_se also holds a clock gate's enable.
 # OpenSTA passes no rising edge through the kit's ICG with ENA held at 1, so in capture the registers of the
 # four scan groups would launch and capture nothing. The swap is made where the constraints hold test_se,
 # ahead of their port delays, so these count from the mean arrival over every register, as in the sign-off.
@@ -50,6 +49,7 @@ foreach pin [get_pins -quiet -hierarchical */ENA] {
   }
 }
 set scan_enables_held 0
+set test_se_data_pins [dict create]
 rename ::set_case_analysis ::handoff_case_analysis
 proc ::set_case_analysis {value objects} {
   set port [get_ports -quiet test_se]
@@ -63,20 +63,21 @@ proc ::set_case_analysis {value objects} {
     return
   }
 
-  # Collect the register inputs that test_se holds (the scan enable pins, and the data pins of registers that
-  # test_se clears, such as the shift phase counter), then hold them alone: the registers then see the same
-  # constants as in the sign-off, which holds the port, while the clock gates' enables stay free
+  # Collect the register inputs that test_se holds. The scan enable pins are held alone, so the scan cells see the
+  # same constants as in the sign-off, which holds the port. The data pins of registers that test_se clears, such as
+  # the shift phase counter, stay free, because the tester may raise test_se right after the capture edge and
+  # these registers take it at that edge.
   set values {}
+  set data_values {}
   foreach cell [all_registers -cells] {
     set name [get_full_name $cell]
-    foreach input {SE D} {
-      set pin [get_pins -quiet $name/$input]
-      if {$input eq "SE" && ![llength [get_pins -quiet $name/SI]]} {
-        continue
-      }
-      if {[llength $pin] && [sta::pin_sim_logic_value $pin] in {0 1}} {
-        dict set values $pin [sta::pin_sim_logic_value $pin]
-      }
+    set pin [get_pins -quiet $name/SE]
+    if {[llength $pin] && [llength [get_pins -quiet $name/SI]] && [sta::pin_sim_logic_value $pin] in {0 1}} {
+      dict set values $pin [sta::pin_sim_logic_value $pin]
+    }
+    set pin [get_pins -quiet $name/D]
+    if {[llength $pin] && [sta::pin_sim_logic_value $pin] in {0 1}} {
+      dict set data_values $pin [sta::pin_sim_logic_value $pin]
     }
   }
   unset_case_analysis $objects
@@ -92,12 +93,19 @@ proc ::set_case_analysis {value objects} {
       incr ::scan_enables_held [llength $list]
     }
   }
-  foreach pin $::gate_enables {
-    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
-      error "handoff timing: [get_full_name $pin] stays held with the register inputs held in place of test_se"
+  dict for {pin level} $data_values {
+    if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+      dict set ::test_se_data_pins $pin $level
     }
   }
-  puts "handoff timing: test_se held on $::scan_enables_held register inputs (scan enable and data pins), not at the port, so the clock gates pass test_clk"
+  foreach pin $::gate_enables {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      error "handoff timing: [get_full_name $pin] stays held with the scan enable pins held in place of test_se"
+    }
+  }
+  puts "handoff timing: test_se held on $::scan_enables_held scan enable pins, not at the port, so the clock gates pass test_clk"
+  puts "handoff timing: test_se timed into [dict size $::test_se_data_pins] register data pins that it clears:\
+    [join [lmap pin [dict keys $::test_se_data_pins] { get_full_name $pin }] {, }]"
 }
 
 # Read the mode's constraints on the built tree; any warning stops the run
@@ -183,10 +191,13 @@ if {[info exists ::env(HANDOFF_SDC)] && $::env(HANDOFF_SDC) ne ""} {
   puts $handle "# with the sign-off's parasitics $spef_file and propagated clocks."
   if {$scan_enables_held} {
     puts $handle "# The constraints hold test_se, which would also hold the enables of the group clock gates. Here the"
-    puts $handle "# $scan_enables_held register inputs that test_se holds (scan enable pins, and the data pins of the shift phase"
-    puts $handle "# counter, which test_se clears) are held instead, and test_se is left free, because"
+    puts $handle "# $scan_enables_held scan enable pins that test_se drives are held instead, and test_se is left free, because"
     puts $handle "# OpenSTA passes no rising edge through the kit's ICG with its enable held, which would leave every"
-    puts $handle "# register of the four scan groups untimed."
+    puts $handle "# register of the four scan groups untimed. test_se is timed with its port delays into the group"
+    puts $handle "# clock gate enables, every other pin that it reaches and the data pins of the registers that it clears:"
+    foreach pin [dict keys $test_se_data_pins] {
+      puts $handle "#   [get_full_name $pin]"
+    }
   }
   puts $handle "# Port delays count from the register named by -reference_pin, the one nearest the mean clock arrival"
   puts $handle "# at $corner. Times are in ps and capacitances in fF, the units of the kit's Liberty."
@@ -208,6 +219,51 @@ if {![regexp {worst slack max (\S+)} $worst -> setup_slack] || ![regexp {worst s
 }
 progress "timed the layout"
 
+# Time test_se into every endpoint that it reaches with the scan enable pins held: the shift phase counter, the group
+# clock gate enables and the macros' enables
+set test_se_ends [dict create]
+if {$scan_enables_held} {
+  set enable [get_ports test_se]
+  foreach side {max min} {
+    set worst_end($side) {}
+    set ends [find_timing_paths -from $enable -path_delay $side -group_path_count 10000 -endpoint_path_count 1]
+    if {[llength $ends] >= 10000} {
+      error "handoff timing: test_se reaches more endpoints than the search returns"
+    }
+    set end_slack($side) [dict create]
+    foreach path $ends {
+      set name [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      dict set test_se_ends $name [get_property $path endpoint]
+      if {![llength $worst_end($side)] || $slack < [lindex $worst_end($side) 0]} {
+        set worst_end($side) [list $slack $name]
+      }
+      if {![dict exists $end_slack($side) $name] || $slack < [dict get $end_slack($side) $name]} {
+        dict set end_slack($side) $name $slack
+      }
+    }
+  }
+  foreach pin [concat [dict keys $test_se_data_pins] $gate_enables] {
+    foreach side {max min} {
+      if {![dict exists $end_slack($side) [get_full_name $pin]]} {
+        error "handoff timing: no [dict get {max setup min hold} $side] path from test_se to [get_full_name $pin]"
+      }
+    }
+  }
+  set test_se_summary [format "test_se_paths: mode %s corner %s setup_ps %.3f hold_ps %.3f endpoints %d" $mode $corner \
+    [lindex $worst_end(max) 0] [lindex $worst_end(min) 0] [dict size $test_se_ends]]
+  foreach side {max min} {
+    set name [dict get {max setup min hold} $side]
+    if {[lindex $worst_end($side) 0] < 0} {
+      puts [format "handoff timing %s %s: MISS test_se to %s, %s slack %.3f ps" $mode $corner [lindex $worst_end($side) 1] \
+        $name [lindex $worst_end($side) 0]]
+    }
+  }
+  progress "timed test_se into [dict size $test_se_ends] endpoints"
+} else {
+  set test_se_summary "test_se_paths: mode $mode corner $corner none, test_se is held at the port"
+}
+
 # Write the header
 set handle [open $report w]
 puts $handle "Ainslie-L2 timing, mode $mode, corner $corner"
@@ -228,9 +284,18 @@ foreach lib $::env(HANDOFF_LIBS) {
 }
 puts $handle "Drivers without parasitics, each without a load: [llength $open_drivers]"
 if {$scan_enables_held} {
-  puts $handle "Register inputs (scan enable and data pins) held at their value in this mode in place of test_se: $scan_enables_held. Held at the"
+  puts $handle "Scan enable pins held at their value in this mode in place of test_se: $scan_enables_held. Held at the"
   puts $handle "  port, test_se would also hold the group clock gates' enables, and OpenSTA passes no rising edge"
-  puts $handle "  through the kit's ICG with its enable held. test_se is left free, so its paths to the gates' enables are timed."
+  puts $handle "  through the kit's ICG with its enable held. test_se is left free with its port delays, so its paths"
+  puts $handle "  to the gates' enables, to the other pins that it reaches and to the data pins of the registers that it"
+  puts $handle "  clears are timed. These data pins are:"
+  foreach pin [dict keys $test_se_data_pins] {
+    puts $handle "    [get_full_name $pin]"
+  }
+  puts $handle "  The test_se_paths line gives the worst slack of these paths, which must not be negative."
+  puts $handle "The sign-off holds test_se at the port and times none of these paths. The signoff_equivalent line,"
+  puts $handle "  at the end, gives this session's worst slack with those data pins held as well, which the hand-off"
+  puts $handle "  compares with the sign-off's figures. The summary line and every other section have them free."
 }
 puts $handle "Register clock pins without a clock: $unclocked. Endpoints without a check: $unconstrained."
 if {$unclocked || $unconstrained} {
@@ -239,7 +304,35 @@ if {$unclocked || $unconstrained} {
 puts $handle "Times in ps, capacitances in fF."
 puts $handle ""
 puts $handle "summary: mode $mode corner $corner setup_ps $setup_slack hold_ps $hold_slack setup_tns_ps $setup_tns hold_tns_ps $hold_tns unclocked $unclocked unconstrained $unconstrained"
+puts $handle $test_se_summary
+if {$scan_enables_held} {
+  puts $handle "  setup: test_se -> [lindex $worst_end(max) 1]"
+  puts $handle "  hold: test_se -> [lindex $worst_end(min) 1]"
+}
 close $handle
+
+# Report the paths from test_se
+heading "Worst paths from test_se to the shift phase counter, the group clock gate enables and the other pins it reaches"
+if {$scan_enables_held} {
+  set handle [open $report a]
+  puts $handle [format "%-72s %10s %10s" "Endpoint of test_se" "setup" "hold"]
+  foreach name [lsort [dict keys $test_se_ends]] {
+    set slacks [lmap side {max min} {
+      expr {[dict exists $end_slack($side) $name] ? [format %.1f [dict get $end_slack($side) $name]] : "-"}
+    }]
+    puts $handle [format "%-72s %10s %10s" $name {*}$slacks]
+  }
+  close $handle
+  foreach side {max min} {
+    report_checks -from $enable -to [dict get $test_se_ends [lindex $worst_end($side) 1]] -path_delay $side \
+      -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 1 >> $report
+  }
+} else {
+  set handle [open $report a]
+  puts $handle "test_se is held at the port in mode $mode, so no path from it is timed."
+  close $handle
+}
+progress "reported the paths from test_se"
 
 # Report the worst setup and hold slack of the paths through the nets of a metal-only ECO, each group
 # named LABEL:PATTERN in HANDOFF_NEW_PATHS
@@ -348,6 +441,34 @@ foreach name $open_drivers {
 }
 puts $handle "== Register clock pins without a clock, and endpoints without a check"
 puts -nonewline $handle $gaps
+close $handle
+
+# Time the layout once more with the data pins that test_se clears held as well, which is what the sign-off times,
+# since it holds the port. This comes last, so every section above has them free.
+set held_setup $setup_slack
+set held_hold $hold_slack
+if {[dict size $test_se_data_pins]} {
+  set levels {0 {} 1 {}}
+  dict for {pin level} $test_se_data_pins {
+    dict lappend levels $level $pin
+  }
+  dict for {level list} $levels {
+    if {[llength $list]} {
+      set_case_analysis $level $list
+    }
+  }
+  utl::redirectStringBegin
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  set worst [utl::redirectStringEnd]
+  if {![regexp {worst slack max (\S+)} $worst -> held_setup] || ![regexp {worst slack min (\S+)} $worst -> held_hold]} {
+    error "handoff timing: no worst slack found in:\n$worst"
+  }
+  progress "timed with the data pins that test_se clears held: setup $held_setup ps, hold $held_hold ps"
+}
+set handle [open $report a]
+puts $handle "== Worst slack with the data pins that test_se clears held, as the sign-off times it"
+puts $handle "signoff_equivalent: mode $mode corner $corner setup_ps $held_setup hold_ps $held_hold data_pins_held [dict size $test_se_data_pins]"
 puts $handle "== End"
 close $handle
 progress "done: setup $setup_slack ps, hold $hold_slack ps"

@@ -165,33 +165,57 @@ check-test-netlist-map-bad:
 	$(call expect_messages,$(CHECKS_DIR)/test_netlist_map_wrong.log,'PASS reference:' \
 	  'spare_0_flop_0 in chain 0 at position 239 is u_core_reset_sync.reset_stage1')
 
-# Scan enable from test_se to every scan cell against the tester's window, at the slow corner
+# Scan enable from test_se to every endpoint against the tester's window, in one session at each corner, side by side.
+# Every corner judges setup and hold, because the fast one is where the phase counter's hold is tightest.
 SCAN_ENABLE_DIR = $(CHECKS_DIR)/scan_enable
 SCAN_ENABLE_TIMEOUT = 1800
+SCAN_ENABLE_CORNERS = ss ff
+SCAN_ENABLE_LIBS_ss = $(SKEW_CORNER_LIBS)
+SCAN_ENABLE_LIBS_ff = $(FAST_STD_LIBS) $(MACRO_LIBS)
+SCAN_ENABLE_CASE_LIBS_ss = $(CASE_LIBS)
+SCAN_ENABLE_CASE_LIBS_ff = $(foreach lib,$(FAST_STD_LIBS),$(if $(findstring _RVT_,$(lib)),$(lib)))
+
+# Run the check at every corner, each in its own folder, and print its lines: 1 folder, 2 environment, 3 name of the
+# Liberty variable without the corner
+define scan_enable_sessions
+	@$(foreach corner,$(SCAN_ENABLE_CORNERS),mkdir -p $(1)/$(corner); \
+	  { env $(2) SCAN_ENABLE_CORNER=$(corner) SCAN_ENABLE_LIBS="$($(3)_$(corner))" SCAN_ENABLE_REPORT_DIR=$(1)/$(corner) \
+	    timeout $(SCAN_ENABLE_TIMEOUT) openroad -exit -no_init -threads 4 scripts/scan_enable_timing.tcl \
+	    > $(1)/$(corner)/scan_enable.log 2>&1; echo "scan_enable: $(corner) ended with exit $$?"; } & ) wait
+	@for corner in $(SCAN_ENABLE_CORNERS); do echo "== scan enable timing at $$corner ($(1)/$$corner/scan_enable.log)"; \
+	  grep -E "^(PASS|FAIL|scan_enable:)|Error" $(1)/$$corner/scan_enable.log; done
+endef
 
 .PHONY: check-scan-enable check-scan-enable-bad
 
 check-scan-enable:
-	@mkdir -p $(SCAN_ENABLE_DIR)
-	@status=0; SCAN_ENABLE_DEF=$(CHECK_DEF) SCAN_ENABLE_SPEF=$(ROUTED_SPEF) SCAN_ENABLE_SDC=constraints/capture.sdc \
-	  SCAN_ENABLE_CHAINS=$(SCAN_CHAINS) SCAN_ENABLE_LEFS="$(FLOW_LEFS)" SCAN_ENABLE_LIBS="$(SKEW_CORNER_LIBS)" \
-	  SCAN_ENABLE_REPORT_DIR=$(SCAN_ENABLE_DIR) timeout $(SCAN_ENABLE_TIMEOUT) \
-	  openroad -exit -no_init -threads 4 scripts/scan_enable_timing.tcl > $(SCAN_ENABLE_DIR)/scan_enable.log 2>&1 || status=1; \
-	grep -E "^(PASS|FAIL|scan_enable:)|Error" $(SCAN_ENABLE_DIR)/scan_enable.log; \
-	tail -1 $(SCAN_ENABLE_DIR)/scan_enable.log | grep -q "^PASS scan_enable: " || status=1; \
+	$(call scan_enable_sessions,$(SCAN_ENABLE_DIR),SCAN_ENABLE_DEF=$(CHECK_DEF) SCAN_ENABLE_SPEF=$(ROUTED_SPEF) \
+	  SCAN_ENABLE_SDC=constraints/capture.sdc SCAN_ENABLE_CHAINS=$(SCAN_CHAINS) SCAN_ENABLE_LEFS="$(FLOW_LEFS)",SCAN_ENABLE_LIBS)
+	@status=0; for corner in $(SCAN_ENABLE_CORNERS); do \
+	  tail -1 $(SCAN_ENABLE_DIR)/$$corner/scan_enable.log | grep -q "^PASS scan_enable: " || status=1; done; \
 	test $$status -eq 0
 
+# The bad case must fail at every corner: a slow and a tied scan enable pin, and a phase counter bit whose late clock
+# misses hold
 check-scan-enable-bad:
 	@mkdir -p $(SCAN_ENABLE_DIR)/bad
 	CASE_LEFS="$(CASE_LEFS)" CASE_LIBS="$(CASE_LIBS)" CASE_DEF=$(SCAN_ENABLE_DIR)/bad/scan_enable_slow.def \
 	  CASE_SPEF=$(SCAN_ENABLE_DIR)/bad/scan_enable_slow.spef \
 	  openroad -exit -no_init -threads 4 tests/cases/scan_enable_slow_layout.tcl > $(SCAN_ENABLE_DIR)/bad/layout.log 2>&1 \
 	  || { tail -20 $(SCAN_ENABLE_DIR)/bad/layout.log; exit 1; }
-	$(call expect_failure,env SCAN_ENABLE_DEF=$(SCAN_ENABLE_DIR)/bad/scan_enable_slow.def SCAN_ENABLE_SPEF=$(SCAN_ENABLE_DIR)/bad/scan_enable_slow.spef SCAN_ENABLE_SDC=tests/cases/scan_enable_slow.sdc SCAN_ENABLE_CHAINS=tests/cases/scan_enable_slow.json SCAN_ENABLE_LEFS="$(CASE_LEFS)" SCAN_ENABLE_LIBS="$(CASE_LIBS)" SCAN_ENABLE_REPORT_DIR=$(SCAN_ENABLE_DIR)/bad timeout $(SCAN_ENABLE_TIMEOUT) openroad -exit -no_init -threads 4 scripts/scan_enable_timing.tcl,$(SCAN_ENABLE_DIR)/bad/check.log,FAIL scan_enable: u_chain0_1/SE misses the capture edge by)
-	@grep -qF "FAIL scan_enable: u_chain1_1/SE has no timed path from test_se" $(SCAN_ENABLE_DIR)/bad/check.log \
-	  || { echo "the tied scan enable pin was not refused"; exit 1; }
-	@grep -qF "FAIL scan_enable: u_chain0_1/SE misses its first shift edge by" $(SCAN_ENABLE_DIR)/bad/check.log \
-	  || { echo "the slow scan enable pin was not refused at its first shift edge"; exit 1; }
+	$(call scan_enable_sessions,$(SCAN_ENABLE_DIR)/bad,SCAN_ENABLE_DEF=$(SCAN_ENABLE_DIR)/bad/scan_enable_slow.def \
+	  SCAN_ENABLE_SPEF=$(SCAN_ENABLE_DIR)/bad/scan_enable_slow.spef SCAN_ENABLE_SDC=tests/cases/scan_enable_slow.sdc \
+	  SCAN_ENABLE_CHAINS=tests/cases/scan_enable_slow.json SCAN_ENABLE_LEFS="$(CASE_LEFS)",SCAN_ENABLE_CASE_LIBS)
+	@for corner in $(SCAN_ENABLE_CORNERS); do tail -1 $(SCAN_ENABLE_DIR)/bad/$$corner/scan_enable.log \
+	  | grep -q "^FAIL scan_enable: [0-9]* failed at $$corner " || { echo "the check at $$corner passed the bad case or stopped early"; exit 1; }; done
+	$(call expect_messages,$(SCAN_ENABLE_DIR)/bad/ss/scan_enable.log,'FAIL scan_enable: u_chain0_1/SE misses the capture edge by' \
+	  'FAIL scan_enable: u_chain1_1/SE has no timed path from test_se' 'FAIL scan_enable: u_chain0_1/SE misses its first shift edge by' \
+	  'FAIL scan_enable: u_test_clocks.phase[0]$$_SDFF_PP0_/D misses hold at the edge before the change by' \
+	  'FAIL scan_enable: phase counter data pins at ss: hold at the edge before each change: 1 of 2 miss')
+	$(call expect_messages,$(SCAN_ENABLE_DIR)/bad/ff/scan_enable.log,'FAIL scan_enable: u_chain1_1/SE has no timed path from test_se' \
+	  'FAIL scan_enable: u_test_clocks.phase[0]$$_SDFF_PP0_/D misses hold at the edge before the change by' \
+	  'FAIL scan_enable: phase counter data pins at ff: hold at the edge before each change: 1 of 2 miss')
+	@echo "refused as expected at $(SCAN_ENABLE_CORNERS): the slow and the tied scan enable pins, and the late phase counter bit"
 
 # Spare cell clusters: whole clusters within reach of every cell, their share, and no spare pin in functional logic.
 # The bad case is written next to a good twin, which must pass first.

@@ -125,8 +125,9 @@ $(HANDOFF_DIR)/ainslie_l2.lef: $(HANDOFF_DIR)/ainslie_l2_ss.lib
 
 # Show the hand-off checks failing on bad inputs: an SDC that sources a file, one with a proc, one that holds the group
 # clock gates' enables on the release's layout, a sign-off run that read another DEF, a copy of its extraction changed
-# since, hand-off slacks away from the sign-off's with endpoints left unchecked, a boundary register whose RTL order the
-# netlist contradicts, and, after make handoff, a copy of the hand-off without one drop report
+# since, hand-off slacks away from the sign-off's with endpoints left unchecked, a capture report that times no path
+# from test_se and one whose path from test_se into the phase counter misses hold, a boundary register whose RTL order
+# the netlist contradicts, and, after make handoff, a copy of the hand-off without one drop report
 HANDOFF_SPEF_BAD = $(CHECKS_DIR)/handoff_spef_bad
 handoff-checks-bad:
 	$(call expect_failure,env CHECK_SDC=tests/cases/handoff_source.sdc openroad -exit -no_init -threads 1 flow/handoff_sdc_check.tcl,$(CHECKS_DIR)/handoff_source_bad.log,FAIL handoff_sdc: handoff_source.sdc: line 6: source is not an SDC command)
@@ -151,6 +152,10 @@ handoff-checks-bad:
 	$(call expect_failure,python3 scripts/handoff_slack.py tests/cases/handoff_slack_off --report tests/cases/handoff_slack_off/report.json --out $(CHECKS_DIR)/handoff_slack_off.csv,$(CHECKS_DIR)/handoff_slack_off.log,FAIL handoff_slack: func at SS: setup +55.600 ps here)
 	@grep -qF "FAIL handoff_slack: capture at SS: 20497 endpoints without a check" $(CHECKS_DIR)/handoff_slack_off.log \
 	  || { cat $(CHECKS_DIR)/handoff_slack_off.log; echo "the unchecked capture endpoints were not refused"; exit 1; }
+	$(call expect_messages,$(CHECKS_DIR)/handoff_slack_off.log,'FAIL handoff_slack: capture at TT: no path from test_se is timed' \
+	  'FAIL handoff_slack: capture at FF: test_se into u_test_clocks.phase[1]$$_SDFF_PP0_/D misses hold by 14.000 ps')
+	@! grep -qF "FAIL handoff_slack: capture at FF: hold" $(CHECKS_DIR)/handoff_slack_off.log \
+	  || { echo "the capture hold with test_se free was compared with the sign-off's"; exit 1; }
 	$(call expect_failure,python3 scripts/boundary_register.py $(RELEASE_NETLIST) --top tests/cases/boundary_swapped.sv --lefs $(FLOW_LEFS),$(CHECKS_DIR)/boundary_swapped_bad.log,FAIL boundary_register: input cell 65 takes mem_req_credit in the RTL but dp_cmd_credit in the netlist)
 	@test -s $(HANDOFF_DIR)/README.rst || { echo "handoff-checks-bad: run make handoff first"; exit 1; }
 	rm -rf $(CHECKS_DIR)/handoff_index_bad

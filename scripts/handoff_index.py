@@ -104,16 +104,19 @@ def main():
             if relative not in listed:
                 fail("%s is in the folder but not in the index" % relative)
 
-    # Collect the worst slacks from each report's summary line, and the sign-off's from the comparison
+    # Collect the worst slacks that each report compares with the sign-off (its signoff_equivalent line), the counts of
+    # its summary line, and the sign-off's figures from the comparison
     slacks = {}
     for mode in MODES:
         for corner in CORNERS:
             with open(os.path.join(args.folder, "timing", "%s_%s.rpt" % (mode, corner))) as handle:
-                match = re.search(r"^summary: mode \S+ corner \S+ setup_ps (\S+) hold_ps (\S+) .* "
-                                  r"unclocked (\d+) unconstrained (\d+)$", handle.read(), re.M)
-            if not match:
-                fail("timing/%s_%s.rpt has no summary line" % (mode, corner))
-            slacks[mode, corner] = match.groups()
+                text = handle.read()
+            compared = re.search(r"^signoff_equivalent: mode \S+ corner \S+ setup_ps (\S+) hold_ps (\S+) ", text, re.M)
+            match = re.search(r"^summary: mode \S+ corner \S+ setup_ps \S+ hold_ps \S+ .* "
+                              r"unclocked (\d+) unconstrained (\d+)$", text, re.M)
+            if not match or not compared:
+                fail("timing/%s_%s.rpt has no summary or signoff_equivalent line" % (mode, corner))
+            slacks[mode, corner] = compared.groups() + match.groups()
     with open(os.path.join(args.folder, "timing", "signoff_slack.csv")) as handle:
         rows = list(csv.reader(line for line in handle if not line.startswith("#")))
     if not rows or rows[0][:2] != ["mode", "corner"]:
@@ -161,17 +164,22 @@ def main():
     lines += ["", "Worst slack", "-----------", "",
               "Worst setup and hold slack in ps over all path groups, from ``timing/MODE_CORNER.rpt``, beside the",
               "sign-off's figures of the same mode and corner (``timing/signoff_slack.csv``), which the hand-off must",
-              "meet within 1 ps. Every report reads the sign-off's own extraction. The last column counts the register",
-              "clock pins without a clock and the endpoints without a check, which must be none.", "",
+              "meet within 1 ps. Every report reads the sign-off's own extraction. These figures hold the data pins",
+              "that test_se clears (the shift phase counter), as the sign-off does by holding test_se. The test_se",
+              "column gives the worst setup and hold slack of the paths from test_se in capture, where the reports",
+              "time it into the phase counter, the group clock gate enables and the macros' enables, and which must",
+              "not be negative. The last column counts the register clock pins without a clock and the endpoints",
+              "without a check, which must be none.", "",
               ".. list-table::", "   :header-rows: 1", "",
               "   * - Mode", "     - Corner", "     - Setup", "     - Setup, sign-off", "     - Hold",
-              "     - Hold, sign-off", "     - Unclocked, unchecked"]
+              "     - Hold, sign-off", "     - test_se", "     - Unclocked, unchecked"]
     for mode in MODES:
         for corner in CORNERS:
             setup, hold, unclocked, unconstrained = slacks[mode, corner]
             record = signed[mode, corner]
             lines += ["   * - %s" % mode, "     - %s" % CORNER_NAMES[corner], "     - %s" % setup,
                       "     - %s" % record["signoff_setup_ps"], "     - %s" % hold, "     - %s" % record["signoff_hold_ps"],
+                      "     - %s, %s" % (record["test_se_setup_ps"], record["test_se_hold_ps"]),
                       "     - %s, %s" % (unclocked, unconstrained)]
     # Static drop of every mode, from the drop reports' summary
     drops = {}

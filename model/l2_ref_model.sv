@@ -916,8 +916,17 @@ package l2_ref_model_pkg;
         return 0;
       end
       case (offset)
-        'h00: fill_bucket[tenant] = data[15:0];
-        'h04: wb_bucket[tenant] = data[15:0];
+        'h00, 'h04: begin
+          // Refuse a rate or burst of 0
+          if (data[7:0] == 0 || data[15:8] == 0) begin
+            return 1;
+          end
+          if (offset == 'h00) begin
+            fill_bucket[tenant] = data[15:0];
+          end else begin
+            wb_bucket[tenant] = data[15:0];
+          end
+        end
         'h08: begin
           if (data[4:0] == 0 || data[4:0] > 16) begin
             return 1;
@@ -927,12 +936,16 @@ package l2_ref_model_pkg;
         end
         'h0C: begin
           int sum = int'(data[5:0]);
+          bit any_zero = data[5:0] == 0;
           for (int t = 0; t < TENANTS; t++) begin
             if (t != tenant) begin
               sum += mshr_reserve[t];
+              any_zero = any_zero || mshr_reserve[t] == 0;
             end
           end
-          if (sum > MSHR_ENTRIES) begin
+
+          // Refuse reserves that take every MSHR while a tenant has none, because that tenant could never borrow
+          if (sum > MSHR_ENTRIES || (sum == MSHR_ENTRIES && any_zero)) begin
             return 1;
           end
           mshr_reserve[tenant] = int'(data[5:0]);

@@ -96,9 +96,13 @@ module l2_registers
   logic [31:0]         global_read;
   logic [SUM_BITS-1:0] reserve_total;
   logic [SUM_BITS-1:0] reserve_others;
+  logic [SUM_BITS-1:0] reserve_new;
+  logic [TENANTS-1:0]  reserve_zero;
+  logic                zero_others;
   logic                read_only;
   logic                quota_bad;
   logic                reserve_bad;
+  logic                bucket_bad;
   logic                access_error;
   logic                commit;
   logic                clear_counters;
@@ -183,6 +187,7 @@ module l2_registers
         default: global_read <= 32'd0;
       endcase
       reserve_others <= reserve_total - SUM_BITS'(mshr_reserve_reg[tenant]);
+      zero_others <= |(reserve_zero & ~(TENANTS'(1) << tenant));
     end
   end
 
@@ -190,6 +195,9 @@ module l2_registers
   // the next access is captured, so the sum is never stale when it is used.
   always_ff @(posedge clk) begin
     reserve_total <= reserve_sum(mshr_reserve_reg);
+    for (int t = 0; t < TENANTS; t++) begin
+      reserve_zero[t] <= mshr_reserve_reg[t] == 6'd0;
+    end
   end
 
   function automatic logic [SUM_BITS-1:0] reserve_sum(input logic [5:0] reserve [TENANTS]);
@@ -205,11 +213,18 @@ module l2_registers
   assign quota_bad = tenant_select
                   && (offset == WORD_WAY_QUOTA)
                   && ((wdata[4:0] == 5'd0) || (wdata[4:0] > 5'd16));
+  // A tenant with no reserve borrows only while the reserves leave a shared entry, and a tenant
+  // without a rate or burst never gets a token, so either would leave its queued misses waiting.
+  assign reserve_new = reserve_others + SUM_BITS'(wdata[5:0]);
   assign reserve_bad = tenant_select
                     && (offset == WORD_MSHR_RESERVE)
-                    && ((reserve_others + SUM_BITS'(wdata[5:0])) > SUM_BITS'(MSHR_ENTRIES));
+                    && ((reserve_new > SUM_BITS'(MSHR_ENTRIES))
+                     || ((reserve_new == SUM_BITS'(MSHR_ENTRIES)) && ((wdata[5:0] == 6'd0) || zero_others)));
+  assign bucket_bad = tenant_select
+                   && ((offset == WORD_FILL_BUCKET) || (offset == WORD_WB_BUCKET))
+                   && ((wdata[7:0] == 8'd0) || (wdata[15:8] == 8'd0));
   assign access_error = !(global_select || tenant_select)
-                     || (write && (read_only || quota_bad || reserve_bad));
+                     || (write && (read_only || quota_bad || reserve_bad || bucket_bad));
 
   // Register the response, held until the next access. No reset clears it: the fabric half sees a core
   // reset two fabric edges late and may still take an acknowledge raised before it.

@@ -988,22 +988,22 @@ module ainslie_l2_tb;
     note("warm sets 0 to 15");
     warm(0, 16, 1, 0);
 
-    note("R1: two misses to one line one cycle apart while the tenant has no tokens");
-    reg_write(tenant_register(3, REG_FILL_BUCKET), 0);
+    note("R1: two misses to one line one cycle apart while the tenant is held");
+    reg_write(REG_TENANT_HOLD, 32'h08);
     line = make_line(40, 7);
     ids.delete();
     ids.push_back(send(line, 3, 0));
     ids.push_back(send(line, 3, 1));
     wait_core(300);
     if (model.fill_requested(line)) begin
-      fail("tenant without fill tokens was granted");
+      fail("held tenant was granted");
     end
     note("R1: a third miss to the same line hundreds of cycles later");
     ids.push_back(send(line, 5, 0));
     wait_core(300);
     ids.push_back(send(line, 3, 0));
     wait_core(20);
-    reg_write(tenant_register(3, REG_FILL_BUCKET), 16'h10FF);
+    reg_write(REG_TENANT_HOLD, 0);
     foreach (ids[i]) begin
       wait_answered(ids[i]);
       expect_merged(ids[i], 1, "miss to a pending line");
@@ -1147,6 +1147,29 @@ module ainslie_l2_tb;
     drain();
   endtask
 
+  // Cycle of a tenant's latest fill request for a line, or -1
+  function automatic longint grant_cycle_of(int tenant, longint unsigned line);
+    longint found = -1;
+    foreach (model.grant_lines[tenant][i]) begin
+      if (model.grant_lines[tenant][i] == line) begin
+        found = model.grant_cycles[tenant][i];
+      end
+    end
+    return found;
+  endfunction
+
+  // Spend tenant 4's writeback token with two dirty misses; the second is granted at a token of rate 1
+  task automatic spend_writeback_tokens(longint unsigned first, longint unsigned second, output longint spent);
+    int ids[$];
+    ids.push_back(send(first, 4, 0));
+    ids.push_back(send(second, 4, 0));
+    wait_fill_requested(second, 600);
+    spent = grant_cycle_of(4, second);
+    if (model.entry_of(second) < 0 || !model.entries[model.entry_of(second)].dirty_victim) begin
+      fail($sformatf("grant of line %h had no dirty victim, so it spent no writeback token", second));
+    end
+  endtask
+
   // Token buckets, credits, quotas and reserves
   task automatic test_qos();
     longint unsigned line;
@@ -1162,6 +1185,7 @@ module ainslie_l2_tb;
     int gap;
     int count;
     int parked;
+    longint spent;
 
     note("R5: dirty victims with two memory credits returned slowly");
     for (int s = 80; s <= 81; s++) begin
@@ -1184,16 +1208,17 @@ module ainslie_l2_tb;
 
     covered("R5");
 
-    // Empty a tenant's fill bucket before a core reset, then set rate 0 in the first access that the reset allows.
-    // Its tokens must be the full reset burst, not what the reset rate has refilled since the release. Each tenant
-    // takes a reset of its own, tenant 2 last, whose four waiting misses feed the rate steps below.
+    // Leave a tenant's fill bucket at most one token before a core reset, then set rate 1 in the first access that
+    // the reset allows. Its tokens must be the full reset burst, not what the reset rate has refilled since the
+    // release, so 400 cycles give 16 grants and at most two more from rate 1. Each tenant takes a reset of its own,
+    // tenant 2 last, whose waiting misses feed the rate steps below.
     note("core resets give the memory side sixteen credits, each after emptying one tenant's fill bucket");
     u_memory.initial_credits = 16;
     u_memory.credit_delay_min = 2;
     u_memory.credit_delay_max = 6;
     for (int i = 0; i < TENANTS; i++) begin
       int tenant = (i + 3) % TENANTS;
-      reg_write(tenant_register(tenant, REG_FILL_BUCKET), 0);
+      reg_write(tenant_register(tenant, REG_FILL_BUCKET), 16'h0101);
       #(core_period * 0.37);
       core_rst_n = 1'b0;
       wait_core(8);
@@ -1203,17 +1228,18 @@ module ainslie_l2_tb;
       // The reset ends at the second core edge, and the slave takes an access from the second fabric edge after it
       wait_core(2);
       repeat (2) @(posedge fabric_clk);
-      reg_write(tenant_register(tenant, REG_FILL_BUCKET), 16'h1000);
+      reg_write(tenant_register(tenant, REG_FILL_BUCKET), 16'h1001);
       wait_ready();
 
-      note($sformatf("fill bucket of tenant %0d with rate 0, written during the invalidation, grants its reset burst",
+      note($sformatf("fill bucket of tenant %0d with rate 1, written during the invalidation, grants its reset burst",
                      tenant));
       for (int j = 0; j < 20; j++) begin
         void'(send(make_line(100 + j, 1), tenant, 0));
       end
       wait_core(400);
-      if (model.grants[tenant] != 16) begin
-        fail($sformatf("tenant %0d had %0d grants from a full bucket of 16 with rate 0", tenant,
+      note($sformatf("tenant %0d: %0d grants in 400 cycles", tenant, model.grants[tenant]));
+      if (model.grants[tenant] < 16 || model.grants[tenant] > 18) begin
+        fail($sformatf("tenant %0d had %0d grants in 400 cycles from a full bucket of 16 with rate 1", tenant,
                        model.grants[tenant]));
       end
       if (tenant != 2) begin
@@ -1222,10 +1248,15 @@ module ainslie_l2_tb;
       end
     end
 
+    // Skip the first gap after the write, which a token of rate 1 may still shorten
     note("rate 16 gives one token every 16 cycles");
     reg_write(tenant_register(2, REG_FILL_BUCKET), 16'h1010);
-    wait_grants(2, 20, 400);
-    for (int i = 17; i < model.grant_cycles[2].size(); i++) begin
+    count = model.grants[2];
+    for (int j = 0; j < 4; j++) begin
+      void'(send(make_line(100 + j, 2), 2, 0));
+    end
+    wait_grants(2, 24, 600);
+    for (int i = count + 2; i < model.grant_cycles[2].size(); i++) begin
       gap = int'(model.grant_cycles[2][i] - model.grant_cycles[2][i - 1]);
       if (gap < 14 || gap > 18) begin
         fail($sformatf("grants %0d and %0d of tenant 2 are %0d cycles apart at rate 16", i - 1, i, gap));
@@ -1257,67 +1288,74 @@ module ainslie_l2_tb;
     reg_write(tenant_register(2, REG_FILL_BUCKET), 16'h10FF);
     drain();
 
+    // Rate 1 and burst 1 give one writeback token every 256 cycles, so a dirty grant waits that long after the last
     note("writeback bucket holds dirty grants");
     for (int tag = 1; tag <= 16; tag++) begin
       void'(send(make_line(90, tag), 4, 1));
     end
     drain();
-    reg_write(tenant_register(4, REG_WB_BUCKET), 0);
+    reg_write(tenant_register(4, REG_WB_BUCKET), 16'h0101);
+    spend_writeback_tokens(make_line(90, 51), make_line(90, 52), spent);
+    writebacks = model.count_writebacks;
     line = make_line(90, 50);
     a = send(line, 4, 0);
     b = send(make_line(91, 50), 5, 0);
     wait_answered(b);
-    wait_core(300);
-    if (model.fill_requested(line)) begin
-      fail("dirty grant without a writeback token");
+    wait_answered(a, 800);
+    gap = int'(grant_cycle_of(4, line) - spent);
+    note($sformatf("dirty grant %0d cycles after the last writeback token", gap));
+    if (gap < 250 || gap > 262) begin
+      fail($sformatf("dirty grant %0d cycles after the last writeback token at rate 1, expected 256", gap));
     end
-    writebacks = model.count_writebacks;
-    reg_write(tenant_register(4, REG_WB_BUCKET), 16'h10FF);
-    wait_answered(a);
     if (model.count_writebacks != writebacks + 1) begin
       fail("dirty grant gave no writeback after the token returned");
     end
+    reg_write(tenant_register(4, REG_WB_BUCKET), 16'h10FF);
     drain();
 
+    // Each step starts right after a dirty grant has taken the last writeback token of rate 1
     note("the oldest queued entry of a tenant decides, clean or dirty");
     for (int tag = 1; tag <= 16; tag++) begin
       void'(send(make_line(95, tag), 4, 1));
       void'(send(make_line(96, tag), 4, 1));
     end
     drain();
-    reg_write(tenant_register(4, REG_FILL_BUCKET), 0);
-    reg_write(tenant_register(4, REG_WB_BUCKET), 0);
-    a = send(make_line(93, 60), 4, 0);
+    reg_write(tenant_register(4, REG_WB_BUCKET), 16'h0101);
+    spend_writeback_tokens(make_line(95, 61), make_line(96, 61), spent);
+    line_a = make_line(93, 60);
+    a = send(line_a, 4, 0);
     wait_core(20);
     line = make_line(95, 60);
     b = send(line, 4, 0);
-    wait_core(100);
-    reg_write(tenant_register(4, REG_FILL_BUCKET), 16'h10FF);
     wait_answered(a);
-    wait_core(200);
-    if (model.fill_requested(line)) begin
-      fail("dirty grant without a writeback token, behind a clean one");
+    wait_fill_requested(line, 600);
+    gap = int'(grant_cycle_of(4, line) - spent);
+    note($sformatf("clean oldest entry granted %0d cycles and dirty one %0d cycles after the last writeback token",
+                   grant_cycle_of(4, line_a) - spent, gap));
+    if (gap < 250) begin
+      fail($sformatf("dirty grant without a writeback token, behind a clean one: %0d cycles after the last token", gap));
     end
-    reg_write(tenant_register(4, REG_WB_BUCKET), 16'h10FF);
+    if (grant_cycle_of(4, line_a) - spent >= 250) begin
+      fail("clean oldest entry waited for the writeback token of a younger dirty one");
+    end
+    spent = grant_cycle_of(4, line);
     wait_answered(b);
-    drain();
-    reg_write(tenant_register(4, REG_FILL_BUCKET), 0);
-    reg_write(tenant_register(4, REG_WB_BUCKET), 0);
     line = make_line(96, 60);
     b = send(line, 4, 0);
     wait_core(20);
     line_a = make_line(94, 60);
     a = send(line_a, 4, 0);
-    wait_core(100);
-    reg_write(tenant_register(4, REG_FILL_BUCKET), 16'h10FF);
-    wait_core(200);
-    if (model.fill_requested(line) || model.fill_requested(line_a)) begin
-      fail($sformatf("grants behind a dirty oldest entry without a writeback token: dirty %0d clean %0d",
-                     model.fill_requested(line), model.fill_requested(line_a)));
+    wait_answered(b, 800);
+    wait_answered(a, 800);
+    gap = int'(grant_cycle_of(4, line) - spent);
+    x = int'(grant_cycle_of(4, line_a) - spent);
+    note($sformatf("dirty oldest entry granted %0d cycles and clean one %0d cycles after the last writeback token",
+                   gap, x));
+    if (gap < 250 || x < 250) begin
+      fail($sformatf("grants behind a dirty oldest entry without a writeback token: dirty %0d clean %0d cycles after the last token",
+                     gap, x));
     end
     reg_write(tenant_register(4, REG_WB_BUCKET), 16'h10FF);
-    wait_answered(b);
-    wait_answered(a);
     drain();
 
     note("S3: quota 1 and the tenant's only way pending");
@@ -1404,8 +1442,8 @@ module ainslie_l2_tb;
         void'(send(line_a, i, 0));
       end
 
-      // park blockers of a tenant without fill tokens in the lower replay entries
-      reg_write(tenant_register(6, REG_FILL_BUCKET), 0);
+      // park blockers of a held tenant in the lower replay entries
+      reg_write(REG_TENANT_HOLD, 32'h40);
       for (int i = 0; i < QUEUED_PER_TENANT + entry; i++) begin
         blockers.push_back(send(make_line(250 + i % 4, 10 * entry + i + 1), 6, 0));
       end
@@ -1416,7 +1454,7 @@ module ainslie_l2_tb;
       b = send(make_line(set, 3), 5, 0);
       wait_core(60);
       check_status_exact(2, QUEUED_PER_TENANT, entry + 1, $sformatf("replay entry %0d: B parked", entry));
-      reg_write(tenant_register(6, REG_FILL_BUCKET), 16'h10FF);
+      reg_write(REG_TENANT_HOLD, 0);
       foreach (blockers[i]) begin
         wait_answered(blockers[i]);
       end
@@ -1516,12 +1554,12 @@ module ainslie_l2_tb;
         void'(send(make_line(200 + i, 300 + dirty), i % TENANTS, 0));
       end
       wait_core(200);
-      reg_write(tenant_register(6, REG_FILL_BUCKET), 0);
+      reg_write(REG_TENANT_HOLD, 32'h40);
       line = make_line(dirty ? 235 : 236, 400);
       a = send(line, 6, 0);
       wait_core(200);
       writebacks = model.count_writebacks;
-      reg_write(tenant_register(6, REG_FILL_BUCKET), 16'h10FF);
+      reg_write(REG_TENANT_HOLD, 0);
       wait_fill_requested(line);
       if (model.count_writebacks - writebacks != dirty) begin
         fail($sformatf("%0d writebacks for a grant whose victim was %s", model.count_writebacks - writebacks,
@@ -1532,7 +1570,7 @@ module ainslie_l2_tb;
     end
 
     note("S4: a woken replay that parks again keeps its place");
-    reg_write(tenant_register(1, REG_FILL_BUCKET), 0);
+    reg_write(REG_TENANT_HOLD, 32'h02);
     void'(send(make_line(72, 1), 1, 0));
     void'(send(make_line(73, 1), 1, 0));
     void'(send(make_line(74, 1), 1, 0));
@@ -1541,9 +1579,10 @@ module ainslie_l2_tb;
     r = send(line, 7, 0);
     wait_core(200);
     if (model.answered(w) || model.answered(r)) begin
-      fail("request answered while its tenant has no tokens");
+      fail("request answered while its tenant is held");
     end
     reg_write(tenant_register(1, REG_FILL_BUCKET), 16'h0110);
+    reg_write(REG_TENANT_HOLD, 0);
     wait_answered(w, 3000);
     wait_answered(r, 3000);
     if (model.results.exists(w) && model.results.exists(r) && model.results[r].cycle <= model.results[w].cycle) begin
@@ -2279,6 +2318,24 @@ module ainslie_l2_tb;
     end
   endtask
 
+  // Let the slice spend its request credits on clean misses of tenant 5, and return no more until hold_credits clears
+  task automatic withhold_request_credits(int first_set);
+    int ids[$];
+    int count;
+    u_memory.hold_credits = 1;
+    wait_core(4);
+    count = u_memory.dut_credits;
+    for (int i = 0; i < count; i++) begin
+      ids.push_back(send(make_line(first_set + i, 42), 5, 0));
+    end
+    wait_all_answered(ids);
+    wait_core(10);
+    note($sformatf("request credits withheld: %0d spent, the slice holds %0d", count, u_memory.dut_credits));
+    if (u_memory.dut_credits != 0) begin
+      fail($sformatf("slice still holds %0d request credits", u_memory.dut_credits));
+    end
+  endtask
+
   // Park a held tenant's misses until the replay queue is full, with requests of tenant 6 waiting behind them
   task automatic stall_own_misses(int held, int first_set, int count, output int ids[$]);
     ids.delete();
@@ -2358,8 +2415,8 @@ module ainslie_l2_tb;
     string hold_text = "";
     string clear_text = "";
 
-    note("hold stall flag: same-edge sweeps with one free replay entry, tenant 0 without fill tokens");
-    reg_write(tenant_register(0, REG_FILL_BUCKET), 0);
+    note("hold stall flag: same-edge sweeps with one free replay entry, tenant 0's misses without request credits");
+    withhold_request_credits(140);
     for (int i = 0; i < QUEUED_PER_TENANT + REPLAY_ENTRIES - 1; i++) begin
       ids.push_back(send(make_line(200 + i, 41), 0, 0));
       wait_core(8);
@@ -2405,7 +2462,7 @@ module ainslie_l2_tb;
                      clear_from, hold_from, hold_from - 1));
     end
 
-    reg_write(tenant_register(0, REG_FILL_BUCKET), 16'h10FF);
+    u_memory.hold_credits = 0;
     wait_all_answered(ids);
     drain();
     expect_stall_flag(0, 1, "hold stall flag: after the same-edge sweeps");
@@ -2466,10 +2523,9 @@ module ainslie_l2_tb;
       fail("hold stall flag: no counter was counting when CONTROL bit 1 was written");
     end
 
-    // Tenants 0 and 1 get no fill tokens, so their misses park behind their queued entries
-    note("hold stall flag: replay queue full with no hold, tenants 0 and 1 without fill tokens");
-    reg_write(tenant_register(0, REG_FILL_BUCKET), 0);
-    reg_write(tenant_register(1, REG_FILL_BUCKET), 0);
+    // The memory side returns no request credits, so the misses of tenants 0 and 1 park behind their queued entries
+    note("hold stall flag: replay queue full with no hold and no request credits");
+    withhold_request_credits(150);
     ids.delete();
     others.delete();
     for (int i = 0; i < 7; i++) begin
@@ -2497,11 +2553,10 @@ module ainslie_l2_tb;
     control_write(32'h2);
     expect_stall_flag(1, 0, "hold stall flag: set and clear in one cycle");
 
-    note("hold stall flag: hold cleared during the stall, then tokens given back");
+    note("hold stall flag: hold cleared during the stall, then request credits given back");
     reg_write(REG_TENANT_HOLD, 0);
     expect_stall_flag(1, 0, "hold stall flag: stall goes on without the hold");
-    reg_write(tenant_register(0, REG_FILL_BUCKET), 16'h10FF);
-    reg_write(tenant_register(1, REG_FILL_BUCKET), 16'h10FF);
+    u_memory.hold_credits = 0;
     wait_all_answered(ids);
     wait_all_answered(others);
     drain();
@@ -2527,6 +2582,196 @@ module ainslie_l2_tb;
     core_reset();
     expect_stall_flag(0, 1, "hold stall flag: after a core reset");
     expect_config("hold stall flag, after a core reset");
+  endtask
+
+  // Refused register settings and the traffic that each used to stop
+  localparam int SETTINGS_WAIT_CYCLES = 3000;
+  localparam int SETTINGS_H_READS = 4;
+
+  longint unsigned settings_line_h = make_line(10, 7);
+  string settings_case_name;
+  int settings_case_errors;
+  int settings_cases = 0;
+  int settings_cases_passed = 0;
+
+  function automatic int total_errors();
+    return bench_errors + model.errors + u_partition.errors + u_memory.errors + u_ahb.errors;
+  endfunction
+
+  // Start a case from a core reset, with line H valid
+  task automatic settings_start(string name, bit dirty_victims);
+    int id;
+    settings_case_name = name;
+    settings_case_errors = total_errors();
+    settings_cases++;
+    note($sformatf("case %s", name));
+    core_reset();
+    serial(settings_line_h, 0, 0, id);
+    expect_merged(id, 1, $sformatf("%s: first read of H", name));
+
+    // Make every way of set 60 dirty, so that each miss there has a dirty victim
+    if (dirty_victims) begin
+      for (int tag = 1; tag <= WAYS; tag++) begin
+        void'(send(make_line(60, tag), 1, 1));
+      end
+      drain();
+    end
+  endtask
+
+  // Write one register and check the response and the value read back
+  task automatic settings_write(int address, logic [31:0] data, bit refused);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    bit error;
+    bit old_error;
+    bit new_error;
+    bit abandoned;
+    bit model_error;
+    reg_read(address, old_value, old_error);
+    model_error = model.register_write(address, data);
+    u_ahb.access(1'b1, 12'(address), 3'd2, data, rdata, error, abandoned);
+    model.register_done();
+    reg_read(address, new_value, new_error);
+    if (old_error || new_error) begin
+      fail($sformatf("%s: read of 0x%03h gave ERROR", settings_case_name, address));
+    end
+    note($sformatf("%s: write of 0x%08h to 0x%03h gave %s, reads 0x%08h", settings_case_name, data, address,
+                   error ? "ERROR" : "OKAY", new_value));
+    if (model_error != refused) begin
+      fail($sformatf("%s: the reference model %s the write of 0x%08h to 0x%03h", settings_case_name,
+                     model_error ? "refuses" : "accepts", data, address));
+    end
+    if (abandoned) begin
+      fail($sformatf("%s: write of 0x%03h abandoned", settings_case_name, address));
+    end else if (error != refused) begin
+      fail($sformatf("%s: write of 0x%08h to 0x%03h gave %s, expected %s", settings_case_name, data, address,
+                     error ? "ERROR" : "OKAY", refused ? "ERROR" : "OKAY"));
+    end
+    if (refused && new_value != old_value) begin
+      fail($sformatf("%s: refused write changed 0x%03h from 0x%08h to 0x%08h", settings_case_name, address, old_value,
+                     new_value));
+    end
+    reg_check(address);
+  endtask
+
+  // Send tenant 1's reads, then tenant 0's reads of H, and wait for every answer
+  task automatic settings_traffic(int misses, bit dirty_victims);
+    int ids[$];
+    int reads_h[$];
+    int waiting;
+    int waited = 0;
+    int errors;
+    logic [31:0] status;
+    bit error;
+
+    for (int i = 0; i < misses; i++) begin
+      ids.push_back(send(dirty_victims ? make_line(60, WAYS + 1 + i) : make_line(20 + i, 7), 1, 0));
+    end
+    wait_core(400);
+    reg_read(REG_STATUS, status, error);
+    note($sformatf("%s: STATUS 0x%08h 400 cycles after tenant 1's %0d reads", settings_case_name, status, misses));
+    for (int i = 0; i < SETTINGS_H_READS; i++) begin
+      reads_h.push_back(send(settings_line_h, 0, 0));
+    end
+
+    // Wait a bounded time for every answer
+    forever begin
+      waiting = 0;
+      foreach (ids[i]) begin
+        waiting += !model.answered(ids[i]);
+      end
+      foreach (reads_h[i]) begin
+        waiting += !model.answered(reads_h[i]);
+      end
+      if (waiting == 0 || waited >= SETTINGS_WAIT_CYCLES) begin
+        break;
+      end
+      @(posedge core_clk);
+      waited++;
+    end
+
+    if (waiting > 0) begin
+      reg_read(REG_STATUS, status, error);
+      fail($sformatf("%s: %0d of %0d reads not answered %0d cycles after the last request (STATUS 0x%08h, xbar_req_ready %0d, %0d fill requests of tenant 1 since the core reset)",
+                     settings_case_name, waiting, misses + SETTINGS_H_READS, SETTINGS_WAIT_CYCLES, status,
+                     xbar_req_ready, model.grants[1]));
+    end else begin
+      note($sformatf("%s: every read answered %0d cycles after the last request", settings_case_name, waited));
+      foreach (reads_h[i]) begin
+        expect_merged(reads_h[i], 0, $sformatf("%s: read of H", settings_case_name));
+      end
+      drain();
+      check_status_exact(0, 0, 0, $sformatf("%s: idle", settings_case_name));
+      check_status(1);
+    end
+
+    errors = total_errors() - settings_case_errors;
+    if (errors == 0) begin
+      settings_cases_passed++;
+      note($sformatf("case %s: PASS", settings_case_name));
+    end else begin
+      note($sformatf("case %s: FAIL, %0d errors", settings_case_name, errors));
+    end
+  endtask
+
+  task automatic test_settings();
+    string name;
+
+    // Take the most credits on both sides, and one request credit back a cycle after each request
+    u_partition.initial_credits = 31;
+    u_memory.initial_credits = 31;
+    u_memory.credit_delay_min = 1;
+    u_memory.credit_delay_max = 1;
+    note("settings: partition credits 31, memory credits 31, one request credit back a cycle after each request");
+
+    settings_start("MSHR_RESERVE 34 for tenant 0", 0);
+    settings_write(tenant_register(0, REG_MSHR_RESERVE), MSHR_ENTRIES, 1);
+    settings_traffic(14, 0);
+
+    settings_start("FILL_BUCKET 0x00FF for tenant 1, burst 0", 0);
+    settings_write(tenant_register(1, REG_FILL_BUCKET), 32'h0000_00FF, 1);
+    settings_traffic(14, 0);
+
+    // Tenant 1 spends the 16 tokens it starts with, so 30 reads leave it 14 to stop on
+    settings_start("FILL_BUCKET 0x1000 for tenant 1, rate 0", 0);
+    settings_write(tenant_register(1, REG_FILL_BUCKET), 32'h0000_1000, 1);
+    settings_traffic(30, 0);
+
+    settings_start("WB_BUCKET 0x00FF for tenant 1, burst 0, dirty victims", 1);
+    settings_write(tenant_register(1, REG_WB_BUCKET), 32'h0000_00FF, 1);
+    settings_traffic(14, 1);
+
+    // Tenant 0 takes 27 and every other tenant 1, refused first while tenant 7 has none
+    name = "MSHR_RESERVE adding up to 34 with every tenant at 1 or more";
+    settings_start(name, 0);
+    for (int t = 1; t < TENANTS - 1; t++) begin
+      settings_write(tenant_register(t, REG_MSHR_RESERVE), 1, 0);
+    end
+    settings_write(tenant_register(0, REG_MSHR_RESERVE), MSHR_ENTRIES - (TENANTS - 2), 1);
+    settings_write(tenant_register(0, REG_MSHR_RESERVE), MSHR_ENTRIES - (TENANTS - 1), 0);
+    settings_write(tenant_register(TENANTS - 1, REG_MSHR_RESERVE), 1, 0);
+    settings_traffic(14, 0);
+
+    // Bits 31:16 of a bucket write are ignored, so only bits 15:0 decide
+    settings_start("FILL_BUCKET 0x0101 for tenant 1, rate 1 and burst 1", 0);
+    settings_write(tenant_register(1, REG_FILL_BUCKET), 32'hFFFF_0000, 1);
+    settings_write(tenant_register(2, REG_WB_BUCKET), 32'h0000_1000, 1);
+    settings_write(tenant_register(2, REG_WB_BUCKET), 32'h0000_0001, 1);
+    settings_write(tenant_register(1, REG_FILL_BUCKET), 32'hABCD_1010, 0);
+    settings_write(tenant_register(1, REG_FILL_BUCKET), 32'h0000_0101, 0);
+    settings_traffic(3, 0);
+
+    // Bits 5:0 of 0x62 make 34 with every other tenant at 0
+    settings_start("WAY_QUOTA and MSHR_RESERVE checks on their own bits", 0);
+    settings_write(tenant_register(3, REG_WAY_QUOTA), 32'h0000_0025, 0);
+    settings_write(tenant_register(3, REG_WAY_QUOTA), 32'h0000_0020, 1);
+    settings_write(tenant_register(3, REG_MSHR_RESERVE), 32'h0000_0062, 1);
+    settings_write(tenant_register(3, REG_MSHR_RESERVE), 32'h0000_0041, 0);
+    settings_traffic(3, 0);
+
+    note($sformatf("%0d of %0d cases passed", settings_cases_passed, settings_cases));
+    core_reset();
   endtask
 
   // Credit stalls and parked writes ahead of younger reads
@@ -2575,7 +2820,7 @@ module ainslie_l2_tb;
     reg_write(tenant_register(6, REG_WAY_QUOTA), 1);
     line = make_line(90, 1);
     serial(line, 6, 1, n);
-    reg_write(tenant_register(6, REG_WB_BUCKET), 0);
+    reg_write(REG_TENANT_HOLD, 32'h40);
     n = send(make_line(90, 2), 6, 0);
     wait_core(100);
     w = send(line, 2, 1);
@@ -2584,7 +2829,7 @@ module ainslie_l2_tb;
     if (model.answered(n) || model.answered(w) || model.answered(r)) begin
       fail("request answered before the writeback of its victim");
     end
-    reg_write(tenant_register(6, REG_WB_BUCKET), 16'h10FF);
+    reg_write(REG_TENANT_HOLD, 0);
     wait_answered(w);
     wait_answered(r);
     expect_merged(w, 1, "write to a line that was written back");
@@ -4010,8 +4255,8 @@ module ainslie_l2_tb;
     expect_merged(id, 0, "write of A");
     serial(line_hit, 1, 0, id);
 
-    // Hold the grant of B with an empty fill bucket until the partition credits are spent
-    reg_write(tenant_register(0, REG_FILL_BUCKET), 0);
+    // Hold the grant of B until the partition credits are spent
+    reg_write(REG_TENANT_HOLD, 32'h01);
     b = send(line_b, 0, 0);
     wait_core(30);
     u_partition.hold = 1;
@@ -4023,7 +4268,7 @@ module ainslie_l2_tb;
     u_memory.latency_min = 1;
     u_memory.latency_max = 2;
     u_memory.fill_before_writeback = 1;
-    reg_write(tenant_register(0, REG_FILL_BUCKET), 16'h10FF);
+    reg_write(REG_TENANT_HOLD, 0);
     wait_fill_returned(line_b, 400);
     entry = model.entry_of(line_b);
     wait_core(20);
@@ -4062,19 +4307,19 @@ module ainslie_l2_tb;
     reg_write(tenant_register(0, REG_WAY_QUOTA), 1);
     serial(line_a, 0, 0, id);
     serial(line_a, 0, 1, id);
-    reg_write(tenant_register(0, REG_WB_BUCKET), 0);
+    reg_write(REG_TENANT_HOLD, 32'h01);
     requests_of_a = model.fill_request_count(line_a);
     b = send(line_b, 0, 0);
     a = send(line_a, 1, 0);
     wait_core(300);
     expect_back_to_back(b, a, "P2");
     if (model.fill_request_count(line_a) != requests_of_a) begin
-      fail("fill request for A while its dirty copy waits for the writeback token");
+      fail("fill request for A while its dirty copy waits for the held grant of B");
     end
     if (model.answered(a)) begin
       fail("read of A answered while its dirty copy waits for the writeback");
     end
-    reg_write(tenant_register(0, REG_WB_BUCKET), 16'h10FF);
+    reg_write(REG_TENANT_HOLD, 0);
     wait_answered(b);
     wait_answered(a);
     expect_merged(a, 1, "read of A after its writeback");
@@ -4552,7 +4797,9 @@ module ainslie_l2_tb;
       "ahb": begin
         test_ahb();
         test_hold_stall();
+        test_settings();
       end
+      "settings": test_settings();
       "wrapper": begin
         test_wrapper();
         test_boundary();

@@ -5,6 +5,27 @@ These notes are for the chip team that places 96 copies of ``ainslie_l2``
 beside their data partitions. The block is one flat hard macro with its own
 power grid up to M9, signal pins on M1 to M7, and no level below it.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 has the function of release 1.3 with three repairs
+(:doc:`interface`): register writes that would leave a tenant's queued misses
+waiting for ever get ERROR, each half of the register handshake takes the
+other domain's reset through a two-stage synchronizer, and hold from
+``test_se`` into the shift phase counter is met with the published input
+delay of 0. Each reset pin must therefore stay low for at least two cycles of
+both ``core_clk`` and ``fabric_clk`` (:doc:`interface`, section Resets).
+
+Nothing changes at the boundary. The ports, the pin shapes, their layers and
+order, the outline, the ten macros and their places and the power grid are
+those of release 1.1, as in 1.2 and 1.3, and the sign-off's ``frozen`` check
+compares them with 1.1's final DEF. Inside the core the block is implemented
+again from the RTL, so cell names, placement, routing, the clock trees, the
+spare cell clusters and the scan chain order differ from 1.3 (:doc:`test`,
+section Changes in release 1.4). Replace every view of 1.3 with the view of
+1.4, the netlist and parasitics included. The insertion delays below are
+those of the 1.4 hand-off.
+
 Changes in release 1.3
 ----------------------
 

@@ -9,11 +9,35 @@ fabric registers and the spare flip-flops form 16 scan chains in four groups
 that shift on staggered ``test_clk`` edges, and a March C- controller tests
 the ten SRAM macros on ``core_clk``. The ports are listed in :doc:`interface`.
 
-The figures of this guide come from the final netlist of release 1.2 (run
-18) and its ``scan_chains.json``, through the two scripts named below. Where
+The figures of the sections below come from the final netlist of release
+1.2 (run 18) and its ``scan_chains.json``, those of section Changes in
+release 1.4 from 1.4's, through the two scripts named below. Where
 a figure depends on the layout (chain lengths, first and last registers, the
 places of the spare flip-flops, capture-only cells), take it again from the
 description files of the netlist that you receive.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is implemented again from the RTL, which holds release 1.3's
+``u_registers.hold_stall`` as an ordinary register and the two-flop
+synchronizers of the register handshake's resets
+(``u_core_reset_fabric_sync`` on the AHB group's clock and
+``u_fabric_reset_core_sync`` on the register group's clock) as scan cells.
+The wrapper, its instructions, the boundary register, the MBIST register and
+the shift timing are those of 1.3. The scan chains are stitched anew, so
+take the chain order from the 1.4 ``scan_chains.json`` or ``chains.csv``.
+
+The 16 chains hold 611 to 625 cells, and the chains of a group differ by one
+cell at most. The four groups hold 2,444, 2,461, 2,498 and 2,458 cells. Of
+the 9,861 scan cells, 9,735 are registers of the RTL and 126 are the spare
+flip-flops of 63 clusters (34, 26, 32 and 34 in groups 0 to 3), none of them
+used, so no spare map applies.
+
+The shift phase counter now meets hold from ``test_se`` with the published
+input delay of 0, so ``test_se`` may rise as early as the test ports allow
+after the capture edge, and the first shift edge after it still shifts
+group 0.
 
 Changes in release 1.3
 ----------------------

@@ -211,15 +211,24 @@ run, so a log shows which cases a run reached.
        A wrong check field and a return for an idle entry. A full set of
        dirty lines evicted. 800 random requests on two sets.
      - ``COVER_R1``, ``COVER_R3``, ``COVER_R4``, fill check errors
+   * - ``+test=settings`` (also at the end of ``+test=ahb``)
+     - Register settings that would leave a tenant's queued misses waiting
+       for ever: ``MSHR_RESERVE`` 34 for tenant 0, ``FILL_BUCKET`` 0x00FF and
+       0x1000 and ``WB_BUCKET`` 0x00FF (dirty victims) for tenant 1, each
+       refused with ERROR and followed by tenant 1's misses and tenant 0's
+       hits, every one answered within 3,000 cycles; the accepted boundaries
+       (reserves 27 + 7 x 1, bucket 0x0101) and the field-only checks. Runs
+       that stop a tenant's grants for a while use its ``TENANT_HOLD`` bit.
+     - register refusals, replay-queue admission
    * - ``+test=qos``
      - With two memory credits returned slowly, 32 dirty victims and clean
        misses. Then eight core resets give 16 credits, one for each tenant,
-       whose fill bucket is emptied (burst 0) before the reset and set to
-       burst 16 and rate 0 by the first access that the reset allows, on
+       whose fill bucket is set to burst 1 and rate 1 before the reset and
+       to burst 16 and rate 1 by the first access that the reset allows, on
        the third fabric edge after the reset ends. The tenant must then get
-       exactly 16 grants for 20 misses, because its tokens start at the
-       reset burst and not at what the reset rate has refilled since the
-       release. Tenant 2 goes last, and rate 16 then gives it grants 14 to 18
+       16 to 18 grants for 20 misses in 400 cycles, because its tokens start
+       at the reset burst and not at what the reset rate has refilled since
+       the release. Tenant 2 goes last, and rate 16 then gives it grants 14 to 18
        cycles apart. Burst 2 and rate 8 after a long idle time give two
        grants within 4 cycles, then grants 30 to 34 cycles apart. A zero
        writeback bucket holds a dirty grant. With an empty writeback bucket
@@ -780,8 +789,10 @@ The earlier survivors are now caught as follows.
        expected 0x00005aa5".
    * - 106
      - Fill tokens of tenant 0 held through a core reset
-     - ``qos``, per-tenant resets: "tenant 0 had 10 grants from a full
-       bucket of 16 with rate 0".
+     - ``qos``, per-tenant resets (with rate 0, before the settings rule
+       refused it): "tenant 0 had 10 grants from a full bucket of 16 with
+       rate 0"; the step now runs at rate 1 and was not rerun on this
+       mutant.
 
 These mutants survive.
 

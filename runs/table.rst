@@ -17,6 +17,9 @@ routing's final congestion report left, which detailed routing cleared; runs 19 
 Run 21 on is release 1.3, the metal-only hold-stall ECO on 1.2's routed database: every 1.2 cell stays, so
 area and cells are 1.2's synthesis, and the ECO routes only its own 56 nets with no global-route overflow
 report; timing is the sign-off's worst setup and hold of every mode and corner on the ECO layout.
+Run 24 lays out release 1.3's function again with three repairs: its timing is the sign-off's worst
+setup and hold of every mode and corner, and its overflow global routing's final report, which
+detailed routing cleared.
 
 ====================================================  ==================  ========  ========  =========  ========  ===  ==========  ======
 Run                                                   Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells
@@ -44,4 +47,5 @@ Run                                                   Stage reached       WNS (p
 `21 <21_hold_stall_eco.rst>`_                         ECO and checks      +63.2     0         +3.5       n/a       0    13,990      50,230
 `22 <22_record_1_3.rst>`_                             record              +63.2     0         +3.5       n/a       0    13,990      50,230
 `23 <23_release_1_3.rst>`_                            release sign-off    +63.2     0         +3.5       n/a       0    13,990      50,230
+`24 <24_repairs_layout.rst>`_                         partial sign-off    +69.5     0         +7.0       50        0    14,008      50,599
 ====================================================  ==================  ========  ========  =========  ========  ===  ==========  ======

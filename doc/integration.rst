@@ -238,6 +238,16 @@ through the gates as in the sign-off. The delivered ``capture.sdc`` holds the
 same pins, and its header says why. In release 1.1 the capture reports left
 20,497 endpoints unchecked.
 
+``test_se`` therefore reaches the shift phase counter's data pins, the group
+clock gates' enables and the macros' enables with the published port delays
+of 0 to 1.6 ns, and the capture reports time those paths: their
+``test_se_paths:`` line and section give the worst setup and hold with start
+and end, and ``make handoff`` fails on a negative one. The sign-off holds
+``test_se`` at the port, so each report also has a ``signoff_equivalent:``
+line, measured at the end of the session with the phase counter's data pins
+held as the sign-off holds them, and that line is the one compared with the
+sign-off.
+
 Constraints
 ~~~~~~~~~~~
 

@@ -84,7 +84,8 @@ Release 1.3's signed-off figures are in
 | DRC, LVS | no class beyond a stock block's | both pass | sign-off |
 | Constraints audit | sdc, constrained, exceptions | all pass | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | passed | sign-off mutants |
-| Bench, gatesim | every run passes | bench 17 of 17 with the corrected bench (alone); gatesim not yet run with it (pre1: 14 of 24, the five runs that wrote refused bucket settings failing on the netlists as on the RTL) | sign-off |
+| Bench, gatesim | every run passes | bench 17 of 17 with the committed bench (run post1, commit 3a10c6a's bench and RTL); gatesim not yet judged with it (pre1: 14 of 24, the five runs that wrote refused bucket settings failing on the netlists as on the RTL) | sign-off |
+| Coverage | 90% of lines and branches | 98.9% of lines, 98.1% of branches by the main bench | sign-off coverage, run post1 |
 
 ## Status
 
@@ -94,8 +95,9 @@ Not signed off. Open:
   coverage and record did not end in pre1, and gatesim with the corrected
   bench has not run. Next: `make signoff SIGNOFF_FLAGS=--record`, then the
   hand-off. A run of design, bench, gatesim, coverage and mutants was
-  started at 14:58 (`build/signoff/post1`); its result is not in this
-  README.
+  started at 14:58 (`build/signoff/post1`): design, bench (17 of 17) and
+  coverage passed; its mutants and gatesim had not ended when this was
+  written.
 * The qos run's reset-burst step now accepts 16 to 18 grants in 400 cycles
   (rate 1) where it counted exactly 16 at rate 0; whether it still catches
   mutant 106 was not rerun.

@@ -349,13 +349,16 @@ bumps: $(FINAL_DEF)
 SHIFT_POWER = -D variant=-shift -D power_mode=shift -D power_run=test=shift_power \
   -D power_from=shift_window_start_ns -D power_to=shift_window_end_ns
 SIGNOFF_FLAGS ?=
+# Jobs of each sign-off run: with the default of one a core, thirteen fault benches compiled at once and ran the
+# machine's 48 GB out of memory
+SIGNOFF_JOBS ?= 8
 SIDE_LOG = $(FLOW_DIR)/signoff_side.log
 RELEASE_CHECKS = CHECK_DEF=$(RELEASE_DEF) CHECK_NETLIST=$(RELEASE_NETLIST) ROUTED_DEF=$(RELEASE_DEF) ROUTED_SPEF=$(RELEASE_SPEF) \
   SCAN_CHAINS=$(RELEASE_CHAINS) TEST_NETLIST=$(RELEASE_NETLIST) TEST_DESIGN=$(RELEASE_DESIGN)
 signoff: eco synth bumps release-1.1
 	@rm -f $(FLOW_DIR)/signoff.failed $(FLOW_DIR)/signoff.ended $(SIDE_LOG)
-	{ signoff run $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) || touch $(FLOW_DIR)/signoff.failed; touch $(FLOW_DIR)/signoff.ended; } &
-	signoff run $(RELEASE_CONFIG) $(SHIFT_POWER) --only power,ir >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
+	{ signoff run $(RELEASE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(FLOW_DIR)/signoff.failed; touch $(FLOW_DIR)/signoff.ended; } &
+	signoff run $(RELEASE_CONFIG) -j 2 $(SHIFT_POWER) --only power,ir >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
 	$(MAKE) --no-print-directory check-utilization >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
 	$(MAKE) --no-print-directory check-scan-select check-slvt-share check-clock-skew check-xcheck check-scan-shift \
 	  check-test-netlist check-scan-enable check-spare-cells check-reset-crossing $(RELEASE_CHECKS) >> $(SIDE_LOG) 2>&1 || touch $(FLOW_DIR)/signoff.failed
@@ -371,7 +374,7 @@ signoff: eco synth bumps release-1.1
 # make record RECORD_CHECKS=$(RECORD_CHECKS),sdc,constrained,exceptions (about an hour).
 RECORD_CHECKS = bench,design,size,placement,frozen,routing,power,ir,slack,goals
 record: eco synth bumps release-1.1
-	signoff run $(RELEASE_CONFIG) --record --only $(RECORD_CHECKS) --out build/signoff/record
+	signoff run $(RELEASE_CONFIG) -j $(SIGNOFF_JOBS) --record --only $(RECORD_CHECKS) --out build/signoff/record
 
 # Floorplan and scan targets on the placed design
 floorplan-check: $(RESULTS_DIR)/3_place.odb $(OUTLINE_MK)

@@ -190,3 +190,60 @@ mutant11-expect-%:
 	else echo "mutant11 $*: FAIL, no flag difference reported, see $(MUTANT11)/$*.log"; exit 1; fi
 
 .PHONY: mutant11 mutant11-counterexamples mutant11-bad
+
+# Mutant 98 of the sign-off draw, the tail dirty bit of a tenant queue written at every push,
+# against the RTL. The tail entry keeps its own condition.
+MUTANT98 := ../build/formal/mutant98
+MUTANT98_RENAME := -e 's/^module l2_qos_arbiter$$/module l2_qos_arbiter_mutant/'
+MUTANT98_EDIT := -e "283s/^        tail_dirty\[t\] <= push_dirty;$$/      end\n      if (push_select[t] \&\& (1'b1 || (depth[t] == 2'd1 \&\& !grant_select[t]))) begin\n        tail_dirty[t] <= push_dirty;/"
+MUTANT98_BAD_EDIT := -e '301s/grant_dirty <= granted_dirty;/grant_dirty <= !granted_dirty;/'
+MUTANT98_SOURCES := mutant98/mutant98.sby mutant98/miter.sv mutant98/sources.f ../rtl/l2_qos_arbiter.sv
+
+# write a mutated copy, which must differ from the RTL in its name and the one edit
+$(MUTANT98)/mutant98.sv $(MUTANT98)/bad.sv: $(MUTANT98)/%.sv: ../rtl/l2_qos_arbiter.sv Makefile
+	mkdir -p $(MUTANT98)
+	sed $(MUTANT98_RENAME) $(if $(filter bad,$*),$(MUTANT98_BAD_EDIT),$(MUTANT98_EDIT)) $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" -eq $(if $(filter bad,$*),2,3) || { echo "mutant98: the edit of $* did not apply"; rm -f $@; exit 1; }
+
+# run one task of mutant98.sby on one process and print its result line
+define mutant98_run
+	@echo "mutant98 $(1): running"
+	@cd mutant98 && timeout 900 sby -j 1 -f -d ../$(MUTANT98)/$(1) mutant98.sby $(1) > ../$(MUTANT98)/$(1).log 2>&1; true
+	@grep -E 'summary: (successful|engine_0|  failed|  reached|Elapsed clock)|DONE' $(MUTANT98)/$(1).log | sed 's/^SBY [0-9:]* \[[^]]*\] /  /'
+endef
+
+# the ports must agree under the push contract from a state with legal queue depths
+mutant98: $(MUTANT98)/mutant98.sv $(MUTANT98_SOURCES)
+	$(call mutant98_run,ports)
+	@if [ "$$(cut -d' ' -f1 $(MUTANT98)/ports/status 2>/dev/null)" = PASS ] \
+	  && grep -q 'successful proof by k-induction' $(MUTANT98)/ports.log; then \
+	  echo "mutant98: PASS, proved by k-induction"; \
+	else echo "mutant98: FAIL, see $(MUTANT98)/ports.log"; exit 1; fi
+
+# Each must end in a port difference, which the mutant shows with a push into a full queue
+# or from a start with a queue at depth 3.
+mutant98-counterexamples: $(MUTANT98)/mutant98.sv $(MUTANT98_SOURCES)
+	@for task in free power_up; do \
+	  $(MAKE) --no-print-directory mutant98-expect-$$task || exit 1; done
+
+# a visible change, the registered grant dirty bit inverted, must show at a port in the same set-up
+mutant98-bad: $(MUTANT98)/bad.sv $(MUTANT98_SOURCES)
+	@$(MAKE) --no-print-directory mutant98-expect-bad
+
+mutant98-expect-%:
+	$(call mutant98_run,$*)
+	@ports=$$(grep -n 'assert (original_' mutant98/miter.sv | cut -d: -f1 | paste -sd'|'); \
+	if [ "$$(cut -d' ' -f1 $(MUTANT98)/$*/status 2>/dev/null)" = FAIL ] \
+	  && grep -qE "failed assertion .* at miter.sv:($$ports)\." $(MUTANT98)/$*.log; then \
+	  tclsh mutant98/trace.tcl $(MUTANT98)/$*/engine_0/trace.vcd; \
+	  echo "mutant98 $*: PASS, the ports differ"; \
+	else echo "mutant98 $*: FAIL, no port difference reported, see $(MUTANT98)/$*.log"; exit 1; fi
+
+# the mutant's tail dirty bit must be seen to differ under the same assumptions
+mutant98-reach: $(MUTANT98)/mutant98.sv $(MUTANT98_SOURCES)
+	$(call mutant98_run,reach)
+	@if [ "$$(cut -d' ' -f1 $(MUTANT98)/reach/status 2>/dev/null)" = PASS ]; then \
+	  echo "mutant98 reach: PASS"; \
+	else echo "mutant98 reach: FAIL, see $(MUTANT98)/reach.log"; exit 1; fi
+
+.PHONY: mutant98 mutant98-counterexamples mutant98-bad mutant98-reach

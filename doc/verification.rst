@@ -209,7 +209,14 @@ run, so a log shows which cases a run reached.
        request arrives 0 to 11 cycles after the line's fill return, so that
        one of them parks while the entry is freed and must still be woken.
        A wrong check field and a return for an idle entry. A full set of
-       dirty lines evicted. 800 random requests on two sets.
+       dirty lines evicted. 800 random requests on two sets. Then a miss
+       with a dirty victim and a held fill in each of the
+       ``MSHR_ENTRIES`` + 16 table entries in turn, whose victim line is
+       written once its writeback request has left, and that write must
+       make its own fill request within 16 cycles instead of parking
+       (``+test=victim_walk`` alone). Misses with held fills keep the
+       entries below in use, and queued misses of held tenants do so
+       above ``MSHR_ENTRIES``.
      - ``COVER_R1``, ``COVER_R3``, ``COVER_R4``, fill check errors
    * - ``+test=settings`` (also at the end of ``+test=ahb``)
      - Register settings that would leave a tenant's queued misses waiting
@@ -722,79 +729,42 @@ the bench, and both now pass in the RTL and in the Yosys reading.
 Mutants
 -------
 
-The mutant check (``signoff run signoff/ainslie_l2.toml --only
-bench,mutants -j 4``, the draw of the current sign-off, 1,504 s) was run
-on the bench with the fault steps, the boundary steps, the replay-entry
-loop and the per-tenant core resets. The bench check passed with 17 of 17
-items, and the twelve runs took 4.7 s of simulation.
+The sign-off draws its mutants from the text of the RTL, so every change
+of the RTL gives a new draw: 30 sites over all modules (numbers 0 to 29)
+and 20 in control logic (90 to 109). The numbers below are those of the
+draw of release 1.4's RTL, which the mutants check of the whole sign-off
+run 25 ran on the main bench and the extra bench.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 28 24 24 12 12
 
    * - Group
-     - Caught
+     - Caught, both benches
+     - Caught, main bench alone
      - Bar
      - Result
    * - all modules
-     - 29 of 30
+     - 28 of 30
+     - 27 of 30
      - 26 of 30
      - pass
    * - control logic
-     - 15 of 20
+     - 19 of 20
+     - 19 of 20
      - 14 of 20
      - pass
 
-At the release bars, which count the main bench alone, run 14 caught 27 of
-30 overall (90%) and 15 of 20 in control (75%): survivors 11 and 13, which
-only the extra bench catches, and 16, with 96, 97, 99, 107 and 109 in
-control.
+At a release the main bench alone counts. Mutant 11 (``bist_fail`` of
+target bank 2 held in reset) is caught only by the extra bench's fault
+steps (``mbist_faults``, "fault in macro 8: fail 0000000000"), and
+``make -C formal mutant11`` proves that no port of the main bench can see
+it with ``test_se`` low, the BIST inputs from the MBIST controller and
+fault-free macros. Mutants 7 (wake at park lost in a replay entry), 13
+(drain count bit 0 of the victim March) and 21 (a group enable of the test
+clocks inverted) are caught by ``qos``, ``mbist`` and ``wrapper``.
 
-On the patched copy of release 1.1 (the mutant check of its own sign-off
-configuration, ``--only mutants``, run 16, the same draw of 30 mutants and 20
-in control), the main bench alone caught 27 of 30 overall and
-18 of 20 in control, with the extra bench 29 of 30. The release run of 1.1
-(run 17), which counts the main bench alone, gave the same 27 of 30 and 18
-of 20 with the same survivors. The survivors are 11 and 13,
-which only the extra bench catches, 16, and 96 and 109 in control. The hold
-steps of ``qos`` now catch 97 and 107 (a held miss in table entries 14 and
-32 while other lookups pass its victim), and 99 is caught since
-``TENANT_HOLD`` is a second global register that a write can commit.
-
-The earlier survivors are now caught as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 32 60
-
-   * - No.
-     - Change
-     - Caught by
-   * - 7
-     - Wake at park lost for a woken replay that parks again (replay
-       entry 2 of the flattened netlist)
-     - ``qos``, replay-entry loop: B in entry 2 is never woken, "ID 383
-       not answered after 2000 cycles". A copy of the RTL with the same
-       change in any one of the eight entries fails the same way.
-   * - 11
-     - ``bist_fail`` of target bank 2 held in reset
-     - ``mbist``, fault steps: "fault in macro 8: fail 0000000000".
-   * - 13
-     - Drain count bit 0 of the victim March set during the run
-     - ``mbist``, March lengths: "victim macros done 639 core edges after
-       the target macros, March C- gives 640".
-   * - 21
-     - Bit 115 (``ahb_hwdata[12]``) of the input update stage stuck at 0
-     - ``wrapper``, WS_INTEST writes: "read of 0x1e0 gave 0x00004aa5,
-       expected 0x00005aa5".
-   * - 106
-     - Fill tokens of tenant 0 held through a core reset
-     - ``qos``, per-tenant resets (with rate 0, before the settings rule
-       refused it): "tenant 0 had 10 grants from a full bucket of 16 with
-       rate 0"; the step now runs at rate 1 and was not rerun on this
-       mutant.
-
-These mutants survive.
+These mutants survived the bench of run 25.
 
 .. list-table::
    :header-rows: 1
@@ -822,37 +792,43 @@ These mutants survive.
        state; a run with separate memories did not finish in 1,200 s.
        The scan capture through ``bank_l2`` exists only in the netlist's
        chains and is not covered by this check.
-   * - 96
-     - Dirty flag of a tenant's second queued entry written at any depth
-     - The tail flags are read only at a grant with two entries queued,
-       and the push that makes the second entry writes them as well.
-   * - 97, 107
-     - Queued state code of entry 32, and the victim dirty bit of entry
-       14 loaded outside allocation
-     - The entry that a miss takes is not visible before its grant.
-   * - 99
-     - CONTROL offset ignored in the counter clear
-     - ``CONTROL`` is the only global register that a write can commit,
-       so the offset compare never decides.
-   * - 109
-     - Victim row result register of L3 loaded in every cycle
-     - The register is loaded with each L2 read, so a load in idle cycles
-       changes nothing that a lookup uses.
+   * - 29
+     - Writeback ignored in the held victim of pending-line table entry
+       41, so that the entry holds its dirty victim line until it frees
+     - Survived the bench that run 25 ran. The victim walk at the end of
+       ``merges`` now puts a miss with a dirty victim into every table
+       entry and writes its victim line once the writeback has left. On a
+       copy of the RTL with the mutant the run fails ("victim walk: access
+       to the victim line 0000000000000fb4 of entry 41, whose writeback was
+       sent, made no miss request within 16 cycles"), and the same change
+       in entries 0, 1, 33, 34, 47, 48 and 49 fails at each. The sign-off's
+       mutants check has not yet run with the walk.
+   * - 98
+     - Tail dirty bit of a tenant queue written at every push
+     - The tail bits are read only at a grant with two entries queued, and
+       the push that makes the second entry writes them too. ``make -C
+       formal mutant98`` proves by k-induction (37 s) that every output of
+       the QoS arbiter equals the RTL's, from any equal start state with no
+       queue deeper than two, under the arbiter's push contract (no push
+       into a full queue without a grant of that tenant, which the
+       arbiter's own assertion states and the lookup keeps by parking a
+       miss whose tenant queue is full). ``mutant98-bad`` (the registered
+       grant dirty bit inverted) fails the same proof at a port,
+       ``mutant98-reach`` shows the mutant's tail bit differing from the
+       RTL's, and ``mutant98-counterexamples`` shows the ports differing
+       without the contract and from a start at depth three.
 
-None of the drawn mutants lies in the tenant-hold logic, so the mutant
-figures above say nothing of how well the bench checks that logic. The
-sign-off draws each site from its own text, and the RTL of release 1.2, into
-which the hold logic is folded, draws about what the patched copy drew. No
-other draw was run, because a search over seeds until mutants land in the
-hold logic has no bound. The faults of section Planted faults are placed
-there by hand instead.
+The hold-stall faults of release 1.3 and the tenant-hold faults of release
+1.1 are placed by hand (section Planted faults), since no drawn mutant of
+an earlier draw lay in that logic and a search over draws has no bound.
 
 Planted faults
 --------------
 
-The sign-off configuration includes six faults planted in the tenant-hold
-logic (``signoff/ainslie_l2_faults.toml``), one patch each in
-``tests/faults``. The sign-off's faults check applies each patch in turn and
+The sign-off configuration includes thirteen planted faults
+(``signoff/ainslie_l2_faults.toml``), one patch each in ``tests/faults``:
+six in the tenant-hold logic (``hold_*``, below) and the seven in the
+hold-stall flag of section Release 1.3, ported to the RTL as ``flag_*``. The sign-off's faults check applies each patch in turn and
 runs the bench run that the configuration names for it, which must end with
 ``BENCH FAIL``. You can run the check alone with ``signoff run
 signoff/ainslie_l2.toml --only faults --out build/NAME``.

@@ -33,6 +33,11 @@ module ainslie_l2_tb;
   localparam int HOLD_GRACE_CYCLES = 8;
   localparam int HOLD_SWEEP_OFFSETS = 18;
 
+  // Core cycles from the acceptance of an access to the victim line of an entry whose writeback was sent to the
+  // access's own fill request: L3 three cycles after acceptance, the grant, then the writeback and the fill request,
+  // with room for memory request credits
+  localparam int VICTIM_ACCESS_CYCLES = 16;
+
   // Clocks
   real core_period = 1.176;
   real fabric_period = 2.0;
@@ -1144,6 +1149,186 @@ module ainslie_l2_tb;
 
     note("merges, parks and evictions on a small line pool");
     traffic(800, 50, 2, 24, 40);
+    drain();
+
+    victim_walk();
+  endtask
+
+  // Wait for the crossbar to hand a request to the slice
+  task automatic wait_accepted(int id, int limit = 200);
+    int waited = 0;
+    while (!model.requests.exists(id) && !model.results.exists(id)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("ID %0d not accepted after %0d cycles", id, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Check that a walk miss took its entry with a dirty victim, and give the victim line
+  task automatic walk_entry(longint unsigned line, int entry, output longint unsigned victim, output bit passed);
+    passed = 0;
+    victim = 0;
+    if (model.entry_of(line) != entry) begin
+      fail($sformatf("victim walk: line %h took entry %0d, the walk expects entry %0d", line, model.entry_of(line),
+                     entry));
+    end else if (!model.entries[entry].dirty_victim) begin
+      fail($sformatf("victim walk: the miss in entry %0d has a clean victim", entry));
+    end else begin
+      victim = model.entries[entry].victim_line;
+      passed = 1;
+    end
+  endtask
+
+  // Write the victim line of an entry whose writeback was sent, with the access's own fill held
+  task automatic walk_access(int entry, longint unsigned victim, int tenant, inout int latency_max,
+                             output int access, output bit passed);
+    int requests = model.fill_request_count(victim);
+    int waited = 0;
+    passed = 0;
+    u_memory.hold_line[victim] = 1;
+    access = send(victim, tenant, 1);
+    wait_accepted(access);
+    while (model.fill_request_count(victim) == requests && waited <= VICTIM_ACCESS_CYCLES) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (model.fill_request_count(victim) == requests) begin
+      fail($sformatf("victim walk: access to the victim line %h of entry %0d, whose writeback was sent, made no miss request within %0d cycles",
+                     victim, entry, VICTIM_ACCESS_CYCLES));
+    end else if (model.entries[entry].fill_returned) begin
+      fail($sformatf("victim walk: the fill of entry %0d returned while it was held", entry));
+    end else begin
+      passed = 1;
+      if (waited > latency_max) begin
+        latency_max = waited;
+      end
+    end
+  endtask
+
+  // Walk a miss with a dirty victim up through the table entries
+  // Entries are taken lowest first, so each released entry below the walk is taken again by a blocker miss
+  // before the next access. From the MSHR limit on, the blockers are queued misses of held tenants.
+  task automatic victim_walk();
+    int walker = 0;
+    int walk_set = 180;
+    int issued = 0;
+    int queued = 0;
+    int tested = 0;
+    int latency_max = 0;
+    bit passed = 1;
+    longint unsigned line;
+    longint unsigned victim;
+    longint unsigned previous_line;
+    longint unsigned blocker;
+    longint unsigned top_lines[2];
+    longint unsigned top_victims[2];
+    longint unsigned released_lines[$];
+    int released_ids[$];
+    int blocker_ids[$];
+    longint unsigned blocker_lines[$];
+    longint unsigned held[$];
+    int previous_id;
+    int id;
+    int access;
+
+    note("victim walk: every way of set 180 dirty, then a miss with a dirty victim in each table entry");
+    for (int tag = 1; tag <= WAYS; tag++) begin
+      void'(send(make_line(walk_set, tag), walker, 1));
+    end
+    drain();
+    reg_write(REG_TENANT_HOLD, 32'hFE);
+
+    line = make_line(walk_set, WAYS + 1);
+    u_memory.hold_line[line] = 1;
+    held.push_back(line);
+    id = send(line, walker, 1);
+    wait_fill_requested(line, 400);
+    issued = 1;
+
+    // Each access takes the entry above the one it tests, so the walk goes on from it, up to entry 47
+    for (int k = 0; k < TABLE_ENTRIES - 2 && passed; k++) begin
+      walk_entry(line, k, victim, passed);
+      if (!passed) begin
+        break;
+      end
+
+      // release the entry below and take it again with a blocker
+      if (k > 0) begin
+        u_memory.hold_line.delete(previous_line);
+        wait_answered(previous_id, 1000);
+        issued--;
+        if (k < TABLE_ENTRIES - 3 && issued + 2 <= MSHR_ENTRIES) begin
+          blocker = make_line(184 + issued, 40);
+          u_memory.hold_line[blocker] = 1;
+          held.push_back(blocker);
+          blocker_lines.push_back(blocker);
+          blocker_ids.push_back(send(blocker, walker, 0));
+          wait_fill_requested(blocker, 400);
+          if (model.entry_of(blocker) != k - 1) begin
+            fail($sformatf("victim walk: blocker took entry %0d, expected %0d", model.entry_of(blocker), k - 1));
+            passed = 0;
+            break;
+          end
+          issued++;
+        end else if (k < TABLE_ENTRIES - 3) begin
+          // A queued blocker shows nothing at the ports, so give it time to pass L3.
+          wait_accepted(send(make_line(220 + queued, 40), 1 + queued / QUEUED_PER_TENANT, 0));
+          wait_core(8);
+          queued++;
+        end
+      end
+      wait_core(4);
+
+      held.push_back(victim);
+      walk_access(k, victim, walker, latency_max, access, passed);
+      if (!passed) begin
+        break;
+      end
+      tested++;
+      issued++;
+      previous_line = line;
+      previous_id = id;
+      line = victim;
+      id = access;
+    end
+
+    // The table is full to entry 47, so two more misses of the walker queue in entries 48 and 49.
+    // Releasing the top two fills and two blockers lets both be granted and leaves MSHRs for their accesses.
+    if (passed) begin
+      note("victim walk: two queued misses take entries 48 and 49");
+      for (int i = 0; i < 2; i++) begin
+        top_lines[i] = make_line(walk_set, WAYS + 2 + i);
+        u_memory.hold_line[top_lines[i]] = 1;
+        held.push_back(top_lines[i]);
+        wait_accepted(send(top_lines[i], walker, 1));
+      end
+      wait_core(8);
+      released_lines = '{line, previous_line, blocker_lines[0], blocker_lines[1]};
+      released_ids = '{id, previous_id, blocker_ids[0], blocker_ids[1]};
+      foreach (released_lines[i]) begin
+        u_memory.hold_line.delete(released_lines[i]);
+      end
+      wait_all_answered(released_ids, 1000);
+      for (int i = 0; i < 2 && passed; i++) begin
+        wait_fill_requested(top_lines[i], 400);
+        walk_entry(top_lines[i], TABLE_ENTRIES - 2 + i, top_victims[i], passed);
+      end
+      for (int i = 0; i < 2 && passed; i++) begin
+        held.push_back(top_victims[i]);
+        walk_access(TABLE_ENTRIES - 2 + i, top_victims[i], walker, latency_max, access, passed);
+        tested += passed;
+      end
+    end
+    note($sformatf("victim walk: %0d of %0d entries passed, miss requests at most %0d cycles after the access, %0d blockers queued",
+                   tested, TABLE_ENTRIES, latency_max, queued));
+
+    foreach (held[i]) begin
+      u_memory.hold_line.delete(held[i]);
+    end
+    reg_write(REG_TENANT_HOLD, 0);
     drain();
   endtask
 
@@ -4800,6 +4985,7 @@ module ainslie_l2_tb;
         test_settings();
       end
       "settings": test_settings();
+      "victim_walk": victim_walk();
       "wrapper": begin
         test_wrapper();
         test_boundary();

@@ -18,54 +18,56 @@ targets green, ingress and egress yellow, wrapper, MBIST and test clocks
 cyan, registers and AHB pink. The four tag macros stand along the north
 edge, two victim macros and a column of four target macros to the east.
 
-**State of the head: release 1.4 in progress, not signed off.** The head
-lays out release 1.3's function again with the flow of release 1.2, with
-three repairs ([runs/24_repairs_layout.rst](runs/24_repairs_layout.rst)):
+**State of the head: release 1.4, every sign-off check passed but not in
+one run, not signed off.** The head lays out release 1.3's function again
+with the flow of release 1.2, with three repairs
+([runs/24_repairs_layout.rst](runs/24_repairs_layout.rst)):
 
-* **Reset crossings (landed).** Each half of the register handshake takes
-  the other domain's reset through a two-flop synchronizer, in assertion as
-  well as release; the core half keeps its read data through a core reset.
+* **Reset crossings.** Each half of the register handshake takes the other
+  domain's reset through a two-flop synchronizer, in assertion as well as
+  release, and the core half keeps its read data through a core reset.
   `make check-reset-crossing` (four-state) passes, and fails with release
   1.3's synchronizers put back.
-* **Scan enable hold (landed).** The timing ECO repairs hold from `test_se`
-  into the shift phase counter with the published 0 ps input delay, the
-  scan enable check judges every endpoint of `test_se` at SS and FF, and the
-  hand-off's capture views time that path. Release 1.3's layout fails the
-  check (-12.4 ps at FF); the head's passes (+14.0 ps).
-* **Refused register settings (landed).** A `FILL_BUCKET` or `WB_BUCKET`
-  write with a rate or burst of 0, and an `MSHR_RESERVE` write that makes
-  the reserves reach `MSHR_ENTRIES` while a tenant has none, get ERROR. The
-  bench's settings cases (in the `ahb` run and as `+test=settings`) fail on
-  release 1.3's RTL (the write is OKAY and the slice stops admitting,
-  `STATUS` 0x08020001) and pass on the head's; runs that paused a tenant
-  with a bucket of 0 now use `TENANT_HOLD`.
+* **Scan enable hold.** The timing ECO repairs hold from `test_se` into the
+  shift phase counter with the published 0 ps input delay, the scan enable
+  check judges every endpoint of `test_se` at SS and FF, and the hand-off's
+  capture views time that path. Release 1.3's layout fails the check (-12.4
+  ps at FF), and the head's passes (+14.0 ps).
+* **Refused register settings.** A `FILL_BUCKET` or `WB_BUCKET` write with
+  a rate or burst of 0, and an `MSHR_RESERVE` write that makes the reserves
+  reach `MSHR_ENTRIES` while a tenant has none, get ERROR. The bench's
+  settings cases (in the `ahb` run and as `+test=settings`) fail on release
+  1.3's RTL (the write is OKAY and the slice stops admitting, `STATUS`
+  0x08020001) and pass on the head's.
 
-The run-24 layout was made from the RTL that the head commits (commit
-3a10c6a holds the same RTL files).
+The whole sign-off of run 25 on this layout passed every check that
+reported. Its process was killed for lack of memory while the faults check
+compiled its benches, so faults and record ran afterwards on their own, and
+no single run has yet given SIGNOFF PASS
+([runs/25_whole_signoff_1_4.rst](runs/25_whole_signoff_1_4.rst)).
 
 Release 1.3 (commit 63b27c4, tag `release-1.3`, the metal-only ECO on
 release 1.2) remains the last signed-off release (run 23). Its patch, change
 list, spare map, metal-stage hooks and scripts stay in the tree, outside the
-head's build and CI, and run at that commit; `make release-1.3` rebuilds its
+head's build and CI, and run at that commit. `make release-1.3` rebuilds its
 final layout there (rebuilt to its hash 3bcb2aac... in run 24). Releases 1.0
 (373adf3), 1.1 (3baf423) and 1.2 (860ce1c) rebuild from their commits with
-`make release-1.0`, `release-1.1`, `release-1.2`; 1.1 was rebuilt to its hash
-in run 24. Where the tags are missing, `git tag release-1.3 63b27c4` and so
-on make them again.
+`make release-1.0`, `release-1.1` and `release-1.2`, and 1.1 was rebuilt to
+its hash in run 25. Where the tags are missing, `git tag release-1.3
+63b27c4` and so on make them again.
 
 ## Targets and results
 
-Figures are from run 24 on the head's layout (final DEF 5aabea43...): the
-flow, the sign-off's timing of that layout, and one whole sign-off run on it
-(pre1, 11:48 to 14:58, stopped before its faults, coverage and record checks
-ended) whose bench and gatesim used a bench that still wrote the refused
-bucket settings. The corrected bench passed the sign-off's bench check 17 of
-17 on its own (`signoff run --only bench`, 2,959 s). Every figure through an
-SRAM macro rests on the macros' typical-only views and is an estimate.
-Release 1.3's signed-off figures are in
-[runs/23_release_1_3.rst](runs/23_release_1_3.rst).
+Figures are from run 25 on the head's layout (final DEF 5aabea43..., made
+by `make eco` from commit 208856e, whose RTL, flow and bench the later
+commits keep): the whole sign-off run (`make signoff
+SIGNOFF_FLAGS=--record`, 18:30 to 21:30, ended by the out-of-memory killer
+before its faults and record checks reported), then `make record` and the
+faults check alone on the same layout. Every figure through an SRAM macro
+rests on the macros' typical-only views and is an estimate. Release 1.3's
+signed-off figures are in [runs/23_release_1_3.rst](runs/23_release_1_3.rst).
 
-| Target | Limit | Measured (run 24) | Source |
+| Target | Limit | Measured (run 25) | Source |
 |---|---|---|---|
 | Clock, core | 850 MHz at SS 0.63 V 100 C, 5% OCV | setup +69.5 ps at SS, hold +16.8 ps at FF, func | sign-off slack |
 | Timing in all four modes | setup and hold met at SS, TT, FF | all 96 items met; shift and capture setup +529.6 ps at SS, hold +7.0 ps at FF (capture) | sign-off slack |
@@ -76,44 +78,62 @@ Release 1.3's signed-off figures are in
 | Crossings | every crossing a listed scheme | 18 of 18 | sign-off crossings |
 | Equivalence | netlist equals the RTL | equiv 6 of 6, rtl 7 of 7 | sign-off |
 | Slew, capacitance, clocks | Liberty limits, clock-pin slew 60 ps | electrical 25 of 25, clocks 44 of 44 | sign-off |
-| Static IR drop | 2.4% per rail | ir 2 of 2 passed (all-miss) | sign-off ir |
-| Size | about 50,000 instances | 50,599 synthesized cells | synthesis |
+| Static IR drop | 2.4% per rail | VDD 1.93%, VSS 2.02% at 73.4 mW (all-miss) | sign-off ir |
+| Size | about 50,000 instances | 50,599 synthesized cells (the sign-off counts 50,589) | synthesis |
 | Utilization | 56% placed, within a point | 56.54% | own check |
 | SLVT share | at most 35% | 3.2% | own check |
 | Spare cells | every cell within 15 um of a whole cluster | 63 of 63 whole, 14.26 um | own check |
 | DRC, LVS | no class beyond a stock block's | both pass | sign-off |
 | Constraints audit | sdc, constrained, exceptions | all pass | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | passed | sign-off mutants |
-| Bench, gatesim | every run passes | bench 17 of 17 with the committed bench (run post1, commit 3a10c6a's bench and RTL); gatesim not yet judged with it (pre1: 14 of 24, the five runs that wrote refused bucket settings failing on the netlists as on the RTL) | sign-off |
-| Coverage | 90% of lines and branches | 98.9% of lines, 98.1% of branches by the main bench | sign-off coverage, run post1 |
+| Mutants | 26 of 30, 14 of 20 in control, by the main bench | 27 of 30 and 19 of 20 (survivors 16 and 29, and 98 in control; 11 caught by the extra bench) | sign-off mutants |
+| Bench, gatesim | every run passes | bench 17 of 17, gatesim 24 of 24 | sign-off |
+| Coverage | 90% of lines and branches | 98.9% of lines, 98.1% of branches by the main bench | sign-off coverage |
+| Planted faults | each fails its run | 5 of 13 ended, each failing the bench; 8 had not ended at the stop | sign-off faults |
 
 ## Status
 
 Not signed off. Open:
 
-* No whole sign-off has run on the head with the corrected bench: faults,
-  coverage and record did not end in pre1, and gatesim with the corrected
-  bench has not run. Next: `make signoff SIGNOFF_FLAGS=--record`, then the
-  hand-off. A run of design, bench, gatesim, coverage and mutants was
-  started at 14:58 (`build/signoff/post1`): design, bench (17 of 17) and
-  coverage passed; its mutants and gatesim had not ended when this was
-  written.
-* The qos run's reset-burst step now accepts 16 to 18 grants in 400 cycles
-  (rate 1) where it counted exactly 16 at rate 0; whether it still catches
-  mutant 106 was not rerun.
+* No single sign-off run has ended in SIGNOFF PASS on the head. Run 25's
+  whole run passed every check that reported, and its faults and record
+  ran afterwards on their own (faults with `-j 5`: 5 of the 13 planted faults had ended at the stop, each failing the bench, and the other 8 had not ended). Next: one whole `make
+  signoff` (it now takes `SIGNOFF_JOBS`, 8, so that the fault benches fit
+  in memory), then `make signoff SIGNOFF_FLAGS=--release` against the
+  committed record.
+* Mutant 29 of the 1.4 draw (pending-line table entry 41 keeps holding its
+  dirty victim line after the writeback was sent) survives the bench.
+  The bench now has a victim walk at the end of `merges` that fails on a
+  copy of the RTL with this mutant and passes on the RTL (all thirteen
+  runs pass in Verilator), but the sign-off's mutants check has not run
+  with it. Mutant 98 is proved invisible at the QoS arbiter's ports
+  (`make -C formal mutant98`), and 16 and 11 as before.
+* The qos run's reset-burst step accepts 16 to 18 grants in 400 cycles at
+  rate 1, where it counted exactly 16 at rate 0. The mutant of the 1.3
+  draw that it caught (fill tokens of tenant 0 held through a core reset)
+  is not in the 1.4 draw and was not run against the step.
 * The reset crossing check simulates synthesis's elaboration of the RTL (an
   unknown condition handed on as gates do), not the source, and covers
   single transfers to two registers at the rated clocks.
-* Carried from release 1.3: mutants 11 and 16 survive the main bench (formal
-  proofs under `test_se` low and fault-free macros); the set-and-clear case
-  of the hold-stall steps depends on the clock phases; macros have
-  typical-only views; the capture drop is static.
+* Carried from release 1.3: the set-and-clear case of the hold-stall steps
+  depends on the clock phases, macros have typical-only views, and the
+  capture drop is static.
 * After a core reset the first AHB access is served only when `core_clk`
   is not much slower than `fabric_clk`: a request raised before the core
   half leaves reset waits for ever (the handshake's arming rule). At the
-  rated clocks the margin is two fabric periods; the specification allows
-  any frequency up to the rated one. This was found by reading the RTL and
-  is not tested.
+  rated clocks the margin is two fabric periods, and the specification
+  allows any frequency up to the rated one. This was found by reading the
+  RTL and is not tested.
+* The `ahb` run fails in the four-state simulator ("HREADYOUT low or
+  ERROR with no transfer to the slave") and passes in the sign-off's
+  Verilator bench. The cause was not looked into.
+* CI (`make ci`) took 97 minutes on the last submission, against an aim of
+  20.
+
+Closed on this layout: timing in every mode and corner, goals, the frozen
+integration view, crossings, equivalence, DRC, LVS, power and drop, the
+constraints audit, bench, gatesim, coverage, mutants, and the project's own
+checks. The hand-off of this layout (`make handoff`) was running at the
+stop, and its result is not yet recorded.
 
 ## Using the repository
 
@@ -131,13 +151,13 @@ with a line `N passed, N failed`. Other targets:
 | Target | What it does |
 |---|---|
 | `make flow` | synthesis, floorplan with 1.1's pins, placement, spare cells, scan, clock tree, routing, the timing ECO (its capture pass with `test_se` timed into the phase counter) with its goal passes, and the GDS |
-| `make signoff` | the flow to GDS with its ECO, release 1.1's final DEF for the frozen view, every check of `signoff/ainslie_l2.toml` and, beside it, the shift-power variant and the project's own checks, then `make handoff-spef`; `SIGNOFF_FLAGS=--release` applies the release bars, `--record` writes the record |
+| `make signoff` | the flow to GDS with its ECO, release 1.1's final DEF for the frozen view, every check of `signoff/ainslie_l2.toml` and, beside it, the shift-power variant and the project's own checks, then `make handoff-spef`; `SIGNOFF_FLAGS=--release` applies the release bars, `--record` writes the record, `SIGNOFF_JOBS` (8) sets its jobs |
 | `make record` | renews the record (`runs/signoff.csv`) on the layout |
 | `make handoff` | the hand-off views: GDS, abstract, timing views, netlist, parasitics, stand-alone constraints, pin order, scan chains, boundary register, timing reports of every mode and corner with the paths of `test_se` in capture and the comparison to the sign-off, and drop reports ([doc/integration.rst](doc/integration.rst)) |
 | `make release-1.0`, `make release-1.1`, `make release-1.2`, `make release-1.3` | rebuild an earlier release from its commit in a build folder of its own, against the released hash |
 | `make rtl-points-list`, `make rtl-points` | list the compare points that a sign-off run's `rtl` check left on random cycles, and prove them on a final netlist |
 | `make checks`, `make checks-bad` | the project's own checks (the reset crossing and scan enable checks among them), and each check failing on its bad input |
-| `make -C formal mutant11`, `make -C formal mutant16` | the sequential equivalence proofs of mutants 11 and 16, with their counterexample and bad-input targets |
+| `make -C formal mutant11`, `mutant16`, `mutant98` | the sequential equivalence proofs of mutants 11, 16 and 98, with their counterexample and bad-input targets |
 | `make picture-units`, `make picture-spares` | the final layout coloured by unit, and the spare clusters with the used cells, in `runs/` |
 
 The installed `signoff` command (version 1.6d) is a required tool: it is the
@@ -154,7 +174,7 @@ project's own hooks under `flow/`.
 | `rtl/` | the RTL, one module per file; `rtl/sim/` the macro simulation models |
 | `tb/`, `model/` | the top-level testbench, the reset crossing bench and the reference model |
 | `eco/` | release 1.3's patch (now in the RTL), change list and spare map, which run at commit 63b27c4 |
-| `formal/` | the Murphi models of the miss protocol, and the equivalence runs of mutants 11 and 16 |
+| `formal/` | the Murphi models of the miss protocol, and the equivalence runs of mutants 11, 16 and 98 |
 | `constraints/` | one SDC per mode, arranged by clock and interface |
 | `flow/` | flow settings and hooks: outline, macros, pins, grid, spare cells, scan, clock tree, ECO, the metal-only ECO stage, hand-off sessions |
 | `scripts/` | the project's own checks, the ECO plan and the hand-off scripts |

@@ -59,8 +59,8 @@ its hash in run 25. Where the tags are missing, `git tag release-1.3
 ## Targets and results
 
 Figures are from run 25 on the head's layout (final DEF 5aabea43..., made
-by `make eco` from commit 208856e, whose RTL, flow and bench the later
-commits keep): the whole sign-off run (`make signoff
+by `make eco` from commit 208856e, whose RTL and flow the later commits
+keep, while commit 789c785 adds the victim walk to the bench): the whole sign-off run (`make signoff
 SIGNOFF_FLAGS=--record`, 18:30 to 21:30, ended by the out-of-memory killer
 before its faults and record checks reported), then `make record` and the
 faults check alone on the same layout. Every figure through an SRAM macro

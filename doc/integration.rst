@@ -355,19 +355,17 @@ section Resets.
 
 The insertion delays below are the propagated clock arrivals at the block's
 registers and macros in functional mode, from ``timing/func_CORNER.rpt`` of
-the hand-off of release 1.3 (run 23; final DEF SHA-256 ``3bcb2aac...``;
+the hand-off of release 1.4 (run 25; final DEF SHA-256 ``5aabea43...``;
 rising edge, earliest and latest register or macro clock pin, in ps). The
-clock trees are those of release 1.2, which the metal-only ECO keeps, so
-they hold for 1.2 as well. The latest ``core_clk`` arrival is at a tag
-macro's clock. Release 1.1's figures, which these notes gave until release
-1.2, no longer apply.
+latest ``core_clk`` arrival is at a victim macro's read clock. The figures
+of earlier releases no longer apply.
 
 ==============  ==============  ==============  ==============
 Clock           SS              TT              FF
 ==============  ==============  ==============  ==============
-``core_clk``    317.2 to 426.6  222.8 to 312.3  169.7 to 246.3
-``fabric_clk``  146.6 to 170.6  102.4 to 119.3  77.2 to 90.3
-``test_clk``    360.0 to 423.9  262.2 to 310.6  205.4 to 244.6
+``core_clk``    316.3 to 470.2  227.4 to 321.6  173.5 to 238.4
+``fabric_clk``  138.5 to 161.2  96.7 to 112.4   72.7 to 84.7
+``test_clk``    373.6 to 437.1  267.1 to 312.5  205.5 to 243.8
 ==============  ==============  ==============  ==============
 
 The top must meet these port budgets, counted from the mean clock arrival

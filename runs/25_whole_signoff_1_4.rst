@@ -96,4 +96,17 @@ Hand-off
 --------
 
 ``make handoff SIGNOFF_RUN=build/signoff/record HANDOFF_JOBS=8`` started at 23:14 from the record
-run's extraction and reports. It had not ended when this was written.
+run's extraction and reports, since the whole run wrote no ``report.json``. The SPEF copy, the
+boundary register and the test description passed, and every one of the twelve timing sessions,
+three views and four SDC checks ended with exit 0 (the capture sessions at SS and TT took 776 and
+806 s, within the 20-minute bound). The slack comparison, run by hand with the recipe's command on
+those sessions while the drop reports were still running, passed::
+
+  handoff_slack: capture  FF         +597.812     +597.812    0.000       +7.035       +7.035    0.000      0      +1785.335        +15.044
+  PASS handoff_slack: 12 modes and corners within 1 ps of the sign-off (largest difference 0.000 ps), every endpoint checked, no path from test_se missed
+
+The capture views time ``test_se`` into the phase counter, the group clock gate enables and the
+macro enables: hold +52.2 ps at SS, +28.6 ps at TT and +15.0 ps at FF. The drop reports of the
+four modes (each a bench build and a power and drop run) and the index had not ended at the stop,
+so the hand-off folder is not complete. The insertion delays in the integration notes come from
+this hand-off's functional reports.

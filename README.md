@@ -132,8 +132,10 @@ Not signed off. Open:
 Closed on this layout: timing in every mode and corner, goals, the frozen
 integration view, crossings, equivalence, DRC, LVS, power and drop, the
 constraints audit, bench, gatesim, coverage, mutants, and the project's own
-checks. The hand-off of this layout (`make handoff`) was running at the
-stop, and its result is not yet recorded.
+checks. The hand-off's timing sessions and views of this layout ended,
+and its slack comparison passed (12 modes and corners equal to the
+sign-off, `test_se` hold in the capture views +15.0 ps at FF); its drop
+reports and index had not ended at the stop.
 
 ## Using the repository
 

@@ -690,10 +690,11 @@ invalidates the tags for 256 cycles, and ``xbar_req_ready`` rises in the
 first cycle in which a request can be taken. The AHB slave accepts an
 address phase from the first fabric edge after its reset has ended, which
 is the third rising ``fabric_clk`` edge after ``fabric_rst_n`` rises; the
-master must not start a transfer earlier. An access whose address phase
-comes before the core's reset has ended gets ERROR. At the first fabric edge
-after it, the access may get ERROR or be served, and from the second fabric
-edge it is served. The registers can be read and written during the
+master must not start a transfer earlier. The AHB slave sees the core's
+reset end at the third rising ``fabric_clk`` edge after ``core_rst_n``
+rises, or at the fourth where the rise meets the setup or hold window of the
+first edge. An access whose address phase comes before that edge gets ERROR,
+and from that edge it is served. The registers can be read and written during the
 invalidation that follows a core reset.
 
 The WIR's update stage and the MBIST start bit are cleared directly by

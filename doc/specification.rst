@@ -163,7 +163,8 @@ Clocks
      - scan group g in shift mode
 
 Each clock may run at any frequency up to the one in this table, in any
-phase to the others. The three port clocks are asynchronous to each other.
+phase to the others, as long as ``core_clk`` runs at least as fast as
+``fabric_clk``. The three port clocks are asynchronous to each other.
 Every crossing goes through a two-stage synchronizer, or carries data held
 stable by a synchronized handshake, and is bounded in timing by the faster
 clock's period with ``set_max_delay -ignore_clock_latency`` and

@@ -231,8 +231,8 @@ run, so a log shows which cases a run reached.
      - With two memory credits returned slowly, 32 dirty victims and clean
        misses. Then eight core resets give 16 credits, one for each tenant,
        whose fill bucket is set to burst 1 and rate 1 before the reset and
-       to burst 16 and rate 1 by the first access that the reset allows, on
-       the third fabric edge after the reset ends. The tenant must then get
+       to burst 16 and rate 1 by a write whose address phase comes at the
+       third fabric edge after the reset ends. The tenant must then get
        16 to 18 grants for 20 misses in 400 cycles, because its tokens start
        at the reset burst and not at what the reset rate has refilled since
        the release. Tenant 2 goes last, and rate 16 then gives it grants 14 to 18

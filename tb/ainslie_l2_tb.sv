@@ -1410,7 +1410,8 @@ module ainslie_l2_tb;
       #(core_period * 0.41);
       core_rst_n = 1'b1;
 
-      // The reset ends at the second core edge, and the slave takes an access from the second fabric edge after it
+      // Wait so that the write's address phase comes at or after the third fabric edge after the rise, from which the
+      // slave serves it
       wait_core(2);
       repeat (2) @(posedge fabric_clk);
       reg_write(tenant_register(tenant, REG_FILL_BUCKET), 16'h1001);

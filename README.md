@@ -117,12 +117,6 @@ Not signed off. Open:
 * Carried from release 1.3: the set-and-clear case of the hold-stall steps
   depends on the clock phases, macros have typical-only views, and the
   capture drop is static.
-* After a core reset the first AHB access is served only when `core_clk`
-  is not much slower than `fabric_clk`: a request raised before the core
-  half leaves reset waits for ever (the handshake's arming rule). At the
-  rated clocks the margin is two fabric periods, and the specification
-  allows any frequency up to the rated one. This was found by reading the
-  RTL and is not tested.
 * The `ahb` run fails in the four-state simulator ("HREADYOUT low or
   ERROR with no transfer to the slave") and passes in the sign-off's
   Verilator bench. The cause was not looked into.

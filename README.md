@@ -118,8 +118,14 @@ Not signed off. Open:
   depends on the clock phases, macros have typical-only views, and the
   capture drop is static.
 * The `ahb` run fails in the four-state simulator ("HREADYOUT low or
-  ERROR with no transfer to the slave") and passes in the sign-off's
-  Verilator bench. The cause was not looked into.
+  ERROR with no transfer to the slave", four times in the R10 step) and
+  passes in the sign-off's Verilator bench. The cause is a race in the
+  bench: the AHB master drives `ahb_hready` from variables that it
+  updates with blocking assignments at the `fabric_clk` edge, and the
+  slave, clocked through its clock mux cell, samples the new value at
+  that edge, so it takes an address phase during another slave's wait
+  state. With 1 ps of delay on `ahb_hready` the run passes in that
+  simulator. The bench is not mended. The other thirteen runs pass there.
 * CI (`make ci`) took 97 minutes on the last submission, against an aim of
   20.
 

@@ -413,20 +413,18 @@ times each workload's power. Where the chip's grid above the block adds its
 own drop, the two add, so the chip team must keep its own share within what
 the block leaves.
 
-The figures below come from the drop reports of ``make handoff`` on the
-release 1.1 layout of run 16 (DEF SHA-256 ``cfa8f131...``), one sign-off run
-of power and drop for each workload. Every rail of every mode is within the
-2.4% limit (16.8 mV at 0.7 V). Release 1.2 keeps 1.1's power grid and macro
-places, so its drop can be compared with these figures. Its own figures are
-in ``ir/`` and the index of its hand-off.
+The figures below come from the drop reports of the hand-off of release 1.4
+(run 26; final DEF SHA-256 ``5aabea43...``), one sign-off run of power and
+drop for each workload. Every rail of every mode is within the 2.4% limit
+(16.8 mV at 0.7 V).
 
 ====================  ========  ==========  ===============  ===============
 Workload, mode        Window    Power       Drop, VDD        Drop, VSS
 ====================  ========  ==========  ===============  ===============
-all misses, func      6,245 ns  73.2 mW     13.59 mV, 1.94%  12.83 mV, 1.83%
-shift                 3,200 ns  9.10 mW     1.93 mV, 0.28%   1.89 mV, 0.27%
-MBIST, mbist          695 ns    72.2 mW     13.52 mV, 1.93%  12.69 mV, 1.81%
-capture               68 ns     9.93 mW     2.04 mV, 0.29%   2.00 mV, 0.29%
+all misses, func      6,241 ns  73.4 mW     13.48 mV, 1.93%  14.14 mV, 2.02%
+shift                 3,200 ns  9.13 mW     1.80 mV, 0.26%   1.82 mV, 0.26%
+MBIST, mbist          695 ns    72.3 mW     13.34 mV, 1.91%  13.61 mV, 1.94%
+capture               68 ns     9.96 mW     1.93 mV, 0.28%   1.90 mV, 0.27%
 ====================  ========  ==========  ===============  ===============
 
 Power is at TT from the final netlist's own activity in the window that the
@@ -440,11 +438,11 @@ for a tag macro, 1.0 mW for a register file) to its typical Liberty power,
 which is 37.9 mW of the macros' 55.9 mW in func and 38.0 mW of 56.0 mW in
 mbist, so the macro share is about three times the plan's. In shift and
 capture each macro adds the idle 0.05 mW, and the Liberty power of the
-idle macros is another 4.0 mW (shift) and 4.5 mW (capture). In release 1.1
-the worst VDD pin in func and mbist is the clock buffer of target bank 3 at
-(184.1, 128.3) um, by the north edge, and the worst VSS pin a register
-leaf buffer at (198.4, 81.0) um; in shift and capture the worst pins of both
-rails are at (197.5, 45.1) um, east of the target macros.
+idle macros is another 4.0 mW (shift) and 4.5 mW (capture). In func the
+worst VDD pin is a clock buffer at (197.9, 31.1) um and the worst VSS pin a
+leaf clock buffer at (198.7, 73.4) um, by the east edge; in mbist the worst
+VDD pin is target bank 0 at (190.9, 19.2) um. In shift and capture the worst
+pins are at (198.1, 17.6) um (VDD) and (197.4, 49.7) um (VSS).
 ``build/handoff/ir`` holds a drop map of each mode and rail.
 
 The drop is static. It averages the capture edge, on which every group

@@ -733,7 +733,7 @@ The sign-off draws its mutants from the text of the RTL, so every change
 of the RTL gives a new draw: 30 sites over all modules (numbers 0 to 29)
 and 20 in control logic (90 to 109). The numbers below are those of the
 draw of release 1.4's RTL, which the mutants check of the whole sign-off
-run 25 ran on the main bench and the extra bench.
+run 26 ran on the main bench and the extra bench.
 
 .. list-table::
    :header-rows: 1
@@ -764,7 +764,7 @@ fault-free macros. Mutants 7 (wake at park lost in a replay entry), 13
 (drain count bit 0 of the victim March) and 21 (a group enable of the test
 clocks inverted) are caught by ``qos``, ``mbist`` and ``wrapper``.
 
-These mutants survived the bench of run 25.
+These mutants survived the bench of run 26.
 
 .. list-table::
    :header-rows: 1
@@ -793,16 +793,19 @@ These mutants survived the bench of run 25.
        The scan capture through ``bank_l2`` exists only in the netlist's
        chains and is not covered by this check.
    * - 29
-     - Writeback ignored in the held victim of pending-line table entry
-       41, so that the entry holds its dirty victim line until it frees
-     - Survived the bench that run 25 ran. The victim walk at the end of
-       ``merges`` now puts a miss with a dirty victim into every table
-       entry and writes its victim line once the writeback has left. On a
-       copy of the RTL with the mutant the run fails ("victim walk: access
-       to the victim line 0000000000000fb4 of entry 41, whose writeback was
-       sent, made no miss request within 16 cycles"), and the same change
-       in entries 0, 1, 33, 34, 47, 48 and 49 fails at each. The sign-off's
-       mutants check has not yet run with the walk.
+     - Held victim of pending-line table entry 41 never pending, so that
+       an access to its dirty victim line is not held while the writeback
+       waits for its grant
+     - No run accesses the victim line of an entry between its allocation
+       and the grant of its writeback, so a miss for that line never
+       overtakes the writeback. The victim walk at the end of ``merges``
+       accesses each entry's victim line only after the writeback has
+       left, which catches the opposite change (the victim held until the
+       entry frees, "victim walk: access to the victim line
+       0000000000000fb4 of entry 41, whose writeback was sent, made no miss
+       request within 16 cycles", seen on a copy of the RTL). A step that
+       holds the writeback's tenant and accesses the victim line from
+       another tenant is still to be written.
    * - 98
      - Tail dirty bit of a tenant queue written at every push
      - The tail bits are read only at a grant with two entries queued, and

@@ -41,10 +41,12 @@ with the flow of release 1.2, with three repairs
   0x08020001) and pass on the head's.
 
 The whole sign-off of run 25 on this layout passed every check that
-reported. Its process was killed for lack of memory while the faults check
-compiled its benches, so faults and record ran afterwards on their own, and
-no single run has yet given SIGNOFF PASS
-([runs/25_whole_signoff_1_4.rst](runs/25_whole_signoff_1_4.rst)).
+reported, but its process was killed for lack of memory while the faults
+check compiled its benches. Run 26, a whole sign-off of the same layout
+with the bench that has the victim walk, had passed every check but faults
+and record by 07:35, with 8 of the 13 planted faults failing the bench and
+the rest still running
+([runs/26_whole_signoff.rst](runs/26_whole_signoff.rst)).
 
 Release 1.3 (commit 63b27c4, tag `release-1.3`, the metal-only ECO on
 release 1.2) remains the last signed-off release (run 23). Its patch, change
@@ -100,13 +102,13 @@ Not signed off. Open:
   signoff` (it now takes `SIGNOFF_JOBS`, 8, so that the fault benches fit
   in memory), then `make signoff SIGNOFF_FLAGS=--release` against the
   committed record.
-* Mutant 29 of the 1.4 draw (pending-line table entry 41 keeps holding its
-  dirty victim line after the writeback was sent) survives the bench.
-  The bench now has a victim walk at the end of `merges` that fails on a
-  copy of the RTL with this mutant and passes on the RTL (all thirteen
-  runs pass in Verilator), but the sign-off's mutants check has not run
-  with it. Mutant 98 is proved invisible at the QoS arbiter's ports
-  (`make -C formal mutant98`), and 16 and 11 as before.
+* Mutant 29 of the 1.4 draw (pending-line table entry 41 never holds its
+  dirty victim line, so an access to that line is not held while the
+  writeback waits for its grant) survives the bench, in run 26 as in run
+  25. The victim walk at the end of `merges` checks the opposite change
+  (the victim held after the writeback left), and no run yet accesses a
+  victim line in that window. Mutant 98 is proved invisible at the QoS
+  arbiter's ports (`make -C formal mutant98`), and 16 and 11 as before.
 * The qos run's reset-burst step accepts 16 to 18 grants in 400 cycles at
   rate 1, where it counted exactly 16 at rate 0. The mutant of the 1.3
   draw that it caught (fill tokens of tenant 0 held through a core reset)
@@ -126,8 +128,10 @@ Not signed off. Open:
   that edge, so it takes an address phase during another slave's wait
   state. With 1 ps of delay on `ahb_hready` the run passes in that
   simulator. The bench is not mended. The other thirteen runs pass there.
-* CI (`make ci`) took 97 minutes on the last submission, against an aim of
-  20.
+* CI (`make ci`) took 118 minutes on the last submission, against an aim
+  of 20. CI runs the sign-off's bench, coverage and mutants checks, each
+  of which builds the bench in the simulator, and in run 26 each such
+  build spent 45 to 60 minutes compiling the bench module's one C++ file.
 
 Closed on this layout: timing in every mode and corner, goals, the frozen
 integration view, crossings, equivalence, DRC, LVS, power and drop, the

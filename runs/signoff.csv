@@ -18,8 +18,8 @@ ainslie_l2,bench_tag_write_stream_tag_writes,64
 ainslie_l2,cell_area_um2,8536.15
 ainslie_l2,core_area_um2,27443.6
 ainslie_l2,die_area_um2,28932.6
-ainslie_l2,excepted_endpoints,2368
-ainslie_l2,exceptions,36
+ainslie_l2,excepted_endpoints,2352
+ainslie_l2,exceptions,40
 ainslie_l2,hit_lookups_per_cycle,1
 ainslie_l2,hold_slack_ns,0.007035
 ainslie_l2,max_delays_ns,7.176
@@ -27,7 +27,7 @@ ainslie_l2,period_ns,1.176
 ainslie_l2,power_mw,73.3811
 ainslie_l2,setup_slack_ns,0.069483
 ainslie_l2,synth_cells,50589
-ainslie_l2,timed_endpoints,75834
+ainslie_l2,timed_endpoints,76468
 ainslie_l2,wire_length_um,551057
 ainslie_l2_hold,bench_capture_window_end_ns,13799
 ainslie_l2_hold,bench_capture_window_start_ns,13731

@@ -49,5 +49,5 @@ Run                                                   Stage reached       WNS (p
 `23 <23_release_1_3.rst>`_                            release sign-off    +63.2     0         +3.5       n/a       0    13,990      50,230
 `24 <24_repairs_layout.rst>`_                         partial sign-off    +69.5     0         +7.0       50        0    14,008      50,599
 `25 <25_whole_signoff_1_4.rst>`_                      whole sign-off      +69.5     0         +7.0       50        0    14,008      50,599
-`26 <26_whole_signoff.rst>`_                          whole sign-off      +69.5     0         +7.0       50        0    14,008      50,599
+`26 <26_whole_signoff_pass.rst>`_                     whole sign-off      +69.5     0         +7.0       50        0    14,008      50,599
 ====================================================  ==================  ========  ========  =========  ========  ===  ==========  ======

@@ -1,5 +1,5 @@
-26: one whole sign-off of release 1.4's layout, and the hand-off's drop reports
-==============================================================================
+26: SIGNOFF PASS in one whole sign-off of release 1.4's layout, and the hand-off's drop reports
+================================================================================================
 
 The build folder still held run 25's results. ``make eco`` and ``make release-1.1`` found every
 stage up to date: the final DEF is run 24's (SHA-256 ``5aabea43b4d0a370...``), and release 1.1's
@@ -10,9 +10,15 @@ is the first in a whole run with the victim walk at the end of ``merges``.
 Whole sign-off
 --------------
 
-``make signoff SIGNOFF_FLAGS=--record`` ran from 02:19 on 8 jobs (``SIGNOFF_JOBS``),
-with the shift-power variant and the project's own checks beside it. At 07:35 every check but
-faults and record had passed, and the faults check was still running.
+``make signoff SIGNOFF_FLAGS=--record`` ran from 02:19 to 09:18 on 8 jobs (``SIGNOFF_JOBS``),
+with the shift-power variant and the project's own checks beside it, and ended with exit 0::
+
+  PASS  gatesim      24 of 24 items passed, 14888 s
+  PASS  goals        27 of 27 items passed, 0 s
+  PASS  faults       13 of 13 items passed, 10275 s
+  N/A   record       30 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS ainslie_l2: 30 passed; not applicable: antenna, rebuilt, levels, record
+  PASS handoff_spef: build/flow/results/asap7/ainslie_l2/base/7_eco.signoff.spef is the sign-off's extraction of build/flow/results/asap7/ainslie_l2/base/7_eco.def (3 corners, one file)
 
 =================  ========================================================================
 Check              Result
@@ -37,9 +43,10 @@ sdc, constrained,  40 of 40, 33 of 33, 3 of 3, 44 of 44
 exceptions,
 clocks
 goals              27 of 27
-faults             8 of 13 failed the bench by 07:35 (the hold_* faults and two flag_* faults);
-                   the clean bench and five flag_* faults had not ended
-record             not ended
+faults             13 of 13 planted faults fail the bench, and the clean bench passes (17 of 17)
+record             30 figures written to ``runs/signoff.csv``; of those that changed, only
+                   the audit's (exceptions 36 to 40, excepted endpoints 2,368 to 2,352,
+                   timed endpoints 75,834 to 76,468), which run 25's record did not renew
 =================  ========================================================================
 
 The slack of every mode and corner equals runs 24 and 25 (setup +69.5 ps in func at SS, hold
@@ -102,3 +109,30 @@ capture         9.96 mW   1.93 mV, 0.28%   1.90 mV, 0.27%
 ==============  ========  ===============  ===============
 
 The integration notes now give these figures in place of release 1.1's.
+
+Planted faults
+--------------
+
+Each fault's copy of the project built and ran the bench on one job. The first failure of each:
+
+======================  =========================================================================
+Fault                   First failing run
+======================  =========================================================================
+hold_bit_stuck_0        merges: fill request of tenant 5 while its TENANT_HOLD bit is set
+hold_bit_stuck_1        basic: ID 27 not answered after 4000 cycles
+hold_decode_moved       merges: fill request of tenant 3 while its TENANT_HOLD bit is set
+hold_fabric_reset_lost  resets: read of 0x014 gave 0x00000081, expected 0x00000000
+hold_read_bit_dropped   qos: read of 0x014 gave 0x00000000, expected 0x00000040
+hold_term_inverted      basic: ID 25 not answered after 4000 cycles
+flag_never_set          ahb: HOLD_STALL reads 0, expected 1 (stall on the held tenant's own misses)
+flag_set_without_hold   ahb: HOLD_STALL reads 1, expected 0 (stall without a hold)
+flag_clear_bit_moved    ahb: after CONTROL bit 1, HOLD_STALL reads 1, expected 0
+flag_clear_wins         ahb: a refusal at the commit edge of a CONTROL bit-1 write was lost
+flag_cleared_by_bit_0   ahb: after CONTROL bit 0, HOLD_STALL reads 0, expected 1
+flag_core_reset_lost    ahb: after a core reset, HOLD_STALL reads 1, expected 0
+flag_revision_wrong     basic: read of 0x004 gave 0x00083222, expected 0x10083222
+======================  =========================================================================
+
+Not done: the release run (``make signoff SIGNOFF_FLAGS=--release``) against the record that
+this run wrote, and the release tag. ``make rtl-points`` was not run on the eight compare points
+that the ``rtl`` check left on random cycles.

@@ -18,8 +18,8 @@ targets green, ingress and egress yellow, wrapper, MBIST and test clocks
 cyan, registers and AHB pink. The four tag macros stand along the north
 edge, two victim macros and a column of four target macros to the east.
 
-**State of the head: release 1.4, every sign-off check passed but not in
-one run, not signed off.** The head lays out release 1.3's function again
+**State of the head: release 1.4, signed off by the whole sign-off run 26
+(SIGNOFF PASS), not yet released.** The head lays out release 1.3's function again
 with the flow of release 1.2, with three repairs
 ([runs/24_repairs_layout.rst](runs/24_repairs_layout.rst)):
 
@@ -40,16 +40,15 @@ with the flow of release 1.2, with three repairs
   1.3's RTL (the write is OKAY and the slice stops admitting, `STATUS`
   0x08020001) and pass on the head's.
 
-The whole sign-off of run 25 on this layout passed every check that
-reported, but its process was killed for lack of memory while the faults
-check compiled its benches. Run 26, a whole sign-off of the same layout
-with the bench that has the victim walk, had passed every check but faults
-and record by 07:35, with 8 of the 13 planted faults failing the bench and
-the rest still running
-([runs/26_whole_signoff.rst](runs/26_whole_signoff.rst)).
+Run 26, one whole `make signoff` of this layout from commit 5a9e64b,
+ended in SIGNOFF PASS, with the shift-power variant and every own check
+beside it passing
+([runs/26_whole_signoff_pass.rst](runs/26_whole_signoff_pass.rst)). The release run
+(`make signoff SIGNOFF_FLAGS=--release` against the record that run 26
+wrote) has not been made, so release 1.4 has no tag yet.
 
 Release 1.3 (commit 63b27c4, tag `release-1.3`, the metal-only ECO on
-release 1.2) remains the last signed-off release (run 23). Its patch, change
+release 1.2) remains the last released layout (run 23). Its patch, change
 list, spare map, metal-stage hooks and scripts stay in the tree, outside the
 head's build and CI, and run at that commit. `make release-1.3` rebuilds its
 final layout there (rebuilt to its hash 3bcb2aac... in run 24). Releases 1.0
@@ -60,16 +59,15 @@ its hash in run 25. Where the tags are missing, `git tag release-1.3
 
 ## Targets and results
 
-Figures are from run 25 on the head's layout (final DEF 5aabea43..., made
-by `make eco` from commit 208856e, whose RTL and flow the later commits
-keep, while commit 789c785 adds the victim walk to the bench): the whole sign-off run (`make signoff
-SIGNOFF_FLAGS=--record`, 18:30 to 21:30, ended by the out-of-memory killer
-before its faults and record checks reported), then `make record` and the
-faults check alone on the same layout. Every figure through an SRAM macro
-rests on the macros' typical-only views and is an estimate. Release 1.3's
-signed-off figures are in [runs/23_release_1_3.rst](runs/23_release_1_3.rst).
+Figures are from run 26, the whole sign-off (`make signoff
+SIGNOFF_FLAGS=--record`, 02:19 to 09:18) of the head's layout (final DEF
+5aabea43..., made by `make eco` from commit 208856e, whose RTL and flow
+commit 5a9e64b keeps), with its shift-power variant and own checks beside
+it. Every figure through an SRAM macro rests on the macros' typical-only
+views and is an estimate. Release 1.3's figures are in
+[runs/23_release_1_3.rst](runs/23_release_1_3.rst).
 
-| Target | Limit | Measured (run 25) | Source |
+| Target | Limit | Measured (run 26) | Source |
 |---|---|---|---|
 | Clock, core | 850 MHz at SS 0.63 V 100 C, 5% OCV | setup +69.5 ps at SS, hold +16.8 ps at FF, func | sign-off slack |
 | Timing in all four modes | setup and hold met at SS, TT, FF | all 96 items met; shift and capture setup +529.6 ps at SS, hold +7.0 ps at FF (capture) | sign-off slack |
@@ -80,28 +78,29 @@ signed-off figures are in [runs/23_release_1_3.rst](runs/23_release_1_3.rst).
 | Crossings | every crossing a listed scheme | 18 of 18 | sign-off crossings |
 | Equivalence | netlist equals the RTL | equiv 6 of 6, rtl 7 of 7 | sign-off |
 | Slew, capacitance, clocks | Liberty limits, clock-pin slew 60 ps | electrical 25 of 25, clocks 44 of 44 | sign-off |
-| Static IR drop | 2.4% per rail | VDD 1.93%, VSS 2.02% at 73.4 mW (all-miss) | sign-off ir |
+| Request to hit command | at most 5 core cycles | 4 | sign-off bench, run basic |
+| Read hits | 1 lookup per cycle | 256 lookups in 256 cycles | sign-off bench, run workload |
+| Static IR drop, all-miss workload | 2.4% per rail | VDD 1.93%, VSS 2.02% at 73.4 mW | sign-off ir |
+| Static IR drop, shift workload | 2.4% per rail | VDD 0.51%, VSS 0.46% at 26.6 mW (macros at their accessed power) | sign-off ir, shift-power variant |
+| Scan shift on the final netlist | every chain shifts in simulation | 16 of 16 chains shifted 64 pattern bits with their described lengths | own check (`check-scan-shift`) |
 | Size | about 50,000 instances | 50,599 synthesized cells (the sign-off counts 50,589) | synthesis |
 | Utilization | 56% placed, within a point | 56.54% | own check |
 | SLVT share | at most 35% | 3.2% | own check |
 | Spare cells | every cell within 15 um of a whole cluster | 63 of 63 whole, 14.26 um | own check |
-| DRC, LVS | no class beyond a stock block's | both pass | sign-off |
+| DRC, LVS | no class beyond a stock block's | both pass (the DRC deck on 62 of the die's 308 windows, as the sign-off draws them) | sign-off |
 | Constraints audit | sdc, constrained, exceptions | all pass | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control, by the main bench | 27 of 30 and 19 of 20 (survivors 16 and 29, and 98 in control; 11 caught by the extra bench) | sign-off mutants |
 | Bench, gatesim | every run passes | bench 17 of 17, gatesim 24 of 24 | sign-off |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.1% of branches by the main bench | sign-off coverage |
-| Planted faults | each fails its run | 5 of 13 ended, each failing the bench; 8 had not ended at the stop | sign-off faults |
+| Planted faults | each fails the bench | 13 of 13 fail it; the clean bench passes | sign-off faults |
 
 ## Status
 
-Not signed off. Open:
+Signed off by run 26. Open:
 
-* No single sign-off run has ended in SIGNOFF PASS on the head. Run 25's
-  whole run passed every check that reported, and its faults and record
-  ran afterwards on their own (faults with `-j 5`: 5 of the 13 planted faults had ended at the stop, each failing the bench, and the other 8 had not ended). Next: one whole `make
-  signoff` (it now takes `SIGNOFF_JOBS`, 8, so that the fault benches fit
-  in memory), then `make signoff SIGNOFF_FLAGS=--release` against the
-  committed record.
+* Release 1.4 is not released: the release run (`make signoff
+  SIGNOFF_FLAGS=--release`) against the record that run 26 wrote, then
+  the tag, are still to be made.
 * Mutant 29 of the 1.4 draw (pending-line table entry 41 never holds its
   dirty victim line, so an access to that line is not held while the
   writeback waits for its grant) survives the bench, in run 26 as in run
@@ -109,6 +108,8 @@ Not signed off. Open:
   (the victim held after the writeback left), and no run yet accesses a
   victim line in that window. Mutant 98 is proved invisible at the QoS
   arbiter's ports (`make -C formal mutant98`), and 16 and 11 as before.
+* The sign-off's `rtl` check left 8 of 32,713 compare points on 20,000
+  random cycles, and `make rtl-points` was not run on them in run 26.
 * The qos run's reset-burst step accepts 16 to 18 grants in 400 cycles at
   rate 1, where it counted exactly 16 at rate 0. The mutant of the 1.3
   draw that it caught (fill tokens of tenant 0 held through a core reset)
@@ -133,13 +134,13 @@ Not signed off. Open:
   of which builds the bench in the simulator, and in run 26 each such
   build spent 45 to 60 minutes compiling the bench module's one C++ file.
 
-Closed on this layout: timing in every mode and corner, goals, the frozen
-integration view, crossings, equivalence, DRC, LVS, power and drop, the
-constraints audit, bench, gatesim, coverage, mutants, and the project's own
-checks. The hand-off's timing sessions and views of this layout ended,
-and its slack comparison passed (12 modes and corners equal to the
-sign-off, `test_se` hold in the capture views +15.0 ps at FF); its drop
-reports and index had not ended at the stop.
+Closed on this layout, in run 26: timing in every mode and corner, goals,
+the frozen integration view, crossings, equivalence, DRC, LVS, power and
+drop, the constraints audit, bench, gatesim, coverage, mutants, the planted
+faults, and the project's own checks. The hand-off of this layout is
+whole: its timing sessions, views and SDC checks (run 25) and its drop
+reports, slack comparison (12 modes and corners equal to the sign-off,
+`test_se` hold in the capture views +15.0 ps at FF) and index (run 26).
 
 ## Using the repository
 
